@@ -1,0 +1,153 @@
+Specification
+=============
+
+Butterfish-IVTC is the inverse-telecine stage of a film-origin broadcast converter. Each of its four channels takes
+1080i50 or 1080i59.94 video from an SDI receiver, writes every field to an external frame store, finds the film
+cadence of the material (3:2, 2:2 or 2:3:3:2) in a grid of zones, and emits whole film frames as progressive video
+at house reference timing. The ports and registers are given in ``doc/interface.rst``, the clocks and floorplan in
+``doc/plan.rst``.
+
+Fields
+------
+
+Every complete field of a channel gets a sequence number ``n``, counted from 0 after a core reset, and is written to
+slot ``n`` mod 12. The field-end evaluation of field ``n`` is made after its last pixel has been counted and before
+the first pixel of field ``n+1`` is accepted. Field ``n-1`` is the field before it and field ``n-2`` the one before
+that, of the same parity in normal interlaced video.
+
+For re-lock, fields are counted from the edit. Field 1 is the first field of the new material, and the channel must
+be locked after the field-end evaluation of field 12 at the latest, once the new material has a clean cadence from
+field 1 on (``relock_fields`` is the number of the field whose evaluation sets lock). Fields 1 and 2 still compare
+against the old material, and the ten-field window first holds only new comparisons at field 12.
+
+Luma cut
+--------
+
+The statistics use an 8-bit luma ``Y8`` taken from the 10-bit ``Y10`` in ``vin_data[19:10]``. ``Y10 / 4`` is rounded
+to nearest with ties to even, which the reference "VHDL fixed-point arithmetic extensions package" (operator list,
+``convergent``) calls convergent rounding, and then saturated at 255 (see "VHDL-2008 fixed generic package" forum
+thread, on saturation). So ``Y8 = min(255, Y10[9:2] + r)``, where ``r`` is 1 if ``Y10[1:0]`` is 3, or if it is 2 and
+``Y10[2]`` is 1, and 0 otherwise. Examples: 0x002 gives 0, 0x006 gives 2, 0x3FE gives 255, 0x3FD gives 255.
+
+The luma plane in the frame store holds ``Y8``.
+
+Statistics
+----------
+
+For each pixel ``P`` at ``(x, y)`` of field ``n``:
+
+* ``O`` is the pixel at ``(x, y)`` of field ``n-2``;
+* ``A`` and ``B`` are the pixels at ``x`` of the two lines of field ``n-1`` that lie above and below line ``y`` in the
+  frame: lines ``y`` and ``y+1`` if field ``n`` is a bottom field, lines ``y-1`` and ``y`` if it is a top field.
+
+The pixel has changed if ``|P - O| > CHANGE_T``. It combs if ``P > max(A, B) + COMB_T`` or ``P + COMB_T < min(A, B)``.
+A pixel without both neighbours (the first line of a top field, the last line of a bottom field) never combs.
+Where field ``n-1`` or ``n-2`` is not a valid slot with the expected sequence number, or its data did not land in
+time, the pixel is skipped: it counts as neither, and ``SKIPPED`` counts it.
+
+Zones
+-----
+
+The picture is a grid of ``ZONES/4`` columns by 4 rows. The zone of ``(x, y)`` is column ``x / ZONE_W`` and row
+``y / ZONE_H``, each limited to the last one, and the zone's number is ``row x (ZONES/4) + column``. Each zone counts its changed pixels ``C`` and combing pixels ``K`` of the field, in 18-bit counters, and at
+the field end keeps two bits of the field in a ten-field history:
+
+* ``d`` (differs): ``C >= MOTION_MIN``;
+* ``k`` (combs): ``K >= COMB_MIN``.
+
+A zone is *moving* if any field of its window has ``d``. A moving zone follows *video* if every field of its window
+that has ``d`` also has ``k``. Video overlays, captions and scrolls follow video, and film with motion never does,
+because the second field of a film frame differs from the field two back without combing.
+
+Cadence hypotheses
+------------------
+
+A hypothesis is a cadence and the position ``p`` of the newest field in its cycle. Each position has a role:
+
+=========== ====== ===================================================================================
+Cadence     Cycle  Role of positions 0, 1, ... (N new frame, S second field, R repeated field)
+=========== ====== ===================================================================================
+3:2         5      N S N S R
+2:2         2      N S
+2:3:3:2     10     N S N S R N S R N S
+=========== ====== ===================================================================================
+
+This gives 17 hypotheses, numbered 0 to 4 for 3:2 at ``p`` = 0 to 4, 5 and 6 for 2:2, and 7 to 16 for 2:3:3:2. A
+field at ``j`` fields before the newest has position ``(p - j)`` mod the cycle. A field is consistent with its role
+as follows: N always; S if it has no ``k``; R if it has no ``d``. A zone is consistent with a hypothesis when all ten
+fields of its window are.
+
+Vote and lock
+-------------
+
+At each field end, the zones that are moving and do not follow video are the *voting* zones. For each hypothesis the
+vote counts the voting zones consistent with it, and the best hypothesis is the one with the largest count, the
+lowest number winning a tie. An unlocked channel locks when there is at least one voting zone and every voting zone
+is consistent with the best hypothesis. Lock adds no hysteresis, so a clean window locks at once.
+
+A locked channel advances its hypothesis by one position at each field end and checks the new field in every zone.
+A zone rejects the field if it does not follow video, has ``d`` for the field, and the field's role is S with ``k``
+or R. This holds for zones that were still before the field, so a cut from a still picture to another shot in the
+middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and ``UNLOCKS`` counts it.
+A locked channel with no moving zone stays locked (a still picture confirms every frame).
+
+Confirmation
+------------
+
+While the channel is locked after the field end of a field in role S, the film frame made of that field and the one
+before it is confirmed and enters the channel's frame queue. Its hold is 3 fields if the next position is R and 2
+otherwise. A frame whose second field is rejected is never confirmed, and since the queue holds only confirmed
+frames, no locked output frame mixes fields of two film frames.
+
+Output timing
+-------------
+
+The output counts time in house fields, two for each ``vout_frame_req``. Each confirmed frame is held for its hold
+in house fields. At a frame pulse the output takes the frame at the head of the queue for the whole output frame,
+then consumes two house fields from the queue, removing every frame whose hold is used up. A 3:2 source at
+59.94 fields a second thus gives the 29.97 Hz house frames A, B, B, C, D in each cycle of four film frames, and a 2:2
+source gives one film frame for each house frame.
+
+The queue occupancy is the sum of the remaining holds, in house fields. The channel slips only when occupancy leaves
+its window, and only by a redundant field:
+
+* After a frame enters the queue with occupancy above ``HIGH``, one field is taken from that frame's hold if it is
+  3, so a repeated field is dropped (3:2 and 2:3:3:2). A 2:2 frame has no redundant field and is dropped whole.
+* At a frame pulse with occupancy below ``LOW``, the head frame's hold grows by one field if it is a three-field
+  cadence, or by two for 2:2, so a field is repeated.
+
+``SLIPS`` counts each drop and repeat. The queue starts when the channel locks and fills until its occupancy reaches
+``START`` + 2, and then serves the next frame pulse. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep every
+frame's fields in the frame store from their write to their last read within eleven fields, so the twelve slots are
+never rewritten while a frame that uses them can still be shown.
+
+Unlocked output
+---------------
+
+While the channel is unlocked, or locked with the queue not yet started, each output frame weaves the two newest
+complete fields of opposite parity with consecutive sequence numbers, with ``vout_film`` at 0. The output switches
+between this source and the queue only at a frame pulse. An unlock empties the queue, and the frame in progress is
+finished from its source. Before two such fields exist, the output frame is black with ``vout_film`` 0.
+
+Line fetch and missing data
+---------------------------
+
+For every line the pairing unit checks that its field's slot is valid and holds the expected sequence number. From
+a failed check until the next ``vout_frame_req`` it sends black lines with ``vout_film`` at 0. Within a line, black
+is sent from the first word whose data did not land with OKAY to the end of the line, with ``vout_blank`` set on
+each black pixel, and ``BLACK_LINES`` counts the line. An output line never shows old pixels of another line.
+
+Frame store traffic
+-------------------
+
+At 1080i59.94 a channel writes 13.8 bits a clock, reads 7.9 for the statistics and up to 9.9 for the output, which
+for four channels is 126 of the 256 bits a clock that the port moves. Each writer's FIFO holds 16 beats (four
+bursts), about 140 clocks of a line's active pixels. A longer stall of the write channel drops whole bursts, and the
+field's slot stays invalid.
+
+Resets
+------
+
+The behaviour of each reset alone, and the minimum lengths, are in ``doc/interface.rst``. A core reset invalidates
+every slot and empties the queue. The first field after a core reset has no field ``n-1`` or ``n-2``, so its pixels
+are skipped.
