@@ -11,7 +11,9 @@ Fields
 ------
 
 Every complete field of a channel gets a sequence number ``n``, counted from 0 after a core reset, and is written to
-slot ``n`` mod 12. The field-end evaluation of field ``n`` is made after its last pixel has been counted and before
+slot ``n`` mod 12. An abandoned field gets no number, and the next field takes its number and slot. ``STATUS``
+shows the sequence number of the newest complete field. Sequence numbers wrap at 65,536, and the slot is kept by a
+counter of its own, so it stays ``n`` mod 12 of the unwrapped count. The field-end evaluation of field ``n`` is made after its last pixel has been counted and before
 the first pixel of field ``n+1`` is accepted. Field ``n-1`` is the field before it and field ``n-2`` the one before
 that, of the same parity in normal interlaced video.
 
@@ -87,8 +89,10 @@ is consistent with the best hypothesis. Lock adds no hysteresis, so a clean wind
 
 A locked channel advances its hypothesis by one position at each field end and checks the new field in every zone.
 A zone rejects the field if it does not follow video, has ``d`` for the field, and the field's role is S with ``k``
-or R. This holds for zones that were still before the field, so a cut from a still picture to another shot in the
-middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and ``UNLOCKS`` counts it.
+or R. Whether the zone follows video is judged on the ten fields before the new one, because a cut seen in the new
+field would otherwise look like video. This holds for zones that were still before the field, so a cut from a still picture to another shot in the
+middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and ``UNLOCKS`` counts it. The channel cannot lock again in
+the same evaluation.
 A locked channel with no moving zone stays locked (a still picture confirms every frame).
 
 Confirmation
@@ -96,7 +100,8 @@ Confirmation
 
 While the channel is locked after the field end of a field in role S, the film frame made of that field and the one
 before it is confirmed and enters the channel's frame queue. Its hold is 3 fields if the next position is R and 2
-otherwise. A frame whose second field is rejected is never confirmed, and since the queue holds only confirmed
+otherwise. A channel that locks at a field in role S confirms that field's frame at once. A frame whose second
+field is rejected is never confirmed, and since the queue holds only confirmed
 frames, no locked output frame mixes fields of two film frames.
 
 Output timing
@@ -111,15 +116,19 @@ source gives one film frame for each house frame.
 The queue occupancy is the sum of the remaining holds, in house fields. The channel slips only when occupancy leaves
 its window, and only by a redundant field:
 
-* After a frame enters the queue with occupancy above ``HIGH``, one field is taken from that frame's hold if it is
-  3, so a repeated field is dropped (3:2 and 2:3:3:2). A 2:2 frame has no redundant field and is dropped whole.
-* At a frame pulse with occupancy below ``LOW``, the head frame's hold grows by one field if it is a three-field
-  cadence, or by two for 2:2, so a field is repeated.
+* After a frame enters a serving queue with occupancy above ``HIGH``, one field is taken from that frame's hold if
+  it is 3, so a repeated field is dropped (3:2 and 2:3:3:2). A 2:2 frame has no redundant field and is dropped whole.
+* At a frame pulse with occupancy below ``LOW``, before the pulse consumes its two fields, the head frame's hold
+  grows by one field if it is a three-field cadence, or by two for 2:2, so a field is repeated.
+* At a frame pulse that finds a serving queue empty, the last frame shown is shown again with ``vout_film`` at 1, and
+  the repeat is counted.
 
-``SLIPS`` counts each drop and repeat. The queue starts when the channel locks and fills until its occupancy reaches
-``START`` + 2, and then serves the next frame pulse. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep every
-frame's fields in the frame store from their write to their last read within eleven fields, so the twelve slots are
-never rewritten while a frame that uses them can still be shown.
+``SLIPS`` counts each drop and repeat. The queue starts when the channel locks. It fills until its occupancy reaches
+``START`` + 2, with no drop while it fills, and then serves the next frame pulse. At matched rates the first house
+fields of service can slip once or twice while the queue settles into its window, and after ten house fields of
+service it slips only when the input and house rates differ. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep
+every frame's fields in the frame store from their write to their last read within eleven fields, so the twelve
+slots are never rewritten while a frame that uses them can still be shown.
 
 Unlocked output
 ---------------
