@@ -81,7 +81,7 @@ total                                           31.6
 =============================================== ======================
 
 Four channels need 126 of the 256 bits a clock that the port moves, which leaves room for DDR2 refresh,
-turnarounds and bank conflicts. Writes are four-beat bursts from a FIFO of 16 beats for each channel.
+turnarounds and bank conflicts. Writes are four-beat bursts from a FIFO of 12 beats (three bursts) for each channel.
 
 Output latency
 --------------

@@ -1,0 +1,43 @@
+{
+  "top": "ivtc",
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/vin_port.sv",
+    "rtl/field_writer.sv",
+    "rtl/luma_store.sv",
+    "rtl/stats_engine.sv",
+    "rtl/zone_tracker.sv",
+    "rtl/cadence_vote.sv",
+    "rtl/slip_sync.sv",
+    "rtl/pairing_unit.sv",
+    "rtl/ivtc_channel.sv",
+    "rtl/fs_manager.sv",
+    "rtl/csr_shadow.sv",
+    "rtl/csr_regs.sv",
+    "rtl/ivtc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.936, "target_ns": 7.936},
+    {"port": "clk_ctrl", "period_ns": 15.872, "target_ns": 15.872}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ivtc_tb",
+    "files": ["tb/ivtc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ivtc_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/ivtc_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst", "doc/units.rst"]}
+}

@@ -1,0 +1,290 @@
+Frame-store units
+=================
+
+Each channel writes its fields through a ``field_writer``, which packs the pixel stream into 256-bit beats and
+hands four-beat bursts to the shared ``fs_manager``. The manager owns the AXI4 port. It arbitrates the four writers
+and the twelve read clients and broadcasts every landed read beat to the channels. The ``slip_sync`` of a channel
+keeps the slot table and the frame queue and chooses the source of each output frame. The ``pairing_unit`` fetches
+the lines of that frame into macros 1 and 2 and sends them on request. All four units run on ``clk_core`` and reset
+asynchronously on ``rst_n``.
+
+Field writer
+------------
+
+Packing
+^^^^^^^
+
+The pixel plane holds pixel ``p`` of a line at bits ``20p+19:20p`` of the line's bit stream, and beat ``b`` is bits
+``256b+255:256b``. A 20-bit pixel starts at nibble ``5x mod 64`` of its beat (``x`` counted from the line start), so
+the nibble offset is taken from ``px_x[5:0]`` and each beat bit has five possible sources. A beat is complete when
+the offset of the current pixel is 59 or more, and the part of that pixel beyond bit 255 is written into the low
+bits of the assembly register for the next beat in the same clock. The luma plane takes byte ``px_x[4:0]`` and
+completes at byte 31. ``WIDTH`` is a multiple of 64, so both planes end a line on a beat boundary, and the last
+pixel of a line completes a beat in each plane.
+
+Burst slots
+^^^^^^^^^^^
+
+The 16-beat FIFO is four burst slots of four beats, shared by the two planes. A plane takes the lowest free slot
+when the first beat of a burst completes and writes the following beats of the burst into it. A burst closes after
+its fourth beat, or at the end of the line, where the remaining beats of the slot are marked as padding. Closed
+bursts enter a four-entry queue in the order they close, and the manager takes them in that order. A slot is free
+again after its fourth beat has been popped.
+
+A fixed split fails early. With one burst for the luma plane, a closed luma burst must be popped within the 32
+clocks to its next beat, so any stall of the W channel over 32 clocks drops luma. The shared slots hold an open
+burst of each plane and two closed ones. From a stall at the start of a line, at one pixel a clock, pixel bursts
+open at clocks 13, 64 and 115, the luma burst closes at 128, and the next luma burst finds no slot at 160. The pool
+thus covers about 150 clocks of a stopped W channel.
+
+When a burst starts and no slot is free, the whole burst is dropped: its beats are discarded up to the next burst
+start, ``inc_dropped_burst`` pulses, and the field is marked bad. ``wb_urgent`` is set while more than 8 beats are
+held (written beats of open and closed slots, less the beats popped). A line that restarts (``px_sol``) while a
+burst is open gives that slot back and marks the field bad. ``fld_abort`` gives the open slots back.
+
+Burst addresses
+^^^^^^^^^^^^^^^
+
+======================= ==========================================================================
+Plane                   ``wb_addr``
+======================= ==========================================================================
+pixel, burst ``j``      ``{cfg_base, slot, y, j[5:0], 7'b0}``, ``j`` = 0 to 37
+luma, burst ``j``       ``{cfg_base, slot, y, 2'b11, j[3:0], 7'b0}`` (offset 6,144 + 128 ``j``)
+======================= ==========================================================================
+
+Slots and responses
+^^^^^^^^^^^^^^^^^^^
+
+``slot_clear`` pulses in the clock after ``fld_start``. The writer counts the bursts that have closed and have no
+response yet. At ``fld_end`` this count is copied into a tail counter, which each response then decrements, and
+``slot_done`` pulses when it reaches 0. ``slot_done_ok`` is 1 when the field had no dropped burst, no short line and
+no response other than OKAY. If the next field starts before the tail counter reaches 0, the older field is
+reported with ``slot_done_ok`` at 0. Every non-OKAY response pulses ``inc_write_error``.
+
+======================= ===== =====================================================================
+Port                    Dir   Meaning
+======================= ===== =====================================================================
+``cfg_base[4:0]``       in    address bits 31:27
+``px_valid``            in    pixel stream of ``doc/units.rst``: ``px_data[19:0]``, ``px_luma[7:0]``,
+                              ``px_x[10:0]``, ``px_y[9:0]``, ``px_sol``, ``px_eol``
+``fld_start``           in    with ``fld_seq[15:0]`` and ``fld_slot[3:0]``; ``fld_end``, ``fld_abort``
+``wb_valid``            out   a closed burst waits for the manager, at ``wb_addr[31:0]``
+``wb_urgent``           out   more than 8 beats held
+``wb_ready``            in    the manager took the burst at the head of the queue
+``wd_pop``              in    the manager takes ``wd_data[255:0]`` and ``wd_pad`` in this clock
+``wr_resp``             in    a write response, with ``wr_resp_ok``
+``slot_clear``          out   with ``slot_clear_id[3:0]``
+``slot_done``           out   with ``slot_done_id[3:0]``, ``slot_done_seq[15:0]``, ``slot_done_ok``
+``inc_dropped_burst``   out   one clock for each dropped burst
+``inc_write_error``     out   one clock for each non-OKAY response
+======================= ===== =====================================================================
+
+``wb_valid``, ``wb_addr``, ``wd_data`` and ``wd_pad`` are registered and show the state after the current clock's
+grant and pop, so a burst that closes is offered two clocks later and the head beat is ready when the first pop
+arrives.
+
+Frame-store manager
+-------------------
+
+Writes
+^^^^^^
+
+A write burst is started when the previous burst has issued its four pops and ``fs_awvalid`` is low. The writers
+whose FIFO holds more than 8 beats (``wb_urgent``) are served first, and round robin from the last writer served
+decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are popped
+only after the AW handshake has been seen, because the store may refuse data that leads its address. Pops are
+limited by three credits, one for each beat place in the W path (the port register and a two-entry queue behind
+it). A credit returns in the clock after the W handshake, which keeps the four beats of a burst back to back while
+``fs_wready`` is high. Bursts start at most every seven clocks, so the writers are served at up to 0.57 beats a
+clock, against 0.22 needed by four channels at 1080i59.94.
+
+``fs_awready``, ``fs_wready`` and ``fs_arready`` drive the hold enables of their own channel's port registers and
+nothing else. Every other input goes to a register at the pin. B responses are registered at the pin and routed to
+``wr_resp[fs_bid]`` in the next clock, with ``wr_resp_ok`` set for OKAY.
+
+Reads
+^^^^^
+
+The read arbiter grants one client in round robin from the last client served, when ``fs_arvalid`` is low and no
+grant is in flight. The grant is registered as the one-hot ``rq_ready`` pulse, and the next clock loads the AR
+register from the granted client's address, with ``fs_arid`` = client. The client holds ``rq_addr`` until it has
+seen ``rq_ready``. One read every three clocks gives 0.67 beats a clock, against 0.28 needed by the reads of four
+channels.
+
+The R channel is registered at the pins (``fs_rready`` is 1 outside reset), and a second register stage makes one
+copy for each channel, loaded only by beats whose ``fs_rid`` belongs to that channel (3c to 3c+2). The copy is
+placed with the channel's units, and each client lands the beat in its own register, so a beat reaches its landing
+register three clocks after the pins.
+
+======================= ===== =====================================================================
+Port                    Dir   Meaning
+======================= ===== =====================================================================
+``wb_valid[3:0]``       in    per writer, with ``wb_urgent[3:0]`` and ``wb_addr[127:0]`` (32 bits each)
+``wb_ready[3:0]``       out   one clock for the writer whose burst was started
+``wd_pop[3:0]``         out   beat pop, ``wd_data[1023:0]`` and ``wd_pad[3:0]`` per writer
+``wr_resp[3:0]``        out   write response per writer, with ``wr_resp_ok[3:0]``
+``rq_valid[11:0]``      in    per client, with ``rq_addr[383:0]`` (32 bits each)
+``rq_ready[11:0]``      out   one clock for the granted client
+``bc_valid[3:0]``       out   a landed beat for channel ``c``, with ``bc_id[15:0]``, ``bc_data[1023:0]``,
+                              ``bc_ok[3:0]``, ``bc_last[3:0]`` (one field of each per channel)
+``fs_*``                      the AXI4 port of ``doc/interface.rst``; the burst attributes are constants
+======================= ===== =====================================================================
+
+Slip synchronizer
+-----------------
+
+Slot table
+^^^^^^^^^^
+
+``slot_clear`` clears ``slot_valid[s]``. ``slot_done`` with ``slot_done_ok`` sets it and stores the sequence number
+in ``slot_seq[16s+15:16s]``. A core reset clears every slot.
+
+Frame queue
+^^^^^^^^^^^
+
+Each confirmed frame is an entry with its top and bottom field (slot and sequence number) and its remaining hold
+in house fields. The occupancy is the sum of the holds. The queue has eight entries. An evaluation that unlocks
+empties the queue and stops it. Field events are taken one clock at a time, and a pending frame pulse is served
+first, so the answer to ``frame_pulse`` comes two clocks after it.
+
+============================= ================================================================================
+Event                         Action
+============================= ================================================================================
+``ev_confirm``                the frame enters with ``ev_hold`` (2 or 3). The queue starts when the occupancy
+                              reaches ``START`` + 2.
+``ev_confirm``, started, the  a hold of 3 enters as 2. A 2:2 frame is not entered. Either counts one
+occupancy above ``HIGH``      ``inc_slip_drop``. A full queue also drops the frame whole.
+frame pulse, started          the head frame is selected with film 1. With the occupancy below ``LOW`` its hold
+                              first grows by 1 (by 2 for 2:2) and ``inc_slip_repeat`` pulses. Then two house
+                              fields are consumed from the front, removing every frame whose hold reaches 0.
+frame pulse, started, empty   the frame of the previous pulse is selected again with film 1, one repeat.
+frame pulse, not started      the unlocked source with film 0, or black
+============================= ================================================================================
+
+The occupancy is compared with ``HIGH`` before the frame enters and with ``LOW`` before the pulse consumes, so a
+source and house reference at the same rate never slip at any house phase. A 3:2 source gives holds 2, 3, 2, 3,
+and five pulses show A, B, B, C, D.
+
+Unlocked source
+^^^^^^^^^^^^^^^
+
+Every evaluation (``ev_newest_seq``, ``ev_newest_slot``, ``ev_newest_bottom``) is compared with the field before
+it. When the sequence numbers are consecutive and the parities differ, the two fields become the unlocked pair. The
+pair is kept while its older field is among the newest eleven fields, because its slot can be rewritten after
+that. Without a pair the frame is black (``sel_black``, slots and sequence numbers 0).
+
+======================= ===== =====================================================================
+Port                    Dir   Meaning
+======================= ===== =====================================================================
+``cfg_slip_low[3:0]``   in    ``LOW``, ``HIGH`` (``cfg_slip_high``), ``START`` (``cfg_slip_start``)
+``slot_clear``          in    with ``slot_clear_id``; ``slot_done`` with ``slot_done_id``,
+                              ``slot_done_seq``, ``slot_done_ok``
+``slot_valid[11:0]``    out   with ``slot_seq[191:0]``, to ``luma_store`` and ``pairing_unit``
+``ev_valid``            in    with ``ev_locked``, ``ev_cadence``, ``ev_unlock``, ``ev_confirm``,
+                              ``ev_first_seq``, ``ev_first_slot``, ``ev_first_bottom``, ``ev_hold``,
+                              ``ev_newest_seq``, ``ev_newest_slot``, ``ev_newest_bottom``
+``frame_pulse``         in    from ``pairing_unit``
+``sel_valid``           out   with ``sel_top_slot``, ``sel_top_seq``, ``sel_bot_slot``,
+                              ``sel_bot_seq``, ``sel_film``, ``sel_black``
+``inc_slip_drop``       out   ``inc_slip_repeat``, and ``st_film`` (film flag of the last selection)
+======================= ===== =====================================================================
+
+Pairing unit
+------------
+
+Buffers
+^^^^^^^
+
+Output line ``L`` of a frame is held in macro 1 (``u_sram_a``, client 3c+1) for even ``L`` and macro 2
+(``u_sram_b``, client 3c+2) for odd ``L``, so macro 1 always holds top-field lines. A line has ``5 WIDTH / 16``
+words (600 at 1,920 pixels). Line word ``w`` holds bits ``64w+63:64w`` of the line's bit stream, beat ``b`` is words
+``4b`` to ``4b+3``, and word ``w`` is at macro address ``w`` below 480 and ``w - 480`` above. The last fifth of a
+1,920-pixel line (beats 120 to 149) thus overwrites words 0 to 119 after the output has read them.
+
+A buffer pass is the fill of one line into one macro. A pass starts at each frame pulse, once the selection is in
+and the macro is not being read, and after the output of the macro's line, for the line two further on. It takes the
+field's slot and sequence number from the selection and gets a new two-bit tag.
+
+Fetch
+^^^^^
+
+A pass issues two-beat reads in address order, one at a time, when both of its landing registers are free. The
+first 60 reads (beats 0 to 119) are issued as fast as they land. Read ``r`` of the last fifth is issued only once
+the output has read line words up to ``8(r - 59)``. A landed beat carries the tag of its read and is written into the
+macro as four words in the clocks that the output leaves free. The beat is discarded if its tag is not that of the
+current pass or it lies beyond the line (the padding beat of an odd count). A non-OKAY beat of the current pass
+stops the pass, and so does a failed slot check. The check (``slot_valid`` and ``slot_seq`` of the pass's slot)
+is registered in two stages and runs in every clock.
+
+Word validity is kept as two fill counts per pass, one for words below 480 and one for the last fifth. The beats of
+a pass land in address order, and a line turns black at its first missing word anyway, so a word is valid exactly
+when its index is below the count of its part. Two counts replace 480 flags and a 480-way selection per macro.
+
+Fill margin
+^^^^^^^^^^^
+
+One read takes its round trip through the store and the manager plus about ten clocks to write eight words and issue
+the next read. A pass for line ``L+1`` starts when line ``L-1`` has been sent, at least ``2.8 WIDTH`` clocks before
+request ``L+1``.
+
+=============================== ================= =================
+Figure                          1,920 pixels      256 pixels
+=============================== ================= =================
+reads before the request        60                10
+time available                  5,376 clocks      717 clocks
+time at a 40-clock round trip   3,000 clocks      500 clocks
+=============================== ================= =================
+
+The last fifth needs read ``r`` (60 to 74) by output clock ``1536 + 25.6 (r - 60)``. Its reads may start from
+output clock 26 and are spaced by the round trip, which leaves about 1,100 clocks of margin at a 40-clock round trip.
+Lines 0 and 1 of a frame are filled in parallel within the ``3.8 WIDTH`` clocks before the first request.
+
+Output pipeline
+^^^^^^^^^^^^^^^
+
+The request is sampled in clock 0. The sequencer issues the read of word 0 with the request and the read of word 1
+in the next clock, and then reads word ``a+2`` in the clock where pixel ``p`` is the last pixel that starts in word
+``a`` (nibble offset 44 or more). A pixel that starts at offset 48 or more also takes bits of the next word. The
+unpack stage holds two words, and the output register selects the pixel from them.
+
+======= ================================================================================
+Clock   Pixel 0
+======= ================================================================================
+0       ``vout_line_req`` registered at the port
+1       macro address register loaded with word 0
+2       macro access
+3       capture flops in ``sram_512x64``
+4       word 0 in the unpack register
+5       pixel 0 in the output register
+6       first pixel valid at the port
+======= ================================================================================
+
+Pixel ``p`` reaches the port in clock ``6 + p``. The output reads one word in 3.2 clocks, and the landing writes
+take the other 69% of the macro cycles. Each word read carries its validity from the fill counts, and a pixel whose
+word (or second word) is not valid starts black with ``vout_blank`` to the end of the line, with one
+``inc_black_line``.
+
+Black lines
+^^^^^^^^^^^
+
+A line is sent black with ``vout_film`` at 0 and ``vout_blank`` at 0 when the frame is black, when the request is
+beyond 2 x ``HEIGHT`` lines, and when the slot check of its pass has failed. A failed check also turns every later
+line black until the next frame pulse, and a check that fails while its own line is being sent does so from the
+next line on, the rest of that line being black with ``vout_blank`` where its words are missing. These lines are
+not counted in ``BLACK_LINES``, which counts missing data only. ``inc_read_error`` pulses for every non-OKAY beat of
+the two clients.
+
+======================= ===== =====================================================================
+Port                    Dir   Meaning
+======================= ===== =====================================================================
+``cfg_width[10:0]``     in    with ``cfg_height[9:0]`` and ``cfg_base[4:0]``
+``vout_frame_req``      in    channel port, registered; ``vout_line_req`` likewise
+``vout_valid``          out   channel port, registered, with ``vout_data[19:0]``, ``vout_film``, ``vout_blank``
+``frame_pulse``         out   the registered ``vout_frame_req``, to ``slip_sync``
+``sel_valid``           in    with the ``sel_*`` fields of ``slip_sync``
+``slot_valid[11:0]``    in    with ``slot_seq[191:0]``
+``rq_valid[1:0]``       out   bit 0 client 3c+1, bit 1 client 3c+2, with ``rq_addr[63:0]``
+``rq_ready[1:0]``       in    from ``fs_manager`` bits 3c+1 and 3c+2
+``bc_valid``            in    the channel's broadcast copy, with ``bc_id[3:0]``, ``bc_data[255:0]``, ``bc_ok``
+``inc_black_line``      out   and ``inc_read_error``
+======================= ===== =====================================================================

@@ -1,0 +1,397 @@
+module fs_manager (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic [3:0]    wb_valid,
+  input  logic [3:0]    wb_urgent,
+  input  logic [127:0]  wb_addr,
+  output logic [3:0]    wb_ready,
+  output logic [3:0]    wd_pop,
+  input  logic [1023:0] wd_data,
+  input  logic [3:0]    wd_pad,
+  output logic [3:0]    wr_resp,
+  output logic [3:0]    wr_resp_ok,
+
+  input  logic [11:0]   rq_valid,
+  input  logic [383:0]  rq_addr,
+  output logic [11:0]   rq_ready,
+  output logic [3:0]    bc_valid,
+  output logic [15:0]   bc_id,
+  output logic [1023:0] bc_data,
+  output logic [3:0]    bc_ok,
+  output logic [3:0]    bc_last,
+
+  output logic          fs_awvalid,
+  input  logic          fs_awready,
+  output logic [1:0]    fs_awid,
+  output logic [31:0]   fs_awaddr,
+  output logic [7:0]    fs_awlen,
+  output logic [2:0]    fs_awsize,
+  output logic [1:0]    fs_awburst,
+  output logic          fs_wvalid,
+  input  logic          fs_wready,
+  output logic [255:0]  fs_wdata,
+  output logic [31:0]   fs_wstrb,
+  output logic          fs_wlast,
+  input  logic          fs_bvalid,
+  output logic          fs_bready,
+  input  logic [1:0]    fs_bid,
+  input  logic [1:0]    fs_bresp,
+  output logic          fs_arvalid,
+  input  logic          fs_arready,
+  output logic [3:0]    fs_arid,
+  output logic [31:0]   fs_araddr,
+  output logic [7:0]    fs_arlen,
+  output logic [2:0]    fs_arsize,
+  output logic [1:0]    fs_arburst,
+  input  logic          fs_rvalid,
+  output logic          fs_rready,
+  input  logic [3:0]    fs_rid,
+  input  logic [255:0]  fs_rdata,
+  input  logic [1:0]    fs_rresp,
+  input  logic          fs_rlast
+);
+
+  localparam int W_CREDITS = 3;
+
+  assign fs_awlen = 8'd3;
+  assign fs_awsize = 3'd5;
+  assign fs_awburst = 2'd1;
+  assign fs_arlen = 8'd1;
+  assign fs_arsize = 3'd5;
+  assign fs_arburst = 2'd1;
+
+  // rotating priority pick, one-hot result
+  function automatic logic [3:0] pick4(input logic [3:0] request, input logic [3:0] last);
+    logic [3:0] above;
+    logic [3:0] masked;
+    logic [3:0] result;
+    above = '0;
+    for (int i = 0; i < 4; i++)
+      if (last[i])
+        above = ~((4'd2 << i) - 4'd1);
+    masked = request & above;
+    result = '0;
+    for (int i = 3; i >= 0; i--)
+      if (masked[i])
+        result = 4'd1 << i;
+    if (masked == '0)
+      for (int i = 3; i >= 0; i--)
+        if (request[i])
+          result = 4'd1 << i;
+    return result;
+  endfunction
+
+  function automatic logic [11:0] pick12(input logic [11:0] request, input logic [11:0] last);
+    logic [11:0] above;
+    logic [11:0] masked;
+    logic [11:0] result;
+    above = '0;
+    for (int i = 0; i < 12; i++)
+      if (last[i])
+        above = ~((12'd2 << i) - 12'd1);
+    masked = request & above;
+    result = '0;
+    for (int i = 11; i >= 0; i--)
+      if (masked[i])
+        result = 12'd1 << i;
+    if (masked == '0)
+      for (int i = 11; i >= 0; i--)
+        if (request[i])
+          result = 12'd1 << i;
+    return result;
+  endfunction
+
+  // write arbiter
+  logic [3:0] write_last;
+  logic [3:0] write_request;
+  logic [3:0] write_urgent;
+  logic [3:0] write_grant;
+  logic       write_start;
+  logic [1:0] burst_writer;
+  logic       burst_open;
+  logic       burst_address_done;
+  logic [2:0] pops_left;
+  logic       aw_taken;
+  logic [2:0] w_outstanding;
+  logic       w_taken;
+  logic       pop_now;
+  logic [1:0] pop_count;
+
+  assign write_request = wb_valid & ~wb_ready;
+  assign write_urgent = write_request & wb_urgent;
+  assign write_grant = pick4((write_urgent != '0) ? write_urgent : write_request, write_last);
+  assign write_start = !burst_open && !fs_awvalid && (write_request != '0);
+
+  function automatic logic [1:0] index4(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int i = 0; i < 4; i++)
+      if (onehot[i])
+        index = 2'(i);
+    return index;
+  endfunction
+
+  function automatic logic [3:0] index12(input logic [11:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 12; i++)
+      if (onehot[i])
+        index = 4'(i);
+    return index;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= 4'b1000;
+      wb_ready <= '0;
+      burst_writer <= '0;
+      burst_open <= 1'b0;
+      fs_awvalid <= 1'b0;
+      fs_awid <= '0;
+      fs_awaddr <= '0;
+      aw_taken <= 1'b0;
+    end else begin
+      wb_ready <= '0;
+      aw_taken <= fs_awvalid && fs_awready;
+
+      if (write_start) begin
+        write_last <= write_grant;
+        wb_ready <= write_grant;
+        burst_writer <= index4(write_grant);
+        burst_open <= 1'b1;
+        fs_awvalid <= 1'b1;
+        fs_awid <= index4(write_grant);
+        fs_awaddr <= wb_addr[32*index4(write_grant) +: 32];
+      end else begin
+        if (fs_awready)
+          fs_awvalid <= 1'b0;
+        if (pop_now && pops_left == 3'd1)
+          burst_open <= 1'b0;
+      end
+    end
+  end
+
+  // W beats wait for their own address, because the store may reject data that leads it
+
+  assign pop_now = burst_open && burst_address_done && (pops_left != '0)
+                   && ((w_outstanding - {2'b0, w_taken}) < 3'(W_CREDITS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_address_done <= 1'b0;
+      pops_left <= '0;
+      wd_pop <= '0;
+      pop_count <= '0;
+      w_outstanding <= '0;
+      w_taken <= 1'b0;
+    end else begin
+      wd_pop <= '0;
+      w_taken <= fs_wvalid && fs_wready;
+      w_outstanding <= w_outstanding + {2'b0, pop_now} - {2'b0, w_taken};
+
+      if (write_start) begin
+        burst_address_done <= 1'b0;
+        pops_left <= 3'd4;
+      end else begin
+        if (aw_taken)
+          burst_address_done <= 1'b1;
+        if (pop_now) begin
+          pops_left <= pops_left - 3'd1;
+          wd_pop[burst_writer] <= 1'b1;
+        end
+      end
+
+      if (wd_pop != '0)
+        pop_count <= pop_count + 2'd1;
+    end
+  end
+
+  // W output slice
+  logic [255:0] beat_data;
+  logic         beat_pad;
+  logic         beat_valid;
+  logic [1:0]   pop_writer;
+  logic         w_load;
+
+  logic [255:0] wq_data [2];
+  logic         wq_pad [2];
+  logic         wq_last [2];
+  logic [1:0]   wq_count;
+  logic         wq_head;
+  logic         wq_push;
+  logic         wq_tail;
+
+  assign pop_writer = index4(wd_pop);
+  assign beat_valid = wd_pop != '0;
+  assign beat_data = wd_data[256*pop_writer +: 256];
+  assign beat_pad = wd_pad[pop_writer];
+  assign w_load = !fs_wvalid || fs_wready;
+  assign wq_push = beat_valid && !(w_load && wq_count == '0);
+  assign wq_tail = wq_head ^ wq_count[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_wvalid <= 1'b0;
+      fs_wstrb <= '0;
+      fs_wlast <= 1'b0;
+      wq_count <= '0;
+      wq_head <= 1'b0;
+    end else begin
+      if (w_load) begin
+        if (wq_count != '0) begin
+          fs_wvalid <= 1'b1;
+          fs_wstrb <= {32{!wq_pad[wq_head]}};
+          fs_wlast <= wq_last[wq_head];
+        end else if (beat_valid) begin
+          fs_wvalid <= 1'b1;
+          fs_wstrb <= {32{!beat_pad}};
+          fs_wlast <= pop_count == 2'd3;
+        end else begin
+          fs_wvalid <= 1'b0;
+        end
+      end
+
+      if (w_load && wq_count != '0)
+        wq_head <= !wq_head;
+      wq_count <= wq_count + {1'b0, wq_push} - {1'b0, w_load && wq_count != '0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      if (wq_count != '0)
+        fs_wdata <= wq_data[wq_head];
+      else if (beat_valid)
+        fs_wdata <= beat_data;
+    end
+
+    if (wq_push) begin
+      wq_data[wq_tail] <= beat_data;
+      wq_pad[wq_tail] <= beat_pad;
+      wq_last[wq_tail] <= pop_count == 2'd3;
+    end
+  end
+
+  // write responses
+  logic       b_valid;
+  logic [1:0] b_id;
+  logic [1:0] b_resp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_bready <= 1'b0;
+      b_valid <= 1'b0;
+      b_id <= '0;
+      b_resp <= '0;
+      wr_resp <= '0;
+      wr_resp_ok <= '0;
+    end else begin
+      fs_bready <= 1'b1;
+      b_valid <= fs_bvalid && fs_bready;
+      b_id <= fs_bid;
+      b_resp <= fs_bresp;
+      wr_resp <= '0;
+      if (b_valid)
+        wr_resp[b_id] <= 1'b1;
+      wr_resp_ok <= {4{b_resp == 2'b00}};
+    end
+  end
+
+  // read arbiter
+  logic [11:0] read_last;
+  logic [11:0] read_request;
+  logic [11:0] read_grant;
+
+  assign read_request = rq_valid & ~rq_ready;
+  assign read_grant = pick12(read_request, read_last);
+
+  // the grant is registered in rq_ready and the address is taken from it one clock later
+  logic [31:0] read_address;
+
+  always_comb begin
+    read_address = '0;
+    for (int i = 0; i < 12; i++)
+      if (rq_ready[i])
+        read_address = read_address | rq_addr[32*i +: 32];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last <= 12'h800;
+      rq_ready <= '0;
+      fs_arvalid <= 1'b0;
+      fs_arid <= '0;
+      fs_araddr <= '0;
+    end else begin
+      rq_ready <= '0;
+      if (!fs_arvalid && rq_ready == '0 && read_request != '0) begin
+        read_last <= read_grant;
+        rq_ready <= read_grant;
+      end
+
+      if (rq_ready != '0) begin
+        fs_arvalid <= 1'b1;
+        fs_arid <= index12(rq_ready);
+        fs_araddr <= read_address;
+      end else if (fs_arready) begin
+        fs_arvalid <= 1'b0;
+      end
+    end
+  end
+
+  // read data: port register, then one regional copy for each channel
+  logic         r_valid;
+  logic [3:0]   r_id;
+  logic [255:0] r_data;
+  logic [1:0]   r_resp;
+  logic         r_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_rready <= 1'b0;
+      r_valid <= 1'b0;
+      r_id <= '0;
+      r_resp <= '0;
+      r_last <= 1'b0;
+    end else begin
+      fs_rready <= 1'b1;
+      r_valid <= fs_rvalid && fs_rready;
+      r_id <= fs_rid;
+      r_resp <= fs_rresp;
+      r_last <= fs_rlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_data <= fs_rdata;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_region
+    logic hit;
+
+    assign hit = r_valid && (r_id == 4'(3 * c) || r_id == 4'(3 * c + 1) || r_id == 4'(3 * c + 2));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bc_valid[c] <= 1'b0;
+        bc_id[4*c +: 4] <= '0;
+        bc_ok[c] <= 1'b0;
+        bc_last[c] <= 1'b0;
+      end else begin
+        bc_valid[c] <= hit;
+        if (hit) begin
+          bc_id[4*c +: 4] <= r_id;
+          bc_ok[c] <= r_resp == 2'b00;
+          bc_last[c] <= r_last;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit)
+        bc_data[256*c +: 256] <= r_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,338 @@
+module slip_sync (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   cfg_slip_low,
+  input  logic [3:0]   cfg_slip_high,
+  input  logic [3:0]   cfg_slip_start,
+
+  input  logic         slot_clear,
+  input  logic [3:0]   slot_clear_id,
+  input  logic         slot_done,
+  input  logic [3:0]   slot_done_id,
+  input  logic [15:0]  slot_done_seq,
+  input  logic         slot_done_ok,
+  output logic [11:0]  slot_valid,
+  output logic [191:0] slot_seq,
+
+  input  logic         ev_valid,
+  input  logic         ev_locked,
+  input  logic [1:0]   ev_cadence,
+  input  logic         ev_unlock,
+  input  logic         ev_confirm,
+  input  logic [15:0]  ev_first_seq,
+  input  logic [3:0]   ev_first_slot,
+  input  logic         ev_first_bottom,
+  input  logic [1:0]   ev_hold,
+  input  logic [15:0]  ev_newest_seq,
+  input  logic [3:0]   ev_newest_slot,
+  input  logic         ev_newest_bottom,
+
+  input  logic         frame_pulse,
+  output logic         sel_valid,
+  output logic [3:0]   sel_top_slot,
+  output logic [15:0]  sel_top_seq,
+  output logic [3:0]   sel_bot_slot,
+  output logic [15:0]  sel_bot_seq,
+  output logic         sel_film,
+  output logic         sel_black,
+
+  output logic         inc_slip_drop,
+  output logic         inc_slip_repeat,
+  output logic         st_film
+);
+
+  localparam int DEPTH = 8;
+  localparam logic [1:0] CADENCE_22 = 2'd2;
+
+  // slot table
+  for (genvar s = 0; s < 12; s++) begin : g_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[s] <= 1'b0;
+        slot_seq[16*s +: 16] <= '0;
+      end else if (slot_clear && slot_clear_id == 4'(s)) begin
+        slot_valid[s] <= 1'b0;
+      end else if (slot_done && slot_done_id == 4'(s) && slot_done_ok) begin
+        slot_valid[s] <= 1'b1;
+        slot_seq[16*s +: 16] <= slot_done_seq;
+      end
+    end
+  end
+
+  // field events wait while a frame pulse is served
+  logic        event_pending;
+  logic        event_locked;
+  logic [1:0]  event_cadence;
+  logic        event_unlock;
+  logic        event_confirm;
+  logic [15:0] event_first_seq;
+  logic [3:0]  event_first_slot;
+  logic        event_first_bottom;
+  logic [1:0]  event_hold;
+  logic [15:0] event_newest_seq;
+  logic [3:0]  event_newest_slot;
+  logic        event_newest_bottom;
+  logic        pulse_pending;
+  logic        serve_pulse;
+  logic        serve_event;
+
+  assign serve_pulse = pulse_pending;
+  assign serve_event = event_pending && !pulse_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_pending <= 1'b0;
+      event_pending <= 1'b0;
+      event_locked <= 1'b0;
+      event_cadence <= '0;
+      event_unlock <= 1'b0;
+      event_confirm <= 1'b0;
+      event_first_seq <= '0;
+      event_first_slot <= '0;
+      event_first_bottom <= 1'b0;
+      event_hold <= '0;
+      event_newest_seq <= '0;
+      event_newest_slot <= '0;
+      event_newest_bottom <= 1'b0;
+    end else begin
+      if (frame_pulse)
+        pulse_pending <= 1'b1;
+      else if (serve_pulse)
+        pulse_pending <= 1'b0;
+
+      if (ev_valid) begin
+        event_pending <= 1'b1;
+        event_locked <= ev_locked;
+        event_cadence <= ev_cadence;
+        event_unlock <= ev_unlock;
+        event_confirm <= ev_confirm;
+        event_first_seq <= ev_first_seq;
+        event_first_slot <= ev_first_slot;
+        event_first_bottom <= ev_first_bottom;
+        event_hold <= ev_hold;
+        event_newest_seq <= ev_newest_seq;
+        event_newest_slot <= ev_newest_slot;
+        event_newest_bottom <= ev_newest_bottom;
+      end else if (serve_event) begin
+        event_pending <= 1'b0;
+      end
+    end
+  end
+
+  // unlocked source: newest pair of consecutive fields of opposite parity
+  logic        newest_known;
+  logic [15:0] newest_seq;
+  logic [3:0]  newest_slot;
+  logic        newest_bottom;
+  logic        pair_valid;
+  logic [3:0]  pair_age;
+  logic [3:0]  pair_top_slot;
+  logic [15:0] pair_top_seq;
+  logic [3:0]  pair_bot_slot;
+  logic [15:0] pair_bot_seq;
+  logic        pair_forms;
+
+  assign pair_forms = newest_known && event_newest_seq == newest_seq + 16'd1
+                      && event_newest_bottom != newest_bottom;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_known <= 1'b0;
+      newest_seq <= '0;
+      newest_slot <= '0;
+      newest_bottom <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_age <= '0;
+      pair_top_slot <= '0;
+      pair_top_seq <= '0;
+      pair_bot_slot <= '0;
+      pair_bot_seq <= '0;
+    end else if (serve_event) begin
+      newest_known <= 1'b1;
+      newest_seq <= event_newest_seq;
+      newest_slot <= event_newest_slot;
+      newest_bottom <= event_newest_bottom;
+      if (pair_forms) begin
+        pair_valid <= 1'b1;
+        pair_age <= 4'd1;
+        pair_top_slot <= event_newest_bottom ? newest_slot : event_newest_slot;
+        pair_top_seq <= event_newest_bottom ? newest_seq : event_newest_seq;
+        pair_bot_slot <= event_newest_bottom ? event_newest_slot : newest_slot;
+        pair_bot_seq <= event_newest_bottom ? event_newest_seq : newest_seq;
+      end else if (pair_valid) begin
+        // the pair's older field must stay among the newest eleven
+        pair_age <= pair_age + 4'd1;
+        if (pair_age == 4'd10)
+          pair_valid <= 1'b0;
+      end
+    end
+  end
+
+  // frame queue
+  logic [3:0]  queue_top_slot [DEPTH];
+  logic [15:0] queue_top_seq [DEPTH];
+  logic [3:0]  queue_bot_slot [DEPTH];
+  logic [15:0] queue_bot_seq [DEPTH];
+  logic [1:0]  queue_hold [DEPTH];
+  logic [2:0]  head;
+  logic [3:0]  count;
+  logic [4:0]  occupancy;
+  logic        started;
+  logic        cadence_22;
+
+  logic        last_valid;
+  logic [3:0]  last_top_slot;
+  logic [15:0] last_top_seq;
+  logic [3:0]  last_bot_slot;
+  logic [15:0] last_bot_seq;
+
+  logic [2:0]  tail;
+  logic [2:0]  second;
+  logic        grow_one;
+  logic        grow_two;
+  logic [2:0]  head_hold;
+  logic [5:0]  grown;
+  logic        over_high;
+  logic        shorten;
+  logic        drop_whole;
+  logic [1:0]  entry_hold;
+  logic [5:0]  filled;
+
+  assign tail = head + count[2:0];
+  assign second = head + 3'd1;
+
+  assign grow_one = started && count != '0 && occupancy < {1'b0, cfg_slip_low} && !cadence_22;
+  assign grow_two = started && count != '0 && occupancy < {1'b0, cfg_slip_low} && cadence_22;
+  assign head_hold = {1'b0, queue_hold[head]} + {1'b0, grow_two, grow_one};
+  assign grown = {1'b0, occupancy} + {4'b0, grow_two, grow_one};
+
+  assign over_high = started && occupancy > {1'b0, cfg_slip_high};
+  assign shorten = over_high && event_hold == 2'd3;
+  assign drop_whole = (over_high && !shorten && cadence_22) || count == 4'(DEPTH);
+  assign entry_hold = shorten ? 2'd2 : event_hold;
+  assign filled = {1'b0, occupancy} + {4'b0, entry_hold};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      count <= '0;
+      occupancy <= '0;
+      started <= 1'b0;
+      cadence_22 <= 1'b0;
+      last_valid <= 1'b0;
+      last_top_slot <= '0;
+      last_top_seq <= '0;
+      last_bot_slot <= '0;
+      last_bot_seq <= '0;
+      sel_valid <= 1'b0;
+      sel_top_slot <= '0;
+      sel_top_seq <= '0;
+      sel_bot_slot <= '0;
+      sel_bot_seq <= '0;
+      sel_film <= 1'b0;
+      sel_black <= 1'b1;
+      st_film <= 1'b0;
+      inc_slip_drop <= 1'b0;
+      inc_slip_repeat <= 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_top_slot[i] <= '0;
+        queue_top_seq[i] <= '0;
+        queue_bot_slot[i] <= '0;
+        queue_bot_seq[i] <= '0;
+        queue_hold[i] <= '0;
+      end
+    end else begin
+      sel_valid <= 1'b0;
+      inc_slip_drop <= 1'b0;
+      inc_slip_repeat <= 1'b0;
+
+      if (serve_pulse) begin
+        sel_valid <= 1'b1;
+        if (started && count != '0) begin
+          sel_top_slot <= queue_top_slot[head];
+          sel_top_seq <= queue_top_seq[head];
+          sel_bot_slot <= queue_bot_slot[head];
+          sel_bot_seq <= queue_bot_seq[head];
+          sel_film <= 1'b1;
+          sel_black <= 1'b0;
+          st_film <= 1'b1;
+          inc_slip_repeat <= grow_one || grow_two;
+          last_valid <= 1'b1;
+          last_top_slot <= queue_top_slot[head];
+          last_top_seq <= queue_top_seq[head];
+          last_bot_slot <= queue_bot_slot[head];
+          last_bot_seq <= queue_bot_seq[head];
+
+          // consume two house fields from the front
+          occupancy <= grown >= 6'd2 ? 5'(grown - 6'd2) : '0;
+          if (head_hold > 3'd2) begin
+            queue_hold[head] <= 2'(head_hold - 3'd2);
+          end else if (head_hold == 3'd2) begin
+            head <= head + 3'd1;
+            count <= count - 4'd1;
+          end else if (count >= 4'd2 && queue_hold[second] != 2'd1) begin
+            queue_hold[second] <= queue_hold[second] - 2'd1;
+            head <= head + 3'd1;
+            count <= count - 4'd1;
+          end else if (count >= 4'd2) begin
+            head <= head + 3'd2;
+            count <= count - 4'd2;
+          end else begin
+            head <= head + 3'd1;
+            count <= count - 4'd1;
+          end
+        end else if (started && last_valid) begin
+          sel_top_slot <= last_top_slot;
+          sel_top_seq <= last_top_seq;
+          sel_bot_slot <= last_bot_slot;
+          sel_bot_seq <= last_bot_seq;
+          sel_film <= 1'b1;
+          sel_black <= 1'b0;
+          st_film <= 1'b1;
+          inc_slip_repeat <= 1'b1;
+        end else if (pair_valid) begin
+          sel_top_slot <= pair_top_slot;
+          sel_top_seq <= pair_top_seq;
+          sel_bot_slot <= pair_bot_slot;
+          sel_bot_seq <= pair_bot_seq;
+          sel_film <= 1'b0;
+          sel_black <= 1'b0;
+          st_film <= 1'b0;
+        end else begin
+          sel_top_slot <= '0;
+          sel_top_seq <= '0;
+          sel_bot_slot <= '0;
+          sel_bot_seq <= '0;
+          sel_film <= 1'b0;
+          sel_black <= 1'b1;
+          st_film <= 1'b0;
+        end
+      end else if (serve_event) begin
+        if (event_locked)
+          cadence_22 <= event_cadence == CADENCE_22;
+
+        if (event_unlock) begin
+          head <= '0;
+          count <= '0;
+          occupancy <= '0;
+          started <= 1'b0;
+          last_valid <= 1'b0;
+        end else if (event_confirm) begin
+          inc_slip_drop <= shorten || drop_whole;
+          if (!drop_whole) begin
+            queue_top_slot[tail] <= event_first_bottom ? event_newest_slot : event_first_slot;
+            queue_top_seq[tail] <= event_first_bottom ? event_newest_seq : event_first_seq;
+            queue_bot_slot[tail] <= event_first_bottom ? event_first_slot : event_newest_slot;
+            queue_bot_seq[tail] <= event_first_bottom ? event_first_seq : event_newest_seq;
+            queue_hold[tail] <= entry_hold;
+            count <= count + 4'd1;
+            occupancy <= 5'(filled);
+            if (!started && filled >= {2'b0, cfg_slip_start} + 6'd2)
+              started <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

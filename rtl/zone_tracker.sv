@@ -1,0 +1,127 @@
+module zone_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] cfg_motion_min,
+  input  logic [15:0] cfg_comb_min,
+  input  logic        zone_start,
+  input  logic        zone_end,
+  input  logic        change_inc,
+  input  logic        comb_inc,
+  output logic [16:0] consistent,
+  output logic        moving,
+  output logic        video,
+  output logic        video_before,
+  output logic        newest_d,
+  output logic        newest_k
+);
+
+  localparam int HYPOTHESES = 17;
+  localparam int WINDOW = 10;
+
+  // role of position p: 0 new frame, 1 second field, 2 repeated field
+  function automatic logic [1:0] role(input int hypothesis, input int distance);
+    int cycle;
+    int position;
+    logic [1:0] roles [10];
+    roles = '{2'd0, 2'd1, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1};
+    if (hypothesis < 5) begin
+      cycle = 5;
+      position = hypothesis;
+    end else if (hypothesis < 7) begin
+      cycle = 2;
+      position = hypothesis - 5;
+    end else begin
+      cycle = 10;
+      position = hypothesis - 7;
+    end
+    position = (position - distance + 10 * cycle) % cycle;
+    return roles[position];
+  endfunction
+
+  function automatic logic [WINDOW-1:0] role_mask(input int hypothesis, input logic [1:0] wanted);
+    logic [WINDOW-1:0] mask;
+    for (int j = 0; j < WINDOW; j++) begin
+      mask[j] = (role(hypothesis, j) == wanted);
+    end
+    return mask;
+  endfunction
+
+  logic [17:0] changed_count;
+  logic [17:0] comb_count;
+  logic        end_d1;
+  logic        d_new;
+  logic        k_new;
+  logic [WINDOW-1:0] d_history;
+  logic [WINDOW-1:0] k_history;
+  logic        window_video;
+
+  // field counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      changed_count <= '0;
+      comb_count <= '0;
+    end else if (zone_start) begin
+      changed_count <= {17'd0, change_inc};
+      comb_count <= {17'd0, comb_inc};
+    end else begin
+      if (change_inc) begin
+        changed_count <= changed_count + 18'd1;
+      end
+      if (comb_inc) begin
+        comb_count <= comb_count + 18'd1;
+      end
+    end
+  end
+
+  // field bits from the frozen counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_d1 <= 1'b0;
+      d_new <= 1'b0;
+      k_new <= 1'b0;
+    end else begin
+      end_d1 <= zone_end;
+      if (zone_end) begin
+        d_new <= changed_count >= {2'b00, cfg_motion_min};
+        k_new <= comb_count >= {2'b00, cfg_comb_min};
+      end
+    end
+  end
+
+  // every field of the window with d also has k
+  function automatic logic follows_video(input logic [WINDOW-1:0] d, input logic [WINDOW-1:0] k);
+    return (|d) & ~|(d & ~k);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_history <= '0;
+      k_history <= '0;
+      video_before <= 1'b0;
+    end else if (end_d1) begin
+      d_history <= {d_history[WINDOW-2:0], d_new};
+      k_history <= {k_history[WINDOW-2:0], k_new};
+      video_before <= window_video;
+    end
+  end
+
+  assign window_video = follows_video(d_history, k_history);
+  assign newest_d = d_history[0];
+  assign newest_k = k_history[0];
+
+  // window flags and hypothesis consistency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moving <= 1'b0;
+      video <= 1'b0;
+      consistent <= '1;
+    end else begin
+      moving <= |d_history;
+      video <= window_video;
+      for (int h = 0; h < HYPOTHESES; h++) begin
+        consistent[h] <= ~|(role_mask(h, 2'd1) & k_history) & ~|(role_mask(h, 2'd2) & d_history);
+      end
+    end
+  end
+
+endmodule
