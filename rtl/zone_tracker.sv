@@ -38,13 +38,19 @@ module zone_tracker (
     return roles[position];
   endfunction
 
-  function automatic logic [WINDOW-1:0] role_mask(input int hypothesis, input logic [1:0] wanted);
-    logic [WINDOW-1:0] mask;
-    for (int j = 0; j < WINDOW; j++) begin
-      mask[j] = (role(hypothesis, j) == wanted);
+  function automatic logic [HYPOTHESES-1:0][WINDOW-1:0] role_masks(input logic [1:0] wanted);
+    logic [HYPOTHESES-1:0][WINDOW-1:0] masks;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      for (int j = 0; j < WINDOW; j++) begin
+        masks[h][j] = (role(h, j) == wanted);
+      end
     end
-    return mask;
+    return masks;
   endfunction
+
+  // fixed by the cadence tables, so they are constants
+  localparam logic [HYPOTHESES-1:0][WINDOW-1:0] SECOND_MASKS = role_masks(2'd1);
+  localparam logic [HYPOTHESES-1:0][WINDOW-1:0] REPEAT_MASKS = role_masks(2'd2);
 
   logic [17:0] changed_count;
   logic [17:0] comb_count;
@@ -119,7 +125,7 @@ module zone_tracker (
       moving <= |d_history;
       video <= window_video;
       for (int h = 0; h < HYPOTHESES; h++) begin
-        consistent[h] <= ~|(role_mask(h, 2'd1) & k_history) & ~|(role_mask(h, 2'd2) & d_history);
+        consistent[h] <= ~|(SECOND_MASKS[h] & k_history) & ~|(REPEAT_MASKS[h] & d_history);
       end
     end
   end
