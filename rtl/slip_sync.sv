@@ -122,6 +122,7 @@ module slip_sync (
   // unlocked source: newest pair of consecutive fields of opposite parity
   logic        newest_known;
   logic [15:0] newest_seq;
+  logic [15:0] newest_seq_next;
   logic [3:0]  newest_slot;
   logic        newest_bottom;
   logic        pair_valid;
@@ -132,13 +133,15 @@ module slip_sync (
   logic [15:0] pair_bot_seq;
   logic        pair_forms;
 
-  assign pair_forms = newest_known && event_newest_seq == newest_seq + 16'd1
+  // the successor is stored with the field, so the compare holds no adder
+  assign pair_forms = newest_known && event_newest_seq == newest_seq_next
                       && event_newest_bottom != newest_bottom;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_known <= 1'b0;
       newest_seq <= '0;
+      newest_seq_next <= '0;
       newest_slot <= '0;
       newest_bottom <= 1'b0;
       pair_valid <= 1'b0;
@@ -150,6 +153,7 @@ module slip_sync (
     end else if (serve_event) begin
       newest_known <= 1'b1;
       newest_seq <= event_newest_seq;
+      newest_seq_next <= event_newest_seq + 16'd1;
       newest_slot <= event_newest_slot;
       newest_bottom <= event_newest_bottom;
       if (pair_forms) begin
