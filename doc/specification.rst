@@ -151,7 +151,8 @@ Frame store traffic
 
 At 1080i59.94 a channel writes 13.8 bits a clock, reads 7.9 for the statistics and up to 9.9 for the output, which
 for four channels is 126 of the 256 bits a clock that the port moves. Each writer's FIFO holds 12 beats (three
-bursts) shared by the two planes, about 230 clocks of active pixels at the standard's rate. A longer stall of the write channel drops whole bursts, and the
+bursts) shared by the two planes, which rides out a stall of the write channel of 96 clocks at the standard's
+pixel rate. A longer stall of the write channel drops whole bursts, and the
 field's slot stays invalid.
 
 Resets

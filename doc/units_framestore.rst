@@ -15,32 +15,55 @@ Packing
 ^^^^^^^
 
 The pixel plane holds pixel ``p`` of a line at bits ``20p+19:20p`` of the line's bit stream, and beat ``b`` is bits
-``256b+255:256b``. A 20-bit pixel starts at nibble ``5x mod 64`` of its beat (``x`` counted from the line start), so
-the nibble offset is taken from ``px_x[5:0]`` and each beat bit has five possible sources. A beat is complete when
-the offset of the current pixel is 59 or more, and the part of that pixel beyond bit 255 is written into the low
-bits of the assembly register for the next beat in the same clock. The luma plane takes byte ``px_x[4:0]`` and
-completes at byte 31. ``WIDTH`` is a multiple of 64, so both planes end a line on a beat boundary, and the last
-pixel of a line completes a beat in each plane.
+``256b+255:256b``. Pixel ``x`` of a 64-pixel group starts at nibble ``o = 5x mod 64`` of beat ``m = 5x div 64``
+of the group, both taken from ``px_x[5:0]``, and covers nibbles ``o`` to ``o+4``. A beat is complete when ``o`` is
+59 or more. Nibbles beyond 63 (``o`` of 60 or more) carry into nibbles 0 to 3 of the next beat. Because 64 is one
+less than a multiple of 5, nibble ``n`` of beat ``m`` always holds pixel nibble ``(n - m) mod 5``, and a carry
+nibble holds pixel nibble ``(n - m - 1) mod 5``. The pixel is therefore rotated once by ``m``, and each nibble of
+the assembly register selects between its rotated nibble and its own value, which leaves a five-way choice only
+in front of the 20 rotation outputs. The complete beat is the register with the current pixel merged into nibbles
+59 to 63, and it is written in the clock of its last pixel.
+
+The luma plane is a 256-bit shift register that takes ``px_luma`` at the top on every pixel. At byte
+``px_x[4:0]`` = 31 it holds the whole beat, and that beat is written in the next clock, when the last byte is in
+the register. The pixel after a luma completion begins a luma beat and never completes a pixel beat, so the two
+planes never write in the same clock and share one write bus. ``WIDTH`` is a multiple of 64, so both planes end a
+line on a beat boundary, and the last pixel of a line completes a beat in each plane.
 
 Burst slots
 ^^^^^^^^^^^
 
-The 16-beat FIFO is four burst slots of four beats, shared by the two planes. A plane takes the lowest free slot
-when the first beat of a burst completes and writes the following beats of the burst into it. A burst closes after
-its fourth beat, or at the end of the line, where the remaining beats of the slot are marked as padding. Closed
-bursts enter a four-entry queue in the order they close, and the manager takes them in that order. A slot is free
-again after its fourth beat has been popped.
+The 12-beat FIFO is three burst slots of four beats, shared by the two planes. A plane takes the lowest free slot
+when the first beat of a burst completes and writes the following beats of the burst into it. Each slot is a
+four-beat shift register. A written beat enters at the top and the others move down one place, so after four
+shifts the first beat of the burst is at the bottom. A burst closes after its fourth beat, or at the end of the
+line, where the slot is shifted once for each missing beat in the following clocks and the missing beats are
+marked as padding. Closed bursts enter a four-entry queue in the order they close, and the manager takes them in
+that order.
 
-A fixed split fails early. With one burst for the luma plane, a closed luma burst must be popped within the 32
-clocks to its next beat, so any stall of the W channel over 32 clocks drops luma. The shared slots hold an open
-burst of each plane and two closed ones. From a stall at the start of a line, at one pixel a clock, pixel bursts
-open at clocks 13, 64 and 115, the luma burst closes at 128, and the next luma burst finds no slot at 160. The pool
-thus covers about 150 clocks of a stopped W channel.
+The output register ``wd_data`` is loaded from the bottom of the slot that holds the next beat, and that slot
+shifts in the same clock. A load happens when the register is empty or is popped, so the read side selects among
+three beats. A slot is free again when its fourth beat has moved into ``wd_data``. During a stall of the W channel
+the manager still pops three beats into its W path, so the stalled burst gives its slot back.
+
+The slots, the luma shift register and ``wd_data`` load through ``clock_gate`` instances, one for each slot and
+one each for the other two, because an enable multiplexer on each of these 3,584 registers would double the cell
+count. The gates' ``test_en`` inputs are tied low in the RTL, and scan stitching connects them to ``scan_en``.
 
 When a burst starts and no slot is free, the whole burst is dropped: its beats are discarded up to the next burst
-start, ``inc_dropped_burst`` pulses, and the field is marked bad. ``wb_urgent`` is set while more than 8 beats are
-held (written beats of open and closed slots, less the beats popped). A line that restarts (``px_sol``) while a
-burst is open gives that slot back and marks the field bad. ``fld_abort`` gives the open slots back.
+start, ``inc_dropped_burst`` pulses, and the field is marked bad. ``wb_urgent`` is set while two or more closed
+bursts hold beats in the FIFO (more than half of its 12 beats). A line that restarts (``px_sol``) while a burst is
+open gives that slot back and marks the field bad. ``fld_abort`` gives the open slots back.
+
+Stall margin
+^^^^^^^^^^^^
+
+Every 256 pixels, and at every line end, both planes close a burst in the same clock. At the standard's rate of
+one pixel per 1.944 clocks the next pixel burst then opens after 25 clocks, the next luma burst after 62 and the
+pixel burst after that after 124. A W stall that starts at the double close is survived until the third of these
+starts, less the time that the two closed bursts take to leave once the W channel runs again. A W stall of up to
+96 clocks is ridden out without a drop at any phase of the line. A stall of 98 clocks starting just after a line
+end drops a burst.
 
 Burst addresses
 ^^^^^^^^^^^^^^^
@@ -55,11 +78,13 @@ luma, burst ``j``       ``{cfg_base, slot, y, 2'b11, j[3:0], 7'b0}`` (offset 6,1
 Slots and responses
 ^^^^^^^^^^^^^^^^^^^
 
-``slot_clear`` pulses in the clock after ``fld_start``. The writer counts the bursts that have closed and have no
-response yet. At ``fld_end`` this count is copied into a tail counter, which each response then decrements, and
-``slot_done`` pulses when it reaches 0. ``slot_done_ok`` is 1 when the field had no dropped burst, no short line and
-no response other than OKAY. If the next field starts before the tail counter reaches 0, the older field is
-reported with ``slot_done_ok`` at 0. Every non-OKAY response pulses ``inc_write_error``.
+``slot_clear`` pulses in the clock after ``fld_start``. The writer counts the bursts that have taken a slot and
+have no response yet, and a burst given back before it closes leaves the count. A burst enters the count in the
+clock after it takes its slot, which is no later than the clock of ``fld_end``. At ``fld_end`` this count is copied
+into a tail counter, which each response then decrements, and ``slot_done`` pulses when it reaches 0.
+``slot_done_ok`` is 1 when the field had no dropped burst, no short line and no response other than OKAY. If the
+next field starts before the tail counter reaches 0, the older field is reported with ``slot_done_ok`` at 0. Every
+non-OKAY response pulses ``inc_write_error``.
 
 ======================= ===== =====================================================================
 Port                    Dir   Meaning
@@ -69,7 +94,7 @@ Port                    Dir   Meaning
                               ``px_x[10:0]``, ``px_y[9:0]``, ``px_sol``, ``px_eol``
 ``fld_start``           in    with ``fld_seq[15:0]`` and ``fld_slot[3:0]``; ``fld_end``, ``fld_abort``
 ``wb_valid``            out   a closed burst waits for the manager, at ``wb_addr[31:0]``
-``wb_urgent``           out   more than 8 beats held
+``wb_urgent``           out   two or more closed bursts in the FIFO
 ``wb_ready``            in    the manager took the burst at the head of the queue
 ``wd_pop``              in    the manager takes ``wd_data[255:0]`` and ``wd_pad`` in this clock
 ``wr_resp``             in    a write response, with ``wr_resp_ok``
@@ -89,9 +114,9 @@ Frame-store manager
 Writes
 ^^^^^^
 
-A write burst is started when the previous burst has issued its four pops and ``fs_awvalid`` is low. The writers
-whose FIFO holds more than 8 beats (``wb_urgent``) are served first, and round robin from the last writer served
-decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are popped
+A write burst is started when the previous burst has issued its four pops and ``fs_awvalid`` is low. A writer
+with two complete bursts waiting in its FIFO (``wb_urgent``) is served first, and round robin from the last writer
+served decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are popped
 only after the AW handshake has been seen, because the store may refuse data that leads its address. Pops are
 limited by three credits, one for each beat place in the W path (the port register and a two-entry queue behind
 it). A credit returns in the clock after the W handshake, which keeps the four beats of a burst back to back while

@@ -100,11 +100,20 @@ module field_writer (
   end
 
   // luma plane assembly
+  // The wide registers below load through clock gates. Their test enables are tied low here, and scan
+  // stitching moves them onto scan_en.
+  logic         luma_clock;
   logic [255:0] luma_beat;
 
-  always_ff @(posedge clk) begin
-    if (px_valid)
-      luma_beat <= {px_luma, luma_beat[255:8]};
+  clock_gate u_luma_gate (
+    .clk     (clk),
+    .en      (px_valid),
+    .test_en (1'b0),
+    .gclk    (luma_clock)
+  );
+
+  always_ff @(posedge luma_clock) begin
+    luma_beat <= {px_luma, luma_beat[255:8]};
   end
 
   // slot allocation
@@ -240,16 +249,34 @@ module field_writer (
                       || (fetch && fetch_slot == 2'(s));
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++)
-      if (slot_shift[s]) begin
-        slot_beat[s][3] <= write_beat;
-        for (int k = 0; k < 3; k++)
-          slot_beat[s][k] <= slot_beat[s][k + 1];
-      end
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    logic slot_clock;
 
-    if (fetch)
-      wd_data <= fetch_slot[1] ? slot_beat[2][0] : (fetch_slot[0] ? slot_beat[1][0] : slot_beat[0][0]);
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_shift[s]),
+      .test_en (1'b0),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_beat[s][3] <= write_beat;
+      for (int k = 0; k < 3; k++)
+        slot_beat[s][k] <= slot_beat[s][k + 1];
+    end
+  end
+
+  logic out_clock;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (fetch),
+    .test_en (1'b0),
+    .gclk    (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    wd_data <= fetch_slot[1] ? slot_beat[2][0] : (fetch_slot[0] ? slot_beat[1][0] : slot_beat[0][0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,10 +367,14 @@ module field_writer (
 
       if (wd_pop)
         pop_beat <= pop_beat + 2'd1;
-      if (pop_last) begin
+      if (pop_last)
         queue_head <= queue_head + 2'd1;
-        slot_busy[queue_slot[queue_head]] <= 1'b0;
-      end
+
+      // A slot is freed when its last beat moves into wd_data, before the fourth pop. During a W stall the
+      // manager takes three beats into its own W path, so this frees the slot of the stalled burst.
+      if (fetch && fetch_beat == 2'd3)
+        slot_busy[fetch_slot] <= 1'b0;
+
       queue_count <= queue_count + 3'(pixel_push) + 3'(luma_push) - 3'(pop_last);
       queue_granted <= queue_granted + 3'(wb_ready) - 3'(pop_last);
 
@@ -372,9 +403,11 @@ module field_writer (
 
   assign response_error = wr_resp && !wr_resp_ok;
 
-  // a burst is counted when it takes a slot, and uncounted if it is given back before it closes
-  assign unanswered_next = unanswered + 16'(pixel_take) + 16'(luma_take)
-                           - 16'(release_open && pixel_open) - 16'(release_open && luma_open) - 16'(wr_resp);
+  // A burst is counted a clock after it takes a slot, and uncounted if it is given back before it closes. The
+  // last takes of a field are in the clock of its last pixel, so fld_end still sees them.
+  logic [2:0] burst_step;
+
+  assign unanswered_next = unanswered + {{13{burst_step[2]}}, burst_step} - 16'(wr_resp);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,6 +415,7 @@ module field_writer (
       field_seq <= '0;
       field_bad <= 1'b0;
       unanswered <= '0;
+      burst_step <= '0;
       tail_pending <= 1'b0;
       tail_count <= '0;
       tail_ok <= 1'b0;
@@ -397,6 +431,7 @@ module field_writer (
       inc_write_error <= 1'b0;
     end else begin
       unanswered <= unanswered_next;
+      burst_step <= 3'(pixel_take) + 3'(luma_take) - 3'(release_open && pixel_open) - 3'(release_open && luma_open);
       slot_clear <= fld_start;
       slot_clear_id <= fld_slot;
       inc_dropped_burst <= pixel_drop || luma_drop;
@@ -432,10 +467,11 @@ module field_writer (
     end
   end
 
-  // the manager pops only beats of granted bursts, and the two planes never write in the same clock
-  assert property (@(posedge clk) wd_pop |-> out_full);
-  assert property (@(posedge clk) !(pixel_write && luma_write_late));
-  assert property (@(posedge clk) pixel_write |-> pixel_pad == '0);
-  assert property (@(posedge clk) luma_write_late |-> luma_pad == '0);
+  // pops only of granted bursts, one write a clock, at most one burst past its last fetch
+  assert property (@(posedge clk) disable iff (!rst_n) wd_pop |-> out_full);
+  assert property (@(posedge clk) disable iff (!rst_n) !(pixel_write && luma_write_late));
+  assert property (@(posedge clk) disable iff (!rst_n) pixel_write |-> pixel_pad == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) luma_write_late |-> luma_pad == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count[2] |-> queue_count[1:0] == '0);
 
 endmodule
