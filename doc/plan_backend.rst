@@ -1,0 +1,157 @@
+Back end
+========
+
+The placed design is taken to a routed DEF and a GDS in five stages. Each stage reads the database of the stage
+before it from ``build/layout`` and writes its own database and DEF there. The make targets are named after the
+stages, and a stage runs again only when the content of one of its inputs has changed (``tools/`` names the
+tools that run them).
+
+======== ==================== ================ ======================================================
+Stage    Script               Reads            Writes
+======== ==================== ================ ======================================================
+scan     ``flow/scan.tcl``    ``place.odb``    ``scan.odb``, ``scan.def``, ``scan.v``, ``scan_chains.txt``
+cts      ``flow/cts.tcl``     ``scan.odb``     ``cts.odb``, ``cts.def``
+route    ``flow/route.tcl``   ``cts.odb``      ``route.odb``, ``final.def``
+eco      ``flow/eco.tcl``     ``route.odb``    ``eco.odb``, ``final.def``
+gds      ``flow/gds.py``      ``final.def``    ``ivtc.gds``
+======== ==================== ================ ======================================================
+
+Every stage after placement reads the functional SDC with ``::clock_tree_built`` set once the tree exists. The
+clock tree, routing and ECO stages load the slow and the fast Liberty as two corners, so that setup is repaired
+at the slow corner and hold at both. The layout leaves ``scan_en`` free of its case analysis and sets a false path from it,
+so that the shift paths into the scan inputs get hold repair while the static enable itself is not timed.
+
+Scan chains
+-----------
+
+Synthesis already maps every register onto a scan flop. The scan stage reads the scan pins of each flop from the
+test cell in the slow Liberty (``SCD`` scan in, ``SCE`` enable, ``Q`` out for every ``sg13g2_sdf*`` cell) and stops
+on any register without them. The clock of each register is traced back to its port through buffers and clock
+gates.
+
+The 16 chains are shared between the domains in proportion to their registers, with at least one chain for
+``clk_ctrl``, so that no chain mixes the clocks and no lockup latch is needed. Each domain is cut into vertical
+stripes of equal register count, and each stripe is walked as a snake over an even number of columns, so that a
+chain starts and ends near the south edge where the scan pins are. Chains are assigned to the ``scan_in`` and
+``scan_out`` pins from west to east.
+
+The four flops of ``u_rst_core`` and ``u_rst_ctrl`` are left off the chains with their scan pins tied low, so
+no chain starts or ends on a synchronizer. Every ``scan_in`` port gets a buffer, and every ``scan_out`` port keeps
+the buffer that drove its tie in the RTL, now driven by the last register of its chain. The enable pins of all
+scan flops and the test pin (``SCE``) of every ``sg13g2_slgcp_1`` go to ``scan_en`` through a tree of
+``sg13g2_buf_4`` with at most eight loads a buffer.
+
+``build/layout/scan_chains.txt`` lists each chain as a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` followed
+by its registers from scan in to scan out, one a line.
+
+=============================== ==================================
+Figure                          Value
+=============================== ==================================
+scan registers                  48,893
+``clk_core`` chains             15 of 3,223 or 3,224 registers
+``clk_ctrl`` chain              1 of 536 registers
+synchronizer flops left off     4
+``scan_en`` buffers             6,986 in 5 levels
+=============================== ==================================
+
+Clock trees
+-----------
+
+Both clocks enter at the southwest corner and get the same structure. A trunk of ``sg13g2_buf_16`` runs from the
+pin along the south edge and then north to the centre of the die, with a buffer at most 900 um apart. From the
+centre an H-tree of two levels splits east and west, then north and south, and again, which gives 16 taps at
+the centres of a four by four grid over the core. Tree buffers that would fall on a macro are moved to 12 um
+beside it. The trunk and the H-tree nets carry the rule ``clock_trunk`` of double width and double spacing.
+Each sink goes to the tap of its own square, and a tap with no sink of a clock is not built for that clock.
+
+Below the taps the tree builder makes the leaf levels in clusters of at most eight sinks, because the
+Liberty's fanout limit of 8 binds clock nets too. It builds with ``sg13g2_buf_2`` to ``sg13g2_buf_16``, since
+``sg13g2_buf_1`` is off the list, and with no inverters. A clock gate whose registers lie in several squares is
+copied once for each square, and the trees behind the gates are built first, so that the tap trees see the
+delay behind each gate.
+
+The taps are then trimmed. Each tap whose mean register arrival lies more than 0.08 ns before the latest tap
+gets ``sg13g2_buf_2`` stages (about 0.11 ns each at the slow corner) ahead of its tap buffer. The target is the
+latest tap of both clocks before trimming, so the two trees meet at their registers and the paths between
+``clk_core`` and ``clk_ctrl`` keep their hold margin.
+
+The macro clock pins are taken off the tree before it is built. Each is then joined to the clock net above its
+capture flops whose lead over their mean arrival comes nearest to 0.3 ns by the placement estimate, which mostly
+reads a little more than extraction. A macro whose pin still leads by over 0.32 ns gets one ``sg13g2_buf_2``
+ahead of it, because the candidate nets lie a whole leaf stage apart. This gives the read path about its planned
+0.25 ns. The capture flops are found through any buffers that placement put on the read data.
+
+The insertion follows from the stages. On a die of about 4,000 by 2,700 um the trunk is about 3,300 um long
+(four stages) and the H-tree about 2,500 um (five stages), and a tap of about 3,000 registers needs four leaf
+levels, so the path to a register has about 13 stages of 0.12 to 0.25 ns at the slow corner, about 2.9 ns by
+the placement estimate and 2.7 ns once extracted. The trim adds up to seven ``sg13g2_buf_2`` where a tap is
+light.
+
+=================================================== ========== ========== ==========
+Figure, routed ``clk_core``                         slow       typ        fast
+=================================================== ========== ========== ==========
+insertion at the latest sink                        2.715 ns   1.752 ns   1.196 ns
+skew over every sink                                0.408 ns   0.257 ns   0.171 ns
+lead of the macros over their capture flops         0.27 to    0.17 to    0.11 to
+                                                    0.31 ns    0.19 ns    0.13 ns
+=================================================== ========== ========== ==========
+
+After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold
+margin is 0.1 ns at the tree and after the global route, as paths into the SRAMs need at this kit, and 0.05 ns
+in the ECO on extracted wires.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5. Metal1 carries the rails and the cell pins, and TopMetal1 the supply straps.
+The global router keeps back 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5, because Metal2 is
+crowded by the cell pins and slows the detailed router most. After the global route the design is repaired
+again in an incremental session, and antenna violations are repaired with ``sg13g2_antennanp`` diodes at a ratio
+margin of 30%. The rows are then filled with ``sg13g2_fill_8`` to ``sg13g2_fill_1`` before the detailed route.
+Decap cells are not used, because they break rule M1.b.
+
+The eco stage starts from the routed database and extracted parasitics, removes the fillers, repairs setup and
+hold inside an incremental global route, destroys the wires of every net on a new or resized cell and routes
+them again, fills the rows and writes ``final.def`` again.
+
+The GDS is merged by KLayout from ``final.def``, the technology, cell and macro LEF and the kit's cell and macro
+GDS. The platform's map file puts pin shapes on datatype 2 and pin names on datatype 25 of each metal, which the
+kit's decks read. The block draws nothing on TopMetal2.
+
+Checks
+------
+
+Each check is a short script that prints its figures and exits 1 on a miss. Each is seen to fail on a bad
+input in ``tests/cases``, by a make target with the suffix ``-bad`` that expects the failure.
+
+================= ========================= ============================================= ==========================
+Target            Script                    Measures                                      Bad input
+================= ========================= ============================================= ==========================
+``check-clocks``  ``check_clocks.tcl``      insertion (at most 3.0 ns) and skew (at most  ``clock_chain.def``: half
+                                            0.6 ns) over every ``clk_core`` register and  of the registers behind 24
+                                            macro clock pin, at the slow, typical and     buffers
+                                            fast corner, and the lead of each macro over
+                                            its capture flops (0.15 to 0.35 ns at slow,
+                                            0 to 0.35 ns at the others)
+``check-util``    ``check_utilization.tcl`` cells and macros over the core, synthesized   ``util_dense.def``: a
+                                            (at most 62.5%) and routed without fillers    core at 94%
+                                            (at most 70%)
+``check-tm2``     ``check_tm2.py``          shapes on TopMetal2 (none), and TM2.bR        ``tm2_lines.gds``: two
+                                            spacing (5 um between lines over 5 um wide    wide lines 3 um apart
+                                            running side by side over 50 um)
+``fourstate``     ``fourstate_tb.sv``       no control output unknown after reset, over   ``fourstate_unreset.sv``:
+                                            reset and three fields of 256 by 8 pixels,    ``csr_bvalid`` from a
+                                            in four states                                register without reset
+``scan-shift``    ``scan_shift_tb.sv``      a pattern shifted through every chain of      ``scan_cut.sed``: chain 3
+                                            ``scan.v`` appears at its ``scan_out`` after  cut off its port
+                                            exactly its length
+================= ========================= ============================================= ==========================
+
+Insertion is the latest late arrival at a sink, with the 5% derate. Skew is the spread of the late arrivals
+over the sinks, the macro pins included. The clock check extracts the routed wires, or estimates them from the
+placement where the DEF holds none. It uses the one set of extraction rules at every corner.
+
+The four-state testbench has a frame-store responder that answers every burst in order and a line requester of
+its own. The scan shift runs the stitched netlist with cell models written from the slow Liberty, a model of
+the clock gate (which the Liberty's state table leaves out) and the kit's SRAM model, and holds the resets
+released during the shift.

@@ -1,0 +1,481 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+
+# setup is repaired at the slow corner and hold at both
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $::env(LAYOUT_DIR)/scan.odb
+read_sdc $::env(LAYOUT_SDC)
+source $rc_script
+
+# cell list
+set dont_use {}
+set list_file [open $::env(DONT_USE) r]
+foreach line [split [read $list_file] "\n"] {
+  regsub {#.*} $line {} line
+  lappend dont_use {*}$line
+}
+close $list_file
+if {[llength $dont_use] == 0} { error "$::env(DONT_USE) lists no cells" }
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+  }
+  return NULL
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# macro clock pins come off before the tree
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set pin [clock_pin_of $inst]
+  $pin disconnect
+  lappend macros $inst
+}
+puts "[llength $macros] macro clock pins disconnected"
+
+# trunk and four-way tree
+set trunk_buffer sg13g2_buf_16
+set trunk_step 900.0
+set trunk_nets {}
+set tap_nets {}
+set tap_drivers {}
+set macro_keepout 12.0
+
+# A tree buffer that would fall on a macro is moved to the nearest point beside it.
+proc clear_of_macros {x y} {
+  global macros macro_keepout
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set left [expr {[$box xMin] / double($dbu) - $macro_keepout}]
+    set right [expr {[$box xMax] / double($dbu) + $macro_keepout}]
+    set bottom [expr {[$box yMin] / double($dbu) - $macro_keepout}]
+    set top [expr {[$box yMax] / double($dbu) + $macro_keepout}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc add_buffer {name input_net x y} {
+  global trunk_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clear_of_macros $x $y] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# A wire from one point to another, with repeaters at most trunk_step apart, ends in a buffer at the far point.
+proc wire_to {name net from to} {
+  global trunk_step trunk_nets
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    set run [expr {abs($x1 - $x0)}]
+    if {$along <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+    }
+    lappend trunk_nets $net
+    set net [add_buffer ${name}_$stage $net $x $y]
+  }
+  return $net
+}
+
+# Taps sit at the centres of a four by four grid over the core, and each sink goes to the tap of its square.
+proc tap_of {x y} {
+  global core_left core_right core_bottom core_top
+  set column [expr {min(3, max(0, int(4 * ($x - $core_left) / ($core_right - $core_left))))}]
+  set row [expr {min(3, max(0, int(4 * ($y - $core_bottom) / ($core_top - $core_bottom))))}]
+  return [list $column $row]
+}
+
+proc tap_point {column row} {
+  global core_left core_right core_bottom core_top
+  return [list [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / 4}] \
+               [expr {$core_bottom + ($row + 0.5) * ($core_top - $core_bottom) / 4}]]
+}
+
+# Two levels of H: the centre splits east and west, then north and south, at each of the two levels.
+proc h_tree {name net point columns rows} {
+  global tap_nets tap_sinks tap_drivers
+  if {[llength $columns] == 1 && [llength $rows] == 1} {
+    set key [lindex $columns 0],[lindex $rows 0]
+    if {![info exists tap_sinks($key)]} { return }
+    lappend tap_nets $net
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { lappend tap_drivers [[$candidate getInst] getName] }
+    }
+    foreach iterm $tap_sinks($key) {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  if {[llength $columns] >= [llength $rows]} {
+    set half [expr {[llength $columns] / 2}]
+    set parts [list [list [lrange $columns 0 $half-1] $rows w] [list [lrange $columns $half end] $rows e]]
+  } else {
+    set half [expr {[llength $rows] / 2}]
+    set parts [list [list $columns [lrange $rows 0 $half-1] s] [list $columns [lrange $rows $half end] n]]
+  }
+  foreach part $parts {
+    lassign $part part_columns part_rows side
+    set used 0
+    foreach column $part_columns {
+      foreach row $part_rows {
+        if {[info exists tap_sinks($column,$row)]} { set used 1 }
+      }
+    }
+    if {!$used} { continue }
+    lassign [tap_point [lindex $part_columns 0] [lindex $part_rows 0]] x0 y0
+    lassign [tap_point [lindex $part_columns end] [lindex $part_rows end]] x1 y1
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    h_tree $name$side [wire_to $name$side $net $point $centre] $centre $part_columns $part_rows
+  }
+}
+
+# Each clock gate is copied once for every tap square that its registers reach, and each copy sits among its
+# own registers. A gate shared across the die would otherwise start a late tree of its own far from the taps.
+proc clone_gates {root} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach iterm [$root getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+    set gated [[$gate findITerm GCLK] getNet]
+    array unset groups
+    foreach load [$gated getITerms] {
+      if {[$load isOutputSignal]} { continue }
+      lappend groups([join [tap_of {*}[centre_of [$load getInst]]] ,]) $load
+    }
+    set keys [lsort [array names groups]]
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[lmap key $keys {list $key [llength $groups($key)]}]]] 0]
+    foreach key $keys {
+      set loads $groups($key)
+      set xs [lmap load $loads {lindex [centre_of [$load getInst]] 0}]
+      set ys [lmap load $loads {lindex [centre_of [$load getInst]] 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set dbu [$block getDbUnitsPerMicron]
+      if {$key eq $largest} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_[string map {, _} $key]"]
+        foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated getName]_[string map {, _} $key]"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        incr copies
+      }
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  return $copies
+}
+
+set die [$block getDieArea]
+set die_centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+foreach clock {clk_core clk_ctrl} {
+  set port [$block findBTerm $clock]
+  set root [$port getNet]
+  puts "$clock: [clone_gates $root] clock gate copies"
+  array unset tap_sinks
+  set count 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
+    lassign [centre_of [$iterm getInst]] x y
+    lappend tap_sinks([join [tap_of $x $y] ,]) $iterm
+    incr count
+  }
+  set box [$port getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_bottom + 2.0}]]
+  set centre [wire_to ${clock}_trunk $root $pin $die_centre]
+  set before [llength $tap_nets]
+  h_tree ${clock}_h $centre $die_centre {0 1 2 3} {0 1 2 3}
+  puts "$clock: $count sinks on [expr {[llength $tap_nets] - $before}] taps"
+}
+
+# the trunk and the H carry double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+
+# leaf clusters of at most eight below the taps, and below every clock gate
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  lappend gated_nets [[$inst findITerm GCLK] getNet]
+}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The gated trees go first, so that the tap trees see the delay behind each gate and balance against it.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+    -buf_list $tree_buffers -sink_clustering_size 8 -apply_ndr none -no_inverters
+}
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
+  -buf_list $tree_buffers -sink_clustering_size 8 -apply_ndr none -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Every tap is padded with buffers up to the latest tap of either clock, so that the two trees meet at their
+# taps and the paths between them keep their hold margin.
+proc register_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} { continue }
+    set iterm [clock_pin_of $inst]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tap_above {iterm} {
+  global is_tap
+  set net [$iterm getNet]
+  for {set level 0} {$level < 40} {incr level} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[info exists is_tap([$driver getName])]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc tap_means {} {
+  array set sums {}
+  foreach iterm [register_pins] {
+    set tap [tap_above $iterm]
+    if {$tap eq ""} { continue }
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![info exists sums($tap)]} { set sums($tap) {0.0 0} }
+    lassign $sums($tap) total count
+    set sums($tap) [list [expr {$total + $arrival}] [incr count]]
+  }
+  set means {}
+  foreach tap [array names sums] {
+    lassign $sums($tap) total count
+    dict set means $tap [expr {$total / $count}]
+  }
+  return $means
+}
+
+foreach name $tap_drivers { set is_tap($name) 1 }
+set trim_buffer sg13g2_buf_2
+set trim_stage 0.11
+set trim_tolerance 0.08
+# The target stays at the latest tap before trimming, so that a tap that overshoots by part of a stage does not
+# pull the others after it.
+set target [tcl::mathfunc::max {*}[dict values [tap_means]]]
+for {set round 0} {$round < 6} {incr round} {
+  set means [tap_means]
+  puts [format "trim round %d: tap means %.3f to %.3f ns, target %.3f ns" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+  set added 0
+  dict for {tap mean} $means {
+    if {$target - $mean <= $trim_tolerance} { continue }
+    set stages [expr {max(1, int(round(($target - $mean) / $trim_stage)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set input [[$block findInst $tap] findITerm A]
+      insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pin $input] -location [centre_of [$block findInst $tap]] \
+        -buffer_name ${tap}_trim -net_name ${tap}_trim
+      incr added
+    }
+  }
+  puts "trim round $round: $added buffers"
+  if {!$added} { break }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each macro clock pin joins the clock net above its capture flops whose lead over them comes nearest to
+# macro_lead, so that the macro is clocked about one leaf stage early and its read data gains that time. The
+# placement estimate reads the lead about 0.05 ns longer than extraction does, hence 0.3 for a planned 0.25.
+set macro_lead 0.3
+
+proc capture_flops {macro} {
+  set flops {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} { continue }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {$inst eq $macro || [$master isBlock]} { continue }
+        if {[$master isSequential]} {
+          dict set flops [$inst getName] $inst
+        } elseif {[llength [$inst getITerms]] <= 4 && [$inst getFirstOutput] ne "NULL"} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $flops]
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [get_property [sta_pin $iterm] arrival_max_rise] }
+  }
+  return ""
+}
+
+foreach macro $macros {
+  set flops [capture_flops $macro]
+  if {![llength $flops]} { error "[$macro getName] drives no capture flop" }
+  set leaves {}
+  set times {}
+  foreach flop $flops {
+    dict incr leaves [[[clock_pin_of $flop] getNet] getName]
+    lappend times [get_property [sta_pin [clock_pin_of $flop]] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  set best ""
+  for {set level 0} {$level < 4} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
+    set net [[$driver findITerm A] getNet]
+    set lead [expr {$mean - [net_arrival $net]}]
+    if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $lead $net] }
+  }
+  if {$best eq ""} { error "no clock net above the capture flops of [$macro getName]" }
+  lassign $best lead net
+  [clock_pin_of $macro] connect $net
+  set capture_mean([$macro getName]) $mean
+  puts [format "%s clocked from %s, %.3f ns ahead of %d capture flops" [$macro getName] [$net getName] $lead \
+    [llength $flops]]
+}
+estimate_parasitics -placement
+
+# The nets lie a leaf stage apart, so a macro whose pin still leads by over macro_lead_most gets one buffer.
+set macro_lead_most 0.32
+foreach macro $macros {
+  set lead [expr {$capture_mean([$macro getName]) - [get_property [sta_pin [clock_pin_of $macro]] arrival_max_rise]}]
+  if {$lead <= $macro_lead_most} { continue }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin [clock_pin_of $macro]] \
+    -location [centre_of $macro] -buffer_name [$macro getName]_clock -net_name [$macro getName]_clock
+  estimate_parasitics -placement
+  set after [expr {$capture_mean([$macro getName]) - [get_property [sta_pin [clock_pin_of $macro]] arrival_max_rise]}]
+  puts [format "%s: lead %.3f ns at its pin, %.3f ns behind a buffer" [$macro getName] $lead $after]
+}
+
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach iterm [register_pins] {
+    set pin [sta_pin $iterm]
+    if {[lsearch -exact [lmap item [get_property $pin clocks] {get_full_name $item}] $clock] < 0} { continue }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+foreach clock {clk_core clk_ctrl} {
+  set arrivals [clock_arrivals $clock]
+  puts [format "%s: %d registers, late arrival %.3f to %.3f ns, mean %.3f ns" $clock [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+detailed_placement
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# The layout leaves scan_en free, so that the shift paths into the scan inputs get their hold repair. The enable
+# itself is static in both modes and its own paths are not timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# repair
+set hold_margin 0.1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $::env(LAYOUT_DIR)/cts.odb
+write_def $::env(LAYOUT_DIR)/cts.def
+
+# reports
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_clock_skew -digits 3 >> $reports/cts_latency.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/cts_paths.rpt
+report_design_area
