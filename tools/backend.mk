@@ -1,0 +1,171 @@
+BACKEND_DIR  ?= $(BUILD)/layout
+BACKEND_SDC  ?= flow/ivtc_func.sdc
+BACKEND_LOGS := $(BACKEND_DIR)/logs
+SIM_DIR      ?= $(BUILD)/backend
+SIM_THREADS  ?= 4
+PYTHON_EXE   ?= python3
+BACKEND_CELLS ?= $(BUILD)/cells
+BACKEND_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS  := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS  := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
+LAYPNR_ENV    = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_SDC=$(BACKEND_SDC) DONT_USE=$(BACKEND_CELLS)/dont_use.txt
+
+.PHONY: scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
+        fourstate fourstate-bad scan-shift scan-shift-bad backend-checks FORCE
+
+# A stage runs again only when the content of one of its inputs has changed: each stage's .inputs file holds
+# their hashes and is rewritten only when these differ.
+define stage_inputs
+$(BACKEND_DIR)/$(1).inputs: $(3) FORCE
+	@mkdir -p $(BACKEND_LOGS)
+	@sha256sum $(2) $(3) > $$@.new || { rm -f $$@.new; echo "$(1): an input is missing"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+LAYOUT_COMMON := flow/settings.tcl $(BACKEND_SDC) $(BACKEND_CELLS)/dont_use.txt
+$(eval $(call stage_inputs,scan,flow/scan.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/place.odb))
+$(eval $(call stage_inputs,cts,flow/cts.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/scan.odb))
+$(eval $(call stage_inputs,route,flow/route.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/cts.odb))
+$(eval $(call stage_inputs,eco,flow/eco.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/route.odb))
+$(eval $(call stage_inputs,gds,flow/gds.py,$(BACKEND_DIR)/route.odb $(BACKEND_DIR)/final.def))
+
+define run_laypnr
+	$(LAYPNR_ENV) laypnr -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/$(1).log; echo "$(1): failed, log in $(BACKEND_LOGS)/$(1).log"; exit 1; }
+endef
+
+scan: $(BACKEND_DIR)/scan.odb
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+eco: $(BACKEND_DIR)/eco.odb
+gds: $(BACKEND_DIR)/ivtc.gds
+
+$(BACKEND_DIR)/scan.odb: $(BACKEND_DIR)/scan.inputs
+	$(call run_laypnr,scan)
+	grep -E "^scan|^chain|^scan_en" $(BACKEND_LOGS)/scan.log
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
+	$(call run_laypnr,cts)
+	grep -E "sinks on|trim round|clocked from|late arrival|^worst slack|^tns" $(BACKEND_LOGS)/cts.log
+
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
+	$(call run_laypnr,route)
+	grep -E "GRT-0096|Overflow:|Number of violations|ANT-000|^worst slack|^tns" $(BACKEND_LOGS)/route.log | tail -12
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+	$(call run_laypnr,eco)
+	grep -E "ECO|nets routed|Number of violations|ANT-000" $(BACKEND_LOGS)/eco.log | tail -8
+
+$(BACKEND_DIR)/ivtc.gds: $(BACKEND_DIR)/gds.inputs
+	LAYOUT_DIR=$(BACKEND_DIR) $(PYTHON_EXE) flow/gds.py
+
+# clock insertion, skew and macro lead at each corner
+check-clocks:
+	@mkdir -p $(SIM_DIR)
+	@status=0; for corner in slow typ fast; do \
+	    CORNER=$$corner CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) \
+	        laypnr -exit flow/check_clocks.tcl > $(SIM_DIR)/check_clocks_$$corner.log 2>&1 || status=1; \
+	    grep "^check_clocks" $(SIM_DIR)/check_clocks_$$corner.log || tail -5 $(SIM_DIR)/check_clocks_$$corner.log; \
+	done; exit $$status
+
+# The case has eight registers behind a chain of 24 buffers and eight on the bare clock.
+check-clocks-bad:
+	@mkdir -p $(SIM_DIR)
+	@if CORNER=slow CHECK_DEF=tests/cases/clock_chain.def CHECK_SDC=tests/cases/clock_chain.sdc \
+	    laypnr -exit flow/check_clocks.tcl > $(SIM_DIR)/check_clocks_bad.log 2>&1; then \
+	    grep "^check_clocks" $(SIM_DIR)/check_clocks_bad.log; echo "check-clocks-bad: the check passed a chained clock"; exit 1; \
+	fi
+	@grep "^check_clocks" $(SIM_DIR)/check_clocks_bad.log
+	@grep -q "skew .* (limit 0.6)" $(SIM_DIR)/check_clocks_bad.log
+	@echo "check-clocks-bad: failed on the skew as expected"
+
+check-util:
+	@mkdir -p $(SIM_DIR)
+	@CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_NETLIST=$(SYNTH_DIR)/ivtc.v laypnr -exit flow/check_utilization.tcl \
+	    > $(SIM_DIR)/check_util.log 2>&1; status=$$?; grep "^check_utilization" $(SIM_DIR)/check_util.log \
+	    || tail -5 $(SIM_DIR)/check_util.log; exit $$status
+
+# The case is a small block placed at 94 % of its core.
+check-util-bad:
+	@mkdir -p $(SIM_DIR)
+	@if CHECK_DEF=tests/cases/util_dense.def CHECK_NETLIST=tests/cases/util_dense.v \
+	    laypnr -exit flow/check_utilization.tcl > $(SIM_DIR)/check_util_bad.log 2>&1; then \
+	    grep "^check_utilization" $(SIM_DIR)/check_util_bad.log; echo "check-util-bad: the check passed a full core"; exit 1; \
+	fi
+	@grep "^check_utilization" $(SIM_DIR)/check_util_bad.log
+	@echo "check-util-bad: failed as expected"
+
+check-tm2:
+	$(PYTHON_EXE) flow/check_tm2.py $(BACKEND_DIR)/ivtc.gds
+
+# The case holds two wide TopMetal2 lines 3 um apart over 60 um.
+check-tm2-bad:
+	@mkdir -p $(SIM_DIR)
+	@if $(PYTHON_EXE) flow/check_tm2.py tests/cases/tm2_lines.gds > $(SIM_DIR)/check_tm2_bad.log 2>&1; then \
+	    cat $(SIM_DIR)/check_tm2_bad.log; echo "check-tm2-bad: the check passed TopMetal2 shapes"; exit 1; \
+	fi
+	@cat $(SIM_DIR)/check_tm2_bad.log
+	@grep -q "1 TM2.bR spacing markers" $(SIM_DIR)/check_tm2_bad.log
+	@echo "check-tm2-bad: failed as expected"
+
+# four-state simulation of the RTL through reset and three short fields
+FOURSTATE_ARGS = --top fourstate_tb --seed 1 --threads $(SIM_THREADS) -nospecify -v $(word 1,$(CELL_MODELS)) \
+                 -v $(word 2,$(CELL_MODELS)) $(SRAM_MODELS)
+
+fourstate:
+	@test -n "$(RTL_FILES)" || { echo "fourstate: design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	poppy sim tests/fourstate_tb.sv $(RTL_FILES) $(FOURSTATE_ARGS) > $(SIM_DIR)/fourstate.log 2>&1; \
+	    status=$$?; grep -E "^fourstate|ERROR" $(SIM_DIR)/fourstate.log | head -12; exit $$status
+
+# The case leaves csr_bvalid on a register without reset.
+fourstate-bad:
+	@mkdir -p $(SIM_DIR)
+	@if poppy sim tests/fourstate_tb.sv tests/cases/fourstate_unreset.sv $(FOURSTATE_ARGS) \
+	    > $(SIM_DIR)/fourstate_bad.log 2>&1; then \
+	    echo "fourstate-bad: the simulation passed an unknown csr_bvalid"; exit 1; \
+	fi
+	@grep -m 3 -E "ERROR" $(SIM_DIR)/fourstate_bad.log
+	@grep -q "control output unknown" $(SIM_DIR)/fourstate_bad.log
+	@echo "fourstate-bad: failed as expected"
+
+# shift through every chain of the scan-stitched netlist, with cells from the Liberty
+SCAN_SIM := $(SIM_DIR)/scan
+SCAN_MODELS = $(SCAN_SIM)/cells.v tests/scan_clock_gate.v $(SRAM_MODELS)
+SCAN_BUILD = poppy verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+             --x-initial unique --x-assign unique --top-module scan_shift_tb -I$(realpath $(SCAN_SIM))
+
+$(SCAN_SIM)/cells.v: $(BACKEND_LIB)
+	mkdir -p $(SCAN_SIM)
+	yosys -q -p "read_liberty -ignore_miss_func $(BACKEND_LIB); write_verilog -noattr $@"
+
+$(SCAN_SIM)/scan_chains.svh: $(BACKEND_DIR)/scan_chains.txt
+	mkdir -p $(SCAN_SIM)
+	awk '/^chain/ { port = $$4; sub(/.*\[/, "", port); sub(/\].*/, "", port); size[port] = $$6 } \
+	     END { printf "localparam int LENGTH [16] = '\''{"; \
+	           for (i = 0; i < 16; i++) { if (!(i in size)) exit 1; printf "%s%d", (i ? ", " : ""), size[i] }; \
+	           print "};" }' $< > $@ || { rm -f $@; echo "scan-shift: a chain is missing from $<"; exit 1; }
+
+scan-shift: $(SCAN_SIM)/cells.v $(SCAN_SIM)/scan_chains.svh
+	$(SCAN_BUILD) -Mdir $(realpath $(SCAN_SIM))/obj tests/scan_shift_tb.sv $(SCAN_MODELS) $(BACKEND_DIR)/scan.v \
+	    > $(SCAN_SIM)/build.log 2>&1 || { tail -20 $(SCAN_SIM)/build.log; exit 1; }
+	$(SCAN_SIM)/obj/Vscan_shift_tb +verilator+rand+reset+2 > $(SCAN_SIM)/run.log 2>&1; \
+	    status=$$?; grep "^scan_shift" $(SCAN_SIM)/run.log; exit $$status
+
+# The case cuts chain 3 off its scan_out port.
+scan-shift-bad: $(SCAN_SIM)/cells.v $(SCAN_SIM)/scan_chains.svh
+	sed -f tests/cases/scan_cut.sed $(BACKEND_DIR)/scan.v > $(SCAN_SIM)/scan_cut.v
+	@if cmp -s $(BACKEND_DIR)/scan.v $(SCAN_SIM)/scan_cut.v; then echo "scan-shift-bad: the cut changed nothing"; exit 1; fi
+	$(SCAN_BUILD) -Mdir $(realpath $(SCAN_SIM))/obj_cut tests/scan_shift_tb.sv $(SCAN_MODELS) $(SCAN_SIM)/scan_cut.v \
+	    > $(SCAN_SIM)/build_cut.log 2>&1 || { tail -20 $(SCAN_SIM)/build_cut.log; exit 1; }
+	@if $(SCAN_SIM)/obj_cut/Vscan_shift_tb +verilator+rand+reset+2 > $(SCAN_SIM)/run_cut.log 2>&1; then \
+	    grep "^scan_shift" $(SCAN_SIM)/run_cut.log; echo "scan-shift-bad: the shift passed a cut chain"; exit 1; \
+	fi
+	@grep "^scan_shift" $(SCAN_SIM)/run_cut.log
+	@grep -q "chain 3 of" $(SCAN_SIM)/run_cut.log
+	@echo "scan-shift-bad: failed on chain 3 as expected"
+
+backend-checks: check-clocks check-util check-tm2 fourstate scan-shift \
+                check-clocks-bad check-util-bad check-tm2-bad fourstate-bad scan-shift-bad
