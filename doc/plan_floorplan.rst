@@ -1,0 +1,191 @@
+Floorplan
+=========
+
+The block is one flat level in a 3:2 outline, long side east-west. The twelve macros form a band of three columns
+and four rows along the north edge, below a strip for the frame-store port logic. The zone trackers, votes and slip
+synchronizers of the four channels fill the southern part of the core, with the register file, the scan ports and
+the clock entry along the south edge. The scripts are ``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pins.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``, with their settings in ``flow/settings.tcl``. They find
+macros and ports by query, so the floorplan follows a new netlist without edits. The commands that run them are in
+``tools/``.
+
+Outline
+-------
+
+Utilization is the cell area of the synthesized netlist, scan flops included, plus the macro area, over the core
+area. The core is sized for 62% and rounded up to whole rows of 3.78 um and whole sites of 0.48 um. The cell area
+is measured on the netlist from the cells' LEF outlines, which comes within 0.03% of the Liberty area in the
+synthesis summary.
+
+====================================== ====================================================================
+Quantity                               Value (netlist of run ``ivtc-place-10``)
+====================================== ====================================================================
+cells in the netlist                   211,825
+cell area                              4,717,533 um2
+macro area                             12 x 784.48 x 191.34 um = 1,801,229 um2
+core area for 62%                      (4,717,533 + 1,801,229) / 0.62 = 10,514,132 um2
+core height                            sqrt(10,514,132 / 1.5) = 2,647.5 um, so 701 rows, 2,649.78 um
+core width                             10,514,132 / 2,649.78 = 3,967.9 um, so 8,267 sites, 3,968.16 um
+utilization, aspect ratio              62.00%, 1.498
+core margin                            30.24 um on each side (63 sites, 8 rows)
+die                                    4,028.64 x 2,710.26 um
+====================================== ====================================================================
+
+The margin holds the supply ring, whose outer edge lies 16.5 um outside the core, and keeps the core more than the
+20 um inside the die that the kit's ring wants. A netlist that is only a stand-in (the development stub) is sized
+with a given cell area instead (``CELL_AREA_UM2``, 2.5 mm2 for the stub), so that the band and the pins can be
+tried on a realistic outline.
+
+Macro band
+----------
+
+Each row holds one channel, channel 0 at the top. The west column holds the line stores (macro 0, ``u_luma``),
+the centre column prefetch A (``u_sram_a``) and the east column prefetch B (``u_sram_b``). The macro pins lie on
+one long edge, the south edge in R0. Rows 1 and 3 are mirrored (MX), so their pins face north.
+
+========================= =========== ================ ====================================================
+Band element, north first Orientation Height (um)      Content
+========================= =========== ================ ====================================================
+port strip                            141.30           ``fs_`` registers, R-channel buffer, broadcast
+row 1, channel 0          MX          191.34           pins face the strip
+back to back                          20.34            halos only, no rows
+row 2, channel 1          R0          191.34           pins face the channel
+pin channel                           243.36           capture, landing and address logic of rows 2 and 3
+row 3, channel 2          MX          191.34           pins face the channel
+back to back                          20.34            halos only, no rows
+row 4, channel 3          R0          191.34           pins face the logic below
+========================= =========== ================ ====================================================
+
+The band is 1,190.70 um tall. The strip, the back-to-back gap and the channel are set as 140, 20 and 240 um, and
+each row is snapped down to the placement rows, which makes them slightly larger. The channel was first 190 um. It
+was the most congested region of the placements, and at 240 um its global-route overflow fell to a twentieth on the
+present netlist (``runs/place.rst``). The four column gaps are equal, (core width - 3 x 784.48) / 4, snapped to the
+site grid, which is 403.7 um on this outline. They carry the read-data bus and the north-south routing, since the
+macros block Metal1 to Metal4. Every macro origin is on the site and row grid, and so on the 5 nm manufacturing
+grid.
+
+Each macro has a 10 um halo on every side. The placement rows within it are removed, so no cell can be placed there.
+The 768 capture flops (``rdata`` of every ``sram_512x64``) are fixed before global placement in the two rows just
+outside the halo under their ``A_DOUT`` pins, even bits in the nearer row. The pins are 11.24 um apart and the flop
+is 16.8 um wide, which is why two rows are needed. Landing and address logic is placed freely.
+
+Pins
+----
+
+All signal pins are 0.2 um wide and 1 um long, on a routing track of their layer. Each group is spread evenly over
+its stretch of the edge, in name order with bits in ascending order.
+
+============================================ ======= ====================================================== ========
+Ports                                        Edge    Stretch                                                Layer
+============================================ ======= ====================================================== ========
+``fs_`` (662)                                north   the core's width less 20 um at each end                Metal2
+``vin_`` of channel c (24)                   west    the height of that channel's macro row                 Metal3
+``vout_`` of channel c (26)                  east    the height of that channel's macro row                 Metal3
+``clk_core``, ``clk_ctrl``, ``rst_core_n``,  south   120 um from 20 um east of the core's southwest corner   Metal2
+``rst_ctrl_n``
+``csr_`` (106)                               south   from there to the middle of the edge                   Metal2
+``scan_`` (33)                               south   from the middle to 20 um short of the core's east end  Metal2
+============================================ ======= ====================================================== ========
+
+A per-channel port is bit c of a 4-bit vector or bits 20c+19 to 20c of a pixel vector, as ``doc/interface.rst``
+defines them. The ``fs_`` order by name puts the read data west of the middle and the write data to the east. An
+order with the handshake pins in the middle of their buses was tried and raised the global-route overflow
+(``runs/place.rst``).
+
+Power grid
+----------
+
+The supplies are VDD and VSS. The cells' ``VDD`` and ``VSS`` and the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+are joined to them. The grid ends on TopMetal1, whose straps are the block's supply pins, and nothing is drawn on
+TopMetal2.
+
+========================= ========= ========= ========================= =============================================
+Layer                     Direction Width     Pitch                     Role
+========================= ========= ========= ========================= =============================================
+Metal1                    east-west 0.44 um   one rail a row            followpin rails, cut at the macro halos
+Metal5 ring, TopMetal1    ring      5 um      2 um apart, 4.5 um        ring around the core
+ring                                          outside the core
+Metal5                    east-west 2 um      30 um a pair, over each   macro grid, crosses the macros' Metal4 supply
+                                              macro only                pins
+TopMetal1                 north     3 um      75.6 um a pair, first     core straps and block pins, over the macros
+                          south               13.6 um into the core     too
+========================= ========= ========= ========================= =============================================
+
+The rails join the TopMetal1 straps through stacked vias, and over each macro the Metal5 straps join the Metal4
+pins below and the TopMetal1 straps above. The core has no Metal5 straps. They would run parallel to the rails,
+and the grid generator then either leaves the rails beside them unconnected in the column gaps or joins each rail to
+the strap above it through every layer along its whole length. ``check_power_grid`` finds both nets connected.
+Static drop is judged at sign-off.
+
+Placement
+---------
+
+Placement reads the synthesized netlist's constraints (``build/synth/ivtc.sdc``, or ``flow/ivtc_func.sdc``), with
+their uncertainties and 5% derates, and the slow-corner Liberty of the cells and of the macro
+(``slow_1p08V_125C``). The repairs use the approved cell list (``build/cells/dont_use.txt``).
+
+======================================= ============================================================================
+Step                                    Setting
+======================================= ============================================================================
+capture flops                           fixed at the macro pins, as above
+global placement                        timing-driven, target density 0.70
+repair                                  ``repair_design`` for slew, capacitance and fanout
+detailed placement                      legalization in the remaining rows
+routing layers                          signals Metal2 to Metal5 (cells' pins on Metal1), capacity cut by 0.3 for the
+                                        global route that measures congestion
+======================================= ============================================================================
+
+The flow saves a database and a DEF after each of the floorplan, macros, pins, grid and placement steps under
+``build/layout/``. A step runs again only when the content of its script, its part of the settings, its inputs or
+the step before it has changed.
+
+Placed figures
+--------------
+
+Run ``ivtc-place-10`` placed the netlist of the table above, with the first placement seed. Timing is at the slow
+corner with placement wire estimates and ideal clocks, before any timing repair.
+
+=========================== ==================================================================================
+Figure                      Value
+=========================== ==================================================================================
+placed cells                245,182 (4,974,154 um2), after the placer's buffering and ``repair_design``
+WNS, TNS on ``clk_core``    -0.068 ns, -0.643 ns (19 endpoints, ``fs_wready`` to ``u_fs.wq_data``)
+WNS, TNS on ``clk_ctrl``    +3.324 ns, 0
+WNS at global route         +0.076 ns on ``clk_core``, +3.865 ns on ``clk_ctrl``
+global-route overflow       45 tracks on 45 gcell edges of the adjusted capacity, all with free tracks
+=========================== ==================================================================================
+
+======================= ========== ========= ==========
+Region                  Free um2   Density   Overflow
+======================= ========== ========= ==========
+port strip              560,701    47.2%     0
+pin channel             965,691    63.1%     41
+west gap                423,622    43.6%     0
+west-centre gap         423,454    61.9%     0
+centre-east gap         423,958    62.3%     4
+east gap                423,454    42.2%     0
+south logic             5,789,863  59.9%     3
+======================= ========== ========= ==========
+
+The density is the cell area placed in a region over its area less the macros. The overflow counts the tracks by
+which the gcells of the region exceed their adjusted capacity. Two other seeds gave -0.302 and -0.327 ns and 8 and
+13 tracks. Where the failing paths lie and how far the figures move from seed to seed is in ``runs/place.rst``.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` reads a placed DEF and the synthesized netlist and fails on any of these:
+
+* utilization off 62% by more than 0.5 points, or an aspect ratio off 1.5 by more than 0.01
+* a core margin under 20 um
+* other than twelve macros, or a macro out of its column, row or orientation, off the manufacturing grid, outside
+  the core, overlapping another or not fixed
+* a port strip outside 130 to 170 um or a pin channel outside 230 to 270 um
+* a cell or a placement row within the halo of a macro
+* a signal pin off its edge, off its channel's row height or off Metal1 to Metal5, or a clock or reset pin more than
+  300 um from the core's southwest corner
+* settings that differ from these targets, a signal layer above Metal5, supply shapes on TopMetal2, or supply pins
+  other than on TopMetal1
+
+The scan chains are not checked yet. ``make check-floorplan-turned`` turns prefetch A of channel 1 to MX and
+requires the check to fail on it.
