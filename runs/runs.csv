@@ -1,0 +1,33 @@
+run,commit,stage,zones,cells,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,notes
+dev-cts-1,2362116,cts,24,12760,,,,,,,development netlist: one tree builder call on the tap and gated nets gave 1.34 ns of estimated skew; gates are copied per tap square and their trees built first
+dev-route-1,2362116,route,24,19087,2180005,0.32,0.00,0.01,8,0,development netlist: trunk and H with the trim chasing the latest tap; scan_en left free timed the gate enables (-0.52 ns at the tree) until a false path took them off
+ivtc-cts-1,2362116,cts,24,299880,7778048,0.26,0.00,0.10,,,trim target moved with each round: estimated insertion 3.24 ns against 2.89 before trimming
+ivtc-route-1,2362116,route,24,301636,7799252,0.56,0.00,0.11,1690,0,routed from ivtc-cts-1; check-clocks slow: insertion 2.980 ns and skew 0.388 ns; utilization 65.92 % routed
+ivtc-cts-2,2362116,cts,24,299393,7770324,0.30,0.00,0.10,,,trim target fixed at the latest tap before trimming: estimated insertion 2.99 ns and skew 0.21 ns
+ivtc-eco-2,2362116,eco,24,301225,7791289,0.55,0.00,0.15,1904,0,routed from ivtc-cts-2 (global route overflow 1904 before the detailed route); ECO added 22 hold buffers and rerouted 70 nets; check-clocks slow: insertion 2.757 ns and skew 0.494 ns
+synth-z24,2362116,synth,24,259077,7336506,-0.18,-3.99,,,,"rtl/ uncommitted; 235156 cells without buffers and ties; 53137 scan flops; estimate met with 0.02 ns; WNS by ideal clocks; eqcheck equivalent"
+synth-z4,2362116,synth,4,226131,6599980,-0.71,-22.32,,,,"nearest 110000 in 4..32; 205576 cells without buffers and ties; estimate met with 0.02 ns; WNS by ideal clocks"
+synth-z8,2362116,synth,8,232083,6739707,-0.45,-0.75,,,,"210671 cells without buffers and ties; estimate met with 0.004 ns; WNS by ideal clocks"
+synth-z32,2362116,synth,32,281152,7629808,-0.18,-6.09,,,,"257051 cells without buffers and ties; estimate met with 0.04 ns; WNS by ideal clocks"
+synth-z24-2,2362116,synth,24,262852,7322282,-0.48,-8.11,,,,"rtl/ snapshot of 11:15 (uncommitted); 238629 cells without buffers and ties; 53137 scan flops; estimate met with 0.01 ns; WNS by ideal clocks; eqcheck equivalent; check-cells pass"
+synth-z4-2,2362116,synth,4,228688,6619281,-0.39,-14.82,,,,"same snapshot; nearest 110000 in 4..32; 207549 cells without buffers and ties; estimate met with 0.05 ns"
+synth-z8-2,2362116,synth,8,233877,6792498,-0.11,-3.60,,,,"same snapshot; 209031 cells without buffers and ties; estimate met with 0.03 ns"
+synth-z32-2,2362116,synth,32,275334,7578591,-0.68,-31.31,,,,"same snapshot; 251876 cells without buffers and ties; estimate met with 0.03 ns"
+ivtc-eco-3,2362116,eco,24,301375,7788854,0.55,0.00,0.14,388,0,new placement (11:16); single-corner repair; ECO added 76 hold buffers and rerouted 291 nets; check-clocks slow: insertion 2.721 ns and skew 0.468 ns; hold read 0.045 ns at typ and 0.028 ns at fast
+synth-z24-3,20229cc,synth,24,211825,6517437,-0.18,-2.22,,,,"198146 cells without buffers and ties; 48897 scan flops; estimate met with 0.28 ns; WNS by ideal clocks; eqcheck equivalent; check-cells pass"
+synth-z4-3,20229cc,synth,4,173815,5818514,-0.58,-3.22,,,,"nearest 110000 in 4..32; 162515 cells without buffers and ties; estimate met with 0.33 ns"
+synth-z8-3,20229cc,synth,8,181433,5951255,-0.55,-8.52,,,,"171045 cells without buffers and ties; estimate met with 0.01 ns"
+synth-z32-3,20229cc,synth,32,225405,6791564,-1.04,-26.31,,,,"211046 cells without buffers and ties; estimate met with 0.02 ns"
+ivtc-eco-4,2362116,eco,24,303402,7773236,0.61,0.00,0.10,658,0,new placement (11:28); hold repaired at the slow and fast corners; ECO added 83 hold buffers and rerouted 257 nets; check-clocks: hold read 0.090 ns at fast (was 0.028); slow fails on two macro leads of 0.351 and 0.356 ns against 0.35
+ivtc-place-1,2362116,place,24,261586,7598988,-0.430,-2.106,,2010,,"netlist cells, placed count not kept; capture flops free; strip 140, channel 190; channel overflow 1748 from the prefetch A read data"
+ivtc-place-2,2362116,place,24,259120,7609640,-0.922,-440.867,-0.73,1314,,"netlist cells, placed count not kept; capture flops free; channel overflow 1236; fs_wready and px_x paths fail"
+ivtc-place-3,2362116,place,24,259120,7605634,-0.344,-20.636,,20,,"netlist cells, placed count not kept; channel 240, capture flops free; read paths from the prefetch A macros fail"
+ivtc-place-4,2362116,place,24,299034,7604034,-0.596,-65.330,-0.72,193,,"capture flops free; 212 of 214 failing endpoints are capture flops; channel overflow 143"
+ivtc-place-5,2362116,place,24,298985,7609116,-0.427,-110.066,-0.69,62,,"capture flops fixed at their A_DOUT pins (kept); no read path fails; 511 endpoints fs_wready to u_fs.wq_data"
+ivtc-place-6,2362116,place,24,298371,7603045,-0.255,-27.291,-0.73,95,,"channel 240, seeds 1 to 3: WNS +0.070/+0.051/-0.255, overflow 256/119/95; 190 with seeds 2 and 3: +0.035/-0.167, overflow 179/281; figures of seed 3"
+ivtc-place-7,2362116,place,24,299567,7612161,-1.086,-13.230,-0.72,60,,"port strip 110: strip density 48%, overflow 10, no gain over 140; strip kept"
+ivtc-place-8a,2362116,place,24,302164,7595504,-2.648,-2.648,-0.68,1488,,"fs_ pins with write data first and read data at the east end, seeds 1 to 3: overflow 1488/1309/1431 against 30/190/77 by name; dropped"
+ivtc-place-8b,2362116,place,24,302528,7598932,-1.400,-647.224,-0.73,1307,,"fs_ handshake pins inside their buses, seeds 1 to 3: WNS -0.116/-1.400/-0.787, overflow 378/1307/296; by name -1.979/+0.300/-0.318; dropped; figures of seed 2"
+ivtc-place-9,2362116,place,24,246932,6788292,-1.231,-68.210,-0.73,593,,"netlist of 211825 cells, channel 190, seeds 1 to 3: WNS -0.381/-1.231/+0.195, overflow 566/593/29 (channel 532/562/25); figures of seed 2"
+ivtc-place-10,2362116,place,24,245182,6775383,-0.068,-0.643,-0.73,45,,"channel 240 (kept), seed 1 is build/layout; seeds 2 and 3: WNS -0.302/-0.327, overflow 8/13; 19 endpoints fs_wready to u_fs.wq_data"
+ivtc-eco-5,20229cc,eco,24,246817,6940488,0.64,0.00,0.10,1102,0,placement of 11:37 from the netlist of 20229cc (211825 instances); macro pins over a 0.32 ns lead get a buffer (none needed); check-clocks slow: insertion 2.715 ns and skew 0.408 ns and macro leads 0.274 to 0.309 ns; hold read 0.093 ns at fast; all checks pass
