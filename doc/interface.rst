@@ -127,7 +127,9 @@ Port                 Dir   Width   Description
 
 The manager keeps ``fs_rready`` and ``fs_bready`` at 1 outside reset, because landing space for every read is
 reserved when the read is issued. A write burst's four beats are in the block before its address is sent, and the
-data beats follow the addresses in the same order with no gap that the block causes. Responses with different IDs
+data beats follow the addresses in the same order. Each of ``fs_awready``, ``fs_wready`` and ``fs_arready`` reaches
+only its own valid flop, so every transfer on AW, W and AR is followed by one clock with the valid low: W carries at
+most one beat in two clocks and AR one read in three. Responses with different IDs
 may return in any order, and responses with one ID return in the order of their requests, as AXI4 requires. The
 interconnect is reset with ``rst_core_n`` (``doc/integration.rst``), so no response arrives for a request issued
 before a core reset.
@@ -251,6 +253,6 @@ Offset  Name               Type  Reset    Fields
 0x60    ``SHORT_FIELDS``   RO    0        15:0 fields abandoned before completion
 ======= ================== ===== ======== ===========================================================
 
-The ``ZONE_SIZE`` default is 1920 / (``ZONES`` / 4) pixels by 540 / 4 lines (320 by 135 for 24 zones). A pixel beyond
+The ``ZONE_SIZE`` default is 1920 / (``ZONES`` / 4) pixels by 540 / 4 lines (1920 by 135 at the 4 zones that the block is built with, 320 by 135 at 24). A pixel beyond
 the last zone column or row counts in that last column or row. ``CTRL.ENABLE`` at 0 makes the channel ignore its
 input, so it writes nothing and its slots keep their state; the output side runs on.

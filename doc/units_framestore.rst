@@ -116,16 +116,11 @@ Writes
 
 A write burst is started when the previous burst has issued its four pops and ``fs_awvalid`` is low. A writer
 with two complete bursts waiting in its FIFO (``wb_urgent``) is served first, and round robin from the last writer
-served decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are popped
-only after the AW handshake has been seen, because the store may refuse data that leads its address. Pops are
+served decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are
+popped only after ``fs_awvalid`` has fallen, because the store may refuse data that leads its address. Pops are
 limited by three credits, one for each beat place in the W path (the port register and a two-entry queue behind
-it). A credit returns in the clock after the W handshake, which keeps the four beats of a burst back to back while
-``fs_wready`` is high. Bursts start at most every seven clocks, so the writers are served at up to 0.57 beats a
-clock, against 0.22 needed by four channels at 1080i59.94.
-
-``fs_awready``, ``fs_wready`` and ``fs_arready`` drive the hold enables of their own channel's port registers and
-nothing else. Every other input goes to a register at the pin. B responses are registered at the pin and routed to
-``wr_resp[fs_bid]`` in the next clock, with ``wr_resp_ok`` set for OKAY.
+it). B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
+``wr_resp_ok`` set for OKAY.
 
 Reads
 ^^^^^
@@ -133,13 +128,29 @@ Reads
 The read arbiter grants one client in round robin from the last client served, when ``fs_arvalid`` is low and no
 grant is in flight. The grant is registered as the one-hot ``rq_ready`` pulse, and the next clock loads the AR
 register from the granted client's address, with ``fs_arid`` = client. The client holds ``rq_addr`` until it has
-seen ``rq_ready``. One read every three clocks gives 0.67 beats a clock, against 0.28 needed by the reads of four
-channels.
+seen ``rq_ready``.
 
 The R channel is registered at the pins (``fs_rready`` is 1 outside reset), and a second register stage makes one
 copy for each channel, loaded only by beats whose ``fs_rid`` belongs to that channel (3c to 3c+2). The copy is
 placed with the channel's units, and each client lands the beat in its own register, so a beat reaches its landing
 register three clocks after the pins.
+
+Port handshakes
+^^^^^^^^^^^^^^^
+
+Every ``fs_`` input goes to a register at the pin. ``fs_awready``, ``fs_wready`` and ``fs_arready`` each drive one
+gate in front of their own channel's valid flop and nothing else, because the 3.30 ns that the external delay
+leaves cannot also cover the hold enable of a wide port register. A valid flop clears itself in the clock after its
+transfer, and the port register behind it is loaded only while the valid is low, so every transfer is followed by
+at least one clock with the valid low. The rest of the manager learns of a transfer from the fall of the valid one
+clock later: the fall of ``fs_awvalid`` releases the pops, and the fall of ``fs_wvalid`` returns a W credit.
+
+======= ================================================ ============ ==========================================
+Channel Peak                                             Beats/clock  Needed, four channels at 1080i59.94
+======= ================================================ ============ ==========================================
+W       one beat every two clocks, a burst every eight   0.50         0.22
+R       one two-beat read every three clocks             0.67         0.28
+======= ================================================ ============ ==========================================
 
 ======================= ===== =====================================================================
 Port                    Dir   Meaning

@@ -109,10 +109,7 @@ module fs_manager (
   logic [3:0] write_grant;
   logic       write_start;
   logic [1:0] burst_writer;
-  logic       burst_open;
-  logic       burst_address_done;
   logic [2:0] pops_left;
-  logic       aw_taken;
   logic [2:0] w_outstanding;
   logic       w_taken;
   logic       pop_now;
@@ -121,7 +118,7 @@ module fs_manager (
   assign write_request = wb_valid & ~wb_ready;
   assign write_urgent = write_request & wb_urgent;
   assign write_grant = pick4((write_urgent != '0) ? write_urgent : write_request, write_last);
-  assign write_start = !burst_open && !fs_awvalid && (write_request != '0);
+  assign write_start = (pops_left == '0) && !fs_awvalid && (write_request != '0);
 
   function automatic logic [1:0] index4(input logic [3:0] onehot);
     logic [1:0] index;
@@ -141,65 +138,49 @@ module fs_manager (
     return index;
   endfunction
 
+  // Each ready pin feeds only its own valid flop, and a port register loads only while its valid is low.
+  // This keeps the pins off the wide hold enables, at the cost of one idle clock after every transfer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_last <= 4'b1000;
       wb_ready <= '0;
       burst_writer <= '0;
-      burst_open <= 1'b0;
       fs_awvalid <= 1'b0;
       fs_awid <= '0;
       fs_awaddr <= '0;
-      aw_taken <= 1'b0;
     end else begin
       wb_ready <= '0;
-      aw_taken <= fs_awvalid && fs_awready;
+      fs_awvalid <= write_start || (fs_awvalid && !fs_awready);
 
       if (write_start) begin
         write_last <= write_grant;
         wb_ready <= write_grant;
         burst_writer <= index4(write_grant);
-        burst_open <= 1'b1;
-        fs_awvalid <= 1'b1;
         fs_awid <= index4(write_grant);
         fs_awaddr <= wb_addr[32*index4(write_grant) +: 32];
-      end else begin
-        if (fs_awready)
-          fs_awvalid <= 1'b0;
-        if (pop_now && pops_left == 3'd1)
-          burst_open <= 1'b0;
       end
     end
   end
 
-  // W beats wait for their own address, because the store may reject data that leads it
-
-  assign pop_now = burst_open && burst_address_done && (pops_left != '0)
+  // pops wait until fs_awvalid has fallen, because the store may reject data that leads its address
+  assign pop_now = (pops_left != '0) && !fs_awvalid
                    && ((w_outstanding - {2'b0, w_taken}) < 3'(W_CREDITS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_address_done <= 1'b0;
       pops_left <= '0;
       wd_pop <= '0;
       pop_count <= '0;
       w_outstanding <= '0;
-      w_taken <= 1'b0;
     end else begin
       wd_pop <= '0;
-      w_taken <= fs_wvalid && fs_wready;
       w_outstanding <= w_outstanding + {2'b0, pop_now} - {2'b0, w_taken};
 
-      if (write_start) begin
-        burst_address_done <= 1'b0;
+      if (write_start)
         pops_left <= 3'd4;
-      end else begin
-        if (aw_taken)
-          burst_address_done <= 1'b1;
-        if (pop_now) begin
-          pops_left <= pops_left - 3'd1;
-          wd_pop[burst_writer] <= 1'b1;
-        end
+      if (pop_now) begin
+        pops_left <= pops_left - 3'd1;
+        wd_pop[burst_writer] <= 1'b1;
       end
 
       if (wd_pop != '0)
@@ -212,7 +193,8 @@ module fs_manager (
   logic         beat_pad;
   logic         beat_valid;
   logic [1:0]   pop_writer;
-  logic         w_load;
+  logic         w_fill;
+  logic         w_was_valid;
 
   logic [255:0] wq_data [2];
   logic         wq_pad [2];
@@ -226,43 +208,46 @@ module fs_manager (
   assign beat_valid = wd_pop != '0;
   assign beat_data = wd_data[256*pop_writer +: 256];
   assign beat_pad = wd_pad[pop_writer];
-  assign w_load = !fs_wvalid || fs_wready;
-  assign wq_push = beat_valid && !(w_load && wq_count == '0);
+  assign w_fill = !fs_wvalid && (wq_count != '0 || beat_valid);
+  assign wq_push = beat_valid && (fs_wvalid || wq_count != '0);
   assign wq_tail = wq_head ^ wq_count[0];
+
+  // fs_wvalid falls only on a transfer, so its fall is the accept seen one clock late
+  assign w_taken = w_was_valid && !fs_wvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fs_wvalid <= 1'b0;
       fs_wstrb <= '0;
       fs_wlast <= 1'b0;
+      w_was_valid <= 1'b0;
       wq_count <= '0;
       wq_head <= 1'b0;
     end else begin
-      if (w_load) begin
+      fs_wvalid <= w_fill || (fs_wvalid && !fs_wready);
+      w_was_valid <= fs_wvalid;
+
+      if (w_fill) begin
         if (wq_count != '0) begin
-          fs_wvalid <= 1'b1;
           fs_wstrb <= {32{!wq_pad[wq_head]}};
           fs_wlast <= wq_last[wq_head];
-        end else if (beat_valid) begin
-          fs_wvalid <= 1'b1;
+        end else begin
           fs_wstrb <= {32{!beat_pad}};
           fs_wlast <= pop_count == 2'd3;
-        end else begin
-          fs_wvalid <= 1'b0;
         end
       end
 
-      if (w_load && wq_count != '0)
+      if (w_fill && wq_count != '0)
         wq_head <= !wq_head;
-      wq_count <= wq_count + {1'b0, wq_push} - {1'b0, w_load && wq_count != '0};
+      wq_count <= wq_count + {1'b0, wq_push} - {1'b0, w_fill && wq_count != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_load) begin
+    if (w_fill) begin
       if (wq_count != '0)
         fs_wdata <= wq_data[wq_head];
-      else if (beat_valid)
+      else
         fs_wdata <= beat_data;
     end
 
@@ -330,12 +315,10 @@ module fs_manager (
         rq_ready <= read_grant;
       end
 
+      fs_arvalid <= (rq_ready != '0) || (fs_arvalid && !fs_arready);
       if (rq_ready != '0) begin
-        fs_arvalid <= 1'b1;
         fs_arid <= index12(rq_ready);
         fs_araddr <= read_address;
-      end else if (fs_arready) begin
-        fs_arvalid <= 1'b0;
       end
     end
   end
