@@ -1,13 +1,47 @@
 # the tools' own command lines live in tools/*.mk
 BUILD   ?= build
 THREADS ?= 8
-ZONES   ?= 24
+ZONES   ?= 4
 
-.PHONY: all rtl bench synth floorplan place route gds signoff clean
+SIGNOFF_CONFIG := signoff/ivtc.toml
+SIGNOFF_DIR    := $(BUILD)/signoff
 
-all: place
+.PHONY: all test model-check bench mutants early layout-signoff signoff clean
+
+all: gds
 
 include tools/*.mk
+
+# checks run by continuous integration, in flow order
+CI_CHECKS := model-check bench cells check-cells-offlist synth check-cells eqcheck \
+             place check-floorplan check-floorplan-turned early \
+             scan cts route eco gds layout-signoff backend-checks
+
+test:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+# reference model against its hand-worked cases
+model-check:
+	mkdir -p $(BUILD)/model-check
+	verilator --binary -j 4 -Wno-WIDTHEXPAND --Mdir $(BUILD)/model-check/obj --top-module model_selftest \
+	    model/ivtc_model_pkg.sv tests/cases/model_selftest.sv > $(BUILD)/model-check/build.log 2>&1 \
+	    || { tail -20 $(BUILD)/model-check/build.log; exit 1; }
+	$(BUILD)/model-check/obj/Vmodel_selftest | tail -3
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early
+
+layout-signoff: eco
+	signoff run $(SIGNOFF_CONFIG) --only slack,placement,macros,grid,routing --out $(SIGNOFF_DIR)/layout
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/ivtc
 
 clean:
 	rm -rf $(BUILD)/*

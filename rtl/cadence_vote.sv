@@ -1,5 +1,5 @@
 module cadence_vote #(
-  parameter int ZONES = 24
+  parameter int ZONES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

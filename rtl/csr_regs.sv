@@ -1,5 +1,5 @@
 module csr_regs #(
-  parameter int ZONES = 24
+  parameter int ZONES = 4
 ) (
   input  logic             clk_ctrl,
   input  logic             rst_ctrl_n,

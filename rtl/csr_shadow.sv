@@ -1,5 +1,5 @@
 module csr_shadow #(
-  parameter int ZONES = 24,
+  parameter int ZONES = 4,
   parameter int CHANNEL = 0
 ) (
   input  logic        clk,

@@ -1,5 +1,5 @@
 module ivtc #(
-  parameter int ZONES = 24
+  parameter int ZONES = 4
 ) (
   input  logic           clk_core,
   input  logic           clk_ctrl,
