@@ -20,24 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.936, "target_ns": 7.936},
-    {"port": "clk_ctrl", "period_ns": 15.872, "target_ns": 15.872}
+    {
+      "port": "clk_core",
+      "period_ns": 7.936,
+      "target_ns": 7.936
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 15.872,
+      "target_ns": 15.872
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctrl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ivtc_tb",
-    "files": ["tb/ivtc_tb.sv"],
+    "files": [
+      "model/ivtc_model_pkg.sv",
+      "tb/ivtc_tb_pkg.sv",
+      "tb/fs_memory.sv",
+      "tb/csr_manager.sv",
+      "tb/video_source.sv",
+      "tb/video_sink.sv",
+      "tb/ivtc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cadence",
+      "+test=zone_drop",
+      "+test=still_cut",
+      "+test=slip",
+      "+test=pause",
+      "+test=luma",
+      "+test=faults",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both",
+      "+test=unlocked"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ivtc_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ivtc_func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/ivtc_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst", "doc/units.rst"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst",
+      "doc/units.rst"
+    ]
+  }
 }

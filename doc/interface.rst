@@ -55,6 +55,8 @@ abandons that field: its slot stays invalid, no evaluation is made for it, and `
 
 The source must keep these rules, which the standard's timing meets (3,733 clocks a line at 1080i59.94):
 
+* at most three valid pixels in any five consecutive clocks, which the standard's 74.25 MHz pixel rate gives in the
+  126 MHz clock;
 * a line period, from one ``vin_sol`` to the next, of at least 1.9 x ``WIDTH`` clocks;
 * a field blanking, from the last active pixel of a field to the next ``vin_sof``, of at least two line periods.
 
