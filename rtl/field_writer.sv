@@ -468,10 +468,14 @@ module field_writer (
   end
 
   // pops only of granted bursts, one write a clock, at most one burst past its last fetch
-  assert property (@(posedge clk) disable iff (!rst_n) wd_pop |-> out_full);
-  assert property (@(posedge clk) disable iff (!rst_n) !(pixel_write && luma_write_late));
-  assert property (@(posedge clk) disable iff (!rst_n) pixel_write |-> pixel_pad == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) luma_write_late |-> luma_pad == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count[2] |-> queue_count[1:0] == '0);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!wd_pop || out_full);
+      assert (!(pixel_write && luma_write_late));
+      assert (!pixel_write || pixel_pad == '0);
+      assert (!luma_write_late || luma_pad == '0);
+      assert (!queue_count[2] || queue_count[1:0] == '0);
+    end
+  end
 
 endmodule

@@ -420,6 +420,10 @@ module ivtc_channel #(
   // both clients flag an error one clock after its beat, and the broadcast carries one beat a clock
   assign inc_read_error = luma_read_error | pair_read_error;
 
-  read_errors_apart: assert property (@(posedge clk) disable iff (!rst_n) !(luma_read_error && pair_read_error));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(luma_read_error && pair_read_error));
+    end
+  end
 
 endmodule

@@ -465,8 +465,12 @@ module luma_store #(
   assign beat = bc_valid & (bc_id == CLIENT);
 
   // beats of one read fill an even and an odd entry
-  assert property (@(posedge clk) disable iff (!rst_n) beat |-> bc_last == land_pointer[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) beat |-> entry_used[land_pointer] & ~entry_landed[land_pointer]);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!beat || bc_last == land_pointer[0]);
+      assert (!beat || (entry_used[land_pointer] && !entry_landed[land_pointer]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
