@@ -125,8 +125,9 @@ its window, and only by a redundant field:
 
 ``SLIPS`` counts each drop and repeat. The queue starts when the channel locks. It fills until its occupancy reaches
 ``START`` + 2, with no drop while it fills, and then serves the next frame pulse. At matched rates the first house
-fields of service can slip once or twice while the queue settles into its window, and after ten house fields of
-service it slips only when the input and house rates differ. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep
+fields of service can slip a few times while the queue settles into its window. After ten house fields of service
+for 3:2 and 2:2, and twenty for 2:3:3:2, whose holds of 2, 3, 3 and 2 swing the occupancy furthest, it slips only
+when the input and house rates differ. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep
 every frame's fields in the frame store from their write to their last read within eleven fields, so the twelve
 slots are never rewritten while a frame that uses them can still be shown.
 

@@ -188,8 +188,9 @@ Event                         Action
 ============================= ================================================================================
 ``ev_confirm``                the frame enters with ``ev_hold`` (2 or 3). The queue starts when the occupancy
                               reaches ``START`` + 2.
-``ev_confirm``, started, the  a hold of 3 enters as 2. A 2:2 frame is not entered. Either counts one
-occupancy above ``HIGH``      ``inc_slip_drop``. A full queue also drops the frame whole.
+``ev_confirm``, over ``HIGH`` the queue is started and the occupancy with the new frame is above ``HIGH``. A
+                              hold of 3 enters as 2, and a 2:2 frame is not entered. Either counts one
+                              ``inc_slip_drop``. A full queue also drops the frame whole.
 frame pulse, started          the head frame is selected with film 1. With the occupancy below ``LOW`` its hold
                               first grows by 1 (by 2 for 2:2) and ``inc_slip_repeat`` pulses. Then two house
                               fields are consumed from the front, removing every frame whose hold reaches 0.
@@ -197,9 +198,11 @@ frame pulse, started, empty   the frame of the previous pulse is selected again 
 frame pulse, not started      the unlocked source with film 0, or black
 ============================= ================================================================================
 
-The occupancy is compared with ``HIGH`` before the frame enters and with ``LOW`` before the pulse consumes, so a
-source and house reference at the same rate never slip at any house phase. A 3:2 source gives holds 2, 3, 2, 3,
-and five pulses show A, B, B, C, D.
+``HIGH`` is compared with the occupancy that includes the new frame at its full hold, and ``LOW`` with the
+occupancy before the pulse consumes its two fields. At the house rate the queue can drop once or twice after it
+starts while it settles into its window. A 3:2 or 2:2 source then never slips at any house phase, and a 3:2 source
+gives holds 2, 3, 2, 3 and five pulses show A, B, B, C, D. A 2:3:3:2 source can still drop a repeated field up to
+18 house fields after the queue starts serving.
 
 Unlocked source
 ^^^^^^^^^^^^^^^

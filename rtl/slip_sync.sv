@@ -196,11 +196,13 @@ module slip_sync (
   logic        grow_two;
   logic [2:0]  head_hold;
   logic [5:0]  grown;
+  logic [4:0]  entered;
+  logic [4:0]  entered_short;
   logic        over_high;
   logic        shorten;
   logic        drop_whole;
   logic [1:0]  entry_hold;
-  logic [5:0]  filled;
+  logic [4:0]  filled;
 
   assign tail = head + count[2:0];
   assign second = head + 3'd1;
@@ -210,11 +212,14 @@ module slip_sync (
   assign head_hold = {1'b0, queue_hold[head]} + {1'b0, grow_two, grow_one};
   assign grown = {1'b0, occupancy} + {4'b0, grow_two, grow_one};
 
-  assign over_high = started && occupancy > {1'b0, cfg_slip_high};
+  // HIGH is compared with the occupancy that includes the entering frame
+  assign entered = occupancy + {3'b0, event_hold};
+  assign entered_short = occupancy + 5'd2;
+  assign over_high = started && entered > {1'b0, cfg_slip_high};
   assign shorten = over_high && event_hold == 2'd3;
   assign drop_whole = (over_high && !shorten && cadence_22) || count == 4'(DEPTH);
   assign entry_hold = shorten ? 2'd2 : event_hold;
-  assign filled = {1'b0, occupancy} + {4'b0, entry_hold};
+  assign filled = shorten ? entered_short : entered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,8 +335,8 @@ module slip_sync (
             queue_bot_seq[tail] <= event_first_bottom ? event_first_seq : event_newest_seq;
             queue_hold[tail] <= entry_hold;
             count <= count + 4'd1;
-            occupancy <= 5'(filled);
-            if (!started && filled >= {2'b0, cfg_slip_start} + 6'd2)
+            occupancy <= filled;
+            if (!started && {1'b0, entered} >= {2'b0, cfg_slip_start} + 6'd2)
               started <= 1'b1;
           end
         end
