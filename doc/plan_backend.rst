@@ -57,12 +57,28 @@ synchronizer flops left off     4
 Clock trees
 -----------
 
-Both clocks enter at the southwest corner and get the same structure. A trunk of ``sg13g2_buf_16`` runs from the
-pin along the south edge and then north to the centre of the die, with a buffer at most 900 um apart. From the
-centre an H-tree of two levels splits east and west, then north and south, and again, which gives 16 taps at
-the centres of a four by four grid over the core. Tree buffers that would fall on a macro are moved to 12 um
-beside it. The trunk and the H-tree nets carry the rule ``clock_trunk`` of double width and double spacing.
-Each sink goes to the tap of its own square, and a tap with no sink of a clock is not built for that clock.
+Both clocks enter at the southwest corner and get the same structure. The core is divided into a four by four
+grid of squares, and each sink goes to the tap at the centre of its own square. Each quadrant of the core has a
+trunk of its own. It starts with an ``sg13g2_buf_16`` at the clock pin and runs along the south edge and then
+north to the centre of the quadrant, with an ``sg13g2_buf_16`` at most 1,800 um apart, and the buffer at the
+quadrant's centre drives the four tap buffers of its squares. Tree buffers that would fall on a macro are moved to
+12 um beside it. The trunk nets carry the rule ``clock_trunk`` of double width and double spacing, and the router lays
+them on Metal4 and Metal5, where 1,800 um of wire adds less delay than a buffer stage. A tap with no sink of a clock is
+not built for that clock, nor is a quadrant without a tap.
+
+The trunks are not balanced against each other, because the trim below evens out the taps. The squares of the
+southwest quadrant hold most of the clock gates (the writer gates ``u_ch*.u_writer``), and their registers lie
+behind a gate and the tree of the gate, about 0.4 ns later than those of a tap without gates. That quadrant
+lies next to the pins and has the shortest trunk, which makes up for the gates.
+
+=========== ============ ===============================================
+Quadrant    Trunk        ``sg13g2_buf_16`` from the pin to a tap input
+=========== ============ ===============================================
+southwest   1,480 um     2
+northwest   2,700 um     3
+southeast   3,310 um     3
+northeast   4,530 um     4
+=========== ============ ===============================================
 
 Below the taps the tree builder makes the leaf levels in clusters of at most eight sinks, because the
 Liberty's fanout limit of 8 binds clock nets too. It builds with ``sg13g2_buf_2`` to ``sg13g2_buf_16``, since
@@ -76,24 +92,33 @@ latest tap of both clocks before trimming, so the two trees meet at their regist
 ``clk_core`` and ``clk_ctrl`` keep their hold margin.
 
 The macro clock pins are taken off the tree before it is built. Each is then joined to the clock net above its
-capture flops whose lead over their mean arrival comes nearest to 0.3 ns by the placement estimate, which mostly
-reads a little more than extraction. A macro whose pin still leads by over 0.32 ns gets one ``sg13g2_buf_2``
-ahead of it, because the candidate nets lie a whole leaf stage apart. This gives the read path about its planned
-0.25 ns. The capture flops are found through any buffers that placement put on the read data.
+capture flops whose lead over their mean arrival comes nearest to 0.3 ns. The lead is estimated at the driver of
+the net, which read 0.01 ns less to 0.06 ns more than extraction at the macro pin. The estimate at the pin itself
+read up to 0.13 ns less than extraction and is not used. The candidate nets lie a whole leaf stage apart, so a
+macro whose net leads by over 0.35 ns gets one ``sg13g2_buf_2`` at its clock pin, which takes 0.15 to 0.2 ns off
+the extracted lead. This gives the read path about its planned 0.25 ns. The capture flops are found through any
+buffers that placement put on the read data.
 
-The insertion follows from the stages. On a die of about 4,000 by 2,700 um the trunk is about 3,300 um long
-(four stages) and the H-tree about 2,500 um (five stages), and a tap of about 3,000 registers needs four leaf
-levels, so the path to a register has about 13 stages of 0.12 to 0.25 ns at the slow corner, about 2.9 ns by
-the placement estimate and 2.7 ns once extracted. The trim adds up to seven ``sg13g2_buf_2`` where a tap is
-light.
+The insertion follows from the latest tap before trimming. On a core of 3,650 by 2,438 um a trunk stage of
+``sg13g2_buf_16`` takes 0.23 to 0.30 ns at the slow corner, so the northeast trunk reaches its taps at about
+1.15 ns, and a tap without gates adds about 0.8 ns below its tap input in four leaf levels. The southwest trunk
+reaches its taps at about 0.57 ns, and the gated registers there lie about 1.15 ns behind the tap input. The latest
+tap before trimming is the gated one in the northwest quadrant (``hwnws``). The trim adds up to five
+``sg13g2_buf_2`` to a ``clk_core`` tap and up to 14 to the light ``clk_ctrl`` taps, and leaves the extracted tap
+means within 0.1 ns of each other (2.13 to 2.23 ns). The latest sink lies about 0.1 ns behind the mean of its
+tap, at the far corner of its square, which gives 2.32 ns.
+
+Taps in different quadrants share no clock path but the port, so a path between quadrants gets no credit for
+clock reconvergence. The worst setup path, from ``u_ch3.u_pair.u_sram_a`` to a capture flop in the next quadrant,
+lost 0.09 ns by it against a tree with one trunk to the centre of the die.
 
 =================================================== ========== ========== ==========
 Figure, routed ``clk_core``                         slow       typ        fast
 =================================================== ========== ========== ==========
-insertion at the latest sink                        2.715 ns   1.752 ns   1.196 ns
-skew over every sink                                0.408 ns   0.257 ns   0.171 ns
-lead of the macros over their capture flops         0.27 to    0.17 to    0.11 to
-                                                    0.31 ns    0.19 ns    0.13 ns
+insertion at the latest sink                        2.323 ns   1.547 ns   1.089 ns
+skew over every sink                                0.492 ns   0.338 ns   0.242 ns
+lead of the macros over their capture flops         0.17 to    0.10 to    0.07 to
+                                                    0.33 ns    0.21 ns    0.16 ns
 =================================================== ========== ========== ==========
 
 After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold

@@ -56,9 +56,11 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macros] macro clock pins disconnected"
 
-# trunk and four-way tree
+# trunks and four-way taps
+# On Metal4 and Metal5 at double width a stretch of 1,800 um adds less delay than a buffer stage, so the
+# trunks take few, long stages.
 set trunk_buffer sg13g2_buf_16
-set trunk_step 900.0
+set trunk_step 1800.0
 set trunk_nets {}
 set tap_nets {}
 set tap_drivers {}
@@ -137,7 +139,13 @@ proc tap_point {column row} {
                [expr {$core_bottom + ($row + 0.5) * ($core_top - $core_bottom) / 4}]]
 }
 
-# Two levels of H: the centre splits east and west, then north and south, at each of the two levels.
+proc halves {items low high} {
+  if {[llength $items] == 1} { return [list [list $items ""]] }
+  set half [expr {[llength $items] / 2}]
+  return [list [list [lrange $items 0 $half-1] $low] [list [lrange $items $half end] $high]]
+}
+
+# The buffer at a quadrant's centre drives the taps of its four squares.
 proc h_tree {name net point columns rows} {
   global tap_nets tap_sinks tap_drivers
   if {[llength $columns] == 1 && [llength $rows] == 1} {
@@ -153,12 +161,13 @@ proc h_tree {name net point columns rows} {
     }
     return
   }
-  if {[llength $columns] >= [llength $rows]} {
-    set half [expr {[llength $columns] / 2}]
-    set parts [list [list [lrange $columns 0 $half-1] $rows w] [list [lrange $columns $half end] $rows e]]
-  } else {
-    set half [expr {[llength $rows] / 2}]
-    set parts [list [list $columns [lrange $rows 0 $half-1] s] [list $columns [lrange $rows $half end] n]]
+  set parts {}
+  foreach column_part [halves $columns w e] {
+    lassign $column_part part_columns column_side
+    foreach row_part [halves $rows s n] {
+      lassign $row_part part_rows row_side
+      lappend parts [list $part_columns $part_rows $column_side$row_side]
+    }
   }
   foreach part $parts {
     lassign $part part_columns part_rows side
@@ -221,8 +230,6 @@ proc clone_gates {root} {
   return $copies
 }
 
-set die [$block getDieArea]
-set die_centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
 foreach clock {clk_core clk_ctrl} {
   set port [$block findBTerm $clock]
   set root [$port getNet]
@@ -237,13 +244,28 @@ foreach clock {clk_core clk_ctrl} {
   }
   set box [$port getBBox]
   set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_bottom + 2.0}]]
-  set centre [wire_to ${clock}_trunk $root $pin $die_centre]
+  # Each quadrant has a trunk of its own from the pin. The gated taps in the southwest then arrive before the
+  # others instead of setting their pace, and the trim pads the light taps.
+  lappend trunk_nets $root
   set before [llength $tap_nets]
-  h_tree ${clock}_h $centre $die_centre {0 1 2 3} {0 1 2 3}
+  foreach {side columns rows} {ws {0 1} {0 1} wn {0 1} {2 3} es {2 3} {0 1} en {2 3} {2 3}} {
+    set used 0
+    foreach column $columns {
+      foreach row $rows {
+        if {[info exists tap_sinks($column,$row)]} { set used 1 }
+      }
+    }
+    if {!$used} { continue }
+    lassign [tap_point [lindex $columns 0] [lindex $rows 0]] x0 y0
+    lassign [tap_point [lindex $columns end] [lindex $rows end]] x1 y1
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set pin_net [add_buffer ${clock}_trunk_${side}_0 $root {*}$pin]
+    h_tree ${clock}_h$side [wire_to ${clock}_trunk_$side $pin_net $pin $centre] $centre $columns $rows
+  }
   puts "$clock: $count sinks on [expr {[llength $tap_nets] - $before}] taps"
 }
 
-# the trunk and the H carry double width and spacing
+# the trunks carry double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -413,21 +435,27 @@ foreach macro $macros {
   lassign $best lead net
   [clock_pin_of $macro] connect $net
   set capture_mean([$macro getName]) $mean
+  set joined_lead([$macro getName]) $lead
   puts [format "%s clocked from %s, %.3f ns ahead of %d capture flops" [$macro getName] [$net getName] $lead \
     [llength $flops]]
 }
 estimate_parasitics -placement
 
-# The nets lie a leaf stage apart, so a macro whose pin still leads by over macro_lead_most gets one buffer.
-set macro_lead_most 0.32
+# The nets lie a leaf stage apart, so a macro whose net leads by over macro_lead_most gets one buffer. The lead is
+# read at the net's driver, because the estimate at the pin itself read up to 0.13 ns less than extraction.
+set macro_lead_most 0.35
 foreach macro $macros {
-  set lead [expr {$capture_mean([$macro getName]) - [get_property [sta_pin [clock_pin_of $macro]] arrival_max_rise]}]
+  set lead $joined_lead([$macro getName])
   if {$lead <= $macro_lead_most} { continue }
+  # The buffer goes at the clock pin. Placed at the macro centre, its wires ran 400 um out and back.
+  set pin_box [[clock_pin_of $macro] getBBox]
+  set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin [clock_pin_of $macro]] \
-    -location [centre_of $macro] -buffer_name [$macro getName]_clock -net_name [$macro getName]_clock
+    -location $pin_point -buffer_name [$macro getName]_clock -net_name [$macro getName]_clock
   estimate_parasitics -placement
-  set after [expr {$capture_mean([$macro getName]) - [get_property [sta_pin [clock_pin_of $macro]] arrival_max_rise]}]
-  puts [format "%s: lead %.3f ns at its pin, %.3f ns behind a buffer" [$macro getName] $lead $after]
+  set after [expr {$capture_mean([$macro getName]) - [net_arrival [[clock_pin_of $macro] getNet]]}]
+  puts [format "%s: lead %.3f ns, %.3f ns behind a buffer" [$macro getName] $lead $after]
 }
 
 proc clock_arrivals {clock} {

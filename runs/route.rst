@@ -90,6 +90,71 @@ Each of these runs started from a new placement of the current netlist, so the r
 change named. The last one (``ivtc-eco-5``) holds 246,817 cells besides the fillers, 66.01% of the core, and
 took 3 minutes 33 seconds from the placed database to the GDS.
 
+Clock insertion
+---------------
+
+The routed layout of the current netlist missed the insertion limit at the slow corner by 9 ps::
+
+   check_clocks slow: insertion 3.009 ns at u_fs.fs_wdata\[132\]$_DFFE_PP_ (limit 3.0)
+   check_clocks slow: skew 0.446 ns, earliest 2.563 ns at u_ch2.u_luma.u_sram.u_macro (limit 0.6)
+
+The latest sink lies at (1,872, 1,264) um, at the corner of its tap square next to the die centre, and not in
+the port strip. Its clock passed nine ``sg13g2_buf_16`` of the trunk and the H-tree (1.66 ns to the tap), four
+trim buffers (0.46 ns), the tap buffer and four leaf levels. Each trunk stage took 0.15 to 0.21 ns, of which
+the wire only 3 to 38 ps, because the router had laid the trunk on Metal4 and Metal5. The trim padded 14 of the 16
+``clk_core`` taps with four or five ``sg13g2_buf_2``, up to the gated taps of the southwest quadrant, whose
+trees the tree builder reported at 1.00 to 1.14 ns against 0.59 to 0.72 ns at the other taps::
+
+   [INFO CTS-0901]  Latency 994.9 - 1135.5 ps, skew 140.6 ps, largest slew at a register 112.9 ps, wire 179935 um
+   [INFO CTS-0901]  Latency 620.6 - 638.1 ps, skew 17.5 ps, largest slew at a register 52.0 ps, wire 32964 um
+
+Spacing the trunk buffers 1,800 um apart, with a buffer at the pin, took the tap input from 1.66 to 1.45 ns, but
+the tap of the latest sink gained a fifth trim stage, so the insertion fell only to 2.904 ns (run 1). The
+gated taps still set the pace. Each quadrant now has its own trunk from the pin, and the southwest trunk reaches
+its taps at 0.57 ns and the northeast one at 1.15 ns. The latest tap before trimming is now the gated tap of the
+northwest quadrant, and the insertion fell to 2.306 ns (run 2).
+
+The macro step needed two changes on the way. Its buffer had been placed at the macro centre, and in run 1 it
+delayed ``u_ch1.u_luma`` by 0.58 ns, so that the macro trailed its capture flops. The buffer now goes at the clock
+pin. The decision for a buffer was taken on the estimate at the macro pin, which read up to 0.13 ns less than
+extraction, and ``u_ch3.u_luma`` went unbuffered at 0.355 ns (run 2). It is now taken on the estimate at the
+driver of the joined net. A limit of 0.335 ns buffered four macros, and the buffer took 0.15 to 0.2 ns off each,
+which left ``u_ch0.u_luma`` at 0.140 ns (run 3). At 0.35 ns only ``u_ch3.u_luma`` is buffered (run 4).
+
+==================================== ============ ============ ============ ============ ============
+Figure                               before       run 1        run 2        run 3        run 4
+==================================== ============ ============ ============ ============ ============
+latest arrival after the tree, est.  3.172 ns     2.906 ns     2.473 ns     2.473 ns     2.473 ns
+trim buffers                         83           97           95           95           95
+global route overflow, tracks        922          1,054        1,146        1,131        1,152
+setup, hold after global route       0.48, 0.10   0.25, 0.10   0.33, 0.10   0.32, 0.06   -0.38, 0.00
+insertion slow, typ, fast            3.009,       2.904,       2.306,       2.301,       2.323,
+                                     1.935,       1.901,       1.528,       1.530,       1.547,
+                                     1.326 ns     1.329 ns     1.068 ns     1.072 ns     1.089 ns
+skew slow, typ, fast                 0.446,       0.544,       0.476,       0.479,       0.492,
+                                     0.280,       0.351,       0.299,       0.303,       0.338,
+                                     0.196 ns     0.253 ns     0.200 ns     0.205 ns     0.242 ns
+macro lead, slow                     0.26 to      0.18 to      0.26 to      0.14 to      0.17 to
+                                     0.35 ns      0.36 ns      0.36 ns      0.33 ns      0.33 ns
+setup slow, hold slow, typ, fast     0.616,       0.452,       0.586,       0.580,       0.550,
+(clock check)                        0.231,       0.216,       0.239,       0.223,       0.226,
+                                     0.148,       0.140,       0.151,       0.144,       0.138,
+                                     0.080 ns     0.022 ns     0.090 ns     0.082 ns     0.082 ns
+setup, hold after the ECO            0.577, 0.080 0.414, 0.087 0.533, 0.090 0.533, 0.082 0.497, 0.082
+router violations                    0            0            0            0            0
+clock check                          fail         fail         fail         fail         pass
+==================================== ============ ============ ============ ============ ============
+
+Run 4 (``ivtc-eco-6``) passes the clock check at all three corners with 0.68 ns below the limit at slow. Setup
+at slow reads 0.07 ns less than before. The worst path still runs from ``u_ch3.u_pair.u_sram_a`` to its capture
+flops, and the flop now lies under another quadrant's trunk, so the path gets no credit for clock reconvergence
+(0.094 ns before). The repair after the global route of run 4 left setup at -0.38 ns by the global-route
+estimate, where it had started at +0.26 ns, and the extracted route then read +0.50 ns. That step was not
+examined further. The ECO routed 1,378 nets again, against 434 before, because hold at the fast corner started
+at -0.011 ns. Sign-off and the other back-end checks were not run on this layout, and the trim and macro limits
+rest on this one placement. A macro that leads by 0.34 to 0.355 ns at its net falls between the rule's two
+outcomes.
+
 Open
 ----
 

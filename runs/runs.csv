@@ -31,3 +31,4 @@ ivtc-place-8b,2362116,place,24,302528,7598932,-1.400,-647.224,-0.73,1307,,"fs_ h
 ivtc-place-9,2362116,place,24,246932,6788292,-1.231,-68.210,-0.73,593,,"netlist of 211825 cells, channel 190, seeds 1 to 3: WNS -0.381/-1.231/+0.195, overflow 566/593/29 (channel 532/562/25); figures of seed 2"
 ivtc-place-10,2362116,place,24,245182,6775383,-0.068,-0.643,-0.73,45,,"channel 240 (kept), seed 1 is build/layout; seeds 2 and 3: WNS -0.302/-0.327, overflow 8/13; 19 endpoints fs_wready to u_fs.wq_data"
 ivtc-eco-5,20229cc,eco,24,246817,6940488,0.64,0.00,0.10,1102,0,placement of 11:37 from the netlist of 20229cc (211825 instances); macro pins over a 0.32 ns lead get a buffer (none needed); check-clocks slow: insertion 2.715 ns and skew 0.408 ns and macro leads 0.274 to 0.309 ns; hold read 0.093 ns at fast; all checks pass
+ivtc-eco-6,ab11907,eco,4,176520,5984789,0.497,0.00,0.082,1152,0,"flow/cts.tcl uncommitted; a trunk per quadrant from the clock pin with buf_16 at most 1800 um apart, macro buffer at its clock pin when its net leads by over 0.35 ns; check-clocks slow: insertion 2.323 ns (was 3.009) and skew 0.492 ns and macro leads 0.169 to 0.331 ns; typ 1.547/0.338 ns, fast 1.089/0.242 ns; hold read 0.082 ns at fast; clock check passes at all corners; setup 0.07 ns below before (no reconvergence credit between quadrants)"
