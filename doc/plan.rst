@@ -24,10 +24,11 @@ Hold uncertainty is 0.05 ns everywhere, and 0.15 ns of allowed skew between the 
 uncertainties on the paths between them. Sign-off applies 5% on-chip variation to cells and nets.
 
 The clock tree starts at the southwest corner. Its insertion delay at the slow corner must stay at or below 3.0 ns
-and its skew at or below 0.6 ns. A buffered trunk with double width and spacing runs to the centre of the die, and a
-balanced four-way tree feeds tap points below which the tree builder makes leaf clusters of at most eight sinks,
-because the Liberty's fanout limit of 8 binds clock nets too. The smallest buffers are off the list, so the trunk is
-placed by script and skew is trimmed with the list's buffers and delay cells.
+and its skew at or below 0.6 ns. Each quadrant of the die gets its own buffered trunk from the clock pin, with double
+width and spacing, and the buffer at the quadrant's centre drives its four tap points. Below the taps the tree
+builder makes leaf clusters of at most eight sinks, because the Liberty's fanout limit of 8 binds clock nets too.
+The smallest buffers are off the list, so the trunk is placed by script, and the taps nearest the pin are trimmed
+with the list's buffers to the latest one. The structure and its figures are in ``doc/plan_backend.rst``.
 
 Budgets
 -------

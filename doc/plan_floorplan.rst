@@ -18,17 +18,17 @@ is measured on the netlist from the cells' LEF outlines, which comes within 0.03
 synthesis summary.
 
 ====================================== ====================================================================
-Quantity                               Value (netlist of run ``ivtc-place-10``)
+Quantity                               Value (netlist of run ``ivtc-z4-flow-1``, ``ZONES`` 4)
 ====================================== ====================================================================
-cells in the netlist                   211,825
-cell area                              4,717,533 um2
+cells in the netlist                   141,359
+cell area                              3,715,728 um2
 macro area                             12 x 784.48 x 191.34 um = 1,801,229 um2
-core area for 62%                      (4,717,533 + 1,801,229) / 0.62 = 10,514,132 um2
-core height                            sqrt(10,514,132 / 1.5) = 2,647.5 um, so 701 rows, 2,649.78 um
-core width                             10,514,132 / 2,649.78 = 3,967.9 um, so 8,267 sites, 3,968.16 um
-utilization, aspect ratio              62.00%, 1.498
+core area for 62%                      (3,715,728 + 1,801,229) / 0.62 = 8,898,318 um2
+core height                            sqrt(8,898,318 / 1.5) = 2,435.6 um, so 645 rows, 2,438.10 um
+core width                             8,898,318 / 2,438.10 = 3,649.7 um, so 7,604 sites, 3,649.92 um
+utilization, aspect ratio              62.00%, 1.497
 core margin                            30.24 um on each side (63 sites, 8 rows)
-die                                    4,028.64 x 2,710.26 um
+die                                    3,710.40 x 2,498.58 um (9.27 mm2)
 ====================================== ====================================================================
 
 The margin holds the supply ring, whose outer edge lies 16.5 um outside the core, and keeps the core more than the
