@@ -2,10 +2,13 @@ include = "signoff/ivtc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/ivtc.v"
-def = "build/layout/final.def"
-gds = "build/layout/ivtc.gds"
+def = "$layout/final.def"
+gds = "$layout/ivtc.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +38,13 @@ workload = "test=workload"
 
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "fs_awlen", "fs_awsize", "fs_awburst", "fs_arlen", "fs_arsize", "fs_arburst"]
+reason = "every response is OKAY and every burst has the fixed length, size and type that the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "fs_rlast"]
+reason = "registers are word accesses, and each read client counts the two beats of its own reads"
