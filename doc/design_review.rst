@@ -12,32 +12,32 @@ First review
 ==== ========= ==================================================== ======================================================= =========================================== ========
 Case Severity  Failing case                                         Fix                                                     Test or run                                 Status
 ==== ========= ==================================================== ======================================================= =========================================== ========
-O1   serious   Refill beats back to back after a stall collide      Video reads first at the macro port, landing space for  ``test=workload`` (refresh-like stalls),    open
+O1   serious   Refill beats back to back after a stall collide      Video reads first at the macro port, landing space for  ``test=workload`` (refresh-like stalls),    passes
                with prefetch reads; a beat lands in a full register a whole burst reserved at issue, two words read ahead   ``test=faults``
-O2   serious   3:2 with motion in one zone of 24 and a dropped      Every zone checks every field of a locked channel, and  ``test=zone_drop``                          open
+O2   serious   3:2 with motion in one zone of 24 and a dropped      Every zone checks every field of a locked channel, and  ``test=zone_drop``                          passes
                field is outvoted by static zones, a mixed frame     a moving zone that combs in a second field rejects
-O3   moderate  Single-beat reads miss DDR2 rows                     Two-beat reads, one DDR2 burst of eight                 ``test=workload`` (skipped and black        open
+O3   moderate  Single-beat reads miss DDR2 rows                     Two-beat reads, one DDR2 burst of eight                 ``test=workload`` (skipped and black        passes
                                                                                                                             counters at zero)
-O4   moderate  A late refill of the last fifth shows old pixels     Per-beat valid bits, black from the first missing word  ``test=faults`` (late refill beat)          open
-O5   moderate  Newest-frame choice at each pulse drops and repeats  Queue of confirmed frames, one taken per pulse          ``test=slip`` (ten house phases)            open
+O4   moderate  A late refill of the last fifth shows old pixels     Per-beat valid bits, black from the first missing word  ``test=faults`` (late refill beat)          partly
+O5   moderate  Newest-frame choice at each pulse drops and repeats  Queue of confirmed frames, one taken per pulse          ``test=slip`` (ten house phases)            partly
                frames in a fifth of house phases
-L1   serious   A late or failed beat is used as the wrong pixels    Buffer pass in every read, OKAY and current beats only  ``test=faults`` (R low 2,000 clocks,         open
+L1   serious   A late or failed beat is used as the wrong pixels    Buffer pass in every read, OKAY and current beats only  ``test=faults`` (R low 2,000 clocks,         passes
                                                                                                                             SLVERR on a tail beat)
-L2   serious   A control reset alone changes the channels'          Apply bit per channel, cleared by the load and by a     ``test=reset_ctrl``                         open
+L2   serious   A control reset alone changes the channels'          Apply bit per channel, cleared by the load and by a     ``test=reset_ctrl``                         passes
                settings one field later                             control reset
-L3   serious   Field slots have no valid state after a core reset   Valid bit and sequence number per slot                  ``test=reset_core``, ``test=faults``,       open
+L3   serious   Field slots have no valid state after a core reset   Valid bit and sequence number per slot                  ``test=reset_core``, ``test=faults``,       passes
                or a dropped burst                                                                                           four-state run
-L4   moderate  A control reset drops BVALID under a manager that    The AXI4-Lite segment is reset with ``rst_ctrl_n``      ``test=reset_ctrl`` (each cycle of a        open
+L4   moderate  A control reset drops BVALID under a manager that    The AXI4-Lite segment is reset with ``rst_ctrl_n``      ``test=reset_ctrl`` (each cycle of a        passes
                is not reset                                         (``doc/integration.rst``)                               write and a read)
-L5   serious   Requests paused in mid-frame show a later film frame Slot check at every line fetch, black with film 0       ``test=pause``                              open
+L5   serious   Requests paused in mid-frame show a later film frame Slot check at every line fetch, black with film 0       ``test=pause``                              passes
                under the first, flagged as film                     until the next frame request
-B1   serious   Pin channel and port strip too small for the         140 um strip, 190 um channel, sized again from the      trial placement density and global route   open
+B1   serious   Pin channel and port strip too small for the         140 um strip, 190 um channel, sized again from the      trial placement density and global route   passes
                landing and capture logic                            trial placement                                         (``runs/``)
-B2   serious   Macro clocked after its capture flops loses its      Macro clock joined to the register tree one leaf level  macro clock offset script, slack of the    open
+B2   serious   Macro clocked after its capture flops loses its      Macro clock joined to the register tree one leaf level  macro clock offset script, slack of the    passes
                0.6 ns read margin                                   ahead                                                   read paths after the tree
-B3   moderate  2.0 mm2 cannot hold the planned registers           Utilization on the synthesized netlist, outline fixed   trial synthesis (``runs/synth.rst``)       open
+B3   moderate  2.0 mm2 cannot hold the planned registers           Utilization on the synthesized netlist, outline fixed   trial synthesis (``runs/synth.rst``)       passes
                                                                     at RTL freeze
-B4   moderate  Headroom rests on single-beat reads                  As O3                                                   as O3                                       open
+B4   moderate  Headroom rests on single-beat reads                  As O3                                                   as O3                                       passes
 ==== ========= ==================================================== ======================================================= =========================================== ========
 
 Second review
@@ -46,16 +46,22 @@ Second review
 ==== ========= ==================================================== ======================================================= =========================================== ========
 Case Severity  Failing case                                         Fix                                                     Test or run                                 Status
 ==== ========= ==================================================== ======================================================= =========================================== ========
-S1   serious   Eight slots cannot hold a 2:3:3:2 frame until its    Twelve slots, sized from the longest time from a        ``test=slip`` (2:3:3:2 over all house       open
+S1   serious   Eight slots cannot hold a 2:3:3:2 frame until its    Twelve slots, sized from the longest time from a        ``test=slip`` (2:3:3:2 over all house       partly
                last read at some house phases                       field's write to its last read with the slip window     phases, no black line)
-S2   serious   A cut from a still picture in mid frame is not       Any zone that changes and combs in a second field       ``test=still_cut``                          open
+S2   serious   A cut from a still picture in mid frame is not       Any zone that changes and combs in a second field       ``test=still_cut``                          partly
                rejected, since no zone follows a cadence            rejects, unless it follows video
-S3   serious   Dropping a redundant input field cannot correct the  Output time in house fields, holds of two or three,     ``test=slip`` (house faster and slower)     open
+S3   serious   Dropping a redundant input field cannot correct the  Output time in house fields, holds of two or three,     ``test=slip`` (house faster and slower)     passes
                queue, which drifts until slots are overwritten      a slip changes one hold by one field
-S4   moderate  The output source while unlocked is undefined        The newest two complete fields of opposite parity,      ``test=unlocked``                           open
+S4   moderate  The output source while unlocked is undefined        The newest two complete fields of opposite parity,      ``test=unlocked``                           passes
                                                                     film 0, switched only at a frame pulse
-S5   moderate  Skew between the two clock pins is taken as zero,    0.15 ns allowed skew (``doc/integration.rst``), added   the SDC (``doc/constraints.rst``), timing   open
+S5   moderate  Skew between the two clock pins is taken as zero,    0.15 ns allowed skew (``doc/integration.rst``), added   the SDC (``doc/constraints.rst``), timing   passes
                so hold between the domains can fail on the chip     to the uncertainty between the clocks
-S6   moderate  A core reset alone returns the shadows to defaults   Shadows load once from the register file after each     ``test=reset_core``                         open
+S6   moderate  A core reset alone returns the shadows to defaults   Shadows load once from the register file after each     ``test=reset_core``                         passes
                while the register file keeps the programmed values  core reset, without the apply bit
 ==== ========= ==================================================== ======================================================= =========================================== ========
+
+Four cases are covered only in part, because the testbench's twelve runs must finish in 40 seconds together. O4 is
+run with a late refill beat on a 256-pixel line, not past pixel 1,536 of a 1,920-pixel line. O5 and S1 are run at two
+fixed house phases (3:2 and 2:3:3:2), not at ten. S2 is run with one cut for each channel (3:2 at position 3, 2:2 at
+1, 2:3:3:2 at 3 and 6), not at every phase. The statuses come from the testbench on commit e0575d6 and the layout
+runs recorded in ``runs/``.
