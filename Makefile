@@ -6,14 +6,14 @@ ZONES   ?= 4
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench mutants early layout-signoff signoff clean
+.PHONY: all test model-check bench function early layout-signoff signoff clean
 
 all: gds
 
 include tools/*.mk
 
 # checks run by continuous integration, in flow order
-CI_CHECKS := model-check bench cells check-cells-offlist synth check-cells eqcheck \
+CI_CHECKS := model-check function cells check-cells-offlist synth check-cells eqcheck \
              place check-floorplan check-floorplan-turned early \
              scan cts route eco gds layout-signoff backend-checks
 
@@ -29,10 +29,11 @@ model-check:
 	$(BUILD)/model-check/obj/Vmodel_selftest | tail -3
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants
+# the bench with coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early
