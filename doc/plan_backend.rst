@@ -86,6 +86,14 @@ Liberty's fanout limit of 8 binds clock nets too. It builds with ``sg13g2_buf_2`
 copied once for each square, and the trees behind the gates are built first, so that the tap trees see the
 delay behind each gate.
 
+The tree builder leaves the clock gates of a tap on the tap net beside its own top buffers, so a tap net can end
+with more than eight loads (15 and 17 were seen on taps with gates). After the tree, every net from the clock
+ports through buffers and clock gates is searched. The loads of a net with more than eight are sorted along the
+longer side of their spread and cut into equal groups of at most eight, each behind an ``sg13g2_buf_8`` at the
+centre of its group. Every load of that net then passes one more stage, and the trim below evens out the taps. A
+macro clock pin joins only a net with fewer than eight loads, and the stage stops with an error if any clock net
+still drives more than eight after the repairs.
+
 The taps are then trimmed. Each tap whose mean register arrival lies more than 0.08 ns before the latest tap
 gets ``sg13g2_buf_2`` stages (about 0.11 ns each at the slow corner) ahead of its tap buffer. The target is the
 latest tap of both clocks before trimming, so the two trees meet at their registers and the paths between
@@ -108,17 +116,21 @@ tap before trimming is the gated one in the northwest quadrant (``hwnws``). The 
 means within 0.1 ns of each other (2.13 to 2.23 ns). The latest sink lies about 0.1 ns behind the mean of its
 tap, at the far corner of its square, which gives 2.32 ns.
 
+The placement with port buffers (run ``ivtc-eco-7``, in the table below) moved the latest tap before trimming to
+the northeast tap ``henes`` at 2.50 ns, and the routed insertion to 2.504 ns. Its split fell on ``heses``,
+which still took one trim stage. A split on the latest tap would add its stage to the target.
+
 Taps in different quadrants share no clock path but the port, so a path between quadrants gets no credit for
 clock reconvergence. The worst setup path, from ``u_ch3.u_pair.u_sram_a`` to a capture flop in the next quadrant,
 lost 0.09 ns by it against a tree with one trunk to the centre of the die.
 
 =================================================== ========== ========== ==========
-Figure, routed ``clk_core``                         slow       typ        fast
+Figure, routed ``clk_core`` (``ivtc-eco-7``)        slow       typ        fast
 =================================================== ========== ========== ==========
-insertion at the latest sink                        2.323 ns   1.547 ns   1.089 ns
-skew over every sink                                0.492 ns   0.338 ns   0.242 ns
-lead of the macros over their capture flops         0.17 to    0.10 to    0.07 to
-                                                    0.33 ns    0.21 ns    0.16 ns
+insertion at the latest sink                        2.504 ns   1.649 ns   1.148 ns
+skew over every sink                                0.520 ns   0.328 ns   0.226 ns
+lead of the macros over their capture flops         0.25 to    0.15 to    0.10 to
+                                                    0.32 ns    0.20 ns    0.14 ns
 =================================================== ========== ========== ==========
 
 After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold
@@ -135,9 +147,15 @@ again in an incremental session, and antenna violations are repaired with ``sg13
 margin of 30%. The rows are then filled with ``sg13g2_fill_8`` to ``sg13g2_fill_1`` before the detailed route.
 Decap cells are not used, because they break rule M1.b.
 
-The eco stage starts from the routed database and extracted parasitics, removes the fillers, repairs setup and
-hold inside an incremental global route, destroys the wires of every net on a new or resized cell and routes
-them again, fills the rows and writes ``final.def`` again.
+The extraction rules are nominal, and sign-off times the slow corner with 1.12 times their capacitance. Every
+``repair_design`` after the global route, at the route and in the ECO, therefore keeps 15% of each capacitance
+limit in hand. Without the margin a read-data net of 278 fF from a capture flop of ``u_ch0.u_pair.u_sram_a``
+to a gate 1,100 um away met its limit of 300 fF in the flow and read 312 fF at sign-off. The capture flops are
+fixed at the macro pins, and a repair puts the buffer next to the flop.
+
+The eco stage starts from the routed database and extracted parasitics, removes the fillers, repairs capacitance,
+setup and hold inside an incremental global route, destroys the wires of every net on a new or resized cell and
+routes them again, fills the rows and writes ``final.def`` again.
 
 The GDS is merged by KLayout from ``final.def``, the technology, cell and macro LEF and the kit's cell and macro
 GDS. The platform's map file puts pin shapes on datatype 2 and pin names on datatype 25 of each metal, which the

@@ -128,12 +128,21 @@ their uncertainties and 5% derates, and the slow-corner Liberty of the cells and
 Step                                    Setting
 ======================================= ============================================================================
 capture flops                           fixed at the macro pins, as above
+port buffers                            an ``sg13g2_buf_4`` on every switching input and output port
 global placement                        timing-driven, target density 0.70
 repair                                  ``repair_design`` for slew, capacitance and fanout
 detailed placement                      legalization in the remaining rows
 routing layers                          signals Metal2 to Metal5 (cells' pins on Metal1), capacity cut by 0.3 for the
                                         global route that measures congestion
 ======================================= ============================================================================
+
+Every port that switches must meet a buffer and nothing else inside the block, because sign-off requires a buffer
+at each such port. The repairs buffer only the port nets that break a limit, which left 112 ports (most of
+``csr_``, ``vout_data`` and a few ``fs_`` handshake pins) on logic or on a register. The port buffers are
+therefore inserted before global placement, which places them with the rest, and later repairs may resize them
+but keep them. Clock inputs and constant ports get none. The ``fs_`` port registers stay in the port strip behind
+their buffers. The scan stage buffers ``scan_in`` and ``scan_en`` itself, and each ``scan_out`` keeps the buffer
+of its tie.
 
 The flow saves a database and a DEF after each of the floorplan, macros, pins, grid and placement steps under
 ``build/layout/``. A step runs again only when the content of its script, its part of the settings, its inputs or

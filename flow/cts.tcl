@@ -287,6 +287,77 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list $tree_buffers -sink_clustering_size 8 -apply_ndr none -no_inverters
 set_propagated_clock [all_clocks]
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { continue }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# every net from the clock ports through buffers and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [lmap clock {clk_core clk_ctrl} {[$block findBTerm $clock] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} { continue }
+    dict set found [$net getName] $net
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master] && $pin eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} { lappend queue $output }
+    }
+  }
+  return [dict values $found]
+}
+
+# The tree builder leaves the clock gates on a tap net beside its own top buffers, which gave taps of up to 17
+# loads against the kit's limit of 8. Such a net's loads are cut into groups behind split buffers, so that each
+# of them passes the same extra stage, and the trim below evens out the taps again.
+set fanout_limit 8
+set split_buffer sg13g2_buf_8
+set split_nets 0
+foreach net [clock_nets] {
+  set loads [clock_loads $net]
+  set count [llength $loads]
+  if {$count <= $fanout_limit} { continue }
+  set points [lmap iterm $loads {list $iterm {*}[centre_of [$iterm getInst]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+  if {$groups > $fanout_limit} { error "[$net getName] drives $count clock loads, too many for one split level" }
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / [llength $members]}]
+    insert_buffer -buffer_cell $split_buffer -load_pins [lmap point $members {sta_pin [lindex $point 0]}] \
+      -location [clear_of_macros $x $y] -buffer_name [$net getName]_split -net_name [$net getName]_split
+  }
+  puts "[$net getName]: $count clock loads split over $groups buffers"
+  incr split_nets
+}
+puts "clock nets over $fanout_limit loads split: $split_nets"
 estimate_parasitics -placement
 
 # Every tap is padded with buffers up to the latest tap of either clock, so that the two trees meet at their
@@ -300,10 +371,6 @@ proc register_pins {} {
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
   }
   return $pins
-}
-
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc tap_above {iterm} {
@@ -428,6 +495,7 @@ foreach macro $macros {
     }
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
     set net [[$driver findITerm A] getNet]
+    if {[llength [clock_loads $net]] >= $fanout_limit} { continue }
     set lead [expr {$mean - [net_arrival $net]}]
     if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $lead $net] }
   }
@@ -493,6 +561,17 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# fanout of every clock net
+set crowded {}
+foreach net [clock_nets] {
+  set count [llength [clock_loads $net]]
+  if {$count > $fanout_limit} { lappend crowded "[$net getName] ($count)" }
+}
+if {[llength $crowded]} {
+  error "[llength $crowded] clock nets drive more than $fanout_limit loads: [join [lrange $crowded 0 9] {, }]"
+}
+puts "clock nets: none over $fanout_limit loads"
 
 write_db $::env(LAYOUT_DIR)/cts.odb
 write_def $::env(LAYOUT_DIR)/cts.def

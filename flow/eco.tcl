@@ -40,8 +40,11 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] { set master_of([$inst getName]) [[$inst getMaster] getName] }
 
 # edits
+# The extracted capacitance is nominal, and sign-off times the slow corner at 1.12 times it.
+set cap_margin 15
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

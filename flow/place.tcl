@@ -67,6 +67,11 @@ foreach macro [$block getInsts] {
 }
 puts "$captured capture flops fixed at their macro pins"
 
+# port buffers
+# Each switching port gets a buffer of its own, also where the repairs would leave a short port net on a gate or a
+# register. Clock inputs and constant ports are left out, and the scan stage buffers its own ports.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -41,9 +41,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the global routes
+# Sign-off takes the slow corner at 1.12 times the extracted capacitance, so a net just under its limit here
+# fails there. The repairs keep 15% of every capacitance limit in hand.
+set cap_margin 15
 set hold_margin 0.1
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -164,3 +164,77 @@ hold slack read here is somewhat optimistic. Shift mode is not timed here. The e
 a larger edit are untried. The four-state simulation of the RTL fails on an assertion of ``ivtc_channel``
 (``read_errors_apart``) that fires on unknown values during reset, while no control output was unknown after
 it. Sign-off (drc, lvs and the timing modes) has not been run on this layout.
+
+Electrical sign-off
+-------------------
+
+The electrical check of sign-off failed on the routed layout of ``build/layout``, which still had the tree
+before the quadrant trunks::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ch0.u_pair.u_sram_a.rdata[39]$_DFF_P_/Q 311.9 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 3 pins over; worst clk_core_hwsws_1/X 17 (at most 8), clk_core_hwswn_1/X 11 (at most 8)
+   fail port_buffers: 112 ports meet logic with no buffer or pad between: csr_araddr[10], csr_araddr[11], ...
+
+No stage buffered the ports. Of the 1,001 ports, 884 met a buffer, most of them put there by the repairs for
+length or load, and 5 are constant or unread. The other 112 met a gate (most ``csr_`` inputs, ``fs_awready``,
+``fs_bvalid`` and ``fs_rvalid``) or a register (``vout_`` outputs and three ``fs_wstrb`` bits). Placement now
+runs ``buffer_ports`` before global placement, which inserted 438 input and 493 output buffers. The repairs
+resize these but keep them.
+
+The capture flop drove a gate 1,100 um away, which a setup repair at the tree had rebuilt after removing the
+buffer between them. Its net read 277.9 fF on the extracted wires of the flow, and sign-off takes the slow
+corner at 1.12 times that. ``repair_design`` after the global route and in the ECO now keeps 15% of every
+capacitance limit in hand. On the extracted wires of the old layout, ``repair_design -cap_margin 15`` put an
+``sg13g2_buf_2`` next to the flop and left 6.6 fF on its net. In the new run the route stage inserted 689 buffers,
+where the old run had inserted 453, and the ECO found nothing left to repair.
+
+The tree builder leaves the clock gates of a tap on the tap net beside the top buffers that it adds itself.
+``clk_core_hwsws_1_net`` held five gate clock pins and twelve tree buffers. The quadrant trunks still gave 11, 9
+and 9 loads on three southwest taps (``ivtc-eco-6``). The clock stage now cuts every clock net over eight loads
+into groups behind an ``sg13g2_buf_8``, joins a macro only to a net with fewer than eight loads, and stops if a
+clock net still has more than eight after its repairs. In the new placement one tap needed it::
+
+   clk_core_heses_1_net: 15 clock loads split over 2 buffers
+   clock nets: none over 8 loads
+
+The whole flow from the netlist to the GDS ran in ``build/closure`` in 3 minutes 46 seconds on 8 threads
+(``ivtc-eco-7``). ``tools/layout.mk`` takes the folder as ``LAYOUT`` on the command line and needed no change.
+
+==================================== ================ ================ ================
+Figure                               ``build/layout`` ``ivtc-eco-6``   ``ivtc-eco-7``
+==================================== ================ ================ ================
+ports meeting logic (sign-off)       112              not run          0
+worst capacitance, slow (sign-off)   311.9 fF         not run          254.6 fF
+clock nets over 8 loads              3 (17, 11, 9)    3 (11, 9, 9)     0
+electrical (sign-off)                10 of 19         not run          19 of 19
+insertion slow, typ, fast            3.009, 1.935,    2.323, 1.547,    2.504, 1.649,
+                                     1.326 ns         1.089 ns         1.148 ns
+skew slow, typ, fast                 0.446, 0.280,    0.492, 0.338,    0.520, 0.328,
+                                     0.196 ns         0.242 ns         0.226 ns
+macro lead, slow                     0.26 to 0.35 ns  0.17 to 0.33 ns  0.25 to 0.32 ns
+trim buffers                         83               95               126
+global route overflow, tracks        922              1,152            453
+setup, hold after the ECO            0.577, 0.080 ns  0.497, 0.082 ns  0.567, 0.099 ns
+setup, fast hold (sign-off)          met, met         not run          0.426, -0.048 ns
+slack (sign-off)                     42 of 42         not run          40 of 42
+clocks, routing (sign-off)           not run          not run          16 of 16, 6 of 6
+==================================== ================ ================ ================
+
+The counts of ``ivtc-eco-6`` are taken from its routed DEF by the same rule (inputs less antenna diodes). The
+insertion rose by 0.18 ns against ``ivtc-eco-6`` because the latest tap before trimming was now the northeast
+tap ``henes`` (2.50 ns), not because of the split, whose tap still took one trim stage.
+
+Sign-off now fails on hold at the fast corner in both modes, at 112 of 85,919 endpoints and by 2.26 ns in all.
+The worst path runs between quadrants, from a register on the southwest tap ``hwses`` to one on the southeast tap
+``hesws``::
+
+   1.0145 ^ u_ch3.u_slip.slot_seq[49]$_DFFE_PN0P_/CLK
+   1.3701 ^ u_ch3.u_slip.slot_seq[8]$_DFFE_PN0P_/CLK
+  -0.0478   slack (VIOLATED)
+
+The southwest taps are padded with eight or nine ``sg13g2_buf_2`` trim stages, which shrink at the fast corner with
+the cells, while the southeast trunk keeps most of its wire delay (0.33 ns in its second stage). The flow repairs
+hold at the fast corner on nominal wires, where ``check-clocks`` and the ECO read 0.099 ns. Sign-off takes
+0.88 times the capacitance there. Whether the layout of ``ivtc-eco-6`` misses in the same way was not checked,
+because sign-off had not been run on it. Sign-off ran only placement, electrical, slack, clocks and routing on
+this layout (27 minutes), and drc, lvs, antenna, equivalence and the other groups were not run.
