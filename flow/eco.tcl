@@ -29,7 +29,10 @@ if {[llength $dont_use] == 0} { error "$::env(DONT_USE) lists no cells" }
 set_dont_use $dont_use
 
 set rules $platform_dir/rcx_patterns.rules
-set hold_margin 0.05
+
+# Sign-off times the fast corner with 0.88 times the nominal capacitance, which read hold 0.15 ns worse than here
+# on paths between two quadrant trunks, so hold is padded by that much.
+set hold_margin 0.15
 extract_parasitics -for_timing -ext_model_file $rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
