@@ -26,7 +26,8 @@ model-check:
 	verilator --binary -j 4 -Wno-WIDTHEXPAND --Mdir $(BUILD)/model-check/obj --top-module model_selftest \
 	    model/ivtc_model_pkg.sv tests/cases/model_selftest.sv > $(BUILD)/model-check/build.log 2>&1 \
 	    || { tail -20 $(BUILD)/model-check/build.log; exit 1; }
-	$(BUILD)/model-check/obj/Vmodel_selftest | tail -3
+	$(BUILD)/model-check/obj/Vmodel_selftest > $(BUILD)/model-check/run.log 2>&1; status=$$?; \
+	    grep -E "PASS|FAIL" $(BUILD)/model-check/run.log | tail -3; exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench

@@ -1,0 +1,92 @@
+Sign-off runs
+=============
+
+The sign-off command judges the block as configured in ``signoff/ivtc.toml``. Its report and logs go to the run's
+own folder under ``build/``. This page keeps what each run decided, with a few lines from its output.
+
+First whole run
+---------------
+
+The first whole run (``signoff run signoff/ivtc.toml``) read the layout of run ``ivtc-z4-flow-1`` (``ZONES`` 4,
+commit 7392733 with the uncommitted ``ZONES`` change that followed, 141,359 synthesized cells) while the bench's
+file list in ``design.json`` was still a placeholder. It was ended by the machine's memory limit after 15 minutes
+of its timing and deck checks, when its own process held 14 GB beside the DRC, LVS and timing sessions and other
+work on the machine. It printed no verdict. What it had judged by then:
+
+::
+
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  placement    3 of 3 items passed, 83 s
+    FAIL  structure    4 of 6 items passed, 125 s
+            fail constant_output: 30 constant outputs not listed under [[allow]] ...
+            fail unread_input: 5 unread inputs not listed under [[allow]] ...
+    PASS  grid         7 of 7 items passed, 243 s
+    PASS  antenna      1 of 1 items passed, 245 s
+    ERROR rtl          0 of 1 items passed, 297 s
+            error run: ... read_verilog: yosys exited with 1: rtl/field_writer.sv:471: ERROR: syntax error, unexpected '@'
+    PASS  equiv        6 of 6 items passed, 352 s
+    PASS  macros       7 of 7 items passed, 667 s
+    PASS  crossings    3 of 3 items passed, 763 s
+    FAIL  electrical   10 of 19 items passed, 860 s
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst clk_core_hwsws_1/X 17 (at most 8) ...
+            fail port_buffers: 112 ports meet logic with no buffer or pad between ...
+    PASS  slack        42 of 42 items passed, 873 s
+
+The bench, coverage, mutants, gate simulation and power checks could not build the bench, and so failed. The
+kit's DRC decks ran to their end in the run's folder after the run was gone, with no marker in the front-end,
+back-end and well tables, but the run did not judge them, so DRC counts as not run.
+
+The fixes that followed: the constant outputs and unread inputs are listed under ``[[allow]]`` with their reason;
+the concurrent assertions became immediate checks in clocked blocks, which every reader of the RTL parses; the
+ports get buffers before placement; clock nets are split to the fanout limit of 8; and the repair keeps a 15%
+capacitance margin (``runs/route.rst``, "Electrical sign-off").
+
+Function
+--------
+
+``signoff run signoff/ivtc.toml --only lock,design,bench,mutants,coverage -j 4`` on commit e0575d6:
+
+::
+
+    PASS  bench        16 of 16 items passed, 360 s
+    PASS  coverage     3 of 3 items passed, 489 s
+    FAIL  mutants      1 of 2 items passed, 749 s
+            fail all: 63.333 % (at least 85), 19 of 30 caught (0 others proved equivalent)
+
+The control draw passed with 14 of 20. The prover could not try the survivors for equivalence, because the RTL's
+register arrays read as memories that it cannot model. The eleven survivors of the full draw are in the luma store's
+landing and stale-beat handling (four), lost resets in the pairing unit, the statistics engine and the control
+reset synchronizer (four), bit 5 of the shadowed height, one bit of the zone history in the repeat test, and bit 15
+of a sequence number, which no short run reaches.
+
+The testbench then checked the reset windows through the third clock edge after the release, ran a 40-line
+picture and counted the skips of failed luma reads, which caught two more (the control reset synchronizer and bit 5
+of the height): 21 of 30 and 14 of 20, with the twelve runs at 34.2 s together. Nine survivors remain: three in the
+luma store's landing entries and stale beats, a beat valid bit that only 1,920-pixel lines reach, one zone history
+bit, three lost resets that do not show at the ports after a reset, and bit 15 of a sequence number.
+
+Electrical and slack on the repaired layout
+-------------------------------------------
+
+``signoff run signoff/ivtc.toml --only electrical,slack,clocks,placement,routing -D layout=build/closure`` on run
+``ivtc-eco-7``:
+
+::
+
+    PASS  placement, routing, clocks, electrical (19 of 19)
+    FAIL  slack        40 of 42
+            hold/func/fast_1p32V_m40C: -0.04778 ns, u_ch3.u_slip.slot_seq[49]$_DFFE_PN0P_/Q to
+            u_ch3.u_slip.slot_seq[8]$_DFFE_PN0P_/SCD; 112 endpoints
+
+Setup slack at the slow corner is 0.426 ns. The hold miss is on paths between two quadrant trunks at the fast
+corner, which sign-off times with 0.88 times the nominal capacitance that the ECO stage repairs against.
+
+============================== ============== ==============
+Figure                         first run      ``ivtc-eco-7``
+============================== ============== ==============
+setup slack, slow              passed         +0.426 ns
+hold slack, fast               passed         -0.048 ns
+electrical items               10 of 19       19 of 19
+worst clock fanout             17             8
+worst capacitance, slow        311.9 fF       254.6 fF
+============================== ============== ==============
