@@ -55,7 +55,7 @@ module cadence_vote #(
       5'd4, 5'd11, 5'd14:                          role = 2'd2;
       default:                                     role = 2'd0;
     endcase
-    return role;
+    role_of = role;
   endfunction
 
   function automatic logic [4:0] advance(input logic [4:0] hypothesis);
@@ -66,7 +66,7 @@ module cadence_vote #(
       5'd16:   next = 5'd7;
       default: next = hypothesis + 5'd1;
     endcase
-    return next;
+    advance = next;
   endfunction
 
   function automatic logic [1:0] cadence_of(input logic [4:0] hypothesis);
@@ -78,7 +78,7 @@ module cadence_vote #(
     end else begin
       cadence = 2'd3;
     end
-    return cadence;
+    cadence_of = cadence;
   endfunction
 
   function automatic logic [3:0] phase_of(input logic [4:0] hypothesis);
@@ -90,7 +90,7 @@ module cadence_vote #(
     end else begin
       phase = 4'(hypothesis - 5'd7);
     end
-    return phase;
+    phase_of = phase;
   endfunction
 
   state_t state;
@@ -148,7 +148,7 @@ module cadence_vote #(
   end
 
   function automatic logic [2:0] ones4(input logic [3:0] bits);
-    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+    ones4 = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
   logic [4:0] candidate;

@@ -79,7 +79,7 @@ module fs_manager (
       for (int i = 3; i >= 0; i--)
         if (request[i])
           result = 4'd1 << i;
-    return result;
+    pick4 = result;
   endfunction
 
   function automatic logic [11:0] pick12(input logic [11:0] request, input logic [11:0] last);
@@ -99,7 +99,7 @@ module fs_manager (
       for (int i = 11; i >= 0; i--)
         if (request[i])
           result = 12'd1 << i;
-    return result;
+    pick12 = result;
   endfunction
 
   // write arbiter
@@ -126,7 +126,7 @@ module fs_manager (
     for (int i = 0; i < 4; i++)
       if (onehot[i])
         index = 2'(i);
-    return index;
+    index4 = index;
   endfunction
 
   function automatic logic [3:0] index12(input logic [11:0] onehot);
@@ -135,7 +135,7 @@ module fs_manager (
     for (int i = 0; i < 12; i++)
       if (onehot[i])
         index = 4'(i);
-    return index;
+    index12 = index;
   endfunction
 
   // Each ready pin feeds only its own valid flop, and a port register loads only while its valid is low.

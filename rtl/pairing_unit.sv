@@ -53,7 +53,7 @@ module pairing_unit #(
     for (int s = 0; s < 12; s++)
       if (slot == 4'(s))
         seq = slot_seq[16*s +: 16];
-    return seq;
+    slot_seq_of = seq;
   endfunction
 
   // port registers

@@ -18,12 +18,12 @@ module zone_tracker (
   localparam int HYPOTHESES = 17;
   localparam int WINDOW = 10;
 
-  // role of position p: 0 new frame, 1 second field, 2 repeated field
+  // role of position p, two bits each from position 0 up: 0 new frame, 1 second field, 2 repeated field
+  localparam logic [19:0] ROLES = {2'd1, 2'd0, 2'd2, 2'd1, 2'd0, 2'd2, 2'd1, 2'd0, 2'd1, 2'd0};
+
   function automatic logic [1:0] role(input int hypothesis, input int distance);
     int cycle;
     int position;
-    logic [1:0] roles [10];
-    roles = '{2'd0, 2'd1, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd1};
     if (hypothesis < 5) begin
       cycle = 5;
       position = hypothesis;
@@ -35,22 +35,22 @@ module zone_tracker (
       position = hypothesis - 7;
     end
     position = (position - distance + 10 * cycle) % cycle;
-    return roles[position];
+    role = ROLES[2*position +: 2];
   endfunction
 
-  function automatic logic [HYPOTHESES-1:0][WINDOW-1:0] role_masks(input logic [1:0] wanted);
-    logic [HYPOTHESES-1:0][WINDOW-1:0] masks;
+  function automatic logic [HYPOTHESES*WINDOW-1:0] role_masks(input logic [1:0] wanted);
+    logic [HYPOTHESES*WINDOW-1:0] masks;
     for (int h = 0; h < HYPOTHESES; h++) begin
       for (int j = 0; j < WINDOW; j++) begin
-        masks[h][j] = (role(h, j) == wanted);
+        masks[h*WINDOW+j] = (role(h, j) == wanted);
       end
     end
-    return masks;
+    role_masks = masks;
   endfunction
 
   // fixed by the cadence tables, so they are constants
-  localparam logic [HYPOTHESES-1:0][WINDOW-1:0] SECOND_MASKS = role_masks(2'd1);
-  localparam logic [HYPOTHESES-1:0][WINDOW-1:0] REPEAT_MASKS = role_masks(2'd2);
+  localparam logic [HYPOTHESES*WINDOW-1:0] SECOND_MASKS = role_masks(2'd1);
+  localparam logic [HYPOTHESES*WINDOW-1:0] REPEAT_MASKS = role_masks(2'd2);
 
   logic [17:0] changed_count;
   logic [17:0] comb_count;
@@ -96,7 +96,7 @@ module zone_tracker (
 
   // every field of the window with d also has k
   function automatic logic follows_video(input logic [WINDOW-1:0] d, input logic [WINDOW-1:0] k);
-    return (|d) & ~|(d & ~k);
+    follows_video = (|d) & ~|(d & ~k);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +125,7 @@ module zone_tracker (
       moving <= |d_history;
       video <= window_video;
       for (int h = 0; h < HYPOTHESES; h++) begin
-        consistent[h] <= ~|(SECOND_MASKS[h] & k_history) & ~|(REPEAT_MASKS[h] & d_history);
+        consistent[h] <= ~|(SECOND_MASKS[h*WINDOW +: WINDOW] & k_history) & ~|(REPEAT_MASKS[h*WINDOW +: WINDOW] & d_history);
       end
     end
   end
