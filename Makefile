@@ -15,7 +15,7 @@ include tools/*.mk
 # checks run by continuous integration, in flow order
 CI_CHECKS := model-check function cells check-cells-offlist synth check-cells eqcheck \
              place check-floorplan check-floorplan-turned early \
-             scan cts route eco gds layout-signoff backend-checks
+             scan cts route eco eqcheck-final-gates gds layout-signoff backend-checks
 
 test:
 	scripts/run_checks.sh $(CI_CHECKS)
