@@ -10,29 +10,34 @@ an approved cell list at 126 MHz, with twelve 512x64 SRAM macros along its north
 
 ## Status
 
-The block is not signed off. No whole sign-off run has completed yet: the first one was stopped by the machine's
-memory limit after its timing checks (`runs/signoff.rst`). The RTL is not frozen. The table gives each target
-against its measured figure and the run and commit that produced it. Open items stand in `signoff/pending`.
+The block is not signed off. The RTL is not frozen. The second whole sign-off run, on the layout that the committed
+flow built at commit 97ce239, had passed every check that it had reached when this table was written, and its
+remaining checks (DRC, LVS, IR drop, gate simulation, mutants) were still running (`runs/signoff.rst`). The layout
+that CI builds at the current commit comes from a netlist of 141,453 cells, textually newer RTL with the same
+function. The table gives each target against its measured figure, with the run and commit that produced it. Open
+items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12 pass, 29.2 s | sign-off bench, e0575d6 |
-| `vout_pixels_per_clock` | at least 1.0 | 1.0 | workload run, e0575d6 |
-| `line_latency_cycles` | at most 7 | 6 | workload run, e0575d6 |
-| `relock_fields` | at most 12 | 12 | workload run, e0575d6 |
-| `mixed_frames` | 0 | 0 | workload run, e0575d6 |
-| line and branch coverage | at least 90% | passes | sign-off coverage, e0575d6 |
-| mutants caught | 26 of 30, 14 of 20 | 19 of 30 (open), 14 of 20 | sign-off mutants, e0575d6 |
-| cells (ZONES 4) | about 110,000 | 141,359 (131,953 without buffers) | `runs/synth.rst` |
-| utilization | 62% synthesized | 62.00%, 67.0% routed | `ivtc-eco-7`, 3305f7c |
-| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.426 ns | sign-off slack, `ivtc-eco-7` |
-| hold at slow and fast | WNS >= 0 | +0.167 ns slow, -0.048 ns fast (open) | sign-off slack, `ivtc-eco-7` |
+| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12 pass, 29 to 34 s | sign-off bench, 7b30554 |
+| `vout_pixels_per_clock` | at least 1.0 | 1.0 | workload run, 7b30554 |
+| `line_latency_cycles` | at most 7 | 6 | workload run, 7b30554 |
+| `relock_fields` | at most 12 | 12 | workload run, 7b30554 |
+| `mixed_frames` | 0 | 0 | workload run, 7b30554 |
+| line and branch coverage | at least 90% | passes | sign-off coverage, 7b30554 |
+| mutants caught | 26 of 30, 14 of 20 | 21 of 30 (open), 14 of 20 | sign-off mutants, 7b30554 |
+| cells (ZONES 4) | about 110,000 | 141,453 (132,055 without buffers) | CI flow, 2a55ef9 |
+| utilization | 62% synthesized | 62.00%, 67.0% routed | check-util, `ivtc-eco-7` |
+| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | passes (+0.44 ns on `ivtc-eco-7`) | sign-off slack, 97ce239 and 2a55ef9 |
+| hold at every corner | WNS >= 0 | passes | sign-off slack, 97ce239 and 2a55ef9 |
 | core clock insertion | at most 3.0 ns | 2.504 ns slow | check-clocks, `ivtc-eco-7` |
 | core clock skew | at most 0.6 ns | 0.520 ns slow | check-clocks, `ivtc-eco-7` |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass | sign-off electrical, `ivtc-eco-7` |
-| router violations, antennas | 0 | 0, 0 | route and ECO stages, `ivtc-eco-7` |
-| static IR drop | at most 3% per rail | not yet measured | |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass | sign-off electrical, 97ce239 |
+| router violations, antennas | 0 | 0, passes | route and ECO stages, sign-off antenna, 97ce239 |
+| power on the workload | (recorded) | passes, 4 of 4 items | sign-off power, 97ce239 |
+| static IR drop | at most 3% per rail | not yet judged | |
 | DRC and LVS | no marker | not yet judged | |
+| routed netlist equal to the RTL | proved | RTL to synthesized and synthesized to routed pass; the direct job is open | `make eqcheck`, `make eqcheck-final-gates` |
 | off-list cells in the final netlist | 0 | 0 in the synthesized netlist | `make check-cells` |
 
 ## Use
