@@ -33,3 +33,4 @@ ivtc-place-10,2362116,place,24,245182,6775383,-0.068,-0.643,-0.73,45,,"channel 2
 ivtc-eco-5,20229cc,eco,24,246817,6940488,0.64,0.00,0.10,1102,0,placement of 11:37 from the netlist of 20229cc (211825 instances); macro pins over a 0.32 ns lead get a buffer (none needed); check-clocks slow: insertion 2.715 ns and skew 0.408 ns and macro leads 0.274 to 0.309 ns; hold read 0.093 ns at fast; all checks pass
 ivtc-eco-6,ab11907,eco,4,176520,5984789,0.497,0.00,0.082,1152,0,"flow/cts.tcl uncommitted; a trunk per quadrant from the clock pin with buf_16 at most 1800 um apart, macro buffer at its clock pin when its net leads by over 0.35 ns; check-clocks slow: insertion 2.323 ns (was 3.009) and skew 0.492 ns and macro leads 0.169 to 0.331 ns; typ 1.547/0.338 ns, fast 1.089/0.242 ns; hold read 0.082 ns at fast; clock check passes at all corners; setup 0.07 ns below before (no reconvergence credit between quadrants)"
 ivtc-eco-7,3305f7c,eco,4,176627,5961744,0.567,0.00,0.099,453,0,"flow/place.tcl, cts.tcl, route.tcl and eco.tcl uncommitted; run in build/closure; buffer_ports before placement (438 in, 493 out); repair_design -cap_margin 15 at route and ECO; clock nets over 8 loads split (heses 15 loads, 2 buffers); sign-off electrical 19 of 19 (was 10 of 19: 112 unbuffered ports, 311.9 fF, fanout 17/11/9); worst cap 254.6 fF; check-clocks pass: slow 2.504/0.520 ns, typ 1.649/0.328 ns, fast 1.148/0.226 ns; sign-off clocks 16 of 16, routing 6 of 6, placement 3 of 3, setup 0.426 ns; slack 40 of 42: hold at fast -0.048 ns on 112 endpoints between quadrants"
+ci-flow-1,2a55ef9,eco,4,141453,5516586,0.497,0.00,0.148,1697,0,"make test in a fresh clone at 8 threads; sign-off slack passes 42 of 42 items in func and shift at slow, typ and fast; setup and hold here are the ECO stage's own"

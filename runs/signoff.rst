@@ -90,3 +90,30 @@ electrical items               10 of 19       19 of 19
 worst clock fanout             17             8
 worst capacitance, slow        311.9 fF       254.6 fF
 ============================== ============== ==============
+
+Second whole run
+----------------
+
+``signoff run signoff/ivtc.toml -j 4`` on the layout that the committed flow built at commit 97ce239 (netlist of
+141,359 cells), started with nothing else of size on the machine. Its first checks:
+
+::
+
+    PASS  structure    7 of 7 items passed, 98 s
+    ERROR rtl          0 of 1 items passed, 337 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+            read_verilog: yosys exited with 1: rtl/zone_tracker.sv:38: ERROR: syntax error, unexpected TOK_ID
+    PASS  crossings    3 of 3 items passed, 358 s
+    PASS  antenna      1 of 1 items passed, 437 s
+    PASS  equiv        6 of 6 items passed, 781 s
+    PASS  coverage     3 of 3 items passed, 1688 s
+    PASS  bench        16 of 16 items passed, 2361 s
+    PASS  electrical   19 of 19 items passed, 2821 s
+    PASS  slack        42 of 42 items passed, 2830 s
+    PASS  power        4 of 4 items passed, 3082 s
+
+The RTL check's Verilog reader takes no ``return`` and no unpacked array in a constant function, and its SystemVerilog
+reader leaves the register arrays as memories that it cannot compare. Commit 2a55ef9 rewrote the four files
+concerned without changing their function (the bench passes unchanged), so the next run's RTL check can read them.
+The fast-corner hold of ``ivtc-eco-7`` passed here and in the CI flow at 2a55ef9, after the ECO's hold margin was
+raised to 0.15 ns for the fast corner's reduced capacitance.
