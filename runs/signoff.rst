@@ -95,7 +95,8 @@ Second whole run
 ----------------
 
 ``signoff run signoff/ivtc.toml -j 4`` on the layout that the committed flow built at commit 97ce239 (netlist of
-141,359 cells), started with nothing else of size on the machine. Its first checks:
+141,359 cells). It was again ended by the memory limit, after 53 minutes, while its DRC, LVS, gate simulation and
+mutant runs went on beside a CI rehearsal on the same machine, and it printed no verdict. What it had judged:
 
 ::
 
@@ -115,5 +116,7 @@ Second whole run
 The RTL check's Verilog reader takes no ``return`` and no unpacked array in a constant function, and its SystemVerilog
 reader leaves the register arrays as memories that it cannot compare. Commit 2a55ef9 rewrote the four files
 concerned without changing their function (the bench passes unchanged), so the next run's RTL check can read them.
-The fast-corner hold of ``ivtc-eco-7`` passed here and in the CI flow at 2a55ef9, after the ECO's hold margin was
+DRC, LVS, IR drop, gate simulation, mutants, clocks, sdc, constrained, exceptions and goals were not judged in this
+run. A whole run at this size needs the machine to itself: both times its own process held 14 GB when it was
+ended. The fast-corner hold of ``ivtc-eco-7`` passed here and in the CI flow at 2a55ef9, after the ECO's hold margin was
 raised to 0.15 ns for the fast corner's reduced capacitance.

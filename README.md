@@ -10,9 +10,9 @@ an approved cell list at 126 MHz, with twelve 512x64 SRAM macros along its north
 
 ## Status
 
-The block is not signed off. The RTL is not frozen. The second whole sign-off run, on the layout that the committed
-flow built at commit 97ce239, had passed every check that it had reached when this table was written, and its
-remaining checks (DRC, LVS, IR drop, gate simulation, mutants) were still running (`runs/signoff.rst`). The layout
+The block is not signed off, and the RTL is not frozen. No whole sign-off run has completed: both were ended by the
+machine's memory limit. The second, on the layout that the committed flow built at commit 97ce239, passed every
+check that it reached, and DRC, LVS, IR drop and gate simulation were not judged (`runs/signoff.rst`). The layout
 that CI builds at the current commit comes from a netlist of 141,453 cells, textually newer RTL with the same
 function. The table gives each target against its measured figure, with the run and commit that produced it. Open
 items stand in `signoff/pending`.
