@@ -3,7 +3,7 @@ FINAL_DEF     := $(BACKEND_DIR)/final.def
 FINAL_NETLIST := $(BACKEND_DIR)/final.v
 SCAN_OUTPUTS  := scan_out
 
-.PHONY: netlist-final eqcheck-final eqcheck-final-gates
+.PHONY: netlist-final equiv-final equiv-final-gates
 
 # routed netlist without fill, decap and antenna cells
 netlist-final: $(FINAL_NETLIST)
@@ -43,7 +43,7 @@ run_job = cd $$real; start=$$(date +%s); status=0; eqcheck --config job.yaml > r
     tail -3 run.txt; echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # routed netlist against the RTL
-eqcheck-final: $(FINAL_NETLIST)
+equiv-final: $(FINAL_NETLIST)
 	mkdir -p $(EQFINAL_DIR)
 	set -e; real=$$(cd $(EQFINAL_DIR) && pwd -P); \
 	$(call prepare_job,tools/eqcheck_final.yaml); \
@@ -53,7 +53,7 @@ eqcheck-final: $(FINAL_NETLIST)
 
 # The clock tree copies clock gates, which only a register-by-register job accepts. This job proves the routed
 # netlist against the synthesized one, which make eqcheck proves against the RTL.
-eqcheck-final-gates: $(FINAL_NETLIST)
+equiv-final-gates: $(FINAL_NETLIST)
 	mkdir -p $(EQFINAL_DIR)/gates
 	set -e; real=$$(cd $(EQFINAL_DIR)/gates && pwd -P); \
 	$(call prepare_job,tools/eqcheck_final_gates.yaml); \

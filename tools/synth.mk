@@ -10,7 +10,7 @@ DESIGN_JSON  ?= design.json
 RTL_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: cells check-cells check-cells-offlist eqcheck zones-changed
+.PHONY: cells check-cells check-cells-offlist equiv zones-changed
 
 # approved cell list
 cells: $(CELLS_DIR)/approved.txt
@@ -56,7 +56,7 @@ $(SYNTH_DIR)/ivtc.sdc: $(FUNC_SDC)
 # equivalence of the synthesized netlist with the RTL
 # The checker refuses inputs in its own folder and paths through the build link, so it runs in the real
 # folder with its inputs one level below.
-eqcheck: $(SYNTH_DIR)/ivtc.v
+equiv: $(SYNTH_DIR)/ivtc.v
 	mkdir -p $(EQCHECK_DIR)
 	set -e; real=$$(cd $(EQCHECK_DIR) && pwd -P); \
 	rm -rf $$real/in $$real/report.json $$real/eqcheck.log; mkdir -p $$real/in; \
