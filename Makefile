@@ -13,9 +13,9 @@ all: gds
 include tools/*.mk
 
 # checks run by continuous integration, in flow order
-CI_CHECKS := model-check function cells check-cells-offlist synth check-cells eqcheck \
+CI_CHECKS := model-check function cells check-cells-offlist synth check-cells equiv \
              place check-floorplan check-floorplan-turned early \
-             scan cts route eco eqcheck-final-gates gds layout-signoff backend-checks
+             scan cts route eco equiv-final-gates gds layout-signoff backend-checks
 
 test:
 	scripts/run_checks.sh $(CI_CHECKS)

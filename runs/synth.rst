@@ -14,7 +14,7 @@ Commands
    make cells check-cells-offlist
    make synth                                   # ZONES=24, 8 threads
    make synth ZONES=4 SYNTH_DIR=build/synth/z4  # likewise 8 and 32
-   make eqcheck check-cells
+   make equiv check-cells
    signoff run signoff/ivtc.toml --early build/synth/ivtc.v --out build/signoff-early-flow
 
 Size

@@ -37,7 +37,7 @@ items stand in `signoff/pending`.
 | power on the workload | (recorded) | passes, 4 of 4 items | sign-off power, 97ce239 |
 | static IR drop | at most 3% per rail | not yet judged | |
 | DRC and LVS | no marker | not yet judged | |
-| routed netlist equal to the RTL | proved | RTL to synthesized and synthesized to routed pass; the direct job is open | `make eqcheck`, `make eqcheck-final-gates` |
+| routed netlist equal to the RTL | proved | RTL to synthesized and synthesized to routed pass; the direct job is open | `make equiv`, `make equiv-final-gates` |
 | off-list cells in the final netlist | 0 | 0 in the synthesized netlist | `make check-cells` |
 
 ## Use
