@@ -72,6 +72,12 @@ Target                       Action
 ============================ ================================================================================
 ``make cells``               writes both lists
 ``make check-cells``         checks ``build/synth/ivtc.v``, or the netlist given as ``CHECK_NETLIST``
+``make check-cells-final``   checks the routed netlist ``build/layout/final.v`` (written from the routed DEF
+                             without physical-only cells)
 ``make check-cells-offlist`` checks ``tests/cases/offlist_cells.v`` and passes only if the check fails on its
                              one ``sg13g2_buf_1`` instance (``in_buf``)
 ============================ ================================================================================
+
+Every stage of the layout that inserts or resizes cells (placement, scan, clock tree, routing and the ECO) reads the
+don't-use list first. The scan stage once ran its repair without the list and left 490 ``sg13g2_buf_1`` and one
+``sg13g2_and2_1`` in the routed netlist, which only the check of the routed netlist found (``runs/route.rst``).

@@ -92,3 +92,11 @@ Output latency
 A line request is answered in six clocks: request register, read address, macro access, capture, unpack, output
 register. The limit is seven. The line's first four fifths are in the prefetch buffer before the request can
 arrive, because a line's fill takes far less than the shortest request spacing.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full pass through layout and sign-off, at commit 2a55ef9, the last change to
+``rtl/``. The outline was then fixed from the synthesized area of that RTL (``doc/plan_floorplan.rst``). A later
+change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and its run record
+names that reason.

@@ -13,28 +13,28 @@ Outline
 -------
 
 Utilization is the cell area of the synthesized netlist, scan flops included, plus the macro area, over the core
-area. The core is sized for 62% and rounded up to whole rows of 3.78 um and whole sites of 0.48 um. The cell area
-is measured on the netlist from the cells' LEF outlines, which comes within 0.03% of the Liberty area in the
-synthesis summary.
+area. The outline was fixed at RTL freeze (commit 2a55ef9 holds the frozen RTL) from the synthesized netlist of that
+RTL at ``ZONES`` = 4: the core is sized for 62% and rounded up to whole rows of 3.78 um and whole sites of 0.48 um.
+The cell area is measured on the netlist from the cells' LEF outlines, which comes within 0.03% of the Liberty area
+in the synthesis summary. ``flow/settings.tcl`` holds the outline as 645 rows of 7,604 sites, and
+``flow/floorplan.tcl`` stops on a netlist that would need more than 62% of it.
 
 ====================================== ====================================================================
-Quantity                               Value (netlist of run ``ivtc-z4-flow-1``, ``ZONES`` 4)
+Quantity                               Value (frozen RTL, ``ZONES`` 4, CI flow at 2a55ef9)
 ====================================== ====================================================================
-cells in the netlist                   141,359
-cell area                              3,715,728 um2
+cells in the netlist                   141,453
+cell area                              3,715,354 um2
 macro area                             12 x 784.48 x 191.34 um = 1,801,229 um2
-core area for 62%                      (3,715,728 + 1,801,229) / 0.62 = 8,898,318 um2
-core height                            sqrt(8,898,318 / 1.5) = 2,435.6 um, so 645 rows, 2,438.10 um
-core width                             8,898,318 / 2,438.10 = 3,649.7 um, so 7,604 sites, 3,649.92 um
-utilization, aspect ratio              62.00%, 1.497
+core area for 62%                      (3,715,354 + 1,801,229) / 0.62 = 8,897,715 um2
+core height                            sqrt(8,897,715 / 1.5) = 2,435.5 um, so 645 rows, 2,438.10 um
+core width                             8,897,715 / 2,438.10 = 3,649.4 um, so 7,604 sites, 3,649.92 um
+utilization, aspect ratio              61.99%, 1.497
 core margin                            30.24 um on each side (63 sites, 8 rows)
 die                                    3,710.40 x 2,498.58 um (9.27 mm2)
 ====================================== ====================================================================
 
 The margin holds the supply ring, whose outer edge lies 16.5 um outside the core, and keeps the core more than the
-20 um inside the die that the kit's ring wants. A netlist that is only a stand-in (the development stub) is sized
-with a given cell area instead (``CELL_AREA_UM2``, 2.5 mm2 for the stub), so that the band and the pins can be
-tried on a realistic outline.
+20 um inside the die that the kit's ring wants.
 
 Macro band
 ----------

@@ -24,13 +24,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# A stand-in netlist (the layout-dev stub) is sized with the cell area given in CELL_AREA_UM2, so that the macro
-# band and the pins are tried on the outline that the block will get.
-if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
-  set cell_area $::env(CELL_AREA_UM2)
-  puts [format "outline sized with a cell area of %.0f um2 in place of the netlist's" $cell_area]
-}
-
 # outline
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
@@ -38,16 +31,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, utilization %.2f %%" \
-  $core_width $core_height $core_rows $core_sites $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height $core_rows $core_sites $die_width $die_height [expr {100.0 * $utilization}]]
+
+# A netlist that needs more than the frozen outline at the planned utilization stops here.
+if {$utilization > $core_utilization + 0.0005} {
+  error [format "utilization %.2f %% is over %.0f %% on the frozen outline" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $core_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

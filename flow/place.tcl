@@ -9,15 +9,7 @@ read_sdc $::env(LAYOUT_SDC)
 source $rc_script
 
 # cell list
-set dont_use {}
-set list_file [open $::env(DONT_USE) r]
-foreach line [split [read $list_file] "\n"] {
-  regsub {#.*} $line {} line
-  lappend dont_use {*}$line
-}
-close $list_file
-if {[llength $dont_use] == 0} { error "$::env(DONT_USE) lists no cells" }
-set_dont_use $dont_use
+apply_cell_list $::env(DONT_USE)
 
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

@@ -18,15 +18,7 @@ set_false_path -from [get_ports scan_en]
 source $rc_script
 
 # cell list
-set dont_use {}
-set list_file [open $::env(DONT_USE) r]
-foreach line [split [read $list_file] "\n"] {
-  regsub {#.*} $line {} line
-  lappend dont_use {*}$line
-}
-close $list_file
-if {[llength $dont_use] == 0} { error "$::env(DONT_USE) lists no cells" }
-set_dont_use $dont_use
+apply_cell_list $::env(DONT_USE)
 
 # Metal2 is crowded by the cell pins and slows the router most, so it keeps the largest share back.
 set_routing_layers -signal $signal_layers -clock $signal_layers

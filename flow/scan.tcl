@@ -5,6 +5,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $::env(LAYOUT_DIR)/place.odb
 read_sdc $::env(LAYOUT_SDC)
 source $rc_script
+apply_cell_list $::env(DONT_USE)
 
 set block [ord::get_db_block]
 set chain_count 16

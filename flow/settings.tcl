@@ -11,9 +11,25 @@ set slow_libs [list \
 set rc_script $platform_dir/setRC.tcl
 set top_module ivtc
 
+# cell list
+proc apply_cell_list {path} {
+  set dont_use {}
+  set list_file [open $path r]
+  foreach line [split [read $list_file] "\n"] {
+    regsub {#.*} $line {} line
+    lappend dont_use {*}$line
+  }
+  close $list_file
+  if {[llength $dont_use] == 0} { error "$path lists no cells" }
+  set_dont_use $dont_use
+}
+
 # floorplan
+# The outline was fixed at RTL freeze, from the synthesized area at 62% utilization and an aspect ratio of 1.5.
 set core_utilization 0.62
 set aspect_ratio 1.5
+set core_rows 645
+set core_sites 7604
 set core_margin 30.24
 set site_name CoreSite
 
