@@ -6,7 +6,7 @@ ZONES   ?= 4
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench function early layout-signoff signoff clean
+.PHONY: all test model-check bench function check-cells-final early layout-signoff signoff signoff-run clean
 
 all: gds
 
@@ -15,7 +15,7 @@ include tools/*.mk
 # checks run by continuous integration, in flow order
 CI_CHECKS := model-check function cells check-cells-offlist synth check-cells equiv \
              place check-floorplan check-floorplan-turned early \
-             scan cts route eco equiv-final-gates gds layout-signoff backend-checks
+             scan cts route eco check-cells-final equiv-final-gates gds layout-signoff backend-checks
 
 test:
 	scripts/run_checks.sh $(CI_CHECKS)
@@ -36,13 +36,24 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
 
+# approved cells in the routed netlist
+check-cells-final: netlist-final
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(BACKEND_DIR)/final.v
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early
 
 layout-signoff: eco
 	signoff run $(SIGNOFF_CONFIG) --only slack,placement,macros,grid,routing --out $(SIGNOFF_DIR)/layout
 
-signoff: gds
+# the whole sign-off: the command on the routed block, then the project's own checks and the hand-off views
+SIGNOFF_CHECKS := model-check cells check-cells-offlist synth check-cells equiv gds check-cells-final signoff-run \
+                  equiv-final-gates equiv-final backend-checks handoff
+
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/ivtc
 
 clean:

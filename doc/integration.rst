@@ -1,8 +1,8 @@
 Integration
 ===========
 
-The block is one flat hard macro, ``ivtc``, with its signal pins on Metal2 to Metal5 along the die edges and its
-supply pins on TopMetal1. TopMetal2 is left free for the chip.
+The block is one flat hard macro, ``ivtc``, with its signal pins on Metal2 (north and south edges) and Metal3
+(west and east edges) along the die edges and its supply pins on TopMetal1. TopMetal2 is left free for the chip.
 
 Clock entry
 -----------
@@ -29,15 +29,15 @@ otherwise complete against logic that no longer expects it. Likewise a control r
 Pins
 ----
 
-============ ======== ===================================================================================
-Edge         Prefix   Placement
-============ ======== ===================================================================================
-north        ``fs_``  spread over the port strip, above the macro band
-west         ``vin_`` each channel's pins at the height of its macro row, channel 0 northmost
-east         ``vout_`` each channel's pins at the height of its macro row, channel 0 northmost
-south        ``csr_``, ``scan_``  beside the register file
-southwest    ``clk_``, ``rst_``   corner, next to the chip's clock divider
-============ ======== ===================================================================================
+=========== ======================== ===========================================================================
+Edge        Prefix                   Placement
+=========== ======================== ===========================================================================
+north       ``fs_``                  spread over the port strip, above the macro band
+west        ``vin_``                 each channel's pins at the height of its macro row, channel 0 northmost
+east        ``vout_``                each channel's pins at the height of its macro row, channel 0 northmost
+south       ``csr_``, ``scan_``      beside the register file
+southwest   ``clk_``, ``rst_``       corner, next to the chip's clock divider
+=========== ======================== ===========================================================================
 
 Each port is timed against the mean clock arrival at the block's registers, with the external budgets below. Every
 ``fs_`` port has a register at the pin, and no port path combines two pins.
@@ -66,3 +66,63 @@ Test
 
 In ``shift`` mode both clocks run at 25 MHz and ``scan_en`` is 1. The 16 chains are stitched by location after
 placement, and none mixes the two clock domains.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the routed block in ``build/handoff`` once ``make gds`` has run. The timing
+models and parasitics are written from ``final.def`` in one session for each corner, with only that corner's Liberty
+of the cells and of the SRAM loaded, because a session that holds several corners gives the fast view the slow
+delays. Each session extracts the routed wires afresh and times the functional mode. Every rule checks its view
+against the routed design and fails on a miss. CORNER is one of the three below.
+
+==================== ============================================ ============================================
+View                 Written by                                   Checked
+==================== ============================================ ============================================
+``ivtc.gds``         ``make gds`` (``flow/gds.py``), copied       not empty
+``ivtc.lef``         ``flow/handoff.tcl``, ``write_abstract_lef`` macro ``ivtc`` of the die's size, every pin,
+                                                                  pin layers as routed
+``ivtc_CORNER.lib``  ``flow/handoff.tcl``, ``write_timing_model`` cell ``ivtc`` with every signal port
+``ivtc_CORNER.spef`` ``flow/handoff.tcl``, extraction with the    a net for each routed net, and no more
+                     platform's rules                             than the signal nets
+``ivtc.v``           ``make netlist-final``, copied               module ``ivtc``
+``ivtc_func.sdc``    copied from ``flow/``                        a clock
+``ivtc_shift.sdc``   copied from ``flow/``                        a clock
+==================== ============================================ ============================================
+
+====== ================================== =================================================== ==============
+Corner Cells                              SRAM                                                Capacitance
+====== ================================== =================================================== ==============
+slow   ``sg13g2_stdcell_slow_1p08V_125C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C`` 1.12 x nominal
+typ    ``sg13g2_stdcell_typ_1p20V_25C``   ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``   nominal
+fast   ``sg13g2_stdcell_fast_1p32V_m40C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C`` 0.88 x nominal
+====== ================================== =================================================== ==============
+
+The SRAM's slow, typical and fast Liberty views are what the kit gives, so the block's models are no more accurate
+than they are. The views are the kit's own copies, which give the read data's capacitance limit in pF, and the fast
+one is characterized at -55 C where the cells are at -40 C.
+
+The extraction rules are nominal. The slow and fast SPEF carry the spread as their capacitance unit
+(``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), as sign-off times them, so a reader must honour that unit.
+
+The models are written from the functional constraints without their ``set_driving_cell`` line, so that the chip's
+own drivers set the slews at the inputs and clock pins. The block's 5% early and late derates are contained in the
+arcs and must not be applied to the ``ivtc`` cell again. Clock uncertainty is not contained in them.
+
+``clk_ctrl`` is a clock pin of its own in the models, with its own insertion delay, and the ``csr_`` ports,
+``rst_ctrl_n`` and the scan chain of ``clk_ctrl`` are timed against it. The chip must still declare it as ``clk_core``
+divided by 2 at its divider, as described under Clock entry. Paths between the two clocks inside the block are not
+in the models, and only ``clk_core`` carries a minimum period.
+
+Only the functional mode is modelled. ``scan_en`` is held at 0 there and has no arcs, so shift timing at the chip
+needs a flat analysis with the netlist, the SPEF and ``ivtc_shift.sdc``. The reset ports come out with a setup arc
+against their own clock and no hold arc. Their release is synchronized inside the block, so the chip may treat
+them as asynchronous.
+
+Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock
+arrival, which the chip must provide or replace.
+
+In the LEF the signal pins lie on Metal2 (north and south edges) and Metal3 (east and west), as routed, and the
+supply pins on TopMetal1. It obstructs every layer from Metal1 to TopMetal1 over the whole die, leaves TopMetal2
+free and keeps the antenna areas of the routed pins. The netlist leaves out the fill, decap, tap and antenna cells,
+which the GDS holds.
