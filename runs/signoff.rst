@@ -120,3 +120,59 @@ DRC, LVS, IR drop, gate simulation, mutants, clocks, sdc, constrained, exception
 run. A whole run at this size needs the machine to itself: both times its own process held 14 GB when it was
 ended. The fast-corner hold of ``ivtc-eco-7`` passed here and in the CI flow at 2a55ef9, after the ECO's hold margin was
 raised to 0.15 ns for the fast corner's reduced capacitance.
+
+Third whole run
+---------------
+
+``signoff run signoff/ivtc.toml -j 4`` on commit 36cea77, alone on the machine, on the layout that the committed flow
+built from the netlist of 141,453 cells. It ran to its end in 103 minutes, with 14.8 GB in its own process, and
+gave its verdict:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2981 s
+    PASS  slack        42 of 42 items passed, 3622 s
+    PASS  power        4 of 4 items passed, 4210 s
+    PASS  lvs          10 of 10 items passed, 4306 s
+    PASS  ir           2 of 2 items passed, 5283 s
+    PASS  gatesim      24 of 24 items passed, 6085 s
+    FAIL  rtl          4 of 6 items passed, 6116 s
+            fail registers: 3224 of 42703 registers' next states differ from the RTL: u_ch0.u_pair.land_beat[0][0], ...
+            fail macros: 8 of 3408 macro inputs differ from the RTL: u_ch3.u_pair.u_sram_b.u_macro/A_MEN, ...
+    OPEN  mutants      1 of 2 items passed, 6210 s
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ivtc: run once with --record, and commit it
+    SIGNOFF FAIL ivtc (not signed off): 27 passed; failed: rtl, record; open: mutants
+
+Every other check passed: structure, antenna, equiv, placement, crossings, coverage, grid, bench, macros, parasitics,
+electrical (19 of 19), corners, exceptions, constrained, clocks, sdc and routing. DRC ran the kit's 590 rules
+without the extra rules and found no marker, and LVS compared 448,345 instances, 188,880 nets and 1,003 ports with
+no fault. The static drop was 0.11% on VDD and 0.12% on VSS, fed from the block's TopMetal1 supply pins. Gate-level
+simulation passed every run from three random starts and from all ones.
+
+============================== ==============================
+Figure                         Third run
+============================== ==============================
+setup slack, slow, func        +0.271 ns
+hold slack, fast, func         +0.046 ns
+hold slack, slow, func         +0.374 ns
+static drop, VDD and VSS       0.112%, 0.123% (1.47 mV)
+power on ``test=workload``     239.1 mW at typ (clock 69.8 mW)
+DRC markers, LVS faults        0, 0
+============================== ==============================
+
+The RTL check pairs the registers of the routed netlist with those of its own reading of the RTL by name. Its reader
+turns the pairing unit's two-dimensional register arrays (``land_data [2][2]``, ``land_beat [2][2]``, ``land_full``,
+``land_tag``, ``drain_entry``, ``head_words``, ``mem_wdata`` and the rest) into memories and numbers their words
+``[0]`` to ``[3]``, while synthesis names each bit by element and bit (``land_beat[0][10]`` is bit 2 of element
+``[0][1]``). Every mismatch is in ``u_pair`` of the four channels, 24 RTL registers and 1,100 netlist registers have
+no partner, and the macro enables that these registers drive differ in turn. ``make equiv`` proves every register of
+the synthesized netlist equal to the RTL, and the sign-off equiv check proves the routed netlist equal to the
+synthesized one, so the pairing unit's registers are listed under ``[[retimed]]`` with that reason, which leaves
+what they feed to the check's random runs.
+
+The same run showed that the routed netlist held 490 ``sg13g2_buf_1`` and one ``sg13g2_and2_1``, both off the
+approved list, which the check of the synthesized netlist could not see. The scan stage repaired its new nets
+before reading the don't-use list. Every stage now reads the list through one procedure in ``flow/settings.tcl``,
+and ``make check-cells-final`` checks the routed netlist in CI.

@@ -48,3 +48,7 @@ reason = "every response is OKAY and every burst has the fixed length, size and 
 what = "unread_input"
 names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "fs_rlast"]
 reason = "registers are word accesses, and each read client counts the two beats of its own reads"
+
+[[retimed]]
+registers = ["u_ch*.u_pair.*"]
+reason = "synthesis names the bits of the pairing unit's two-dimensional register arrays (landing data, tags, beats and full flags, word counters) by element and bit, while the RTL check's reader numbers them as memory words, so the check pairs bits of different registers; eqcheck proves every register of the synthesized netlist equal to the RTL (make equiv)"
