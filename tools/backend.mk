@@ -12,7 +12,7 @@ SRAM_MODELS  := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bi
 CELL_MODELS  := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
 LAYPNR_ENV    = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_SDC=$(BACKEND_SDC) DONT_USE=$(BACKEND_CELLS)/dont_use.txt
 
-.PHONY: scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
+.PHONY: picture-final scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
         fourstate fourstate-bad scan-shift scan-shift-bad backend-checks FORCE
 
 # A stage runs again only when the content of one of its inputs has changed: each stage's .inputs file holds
@@ -169,3 +169,14 @@ scan-shift-bad: $(SCAN_SIM)/cells.v $(SCAN_SIM)/scan_chains.svh
 
 backend-checks: check-clocks check-util check-tm2 fourstate scan-shift \
                 check-clocks-bad check-util-bad check-tm2-bad fourstate-bad scan-shift-bad
+
+# routed picture, drawn as the placement picture is
+picture-final: $(BACKEND_DIR)/ivtc_final.png
+
+$(BACKEND_DIR)/ivtc_final.png: $(BACKEND_DIR)/gds.inputs
+	mkdir -p $(BACKEND_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_DIR)/final.def PICTURE_PNG=$(abspath $(BACKEND_DIR)/pictures/final.png) \
+	  PICTURE_PIXELS=$(PICTURE_DRAWN) $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BACKEND_LOGS)/picture_final.log 2>&1 \
+	  || { tail -20 $(BACKEND_LOGS)/picture_final.log; exit 1; }
+	$(KLAYOUT) -zz -rd source=$(BACKEND_DIR)/pictures/final.png -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/shrink_picture.py
+	test -s $@
