@@ -29,7 +29,7 @@ $(eval $(call stage_inputs,scan,flow/scan.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/pl
 $(eval $(call stage_inputs,cts,flow/cts.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/scan.odb))
 $(eval $(call stage_inputs,route,flow/route.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/cts.odb))
 $(eval $(call stage_inputs,eco,flow/eco.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/route.odb))
-$(eval $(call stage_inputs,gds,flow/gds.py,$(BACKEND_DIR)/route.odb $(BACKEND_DIR)/final.def))
+$(eval $(call stage_inputs,gds,flow/gds.py,$(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/final.def))
 
 define run_laypnr
 	$(LAYPNR_ENV) laypnr -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
