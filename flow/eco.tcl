@@ -10,22 +10,50 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $::env(LAYOUT_DIR)/route.odb
+source $rc_script
+
+# One extraction serves both corners only through a SPEF of each, read for its own corner. Handed to the timer
+# directly, the fast corner read 0.36 ns less clock latency on the east trunk than sign-off, and the ECO left the
+# fs_ input ports 0.07 to 0.18 ns short of hold at the fast corner. As at sign-off, the slow corner takes 1.12 times
+# the nominal capacitance and the fast corner 0.88 times.
+set rules $platform_dir/rcx_patterns.rules
+proc read_corner_parasitics {rules path} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $path.nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $path.nominal r]
+    set scaled [open $path.$corner w]
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        puts $scaled "*C_UNIT $scale PF"
+        break
+      }
+      puts $scaled $line
+    }
+    if {[eof $nominal]} { error "$path.nominal has no line *C_UNIT 1 PF" }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef -corner $corner $path.$corner
+    file delete $path.$corner
+  }
+  file delete $path.nominal
+}
+read_corner_parasitics $rules $::env(LAYOUT_DIR)/eco_before.spef
+
+# The port budgets count from the register whose clock arrives nearest the mean, which the constraints choose
+# as they are read, so they are read on the extracted clock nets.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-source $rc_script
 
 # cell list
 apply_cell_list $::env(DONT_USE)
 
-set rules $platform_dir/rcx_patterns.rules
-
-# Sign-off times the fast corner with 0.88 times the nominal capacitance, which read hold 0.15 ns worse than here
-# on paths between two quadrant trunks, so hold is padded by that much.
+# The margin covers the timing of new and rerouted nets, which the repair estimates from the global route.
 set hold_margin 0.15
-extract_parasitics -for_timing -ext_model_file $rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
@@ -35,7 +63,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] { set master_of([$inst getName]) [[$inst getMaster] getName] }
 
 # edits
-# The extracted capacitance is nominal, and sign-off times the slow corner at 1.12 times it.
+# capacitance limits less a margin
 set cap_margin 15
 remove_fillers
 global_route -start_incremental
@@ -70,7 +98,7 @@ check_antennas
 write_db $::env(LAYOUT_DIR)/eco.odb
 write_def $::env(LAYOUT_DIR)/final.def
 
-extract_parasitics -for_timing -ext_model_file $rules
+read_corner_parasitics $rules $::env(LAYOUT_DIR)/eco_after.spef
 puts [format "after the ECO: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_paths.rpt

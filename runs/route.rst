@@ -238,3 +238,36 @@ hold at the fast corner on nominal wires, where ``check-clocks`` and the ECO rea
 0.88 times the capacitance there. Whether the layout of ``ivtc-eco-6`` misses in the same way was not checked,
 because sign-off had not been run on it. Sign-off ran only placement, electrical, slack, clocks and routing on
 this layout (27 minutes), and drc, lvs, antenna, equivalence and the other groups were not run.
+
+Off-list cells in the routed netlist
+------------------------------------
+
+The check of the approved list had only been run on the synthesized netlist. Run on the routed netlist of commit
+36cea77 (``build/layout/final.v``) it failed:
+
+::
+
+    check_cells: rebuffer31933 (sg13g2_buf_1) is off the approved list
+    check_cells: FAIL, 491 of 187660 instances in build/layout/final.v
+
+The placed DEF held none of them, and the scan stage's DEF held 576 ``sg13g2_buf_1`` and the one
+``sg13g2_and2_1``. The scan stage repairs the nets of its chains and of the ``scan_en`` tree with
+``repair_design`` and had never read the don't-use list, which the other stages each read with their own copy of
+the same lines. One procedure in ``flow/settings.tcl`` now applies the list, and every stage calls it first. The
+flow was run again from the floorplan (run ``ivtc-flow-4``, commit f7230f1), and ``make check-cells-final`` joined
+CI.
+
+That run ended at the routing stage's DEF, because the GDS rule depended on the routed database and not on the
+ECO's, so ``make gds`` never ran the ECO. Sign-off's slack check found it (hold -0.117 ns at typical and -0.184 ns at
+fast, on 259 paths from ``fs_rdata`` to the port registers ``u_fs.r_data``, none with a hold buffer). The GDS rule
+now depends on the ECO's database, and run ``ivtc-flow-5`` is the ECO on that routing.
+
+============================== ============== ==============
+Figure                         36cea77        ``ivtc-flow-5``
+============================== ============== ==============
+off-list instances, routed     491            0
+instances, routed netlist      187,660        187,447
+ECO setup, hold (own timing)   +0.497, +0.148 +0.576, +0.149
+router violations              0              0
+routed utilization             67.0%          (not measured)
+============================== ============== ==============

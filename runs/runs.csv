@@ -34,3 +34,5 @@ ivtc-eco-5,20229cc,eco,24,246817,6940488,0.64,0.00,0.10,1102,0,placement of 11:3
 ivtc-eco-6,ab11907,eco,4,176520,5984789,0.497,0.00,0.082,1152,0,"flow/cts.tcl uncommitted; a trunk per quadrant from the clock pin with buf_16 at most 1800 um apart, macro buffer at its clock pin when its net leads by over 0.35 ns; check-clocks slow: insertion 2.323 ns (was 3.009) and skew 0.492 ns and macro leads 0.169 to 0.331 ns; typ 1.547/0.338 ns, fast 1.089/0.242 ns; hold read 0.082 ns at fast; clock check passes at all corners; setup 0.07 ns below before (no reconvergence credit between quadrants)"
 ivtc-eco-7,3305f7c,eco,4,176627,5961744,0.567,0.00,0.099,453,0,"flow/place.tcl, cts.tcl, route.tcl and eco.tcl uncommitted; run in build/closure; buffer_ports before placement (438 in, 493 out); repair_design -cap_margin 15 at route and ECO; clock nets over 8 loads split (heses 15 loads, 2 buffers); sign-off electrical 19 of 19 (was 10 of 19: 112 unbuffered ports, 311.9 fF, fanout 17/11/9); worst cap 254.6 fF; check-clocks pass: slow 2.504/0.520 ns, typ 1.649/0.328 ns, fast 1.148/0.226 ns; sign-off clocks 16 of 16, routing 6 of 6, placement 3 of 3, setup 0.426 ns; slack 40 of 42: hold at fast -0.048 ns on 112 endpoints between quadrants"
 ci-flow-1,2a55ef9,eco,4,141453,5516586,0.497,0.00,0.148,1697,0,"make test in a fresh clone at 8 threads; sign-off slack passes 42 of 42 items in func and shift at slow, typ and fast; setup and hold here are the ECO stage's own"
+ivtc-flow-4,f7230f1,route,4,176397,6081955,0.58,0.00,-0.01,1701,0,"approved list read by the scan stage too; outline fixed at RTL freeze (61.99%); make gds did not run the ECO, so this is the routing stage's DEF; sign-off slack failed hold at typ (-0.117 ns) and fast (-0.184 ns, 259 endpoints, fs_rdata to u_fs.r_data); setup +0.330 ns at slow; check-cells-final passes (was 491 off-list)"
+ivtc-flow-5,f7230f1,eco,4,187447,,0.576,0.00,0.149,1701,0,"the ECO on ivtc-flow-4's routing, now a dependency of make gds; check-cells-final passes on 187447 instances; setup and hold are the ECO stage's own"
