@@ -12,10 +12,9 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $::env(LAYOUT_DIR)/route.odb
 source $rc_script
 
-# One extraction serves both corners only through a SPEF of each, read for its own corner. Handed to the timer
-# directly, the fast corner read 0.36 ns less clock latency on the east trunk than sign-off, and the ECO left the
-# fs_ input ports 0.07 to 0.18 ns short of hold at the fast corner. As at sign-off, the slow corner takes 1.12 times
-# the nominal capacitance and the fast corner 0.88 times.
+# Each corner reads a SPEF of its own, the slow one with 1.12 and the fast one with 0.88 times the nominal
+# capacitance, as sign-off times them. Sign-off's own extraction still gives the double-width clock trunks about
+# 1.5 times this resistance, so paths between the east and west trunks read better here than there.
 set rules $platform_dir/rcx_patterns.rules
 proc read_corner_parasitics {rules path} {
   extract_parasitics -ext_model_file $rules
