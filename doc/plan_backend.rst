@@ -155,7 +155,16 @@ fixed at the macro pins, and a repair puts the buffer next to the flop.
 
 The eco stage starts from the routed database and extracted parasitics, removes the fillers, repairs capacitance,
 setup and hold inside an incremental global route, destroys the wires of every net on a new or resized cell and
-routes them again, fills the rows and writes ``final.def`` again.
+routes them again, fills the rows and writes ``final.def`` again. The slow and fast corners each read a SPEF of
+their own, with 1.12 and 0.88 times the nominal capacitance, and the constraints are read after the extraction, so
+that the port budgets count from a register chosen on extracted clock nets.
+
+The flow's extraction and sign-off's differ on the double-width clock trunks. On ``clk_core_trunk_en_1_net`` the
+flow extracts 615 ohm and 0.174 pF, and sign-off 952 ohm and 0.138 pF at the same nominal rules, so the east trunk
+arrives later at sign-off than in the ECO. The ECO reads hold +0.139 ns at the fast corner where sign-off reads
+-0.090 ns on 195 paths from the ``fs_`` input ports to their port registers, whose clock comes from the east trunk
+while the port budgets count from a register on the west trunk. ``check-clocks`` uses the flow's extraction too, so
+its insertion and skew can read lower than sign-off's timing would give.
 
 The GDS is merged by KLayout from ``final.def``, the technology, cell and macro LEF and the kit's cell and macro
 GDS. The platform's map file puts pin shapes on datatype 2 and pin names on datatype 25 of each metal, which the

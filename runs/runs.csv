@@ -36,3 +36,4 @@ ivtc-eco-7,3305f7c,eco,4,176627,5961744,0.567,0.00,0.099,453,0,"flow/place.tcl, 
 ci-flow-1,2a55ef9,eco,4,141453,5516586,0.497,0.00,0.148,1697,0,"make test in a fresh clone at 8 threads; sign-off slack passes 42 of 42 items in func and shift at slow, typ and fast; setup and hold here are the ECO stage's own"
 ivtc-flow-4,f7230f1,route,4,176397,6081955,0.58,0.00,-0.01,1701,0,"approved list read by the scan stage too; outline fixed at RTL freeze (61.99%); make gds did not run the ECO, so this is the routing stage's DEF; sign-off slack failed hold at typ (-0.117 ns) and fast (-0.184 ns, 259 endpoints, fs_rdata to u_fs.r_data); setup +0.330 ns at slow; check-cells-final passes (was 491 off-list)"
 ivtc-flow-5,f7230f1,eco,4,187447,,0.576,0.00,0.149,1701,0,"the ECO on ivtc-flow-4's routing, now a dependency of make gds; check-cells-final passes on 187447 instances; setup and hold are the ECO stage's own"
+signoff-5,703e392,signoff,4,141453,,0.346,,-0.090,,0,"whole sign-off run on ivtc-flow-5: 26 checks pass (DRC 0 markers, LVS, IR 0.118%, gate simulation, electrical 19 of 19); hold at fast -0.090 ns on 195 fs_ input paths; RTL check 1289 of 22460 registers differ; mutants 24 of 30 (open); cells and area are the synthesized netlist's"

@@ -176,3 +176,57 @@ The same run showed that the routed netlist held 490 ``sg13g2_buf_1`` and one ``
 approved list, which the check of the synthesized netlist could not see. The scan stage repaired its new nets
 before reading the don't-use list. Every stage now reads the list through one procedure in ``flow/settings.tcl``,
 and ``make check-cells-final`` checks the routed netlist in CI.
+
+Fourth and fifth whole runs
+---------------------------
+
+The fourth run (commit 53eb29a) was stopped after 45 minutes, when ``--only slack`` on the same layout found hold
+missed at the fast corner: that layout was the routing stage's, because ``make gds`` did not run the ECO
+(``runs/route.rst``). Two ECO changes followed, a SPEF for each corner and the constraints read after extraction,
+and each was judged by ``--only slack`` before the fifth run.
+
+The fifth run, ``signoff run signoff/ivtc.toml -j 4 --record`` on commit 703e392 and the layout that its flow built
+(run ``ivtc-flow-5`` with that ECO), ran in 81 minutes, the first ten beside an ``--only slack`` run:
+
+::
+
+    FAIL  slack        40 of 42 items passed, 2025 s
+            fail hold/func/fast_1p32V_m40C: -0.089708 ns (at least 0), fs_rdata[24] to u_fs.r_data[24]$_DFF_P_/D;
+                 195 of 85914 endpoints miss, by 6.005 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.089708 ns (at least 0), fs_rdata[24] to u_fs.r_data[24]$_DFF_P_/D
+    FAIL  rtl          4 of 6 items passed, 4223 s
+            fail registers: 1289 of 22460 registers' next states differ from the RTL: u_ch0.u_slip.pulse_pending, ...
+            fail macros: 608 of 3408 macro inputs differ from the RTL: u_ch3.u_pair.u_sram_b.u_macro/A_ADDR[0], ...
+    OPEN  mutants      1 of 2 items passed, 4809 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL ivtc (not signed off): 26 passed; failed: rtl, slack; open: mutants
+
+Every other check passed, DRC (590 rules, no marker), LVS, IR drop, gate simulation, electrical and clocks among
+them. The hold rows were added to ``signoff/pending`` after the run had started, so it judged them as failures.
+
+==================================== ================ ================
+Figure                               Third run        Fifth run
+==================================== ================ ================
+setup slack, slow, func              +0.271 ns        +0.346 ns
+hold slack, fast, func               +0.046 ns        -0.090 ns
+static drop, VDD and VSS             0.112%, 0.123%   0.114%, 0.118%
+power on ``test=workload``, typ      239.1 mW         253.8 mW
+line and branch coverage             passed           97.4%, 96.5%
+mutants caught, all and control      21 of 30         24 of 30, 17 of 20
+RTL check                            failed           failed
+DRC markers, LVS faults              0, 0             0, 0
+==================================== ================ ================
+
+The hold misses are all on ``fs_`` input ports whose port registers take their clock from the northeast trunk,
+while the port budgets count from a register on the northwest trunk. Sign-off's extraction gives the double-width
+trunk nets about 1.5 times the resistance that the flow's own extraction gives (952 against 615 ohm on
+``clk_core_trunk_en_1_net``), so at sign-off the port registers clock 0.34 ns after the reference at the fast
+corner, and in the ECO 0.12 ns. Neither ECO change closed that gap: sign-off read -0.102 ns after the first ECO,
+-0.067 ns with the constraints read after extraction, and -0.090 ns with a SPEF for each corner as well. The
+next step is an ECO that reads sign-off's own parasitics, or a trunk of normal width that both extractions agree on.
+
+The RTL check passed in ``--only rtl`` on the third run's layout once the pairing unit's registers were listed under
+``[[retimed]]``, and failed on the fifth run's layout with half of the RTL's registers unpaired. Its reader warns of
+driver conflicts on the pairing unit's ``land_full`` and names some registers without their hierarchy
+(``rq_addr[191]``). The cause is not found. ``make equiv`` and the sign-off equiv check together prove the routed
+netlist equal to the RTL.
