@@ -39,12 +39,12 @@ $(LAYOUT)/place.sum: $(LAYOUT)/pdn.sum
 $(LAYOUT)/picture.sum: $(LAYOUT)/place.sum
 
 # A stage's sum is rewritten only when the content of its inputs changes: its script, its own part of
-# flow/settings.tcl, the files it reads and the sum of the stage before. The stage runs again when its sum is
+# flow/settings.tcl (from its heading, a comment in lower-case words alone, to the next), the files it reads and the sum of the stage before. The stage runs again when its sum is
 # newer than its database, whatever the dates of the files themselves.
 $(LAYOUT)/%.sum: layout-force
 	@mkdir -p $(@D)/logs
 	@{ echo '$(layout_env)'; \
-	   awk -v section='$(stage_section_$*)' '/^# /{keep = ($$0 == "# views" || $$0 == "# " section)} keep' flow/settings.tcl; \
+	   awk -v section='$(stage_section_$*)' '/^# [a-z][a-z ]*$$/{keep = ($$0 == "# views" || $$0 == "# " section)} keep' flow/settings.tcl; \
 	   cat $(stage_inputs_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
