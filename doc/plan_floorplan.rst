@@ -14,24 +14,30 @@ Outline
 
 Utilization is the cell area of the synthesized netlist, scan flops included, plus the macro area, over the core
 area. The outline was fixed at RTL freeze (commit 2a55ef9 holds the frozen RTL) from the synthesized netlist of that
-RTL at ``ZONES`` = 4: the core is sized for 62% and rounded up to whole rows of 3.78 um and whole sites of 0.48 um.
-The cell area is measured on the netlist from the cells' LEF outlines, which comes within 0.03% of the Liberty area
-in the synthesis summary. ``flow/settings.tcl`` holds the outline as 645 rows of 7,604 sites, and
-``flow/floorplan.tcl`` stops on a netlist that would need more than 62% of it.
+RTL at ``ZONES`` = 4. The die, not the core, is the 3:2 rectangle: its height follows from the core area for 62%,
+the core margin and a width of 1.5 times the height, and the core is then rounded up to whole rows of 3.78 um and
+whole sites of 0.48 um. The cell area is measured on the netlist from the cells' LEF outlines, which comes within
+0.03% of the Liberty area in the synthesis summary. ``flow/settings.tcl`` holds the outline as 642 rows of 7,639
+sites, and ``flow/floorplan.tcl`` stops on a netlist that would need more than 62% of it.
 
 ====================================== ====================================================================
-Quantity                               Value (frozen RTL, ``ZONES`` 4, CI flow at 2a55ef9)
+Quantity                               Value (frozen RTL, ``ZONES`` 4)
 ====================================== ====================================================================
 cells in the netlist                   141,453
 cell area                              3,715,354 um2
 macro area                             12 x 784.48 x 191.34 um = 1,801,229 um2
 core area for 62%                      (3,715,354 + 1,801,229) / 0.62 = 8,897,715 um2
-core height                            sqrt(8,897,715 / 1.5) = 2,435.5 um, so 645 rows, 2,438.10 um
-core width                             8,897,715 / 2,438.10 = 3,649.4 um, so 7,604 sites, 3,649.92 um
-utilization, aspect ratio              61.99%, 1.497
+die height H                           (1.5 H - 60.48) (H - 60.48) = 8,897,715 um2, so H = 2,486.0 um
+core height                            2,486.0 - 60.48 = 2,425.5 um, so 642 rows, 2,426.76 um
+core width                             8,897,715 / 2,426.76 = 3,666.5 um, so 7,639 sites, 3,666.72 um
+utilization                            62.00% (61.996%)
 core margin                            30.24 um on each side (63 sites, 8 rows)
-die                                    3,710.40 x 2,498.58 um (9.27 mm2)
+die                                    3,727.20 x 2,487.24 um, 9,270,441 um2, aspect ratio 1.4985
 ====================================== ====================================================================
+
+The specification's limits bound the die to 9,280,000 um2 and its aspect ratio to 1.495 to 1.505. The first outline
+of the frozen RTL made the core 3:2 (645 rows of 7,604 sites) and gave a die of 3,710.40 x 2,498.58 um, whose
+aspect ratio of 1.485 missed that range.
 
 The margin holds the supply ring, whose outer edge lies 16.5 um outside the core, and keeps the core more than the
 20 um inside the die that the kit's ring wants.
@@ -185,7 +191,7 @@ Checks
 
 ``flow/check_floorplan.tcl`` reads a placed DEF and the synthesized netlist and fails on any of these:
 
-* utilization off 62% by more than 0.5 points, or an aspect ratio off 1.5 by more than 0.01
+* utilization off 62% by more than 0.5 points, a die aspect ratio outside 1.495 to 1.505, or a die over 9,280,000 um2
 * a core margin under 20 um
 * other than twelve macros, or a macro out of its column, row or orientation, off the manufacturing grid, outside
   the core, overlapping another or not fixed

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set target_utilization 0.62
 set utilization_tolerance 0.005
 set target_aspect 1.5
+set aspect_range {1.495 1.505}
+set die_area_most 9280000
 set least_ring_margin 20.0
 set strip_range {130 170}
 set channel_range {230 270}
@@ -39,9 +41,13 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # outline
-set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - $target_aspect) < 0.01}] outline \
-  [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1] && $die_area <= $die_area_most}] outline \
+  [format "die %.2f x %.2f um, aspect %.4f, area %.0f um2; core %.2f x %.2f um" \
+    $die_width $die_height $aspect $die_area $core_width $core_height]
 set margin [expr {min($core_left - $die_left, $die_right - $core_right, $core_bottom - $die_bottom, $die_top - $core_top)}]
 verdict [expr {$margin >= $least_ring_margin}] ring_margin [format "least core to die margin %.2f um" $margin]
 

@@ -25,11 +25,11 @@ proc apply_cell_list {path} {
 }
 
 # floorplan
-# The outline was fixed at RTL freeze, from the synthesized area at 62% utilization and an aspect ratio of 1.5.
+# The outline was fixed at RTL freeze, from the synthesized area at 62% utilization, with a die of 3:2.
 set core_utilization 0.62
 set aspect_ratio 1.5
-set core_rows 645
-set core_sites 7604
+set core_rows 642
+set core_sites 7639
 set core_margin 30.24
 set site_name CoreSite
 
