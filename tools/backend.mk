@@ -12,7 +12,7 @@ SRAM_MODELS  := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bi
 CELL_MODELS  := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
 LAYPNR_ENV    = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_SDC=$(BACKEND_SDC) DONT_USE=$(BACKEND_CELLS)/dont_use.txt
 
-.PHONY: picture-final scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
+.PHONY: picture-final timing-final scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
         fourstate fourstate-bad scan-shift scan-shift-bad backend-checks FORCE
 
 # A stage runs again only when the content of one of its inputs has changed: each stage's .inputs file holds
@@ -54,18 +54,50 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
 	$(call run_laypnr,route)
 	grep -E "GRT-0096|Overflow:|Number of violations|ANT-000|^worst slack|^tns" $(BACKEND_LOGS)/route.log | tail -12
 
-$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+# Parasitics as sign-off extracts them: OpenROAD reads the routed DEF afresh and writes one SPEF a corner.
+define extract
+	THREADS=$(THREADS) EXTRACT_DEF=$(BACKEND_DIR)/$(1).def EXTRACT_SPEF=$(BACKEND_DIR)/$(2) \
+	    $(OPENROAD) -no_splash -exit flow/extract.tcl > $(BACKEND_LOGS)/extract_$(2).log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/extract_$(2).log; echo "extract: failed on $(1).def"; exit 1; }
+	grep '^extract:' $(BACKEND_LOGS)/extract_$(2).log
+endef
+
+$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_typ.spef $(BACKEND_DIR)/route_fast.spef &: \
+    $(BACKEND_DIR)/route.odb flow/extract.tcl
+	$(call extract,route,route)
+
+$(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_typ.spef $(BACKEND_DIR)/final_fast.spef &: \
+    $(BACKEND_DIR)/eco.odb flow/extract.tcl
+	$(call extract,final,final)
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs | $(BACKEND_DIR)/route_slow.spef
 	$(call run_laypnr,eco)
 	grep -E "ECO|nets routed|Number of violations|ANT-000" $(BACKEND_LOGS)/eco.log | tail -8
 
 $(BACKEND_DIR)/ivtc.gds: $(BACKEND_DIR)/gds.inputs
 	LAYOUT_DIR=$(BACKEND_DIR) $(PYTHON_EXE) flow/gds.py
 
+# setup and hold on the final extraction, one corner and mode a session, as sign-off times them
+TIMING_CORNERS := slow typ fast
+TIMING_MODES   := func shift
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(BACKEND_DIR)/reports/timing_$(mode)_$(corner).tsv))
+
+timing-final: $(TIMING_REPORTS)
+	@grep -h '^timing ' $(BACKEND_LOGS)/timing_*.log
+
+$(BACKEND_DIR)/reports/timing_%.tsv: $(BACKEND_DIR)/final_slow.spef flow/timing_final.tcl
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	CORNER=$$corner MODE=$$mode THREADS=4 TIMING_DEF=$(BACKEND_DIR)/final.def TIMING_SPEF=$(BACKEND_DIR)/final_$$corner.spef \
+	    TIMING_SDC=flow/ivtc_$$mode.sdc TIMING_REPORT=$@ TIMING_ENDPOINTS=200 \
+	    laypnr -exit flow/timing_final.tcl > $(BACKEND_LOGS)/timing_$*.log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/timing_$*.log; rm -f $@; exit 1; }
+
 # clock insertion, skew and macro lead at each corner
-check-clocks:
+check-clocks: $(BACKEND_DIR)/final_slow.spef
 	@mkdir -p $(SIM_DIR)
 	@status=0; for corner in slow typ fast; do \
-	    CORNER=$$corner CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) \
+	    CORNER=$$corner CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF=$(BACKEND_DIR)/final_$$corner.spef \
 	        laypnr -exit flow/check_clocks.tcl > $(SIM_DIR)/check_clocks_$$corner.log 2>&1 || status=1; \
 	    grep "^check_clocks" $(SIM_DIR)/check_clocks_$$corner.log || tail -5 $(SIM_DIR)/check_clocks_$$corner.log; \
 	done; exit $$status
