@@ -20,18 +20,14 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-source $rc_script
 
-# extracted wires where the layout is routed, else estimates from the placement
+# the routed layout's extraction (flow/extract.tcl) where there is one, else estimates from the placement
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { incr routed }
-}
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
   set parasitics "extracted"
 } else {
+  source $rc_script
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

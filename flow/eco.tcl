@@ -12,33 +12,10 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $::env(LAYOUT_DIR)/route.odb
 source $rc_script
 
-# Each corner reads a SPEF of its own, the slow one with 1.12 and the fast one with 0.88 times the nominal
-# capacitance, as sign-off times them. Sign-off's own extraction still gives the double-width clock trunks about
-# 1.5 times this resistance, so paths between the east and west trunks read better here than there.
-set rules $platform_dir/rcx_patterns.rules
-proc read_corner_parasitics {rules path} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $path.nominal
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $path.nominal r]
-    set scaled [open $path.$corner w]
-    while {[gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-        puts $scaled "*C_UNIT $scale PF"
-        break
-      }
-      puts $scaled $line
-    }
-    if {[eof $nominal]} { error "$path.nominal has no line *C_UNIT 1 PF" }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    read_spef -corner $corner $path.$corner
-    file delete $path.$corner
-  }
-  file delete $path.nominal
+# Each corner reads the routed layout's own extraction, made from its DEF as sign-off makes it (flow/extract.tcl).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LAYOUT_DIR)/route_$corner.spef
 }
-read_corner_parasitics $rules $::env(LAYOUT_DIR)/eco_before.spef
 
 # The port budgets count from the register whose clock arrives nearest the mean, which the constraints choose
 # as they are read, so they are read on the extracted clock nets.
@@ -51,8 +28,10 @@ set_false_path -from [get_ports scan_en]
 # cell list
 apply_cell_list $::env(DONT_USE)
 
-# The margin covers the timing of new and rerouted nets, which the repair estimates from the global route.
-set hold_margin 0.15
+# The margin covers the timing of new and rerouted nets, which the repair estimates from the global route. On
+# the first layout timed on sign-off's extraction the ECO read the worst hold 0.017 ns better than the final
+# extraction did; the margin allows three times that.
+set hold_margin 0.05
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
@@ -97,9 +76,17 @@ check_antennas
 write_db $::env(LAYOUT_DIR)/eco.odb
 write_def $::env(LAYOUT_DIR)/final.def
 
-read_corner_parasitics $rules $::env(LAYOUT_DIR)/eco_after.spef
+# New and rerouted nets keep the repair's estimates here; make timing-final reads the extraction.
 puts [format "after the ECO: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
+set view [open $reports/eco_view.tsv w]
+foreach side {max min} {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    puts $view [format "slack\t%s\t%.6f\t%s\t%s" $side [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+  }
+}
+close $view
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/eco_paths.rpt
 report_design_area

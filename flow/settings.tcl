@@ -62,3 +62,8 @@ set tm1_strap_offset 13.6
 set signal_layers Metal2-Metal5
 set place_density 0.70
 set layer_adjustment 0.3
+
+# extraction
+# The kit's rules, as at sign-off, whose corners scale the nominal capacitance and nothing else.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
