@@ -49,10 +49,12 @@ foreach inst [$block getInsts] {
 puts "[llength $macros] macro clock pins disconnected"
 
 # trunks and four-way taps
-# On Metal4 and Metal5 at double width a stretch of 1,800 um adds less delay than a buffer stage, so the
-# trunks take few, long stages.
+# Sign-off's extraction gives a trunk the resistance of a plain Metal5 wire, about 0.6 ohm a micron, whatever
+# its width. Stages of 1,800 um were then mostly wire, which no corner scales and the placement estimate misses,
+# and the long northeast trunk arrived 0.3 ns after the others. Short stages are mostly buffer delay, which the
+# trim below balances at every corner.
 set trunk_buffer sg13g2_buf_16
-set trunk_step 1800.0
+set trunk_step 700.0
 set trunk_nets {}
 set tap_nets {}
 set tap_drivers {}
@@ -431,9 +433,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Each macro clock pin joins the clock net above its capture flops whose lead over them comes nearest to
-# macro_lead, so that the macro is clocked about one leaf stage early and its read data gains that time. The
-# placement estimate reads the lead about 0.05 ns longer than extraction does, hence 0.3 for a planned 0.25.
-set macro_lead 0.3
+# macro_lead, so that the macro is clocked about one leaf stage early and its read data gains that time. On
+# sign-off's extraction the routed leads came within 0.12 ns of this estimate either way, 0.01 ns shorter on the
+# mean, so the planned 0.25 sits in the middle of the 0.15 to 0.35 ns that the macros are held to.
+set macro_lead 0.25
 
 proc capture_flops {macro} {
   set flops {}

@@ -45,14 +45,86 @@ foreach inst [$block getInsts] { set master_of([$inst getName]) [[$inst getMaste
 set cap_margin 15
 remove_fillers
 global_route -start_incremental
+
+# macro clock leads
+# The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
+# off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its
+# capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now.
+set macro_lead 0.25
+set macro_lead_band {0.17 0.33}
+set fanout_limit 8
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc arrival_of {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+  }
+  return ""
+}
+set moved_nets {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} { continue }
+  set clock_pin [clock_pin_of $macro]
+  set leaves {}
+  set times {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {![$load isInputSignal] || ![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock]} { continue }
+      dict incr leaves [[[clock_pin_of $flop] getNet] getName]
+      lappend times [arrival_of [clock_pin_of $flop]]
+    }
+  }
+  if {![llength $times]} { error "[$macro getName] drives no capture flop" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set lead [expr {$mean - [arrival_of $clock_pin]}]
+  if {$lead >= [lindex $macro_lead_band 0] && $lead <= [lindex $macro_lead_band 1]} { continue }
+  set current [$clock_pin getNet]
+  set wire [expr {[arrival_of $clock_pin] - [arrival_of [driver_of $current]]}]
+  set best [list $lead $current]
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  for {set level 0} {$level < 5 && $net ne "NULL"} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { break }
+    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+    if {$net eq $current || $loads < $fanout_limit} {
+      set guess [expr {$mean - [arrival_of $driver] - $wire}]
+      if {abs($guess - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $guess $net] }
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { break }
+    set net [$input getNet]
+  }
+  lassign $best guess net
+  puts [format "%s leads its capture flops by %.3f ns; %s, expected %.3f ns" [$macro getName] $lead \
+    [expr {$net eq $current ? "kept" : "moved to [$net getName]"}] $guess]
+  if {$net eq $current} { continue }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lappend moved_nets $current $net
+}
+
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# Every net on a new or resized cell loses its wires and is routed again.
+# Every net on a new or resized cell, and every clock net that lost or gained a macro, loses its wires and is
+# routed again.
 set touched {}
+foreach net $moved_nets { dict set touched [$net getName] $net }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} { continue }

@@ -23,10 +23,11 @@ apply_cell_list $::env(DONT_USE)
 # Metal2 is crowded by the cell pins and slows the router most, so it keeps the largest share back. At 0.65 on
 # Metal2 and 0.5 on Metal3 the global route overflowed by 1,761 tracks, 1,088 of them on Metal2 in the gap
 # between the prefetch columns; at 0.5 on Metal2, by 432, 245 of them on Metal3 in the port strip where the read
-# and write data pins meet. The router's own time was not the limit at either setting.
+# and write data pins meet; at 0.45 and 0.4, by 171, 86 of them again on Metal3 in that strip. The router's own
+# time was not the limit at any of these settings.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # global route
