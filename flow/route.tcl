@@ -23,12 +23,14 @@ apply_cell_list $::env(DONT_USE)
 # Metal2 is crowded by the cell pins and slows the router most, so it keeps the largest share back. At 0.65 on
 # Metal2 and 0.5 on Metal3 the global route overflowed by 1,761 tracks, 1,088 of them on Metal2 in the gap
 # between the prefetch columns; at 0.5 on Metal2, by 432, 245 of them on Metal3 in the port strip where the read
-# and write data pins meet; at 0.45 and 0.4, by 171, 86 of them again on Metal3 in that strip. The router's own
-# time was not the limit at any of these settings.
+# and write data pins meet; at 0.45 and 0.4, by 171, 86 of them again on Metal3 in that strip; at 0.45 and 0.3,
+# by 16, single tracks on Metal2 and Metal4 at the macros' halos; at 0.4, 0.3 and 0.1 above, by 3 there; at 0.35,
+# 0.3 and 0.05, by one track on Metal2 beside a prefetch macro. The router's own time was not the limit at any of
+# these settings.
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 # global route
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
