@@ -20,10 +20,6 @@ A cell is removed when one of these rules applies to it:
   enable (``sg13g2_slgcp_1``). The bus keeper ``sg13g2_sighold`` holds state without a clock and is counted as
   sequential.
 
-Fillers, decaps, the antenna diode and the tie cells stay on the list. The kit has no tap cell. The delay cells
-``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1`` each form a family of one drive, so they stay and serve
-hold fixing and skew trimming.
-
 Result
 ------
 
@@ -43,10 +39,32 @@ Approved                                          52
 Total in the library                              84
 ============================================== ===== =====================================================
 
-Every name carries the prefix ``sg13g2_``. The smallest buffer and inverter on the list are ``buf_2`` and
-``inv_2``. The registers available are ``sdfrbp_1``, ``sdfrbp_2``, ``sdfrbpq_1``, ``sdfrbpq_2`` and
-``sdfbbp_1``, all of which have an asynchronous clear, and a register without a reset gets its clear tied
-high. The list holds no latch, so no lockup latch can be placed between scan chains.
+Every name carries the prefix ``sg13g2_``. The lists in ``build/cells`` were written from the installed kit and
+hold exactly these names.
+
+What stays
+----------
+
+The 52 cells left on the list are these:
+
+==================== ===== ============================================================================
+Kind                 Cells Names
+==================== ===== ============================================================================
+fillers and decaps       6 ``fill_1``, ``fill_2``, ``fill_4``, ``fill_8``, ``decap_4``, ``decap_8``
+antenna diode            1 ``antennanp``
+ties                     2 ``tiehi``, ``tielo``
+scan flops               5 ``sdfrbp_1``, ``sdfrbp_2``, ``sdfrbpq_1``, ``sdfrbpq_2``, ``sdfbbp_1``
+clock gate               1 ``slgcp_1``
+delay cells              3 ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
+combinational           34 the stronger drives of the families above, and the families of one drive
+                           (``a22oi_1``, ``nand3_1``, ``nand3b_1``, ``nand4_1``, ``o21ai_1``, ``xnor2_1``,
+                           ``xor2_1``)
+==================== ===== ============================================================================
+
+The kit has no tap cell. The delay cells each form a family of one drive, so they stay and serve hold fixing and
+skew trimming. The smallest buffer and inverter on the list are ``buf_2`` and ``inv_2``. Every register has an
+asynchronous clear, and a register without a reset gets its clear tied high. The list holds no latch, so no
+lockup latch can be placed between scan chains.
 
 Scan flops in synthesis
 -----------------------
@@ -78,6 +96,31 @@ Target                       Action
                              one ``sg13g2_buf_1`` instance (``in_buf``)
 ============================ ================================================================================
 
-Every stage of the layout that inserts or resizes cells (placement, scan, clock tree, routing and the ECO) reads the
-don't-use list first. The scan stage once ran its repair without the list and left 490 ``sg13g2_buf_1`` and one
-``sg13g2_and2_1`` in the routed netlist, which only the check of the routed netlist found (``runs/route.rst``).
+Stages that read the list
+-------------------------
+
+Every stage that inserts or resizes cells reads the don't-use list before it does so. Synthesis
+(``tools/synth.tcl``) bars the listed cells and frees the clock gate for the instances that the RTL holds, and
+placement, scan, the clock tree, routing and the ECO (``flow/place.tcl``, ``flow/scan.tcl``, ``flow/cts.tcl``,
+``flow/route.tcl``, ``flow/eco.tcl``) read it through ``apply_cell_list`` of ``flow/settings.tcl``.
+
+The scan stage once ran its repair without the list and left 490 ``sg13g2_buf_1`` and one ``sg13g2_and2_1`` in
+the routed netlist, which only the check of the routed netlist found (Routing runs, section Off-list cells in the
+routed netlist).
+
+Result on the routed netlist
+----------------------------
+
+================================= =============================================== ============================
+Netlist                           Result                                          Run
+================================= =============================================== ============================
+routed, previous outline          pass, 187,687 instances of 38 cells, none off   ``handoff-1``
+                                  the list
+routed, release layout            (release run)                                   (release run)
+``tests/cases/offlist_cells.v``   fails as it must: ``in_buf`` (``sg13g2_buf_1``) ``make check-cells-offlist``
+                                  is off the approved list, 1 of 4 instances
+================================= =============================================== ============================
+
+``handoff-1`` checked the netlist written from the DEF of the fifth whole sign-off run (the Integration document,
+section Runs). The case ``tests/cases/offlist_cells.v`` holds one ``sg13g2_buf_1`` among four instances, and the
+check fails on it, naming that instance.

@@ -1,128 +1,327 @@
 Integration
 ===========
 
-The block is one flat hard macro, ``ivtc``, with its signal pins on Metal2 (north and south edges) and Metal3
-(west and east edges) along the die edges and its supply pins on TopMetal1. TopMetal2 is left free for the chip.
+``ivtc`` is delivered as one flat hard macro in IHP SG13G2: a die of 3,727.20 x 2,487.24 um with twelve SRAM macros
+along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
+on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
+its Liberty models. This page gives what that takes without the RTL. Figures from the layout name the run that
+made them (see Runs at the end). Figures that only the release layout can give are marked "(release run)". Where
+the previous outline (3,710.40 x 2,498.58 um) gave one, it is shown beside the placeholder as an indication.
 
-Clock entry
------------
+Views
+-----
 
-Both clocks enter at the southwest corner from the chip's clock divider. ``clk_ctrl`` must be ``clk_core`` divided
-by 2, with its rising edges on rising edges of ``clk_core``. The paths between the two domains are timed as
-synchronous paths, so the skew between the two clock pins of the block is part of their timing. The chip must keep
-the arrival of ``clk_ctrl`` at its pin within 0.15 ns of the arrival of ``clk_core`` at its pin, in both directions
-and at every corner. The block's constraints add those 0.15 ns to the setup and hold uncertainty of every path
-between the two clocks.
+``make handoff`` writes the views of the routed block into ``build/handoff``, and ``make views`` copies the abstract
+and the three timing models into ``views/``, where they are committed. Each committed view says so in its first
+line.
+
+==================== ============================================================== ===========================
+View                 Contents                                                       In ``views/``
+==================== ============================================================== ===========================
+``ivtc.lef``         abstract: outline, pins, obstructions                          yes
+``ivtc_slow.lib``    timing model, slow corner (1.08 V, 125 C)                      yes
+``ivtc_typ.lib``     timing model, typical corner (1.20 V, 25 C)                    yes
+``ivtc_fast.lib``    timing model, fast corner (1.32 V, -40 C)                      yes
+``ivtc.gds``         the layout with the kit's cells and the SRAM macros            no, built
+``ivtc.v``           routed netlist, without fill, decap, tap and antenna cells     no, built
+``ivtc_CORNER.spef`` parasitics of the routed nets, one file a corner               no, built
+``ivtc_func.sdc``    functional constraints of the block                            no, copied from ``flow/``
+``ivtc_shift.sdc``   scan shift constraints of the block                            no, copied from ``flow/``
+==================== ============================================================== ===========================
+
+Placement and pins
+------------------
+
+The block is placed with its southwest corner, where the clock and reset pins are, next to the chip's clock
+divider. The pins are 0.2 x 1.0 um rectangles on the routing grid of their layer, flush with the die edge. Their
+exact positions are in the abstract.
+
+=========== ========== ==================================================== ======= ========
+Edge        Layer      Ports                                                Inputs  Outputs
+=========== ========== ==================================================== ======= ========
+north       Metal2     ``fs_*``, spread over the port strip above the SRAMs 272     390
+west        Metal3     ``vin_*``, each channel at the height of its SRAM    96      0
+                       row, channel 0 northmost
+east        Metal3     ``vout_*``, placed as ``vin_*``                      8       92
+south       Metal2     ``clk_core``, ``clk_ctrl``, ``rst_core_n``,          4       0
+                       ``rst_ctrl_n``, in that order from the west,
+                       between 20 and 140 um east of the core's west edge
+south       Metal2     ``csr_*``, from there to the middle of the edge      65      41
+south       Metal2     ``scan_*``, from the middle to the east end          17      16
+=========== ========== ==================================================== ======= ========
+
+On the previous outline ``clk_core`` lay at x = 65.28 um and ``rst_ctrl_n`` at x = 155.04 um of the south edge
+(``handoff-1``). Release: (release run).
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die and names no TopMetal2 shape. The signal
+pins are therefore reached from outside the die edge on their own layer. The pins keep the antenna areas of the
+routed nets behind them, so the chip's router can repair antennas on the nets that it adds. ``make check-abstract``
+checks the abstract against the routed DEF: its size, every pin with its layer and shape, each signal pin on the
+edge of the table above, the clocks and resets west of every other south pin, the supply pins on TopMetal1 alone,
+obstructions that cover the die on Metal1 to Metal5 and TopMetal1, and no TopMetal2. ``make check-abstract-bad``
+adds a TopMetal2 obstruction to a copy of the abstract (``tests/cases/abstract_tm2.sed``), and the check fails on it.
+
+Supply
+------
+
+======= ====== ============ ================================================================================
+Pin     Use    Layer        Shapes
+======= ====== ============ ================================================================================
+``VDD`` power  TopMetal1    two 5 um ring sides and vertical straps 3 um wide, 75.6 um apart, over the core
+``VSS`` ground TopMetal1    the same, inside the ``VDD`` ring and offset from the ``VDD`` straps
+======= ====== ============ ================================================================================
+
+The chip joins the straps from its own TopMetal2 grid through TopVia2, with no other layer over the block. On the
+previous outline ``VDD`` had 48 straps and ``VSS`` 49, each 2,471.1 um long (``handoff-1``). Release:
+(release run).
+
+Over the block the chip's TopMetal2 must keep rule TM2.bR: two TopMetal2 lines that run side by side for more than
+50 um, one of them wider than 5 um, must be at least 5 um apart. ``make check-tm2`` counts those markers in a GDS.
+
+The static drop limit is 3% of the supply on each rail, from the chip's supply pins to the cells. The block's own
+grid, fed at its TopMetal1 pins, uses the share below on the workload, so the chip may spend the rest on its grid
+and bumps.
+
+=========================== ============================== ================================
+Figure                      Previous outline               Release
+=========================== ============================== ================================
+static drop, ``VDD``        0.114% (``signoff-5``)         (release run)
+static drop, ``VSS``        0.118% (``signoff-5``)         (release run)
+power on the workload, typ  253.8 mW (``signoff-5``)       (release run)
+=========================== ============================== ================================
+
+Clocks
+------
+
+Both clocks enter at the southwest corner from the chip's clock divider. ``clk_core`` runs at 126 MHz (7.936 ns).
+``clk_ctrl`` must be ``clk_core`` divided by 2, with its rising edges on rising edges of ``clk_core``, because the
+paths between the two domains are timed as synchronous paths. The chip must deliver the two clocks to their pins at
+most 0.15 ns apart, in both directions and at every corner. The block's constraints add these 0.15 ns to the setup
+and hold uncertainty of every path between the clocks.
+
+Each clock pin drives a tree of its own inside the block. The timing models give each pin's capacitance and its
+insertion delay, from the pin to the earliest and the latest register or SRAM clock pin, as clock tree path arcs
+that the chip's tree builder and timer read. The chip's tree treats each clock pin as a sink with that insertion
+delay, so that the block's registers, not its pins, are balanced with the chip's own.
+
+============ ====== =================== =================== =================== ======================
+Clock        Corner Pin capacitance     Earliest insertion  Latest insertion    Release
+============ ====== =================== =================== =================== ======================
+``clk_core`` slow   70.1 fF             1.657 ns            2.508 ns            (release run)
+``clk_core`` typ    74.0 fF             1.118 ns            1.750 ns            (release run)
+``clk_core`` fast   78.6 fF             0.804 ns            1.317 ns            (release run)
+``clk_ctrl`` slow   37.3 fF             1.952 ns            2.220 ns            (release run)
+``clk_ctrl`` typ    39.0 fF             1.263 ns            1.464 ns            (release run)
+``clk_ctrl`` fast   41.1 fF             0.882 ns            1.035 ns            (release run)
+============ ====== =================== =================== =================== ======================
+
+The figures are the previous outline's (``handoff-1``), with the block's 5% derates.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ctrl_n`` are asserted asynchronously and released inside the block by synchronizers, so the
-chip can drive them from any source. Their minimum lengths are 16 ``clk_core`` cycles and 8 ``clk_ctrl`` cycles,
-with both clocks running.
+``rst_core_n`` and ``rst_ctrl_n`` are active low, asserted asynchronously, and released inside the block by a
+two-stage synchronizer in their own domain, so the chip can drive them from any source and independently. Each
+must stay asserted for at least 16 ``clk_core`` cycles (``rst_core_n``) or 8 ``clk_ctrl`` cycles (``rst_ctrl_n``),
+with both clocks running. Their wires inside the block are bounded to 7.936 ns, and no hold arc is given for them.
 
 The frame store's interconnect must be reset with ``rst_core_n``, and the AXI4-Lite segment with ``rst_ctrl_n``.
 A core reset drops every AXI4 valid and ready of the block, and a transfer that the interconnect still held would
 otherwise complete against logic that no longer expects it. Likewise a control reset drops ``csr_bvalid`` and
 ``csr_rvalid``, and a manager that is not reset with it would wait for a response that never comes.
 
-Pins
-----
+A core reset alone keeps the register file, and each channel loads its settings from it once after the release. A
+control reset alone returns the register file to its reset values and leaves the channels running on the settings
+they hold. To start with software's settings, release ``rst_ctrl_n``, write the registers, then release
+``rst_core_n``, or set ``CTRL.APPLY`` afterwards.
 
-=========== ======================== ===========================================================================
-Edge        Prefix                   Placement
-=========== ======================== ===========================================================================
-north       ``fs_``                  spread over the port strip, above the macro band
-west        ``vin_``                 each channel's pins at the height of its macro row, channel 0 northmost
-east        ``vout_``                each channel's pins at the height of its macro row, channel 0 northmost
-south       ``csr_``, ``scan_``      beside the register file
-southwest   ``clk_``, ``rst_``       corner, next to the chip's clock divider
-=========== ======================== ===========================================================================
+Port timing
+-----------
 
-Each port is timed against the mean clock arrival at the block's registers, with the external budgets below. Every
-``fs_`` port has a register at the pin, and no port path combines two pins.
+The block was closed to the budgets below. A budget is the time left outside the block in the clock period, from the
+mean clock arrival at the block's registers, and every port with a budget has a minimum delay of 0. The chip meets
+them when its paths to and from the pins fit the budget with its clocks balanced to that mean arrival.
 
-=========== =========== ================
-Prefix      Clock       Budget each way
-=========== =========== ================
-``vin_``    clk_core    3.2 ns
-``vout_``   clk_core    3.2 ns
-``fs_``     clk_core    4.4 ns
-``csr_``    clk_ctrl    7.9 ns
-``scan_``   shift mode  10 ns
-=========== =========== ================
+============================================== ========== ============= ============= =======================
+Ports                                          Clock      ``func``      ``shift``     Direction
+============================================== ========== ============= ============= =======================
+``vin_*``, ``vout_frame_req``,                 clk_core   3.2 ns        10 ns         in
+``vout_line_req``
+``vout_valid``, ``vout_data``, ``vout_film``,  clk_core   3.2 ns        10 ns         out
+``vout_blank``
+``fs_*``                                       clk_core   4.4 ns        10 ns         in and out
+``csr_*``                                      clk_ctrl   7.9 ns        10 ns         in and out
+``scan_in``, ``scan_out``, ``scan_en``         clk_core   4.4 ns        10 ns         in and out
+============================================== ========== ============= ============= =======================
 
-Video timing
-------------
+In ``shift`` both clocks are 40 ns clocks of their own, the ``csr_*`` ports count against ``clk_ctrl``, and every
+other port, the scan ports of chain 3 included, against ``clk_core``.
 
-The receivers must keep a line period of at least 1.9 x ``WIDTH`` clocks and a field blanking of at least two line
-periods, and the formatter must keep line requests at least 1.9 x ``WIDTH`` clocks apart, the first at least twice
-that after its frame pulse. At 1080i59.94 and 1080p29.97 the standard's timing gives 3,733 and 3,737 clocks a line.
-The formatter must see the first pixel of a line at most 7 clocks after its request and take ``WIDTH`` pixels in
-consecutive clocks.
+The timing models describe the functional mode and count from the clock edge at the block's pin, the block's own
+insertion delay included. Setup and hold arcs are given at every input with a path to a register, and clock to
+output arcs at every output driven from one. The largest setup and hold and the range of clock to output at
+each interface were, on the previous outline (``handoff-1``, model and layout within the check's limit). A
+negative setup lets data reach the pin after the capturing edge there, because the block's insertion delay clocks
+its registers later.
 
-Test
-----
+========== ====== =============== =============== =============================
+Interface  Corner Largest setup   Largest hold    Clock to output, early to late
+========== ====== =============== =============== =============================
+``vin_``   slow   +0.104 ns       1.386 ns
+``vin_``   fast   -0.173 ns       0.707 ns
+``vout_``  slow   -0.708 ns       1.523 ns        3.163 to 3.983 ns
+``vout_``  fast   -0.496 ns       0.902 ns        1.542 to 1.880 ns
+``fs_``    slow   -0.614 ns       1.893 ns        2.890 to 4.662 ns
+``fs_``    fast   -0.342 ns       1.027 ns        1.312 to 2.141 ns
+``csr_``   slow   -0.481 ns       1.595 ns        2.596 to 3.738 ns
+``csr_``   fast   -0.289 ns       0.787 ns        1.181 to 1.592 ns
+``scan_``  slow   -0.353 ns       1.369 ns        2.811 to 3.934 ns
+``scan_``  fast   -0.269 ns       0.670 ns        1.256 to 1.694 ns
+========== ====== =============== =============== =============================
 
-In ``shift`` mode both clocks run at 25 MHz and ``scan_en`` is 1. The 16 chains are stitched by location after
-placement, and none mixes the two clock domains.
+Release: (release run). The mean clock arrival at the registers was 2.041 ns (slow), 1.364 ns (typ) and 0.971 ns
+(fast) for ``clk_core``, and 2.095, 1.382 and 0.978 ns for ``clk_ctrl``. As an example, ``fs_rdata[24]`` has a
+hold arc of 1.027 ns at the fast corner, 0.056 ns after the mean arrival: with the hold uncertainty of 0.05 ns the
+chip must hold it about 0.11 ns longer than the 0 ns minimum delay of its budget. That is the fast-corner hold miss
+on the ``fs_`` inputs that sign-off reports for the block (-0.090 ns in ``signoff-5``, with the input driver), and
+it stays open until the release run shows otherwise.
 
-Hand-off views
---------------
+Inside the models:
 
-``make handoff`` collects the views of the routed block in ``build/handoff`` once ``make gds`` has run. The timing
-models and parasitics are written from ``final.def`` in one session for each corner, with only that corner's Liberty
-of the cells and of the SRAM loaded, because a session that holds several corners gives the fast view the slow
-delays. Each session extracts the routed wires afresh and times the functional mode. Every rule checks its view
-against the routed design and fails on a miss. CORNER is one of the three below.
-
-==================== ============================================ ============================================
-View                 Written by                                   Checked
-==================== ============================================ ============================================
-``ivtc.gds``         ``make gds`` (``flow/gds.py``), copied       not empty
-``ivtc.lef``         ``flow/handoff.tcl``, ``write_abstract_lef`` macro ``ivtc`` of the die's size, every pin,
-                                                                  pin layers as routed
-``ivtc_CORNER.lib``  ``flow/handoff.tcl``, ``write_timing_model`` cell ``ivtc`` with every signal port
-``ivtc_CORNER.spef`` ``flow/handoff.tcl``, extraction with the    a net for each routed net, and no more
-                     platform's rules                             than the signal nets
-``ivtc.v``           ``make netlist-final``, copied               module ``ivtc``
-``ivtc_func.sdc``    copied from ``flow/``                        a clock
-``ivtc_shift.sdc``   copied from ``flow/``                        a clock
-==================== ============================================ ============================================
-
-====== ================================== =================================================== ==============
-Corner Cells                              SRAM                                                Capacitance
-====== ================================== =================================================== ==============
-slow   ``sg13g2_stdcell_slow_1p08V_125C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C`` 1.12 x nominal
-typ    ``sg13g2_stdcell_typ_1p20V_25C``   ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``   nominal
-fast   ``sg13g2_stdcell_fast_1p32V_m40C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C`` 0.88 x nominal
-====== ================================== =================================================== ==============
-
-The SRAM's slow, typical and fast Liberty views are what the kit gives, so the block's models are no more accurate
-than they are. The views are the kit's own copies, which give the read data's capacitance limit in pF, and the fast
-one is characterized at -55 C where the cells are at -40 C.
-
-The extraction rules are nominal. The slow and fast SPEF carry the spread as their capacitance unit
-(``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), as sign-off times them, so a reader must honour that unit.
-
-The models are written from the functional constraints without their ``set_driving_cell`` line, so that the chip's
-own drivers set the slews at the inputs and clock pins. The block's 5% early and late derates are contained in the
-arcs and must not be applied to the ``ivtc`` cell again. Clock uncertainty is not contained in them.
-
-``clk_ctrl`` is a clock pin of its own in the models, with its own insertion delay, and the ``csr_`` ports,
-``rst_ctrl_n`` and the scan chain of ``clk_ctrl`` are timed against it. The chip must still declare it as ``clk_core``
-divided by 2 at its divider, as described under Clock entry. Paths between the two clocks inside the block are not
-in the models, and only ``clk_core`` carries a minimum period.
-
-Only the functional mode is modelled. ``scan_en`` is held at 0 there and has no arcs, so shift timing at the chip
-needs a flat analysis with the netlist, the SPEF and ``ivtc_shift.sdc``. The reset ports come out with a setup arc
-against their own clock and no hold arc. Their release is synchronized inside the block, so the chip may treat
-them as asynchronous.
+* The block's 5% early and late derates are contained in every arc and must not be applied to the ``ivtc`` cell
+  again. Clock uncertainty is not contained.
+* Arcs count the chip's input slew and output load from their tables. The inputs carry no driver of the block's
+  constraints.
+* ``clk_ctrl`` is a clock pin of its own, and the ``csr_`` ports, ``rst_ctrl_n``, ``scan_in[3]`` and
+  ``scan_out[3]`` have their arcs against it. The chip must still declare it as ``clk_core`` divided by 2. Paths
+  between the two clocks inside the block are not in the models, and only ``clk_core`` carries a minimum period.
+* Only the functional mode is modelled. ``scan_en`` is held at 0 and has no arc, and the scan ports have their
+  functional arcs. Shift timing at the chip needs a flat analysis with ``ivtc.v``, the SPEF and
+  ``ivtc_shift.sdc``.
+* The reset ports have a setup arc against their own clock and no hold arc.
+* ``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and ``fs_rlast`` are read by nothing, and ``csr_bresp``, ``csr_rresp``,
+  ``fs_awlen``, ``fs_awsize``, ``fs_awburst``, ``fs_arlen``, ``fs_arsize`` and ``fs_arburst`` are constant, so
+  these ports have no arc.
 
 Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock
 arrival, which the chip must provide or replace.
 
-In the LEF the signal pins lie on Metal2 (north and south edges) and Metal3 (east and west), as routed, and the
-supply pins on TopMetal1. It obstructs every layer from Metal1 to TopMetal1 over the whole die, leaves TopMetal2
-free and keeps the antenna areas of the routed pins. The netlist leaves out the fill, decap, tap and antenna cells,
-which the GDS holds.
+Frame store
+-----------
+
+The frame store port is an AXI4 manager on ``clk_core`` with 256-bit data (see the Interface document, section
+Frame store manager). The interconnect must accept these request patterns and keep these orders:
+
+* Every transfer on AW, W and AR is followed by at least one clock with its valid low, because each ready reaches
+  only its own valid flop. W carries at most one beat in two clocks, AR at most one read in three.
+* Writes are INCR bursts of four 32-byte beats to 128-byte aligned addresses, with their data beats in the order of
+  their addresses. Reads are INCR bursts of two beats to 64-byte aligned addresses.
+* ``fs_bready`` and ``fs_rready`` are 1 outside a core reset, because landing space for every read is reserved when
+  it is issued.
+* Responses with different IDs may return in any order. Responses with one ID must return in the order of their
+  requests. ``fs_arid`` names the read client (3 x channel + buffer), and ``fs_awid`` the writing channel.
+* Four channels move 126 of the 256 bits a clock at 1080i59.94 (see the Plan document, section Frame-store
+  traffic). A write channel that stalls for more than 96 clocks drops whole bursts of the field being written.
+
+Video
+-----
+
+The sources on ``vin_`` must keep a line period of at least 1.9 x ``WIDTH`` clocks, a field blanking of at least
+two line periods, and at most three valid pixels in any five clocks. The house formatter on ``vout_`` must keep its
+line requests (``vout_line_req``) at least 1.9 x ``WIDTH`` clocks apart, the first at least twice that after its
+frame pulse (``vout_frame_req``), and at most 2 x ``HEIGHT`` of them a frame. At 1080i59.94 and 1080p29.97 the
+standard's timing gives 3,733 and 3,737 clocks a line, against 3,648 needed at 1,920 pixels.
+
+With the request sampled in clock 0, the block sends the line's first pixel in clock 7 at the latest and the
+``WIDTH`` pixels in consecutive clocks, which the formatter must take. The workload run at commit 703e392 measured 6
+clocks.
+
+Test
+----
+
+The block has 16 scan chains. Each starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and none mixes the two
+clock domains, so no lockup latch is needed between them. Chain 3 holds the ``clk_ctrl`` registers, and the 15
+other chains share the ``clk_core`` registers within one register of each other. The four reset synchronizer flops
+are on no chain.
+
+================================ ================================ ===============
+Figure                           Previous outline (``handoff-1``) Release
+================================ ================================ ===============
+``clk_core`` chains              15 of 2,796 or 2,797 registers   (release run)
+``clk_ctrl`` chain (chain 3)     1 of 536 registers               (release run)
+``scan_en`` to the last scan     8.41 ns slow, 3.23 ns fast       (release run)
+flop
+================================ ================================ ===============
+
+The chain lengths were traced in the routed netlist from each ``scan_in`` pin to its ``scan_out`` pin. In shift mode
+both clocks run at 25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of
+10 ns. ``scan_en`` is held constant in each mode, so its switching is timed in neither. The tester switches it with
+the clocks stopped, or between two edges: no sooner than the latest clock insertion delay after the first, and at
+least the ``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional operation
+``scan_en`` must be held at 0.
+
+Typical-only and abstract views
+-------------------------------
+
+* Power and static drop are computed at the typical corner only, with the SRAMs' typical Liberty power.
+* The SRAMs are characterized by the kit at slow, typical and fast, but their fast view is at -55 C where the cells
+  are at -40 C. The models are no more accurate than these views.
+* The extraction sees the SRAMs through their LEF abstract (pins and obstructions), so wiring over them is extracted
+  against the obstructions, not the memory's own metal.
+* Gate-level simulation of the block uses the kit's behavioural SRAM model.
+
+Hand-off views in detail
+------------------------
+
+The parasitics are the sign-off extraction of ``final.def``: OpenROAD reads the technology, cell and SRAM LEFs and the
+DEF afresh, extracts once with the kit's rules (``IHP_rcx_patterns.rules``), and writes one SPEF a corner that
+differs only in its capacitance unit (``*C_UNIT 1.12 PF`` slow, ``1 PF`` typ, ``0.88 PF`` fast), which a reader
+must honour. The layout databases are not used, because the layout stages overwrite the technology's layer and via
+resistances there. The hand-off SPEF of each corner is that file.
+
+Each timing model is written in a session of its own, with only that corner's Liberty of the cells and of the SRAM
+loaded and that corner's SPEF read, from the functional constraints without their ``set_driving_cell`` line. The
+model writer counts the derates into the setup and hold arcs but not into the clock to output and clock tree
+delays, so ``flow/handoff.tcl`` scales those tables by 0.95 (early) and 1.05 (late) afterwards.
+
+============ ================================== =================================================== ==============
+Corner       Cells                              SRAM                                                Capacitance
+============ ================================== =================================================== ==============
+slow         ``sg13g2_stdcell_slow_1p08V_125C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C`` 1.12 x nominal
+typ          ``sg13g2_stdcell_typ_1p20V_25C``   ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``   nominal
+fast         ``sg13g2_stdcell_fast_1p32V_m40C`` ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C`` 0.88 x nominal
+============ ================================== =================================================== ==============
+
+``make check-model`` compares each model with the routed layout at every corner, each side in a session of its own
+with the same SPEF and constraints. On the layout side every port is timed with ``report_checks``: setup and hold
+from each input, counted from the clock edge at the pin and without the clock uncertainty, and clock to output at
+each output with its 10 fF load. On the model side the Liberty is read back into a netlist that holds the block as
+one cell, and the same reports are taken without the derates. The clock pins' capacitance and the earliest and
+latest insertion delay are compared as well. A figure fails when it is more than 2% or 5 ps off, whichever is
+larger, and so does a port or arc that one side has and the other lacks, or an interface (``vin_``, ``vout_``,
+``fs_``, ``csr_``, ``scan_``) with fewer than two ports compared. The resets are not compared, because their arc
+stands for a bounded wire, not a register check. The full table is written to ``build/handoff/model_check.txt``.
+``make check-model-bad`` raises the setup arc of ``fs_rdata[0]`` to 3 ns in a copy of the slow model
+(``tests/cases/model_arc.sed``), and the check fails on that arc alone.
+
+On the previous outline (``handoff-1``) all 5,784 figures of the three corners agreed within the limit, the largest
+difference being 10 ps on a 1.668 ns clock to output (``fs_wdata[227]``, fast). Models written without the scaling
+of the clock to output and tree delays failed on 1,022 of 1,928 figures at the slow corner, every clock to output
+and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
+
+Open points
+-----------
+
+* The fast-corner hold of the ``fs_`` inputs, above.
+* The release layout's figures, marked (release run).
+
+Runs
+----
+
+============== ================================================================================================
+Run            What it was
+============== ================================================================================================
+``signoff-5``  fifth whole sign-off run, commit 703e392, on the layout of run ``ivtc-flow-5`` (previous outline)
+``handoff-1``  ``make handoff`` and ``make check-model`` on the DEF that ``signoff-5`` read, with its sign-off
+               extraction, which equalled the ``signoff-5`` parasitics line for line
+============== ================================================================================================
