@@ -2,6 +2,7 @@
 BUILD   ?= build
 THREADS ?= 8
 ZONES   ?= 4
+FUNCTION_THREADS ?= 4
 
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
@@ -12,13 +13,21 @@ all: gds
 
 include tools/*.mk
 
-# checks run by continuous integration, in flow order
-CI_CHECKS := model-check function cells check-cells-offlist synth check-cells equiv \
-             place check-floorplan check-floorplan-turned early \
-             scan cts route eco check-cells-final equiv-final-gates gds layout-signoff backend-checks
+# checks run by continuous integration: the function checks beside the layout, each group in flow order
+CI_FUNCTION := model-check function
+CI_LAYOUT   := cells check-cells-offlist synth check-cells equiv \
+               place check-floorplan check-floorplan-turned early \
+               scan cts route eco check-cells-final equiv-final-gates gds layout-signoff backend-checks handoff-checks
+CI_CHECKS   := $(CI_FUNCTION) $(CI_LAYOUT)
 
+# The function group runs its mutants on 4 threads beside the layout's 8.
 test:
-	scripts/run_checks.sh $(CI_CHECKS)
+	@mkdir -p $(BUILD)
+	@scripts/run_checks.sh $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	    scripts/run_checks.sh $(CI_LAYOUT); layout=$$?; \
+	    wait $$function; status=$$?; \
+	    echo "=== function group"; cat $(BUILD)/ci_function.log; \
+	    test $$layout -eq 0 -a $$status -eq 0
 
 # reference model against its hand-worked cases
 model-check:
@@ -34,7 +43,7 @@ bench:
 
 # the bench with coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(SIGNOFF_DIR)/function
 
 # approved cells in the routed netlist
 check-cells-final: netlist-final
@@ -48,7 +57,7 @@ layout-signoff: eco
 
 # the whole sign-off: the command on the routed block, then the project's own checks and the hand-off views
 SIGNOFF_CHECKS := model-check cells check-cells-offlist synth check-cells equiv gds check-cells-final signoff-run \
-                  equiv-final-gates equiv-final backend-checks handoff
+                  equiv-final-gates equiv-final backend-checks handoff handoff-checks timing-final
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -2,10 +2,12 @@ Plan
 ====
 
 Butterfish-IVTC is closed as one flat level, ``ivtc``, in IHP SG13G2 on the approved cell list
-(``doc/cells.rst``) at 126 MHz. It holds about 110,000 cells and twelve RM_IHPSG13_1P_512x64_c2_bm_bist macros,
-three for each channel. The sizing parameter ``ZONES`` is 4, the value in its range of 4 to 32 that comes nearest the
-estimate of 110,000 cells (``runs/synth.rst``). The block stays above that estimate at every value, because its
-registers (landing space, writer FIFOs and port registers) and not its zones set its size. The function is specified in ``doc/specification.rst``, the ports and registers in
+(``doc/cells.rst``) at 126 MHz. It holds 141,453 synthesized cells (132,055 without buffers and ties) and twelve
+RM_IHPSG13_1P_512x64_c2_bm_bist macros, three for each channel. The sizing parameter ``ZONES`` is 4, the value in its
+range of 4 to 32 that comes nearest the specification's estimate of about 110,000 cells (``runs/synth.rst``). The
+block stays above that estimate at every value, because its registers (landing space, writer FIFOs, port registers
+and 42,490 scan flops in all) and not its zones set its size. The locked limits plan 220,000 cells, a ceiling that
+sign-off's size check applies and that the block meets. The function is specified in ``doc/specification.rst``, the ports and registers in
 ``doc/interface.rst``, the units in ``doc/units.rst``, the floorplan in ``doc/plan_floorplan.rst`` and the
 constraints in ``doc/constraints.rst``. This page derives the main sizes and margins.
 

@@ -5,16 +5,16 @@ ivtc-cts-1,2362116,cts,24,299880,7778048,0.26,0.00,0.10,,,trim target moved with
 ivtc-route-1,2362116,route,24,301636,7799252,0.56,0.00,0.11,1690,0,routed from ivtc-cts-1; check-clocks slow: insertion 2.980 ns and skew 0.388 ns; utilization 65.92 % routed
 ivtc-cts-2,2362116,cts,24,299393,7770324,0.30,0.00,0.10,,,trim target fixed at the latest tap before trimming: estimated insertion 2.99 ns and skew 0.21 ns
 ivtc-eco-2,2362116,eco,24,301225,7791289,0.55,0.00,0.15,1904,0,routed from ivtc-cts-2 (global route overflow 1904 before the detailed route); ECO added 22 hold buffers and rerouted 70 nets; check-clocks slow: insertion 2.757 ns and skew 0.494 ns
-synth-z24,2362116,synth,24,259077,7336506,-0.18,-3.99,,,,"rtl/ uncommitted; 235156 cells without buffers and ties; 53137 scan flops; estimate met with 0.02 ns; WNS by ideal clocks; eqcheck equivalent"
+synth-z24,2362116,synth,24,259077,7336506,-0.18,-3.99,,,,"rtl/ uncommitted; 235156 cells without buffers and ties; 53137 scan flops; estimate met with 0.02 ns; WNS by ideal clocks; the equivalence check passes"
 synth-z4,2362116,synth,4,226131,6599980,-0.71,-22.32,,,,"nearest 110000 in 4..32; 205576 cells without buffers and ties; estimate met with 0.02 ns; WNS by ideal clocks"
 synth-z8,2362116,synth,8,232083,6739707,-0.45,-0.75,,,,"210671 cells without buffers and ties; estimate met with 0.004 ns; WNS by ideal clocks"
 synth-z32,2362116,synth,32,281152,7629808,-0.18,-6.09,,,,"257051 cells without buffers and ties; estimate met with 0.04 ns; WNS by ideal clocks"
-synth-z24-2,2362116,synth,24,262852,7322282,-0.48,-8.11,,,,"rtl/ snapshot of 11:15 (uncommitted); 238629 cells without buffers and ties; 53137 scan flops; estimate met with 0.01 ns; WNS by ideal clocks; eqcheck equivalent; check-cells pass"
+synth-z24-2,2362116,synth,24,262852,7322282,-0.48,-8.11,,,,"rtl/ snapshot of 11:15 (uncommitted); 238629 cells without buffers and ties; 53137 scan flops; estimate met with 0.01 ns; WNS by ideal clocks; the equivalence check passes; check-cells pass"
 synth-z4-2,2362116,synth,4,228688,6619281,-0.39,-14.82,,,,"same snapshot; nearest 110000 in 4..32; 207549 cells without buffers and ties; estimate met with 0.05 ns"
 synth-z8-2,2362116,synth,8,233877,6792498,-0.11,-3.60,,,,"same snapshot; 209031 cells without buffers and ties; estimate met with 0.03 ns"
 synth-z32-2,2362116,synth,32,275334,7578591,-0.68,-31.31,,,,"same snapshot; 251876 cells without buffers and ties; estimate met with 0.03 ns"
 ivtc-eco-3,2362116,eco,24,301375,7788854,0.55,0.00,0.14,388,0,new placement (11:16); single-corner repair; ECO added 76 hold buffers and rerouted 291 nets; check-clocks slow: insertion 2.721 ns and skew 0.468 ns; hold read 0.045 ns at typ and 0.028 ns at fast
-synth-z24-3,20229cc,synth,24,211825,6517437,-0.18,-2.22,,,,"198146 cells without buffers and ties; 48897 scan flops; estimate met with 0.28 ns; WNS by ideal clocks; eqcheck equivalent; check-cells pass"
+synth-z24-3,20229cc,synth,24,211825,6517437,-0.18,-2.22,,,,"198146 cells without buffers and ties; 48897 scan flops; estimate met with 0.28 ns; WNS by ideal clocks; the equivalence check passes; check-cells pass"
 synth-z4-3,20229cc,synth,4,173815,5818514,-0.58,-3.22,,,,"nearest 110000 in 4..32; 162515 cells without buffers and ties; estimate met with 0.33 ns"
 synth-z8-3,20229cc,synth,8,181433,5951255,-0.55,-8.52,,,,"171045 cells without buffers and ties; estimate met with 0.01 ns"
 synth-z32-3,20229cc,synth,32,225405,6791564,-1.04,-26.31,,,,"211046 cells without buffers and ties; estimate met with 0.02 ns"

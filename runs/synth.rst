@@ -37,7 +37,14 @@ the range comes near 110,000 cells. The nearest is ``ZONES`` = 4 with 173,815 ce
 ties), and it saves only 18% against 24 while cutting the cadence grid to one column. The size is set by
 registers: 48,897 at 24 zones, of which the four field writers hold 16,400, the prefetch and line stores 15,588
 and the zone trackers 7,584. The planned size in the limits is 220,000 cells, and sign-off allows 1.5 times that
-in logic cells, so 24 zones stays within it. ``ZONES`` stays at 24.
+in logic cells, so 24 zones stays within it. ``ZONES`` stayed at 24 for the first layouts.
+
+The first whole sign-off attempts then showed that a netlist of this size does not fit the machine's memory
+beside other runs, and the field writer's beat FIFO turned out to be 98,000 of the 211,825 cells at 24 zones. It
+was rewritten to about 6,900 cells a channel. After that rewrite 24 zones gave 177,035 cells and 4 zones 141,453
+(132,055 without buffers and ties), the nearest value to the estimate of 110,000, and ``ZONES`` was set to 4 for
+the RTL freeze (commit 2a55ef9, row ``ci-flow-1``). The cadence grid is then one column of four rows a channel,
+which the specification allows.
 
 .. code-block:: text
 

@@ -50,5 +50,5 @@ names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "fs
 reason = "registers are word accesses, and each read client counts the two beats of its own reads"
 
 [[retimed]]
-registers = ["u_ch*.u_pair.*"]
-reason = "synthesis names the bits of the pairing unit's two-dimensional register arrays (landing data, tags, beats and full flags, word counters) by element and bit, while the RTL check's reader numbers them as memory words, so the check pairs bits of different registers; eqcheck proves every register of the synthesized netlist equal to the RTL (make equiv)"
+registers = ["u_ch*.u_pair.land_*"]
+reason = "synthesis names a bit of the pairing unit's landing arrays (land_data, land_beat, land_tag, land_ok, land_full, indexed by buffer and entry) as [buffer][entry][bit], while the RTL check's reader numbers buffer and entry as one memory word [2 x buffer + entry][bit], so equal names stand for different bits; the equivalence check proves these registers of the synthesized netlist equal to the RTL (make equiv), and the equiv check proves the routed netlist equal to the synthesized one"
