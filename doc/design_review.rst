@@ -18,9 +18,12 @@ O2   serious   3:2 with motion in one zone of 24 and a dropped      Every zone c
                field is outvoted by static zones, a mixed frame     a moving zone that combs in a second field rejects
 O3   moderate  Single-beat reads miss DDR2 rows                     Two-beat reads, one DDR2 burst of eight                 ``test=workload`` (skipped and black        passes
                                                                                                                             counters at zero)
-O4   moderate  A late refill of the last fifth shows old pixels     Per-beat valid bits, black from the first missing word  ``test=faults`` (late refill beat)          partly
-O5   moderate  Newest-frame choice at each pulse drops and repeats  Queue of confirmed frames, one taken per pulse          ``test=slip`` (ten house phases)            partly
-               frames in a fifth of house phases
+O4   moderate  A late refill of the last fifth shows old pixels     Per-beat valid bits, black from the first missing word  ``test=refill`` (refill beats past pixel    passes
+                                                                                                                            1,536 of a 1,920-pixel line 2,500 clocks
+                                                                                                                            late), ``test=faults``
+O5   moderate  Newest-frame choice at each pulse drops and repeats  Queue of confirmed frames, one taken per pulse          ``test=house_phase`` sets 0 to 2 (3:2 at    passes
+               frames in a fifth of house phases                                                                            ten house phases in quarter-field steps),
+                                                                                                                            ``test=slip``
 L1   serious   A late or failed beat is used as the wrong pixels    Buffer pass in every read, OKAY and current beats only  ``test=faults`` (R low 2,000 clocks,         passes
                                                                                                                             SLVERR on a tail beat)
 L2   serious   A control reset alone changes the channels'          Apply bit per channel, cleared by the load and by a     ``test=reset_ctrl``                         passes
@@ -31,11 +34,11 @@ L4   moderate  A control reset drops BVALID under a manager that    The AXI4-Lit
                is not reset                                         (``doc/integration.rst``)                               write and a read)
 L5   serious   Requests paused in mid-frame show a later film frame Slot check at every line fetch, black with film 0       ``test=pause``                              passes
                under the first, flagged as film                     until the next frame request
-B1   serious   Pin channel and port strip too small for the         140 um strip, 190 um channel, sized again from the      trial placement density and global route   passes
+B1   serious   Pin channel and port strip too small for the         140 um strip, 190 um channel, sized again from the      trial placement density and global route    passes
                landing and capture logic                            trial placement                                         (``runs/``)
-B2   serious   Macro clocked after its capture flops loses its      Macro clock joined to the register tree one leaf level  macro clock offset script, slack of the    passes
+B2   serious   Macro clocked after its capture flops loses its      Macro clock joined to the register tree one leaf level  macro clock offset script, slack of the     passes
                0.6 ns read margin                                   ahead                                                   read paths after the tree
-B3   moderate  2.0 mm2 cannot hold the planned registers           Utilization on the synthesized netlist, outline fixed   trial synthesis (``runs/synth.rst``)       passes
+B3   moderate  2.0 mm2 cannot hold the planned registers            Utilization on the synthesized netlist, outline fixed   trial synthesis (``runs/synth.rst``)        passes
                                                                     at RTL freeze
 B4   moderate  Headroom rests on single-beat reads                  As O3                                                   as O3                                       passes
 ==== ========= ==================================================== ======================================================= =========================================== ========
@@ -46,10 +49,11 @@ Second review
 ==== ========= ==================================================== ======================================================= =========================================== ========
 Case Severity  Failing case                                         Fix                                                     Test or run                                 Status
 ==== ========= ==================================================== ======================================================= =========================================== ========
-S1   serious   Eight slots cannot hold a 2:3:3:2 frame until its    Twelve slots, sized from the longest time from a        ``test=slip`` (2:3:3:2 over all house       partly
-               last read at some house phases                       field's write to its last read with the slip window     phases, no black line)
-S2   serious   A cut from a still picture in mid frame is not       Any zone that changes and combs in a second field       ``test=still_cut``                          partly
-               rejected, since no zone follows a cadence            rejects, unless it follows video
+S1   serious   Eight slots cannot hold a 2:3:3:2 frame until its    Twelve slots, sized from the longest time from a        ``test=house_phase`` sets 2 to 4 (2:3:3:2   passes
+               last read at some house phases                       field's write to its last read with the slip window     at ten house phases, no black line),
+                                                                                                                            ``test=slip``
+S2   serious   A cut from a still picture in mid frame is not       Any zone that changes and combs in a second field       ``test=cut_phase`` (a cut at each of the 17 passes
+               rejected, since no zone follows a cadence            rejects, unless it follows video                        cadence positions), ``test=still_cut``
 S3   serious   Dropping a redundant input field cannot correct the  Output time in house fields, holds of two or three,     ``test=slip`` (house faster and slower)     passes
                queue, which drifts until slots are overwritten      a slip changes one hold by one field
 S4   moderate  The output source while unlocked is undefined        The newest two complete fields of opposite parity,      ``test=unlocked``                           passes
@@ -60,8 +64,11 @@ S6   moderate  A core reset alone returns the shadows to defaults   Shadows load
                while the register file keeps the programmed values  core reset, without the apply bit
 ==== ========= ==================================================== ======================================================= =========================================== ========
 
-Four cases are covered only in part, because the testbench's twelve runs must finish in 40 seconds together. O4 is
-run with a late refill beat on a 256-pixel line, not past pixel 1,536 of a 1,920-pixel line. O5 and S1 are run at two
-fixed house phases (3:2 and 2:3:3:2), not at ten. S2 is run with one cut for each channel (3:2 at position 3, 2:2 at
-1, 2:3:3:2 at 3 and 6), not at every phase. The statuses come from the testbench on commit e0575d6 and the layout
+The twelve runs of the testbench must finish in 40 seconds together, so O4, O5, S1 and S2 are covered by further runs
+of the same testbench outside that set (``test=refill``, ``test=house_phase`` with sets 0 to 4 and ``test=cut_phase``
+with sets 0 to 2), which hold 3.0 million clocks and take 53 seconds more. The house phases of O5 and S1 are 2,050
+clocks plus 0 to 9 quarter fields after a field end, in fields of 9,740 clocks. While the queue settled, 3:2 slipped
+once at phases 4 to 7 and 2:3:3:2 two or three times at every phase, as the specification allows in the first ten
+(twenty for 2:3:3:2) house fields of service, and no phase slipped after that. The statuses of O4, O5, S1 and S2 come
+from those runs on the testbench of this revision, and the others from the testbench on commit e0575d6 and the layout
 runs recorded in ``runs/``.
