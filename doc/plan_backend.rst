@@ -47,11 +47,11 @@ by its registers from scan in to scan out, one a line.
 =============================== ==================================
 Figure                          Value
 =============================== ==================================
-scan registers                  48,893
-``clk_core`` chains             15 of 3,223 or 3,224 registers
+scan registers                  42,486
+``clk_core`` chains             15 of 2,796 or 2,797 registers
 ``clk_ctrl`` chain              1 of 536 registers
 synchronizer flops left off     4
-``scan_en`` buffers             6,986 in 5 levels
+``scan_en`` buffers             6,077 in 5 levels
 =============================== ==================================
 
 Clock trees
@@ -60,11 +60,14 @@ Clock trees
 Both clocks enter at the southwest corner and get the same structure. The core is divided into a four by four
 grid of squares, and each sink goes to the tap at the centre of its own square. Each quadrant of the core has a
 trunk of its own. It starts with an ``sg13g2_buf_16`` at the clock pin and runs along the south edge and then
-north to the centre of the quadrant, with an ``sg13g2_buf_16`` at most 1,800 um apart, and the buffer at the
+north to the centre of the quadrant, with an ``sg13g2_buf_16`` at most 700 um apart, and the buffer at the
 quadrant's centre drives the four tap buffers of its squares. Tree buffers that would fall on a macro are moved to
 12 um beside it. The trunk nets carry the rule ``clock_trunk`` of double width and double spacing, and the router lays
-them on Metal4 and Metal5, where 1,800 um of wire adds less delay than a buffer stage. A tap with no sink of a clock is
-not built for that clock, nor is a quadrant without a tap.
+them on Metal4 and Metal5. Sign-off's extraction gives a trunk the resistance of a plain wire, about 0.6 ohm a
+micron, whatever its width. Stages of 1,800 um were then mostly wire, which no corner scales and the tree stage's
+estimate does not see, and the northeast quadrant arrived 0.30 ns after the southwest at sign-off
+(``runs/parasitics.rst``). Stages of 700 um are mostly buffer delay, which the trim balances at every corner. A tap
+with no sink of a clock is not built for that clock, nor is a quadrant without a tap.
 
 The trunks are not balanced against each other, because the trim below evens out the taps. The squares of the
 southwest quadrant hold most of the clock gates (the writer gates ``u_ch*.u_writer``), and their registers lie
@@ -74,10 +77,10 @@ lies next to the pins and has the shortest trunk, which makes up for the gates.
 =========== ============ ===============================================
 Quadrant    Trunk        ``sg13g2_buf_16`` from the pin to a tap input
 =========== ============ ===============================================
-southwest   1,480 um     2
-northwest   2,700 um     3
-southeast   3,310 um     3
-northeast   4,530 um     4
+southwest   1,490 um     3
+northwest   2,700 um     4
+southeast   3,330 um     5
+northeast   4,540 um     7
 =========== ============ ===============================================
 
 Below the taps the tree builder makes the leaf levels in clusters of at most eight sinks, because the
@@ -100,37 +103,25 @@ latest tap of both clocks before trimming, so the two trees meet at their regist
 ``clk_core`` and ``clk_ctrl`` keep their hold margin.
 
 The macro clock pins are taken off the tree before it is built. Each is then joined to the clock net above its
-capture flops whose lead over their mean arrival comes nearest to 0.3 ns. The lead is estimated at the driver of
-the net, which read 0.01 ns less to 0.06 ns more than extraction at the macro pin. The estimate at the pin itself
-read up to 0.13 ns less than extraction and is not used. The candidate nets lie a whole leaf stage apart, so a
-macro whose net leads by over 0.35 ns gets one ``sg13g2_buf_2`` at its clock pin, which takes 0.15 to 0.2 ns off
-the extracted lead. This gives the read path about its planned 0.25 ns. The capture flops are found through any
-buffers that placement put on the read data.
+capture flops whose lead over their mean arrival comes nearest to 0.25 ns, estimated at the driver of the net. On
+sign-off's extraction the routed leads came within 0.12 ns of that estimate either way, 0.01 ns shorter on the
+mean. The ECO therefore reads every lead on the extraction and moves a macro whose lead lies outside 0.17 to
+0.33 ns to the candidate net whose lead, with the wire to the clock pin as it stands, comes nearest 0.25 ns. A macro
+whose net leads by over 0.35 ns at the tree stage gets one ``sg13g2_buf_2`` at its clock pin. The capture flops
+are found through any buffers that placement put on the read data.
 
-The insertion follows from the latest tap before trimming. On a core of 3,650 by 2,438 um a trunk stage of
-``sg13g2_buf_16`` takes 0.23 to 0.30 ns at the slow corner, so the northeast trunk reaches its taps at about
-1.15 ns, and a tap without gates adds about 0.8 ns below its tap input in four leaf levels. The southwest trunk
-reaches its taps at about 0.57 ns, and the gated registers there lie about 1.15 ns behind the tap input. The latest
-tap before trimming is the gated one in the northwest quadrant (``hwnws``). The trim adds up to five
-``sg13g2_buf_2`` to a ``clk_core`` tap and up to 14 to the light ``clk_ctrl`` taps, and leaves the extracted tap
-means within 0.1 ns of each other (2.13 to 2.23 ns). The latest sink lies about 0.1 ns behind the mean of its
-tap, at the far corner of its square, which gives 2.32 ns.
-
-The placement with port buffers (run ``ivtc-eco-7``, in the table below) moved the latest tap before trimming to
-the northeast tap ``henes`` at 2.50 ns, and the routed insertion to 2.504 ns. Its split fell on ``heses``,
-which still took one trim stage. A split on the latest tap would add its stage to the target.
-
-Taps in different quadrants share no clock path but the port, so a path between quadrants gets no credit for
-clock reconvergence. The worst setup path, from ``u_ch3.u_pair.u_sram_a`` to a capture flop in the next quadrant,
-lost 0.09 ns by it against a tree with one trunk to the centre of the die.
+The insertion follows from the latest tap before trimming: the northeast trunk of seven stages reaches its taps at
+about 1.5 ns at the slow corner, and a tap adds about 1.2 ns below its input. The trim then leaves the tap means
+within 0.1 ns of each other. Taps in different quadrants share no clock path but the port, so a path between
+quadrants gets no credit for clock reconvergence.
 
 =================================================== ========== ========== ==========
-Figure, routed ``clk_core`` (``ivtc-eco-7``)        slow       typ        fast
+Figure, routed ``clk_core`` (``ivtc-flow-15``)      slow       typ        fast
 =================================================== ========== ========== ==========
-insertion at the latest sink                        2.504 ns   1.649 ns   1.148 ns
-skew over every sink                                0.520 ns   0.328 ns   0.226 ns
-lead of the macros over their capture flops         0.25 to    0.15 to    0.10 to
-                                                    0.32 ns    0.20 ns    0.14 ns
+insertion at the latest sink                        2.841 ns   1.900 ns   1.343 ns
+skew over every sink                                0.520 ns   0.363 ns   0.280 ns
+lead of the macros over their capture flops         0.185 to   0.115 to   within
+                                                    0.326 ns   0.230 ns   0 to 0.35
 =================================================== ========== ========== ==========
 
 After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold
@@ -141,8 +132,9 @@ Routing
 -------
 
 Signals route on Metal2 to Metal5. Metal1 carries the rails and the cell pins, and TopMetal1 the supply straps.
-The global router keeps back 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5, because Metal2 is
-crowded by the cell pins and slows the detailed router most. After the global route the design is repaired
+The global router keeps back 0.3 of Metal2 and Metal3 and 0.05 of Metal4 and Metal5. Larger shares, which spare
+the detailed router on Metal2, left up to 1,761 tracks of overflow in the gap between the prefetch columns and in
+the port strip (``runs/closure.rst``); at these shares one track remains and the detailed route takes 13 s. After the global route the design is repaired
 again in an incremental session, and antenna violations are repaired with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%. The rows are then filled with ``sg13g2_fill_8`` to ``sg13g2_fill_1`` before the detailed route.
 Decap cells are not used, because they break rule M1.b.
@@ -153,18 +145,16 @@ limit in hand. Without the margin a read-data net of 278 fF from a capture flop 
 to a gate 1,100 um away met its limit of 300 fF in the flow and read 312 fF at sign-off. The capture flops are
 fixed at the macro pins, and a repair puts the buffer next to the flop.
 
-The eco stage starts from the routed database and extracted parasitics, removes the fillers, repairs capacitance,
-setup and hold inside an incremental global route, destroys the wires of every net on a new or resized cell and
-routes them again, fills the rows and writes ``final.def`` again. The slow and fast corners each read a SPEF of
-their own, with 1.12 and 0.88 times the nominal capacitance, and the constraints are read after the extraction, so
-that the port budgets count from a register chosen on extracted clock nets.
-
-The flow's extraction and sign-off's differ on the double-width clock trunks. On ``clk_core_trunk_en_1_net`` the
-flow extracts 615 ohm and 0.174 pF, and sign-off 952 ohm and 0.138 pF at the same nominal rules, so the east trunk
-arrives later at sign-off than in the ECO. The ECO reads hold +0.139 ns at the fast corner where sign-off reads
--0.090 ns on 195 paths from the ``fs_`` input ports to their port registers, whose clock comes from the east trunk
-while the port budgets count from a register on the west trunk. ``check-clocks`` uses the flow's extraction too, so
-its insertion and skew can read lower than sign-off's timing would give.
+The layout stages estimate wires with the platform's layer resistances, which they also write into their
+databases, so no extraction is made from a saved database. ``flow/extract.tcl`` reads the routed DEF afresh with
+the LEFs in its own session, extracts with the kit's rules, and writes one SPEF a corner with 1.12, 1 and 0.88
+times the nominal capacitance, which reproduces sign-off's SPEF (``runs/parasitics.rst``). The ECO starts from the
+routed database with those SPEFs, reads the constraints after them, so that the port budgets count from a
+register chosen on extracted clock nets, sets the macro clock leads, removes the fillers, and repairs capacitance,
+setup and hold (margin 0.05 ns) inside an incremental global route. It then destroys the wires of every net on a
+new or resized cell and of every clock net that lost or gained a macro, routes them again, fills the rows and
+writes ``final.def``. ``make timing-final``, ``make check-clocks`` and the hand-off views read the extraction of
+that DEF.
 
 The GDS is merged by KLayout from ``final.def``, the technology, cell and macro LEF and the kit's cell and macro
 GDS. The platform's map file puts pin shapes on datatype 2 and pin names on datatype 25 of each metal, which the

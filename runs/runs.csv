@@ -37,3 +37,13 @@ ci-flow-1,2a55ef9,eco,4,141453,5516586,0.497,0.00,0.148,1697,0,"make test in a f
 ivtc-flow-4,f7230f1,route,4,176397,6081955,0.58,0.00,-0.01,1701,0,"approved list read by the scan stage too; outline fixed at RTL freeze (61.99%); make gds did not run the ECO, so this is the routing stage's DEF; sign-off slack failed hold at typ (-0.117 ns) and fast (-0.184 ns, 259 endpoints, fs_rdata to u_fs.r_data); setup +0.330 ns at slow; check-cells-final passes (was 491 off-list)"
 ivtc-flow-5,f7230f1,eco,4,187447,,0.576,0.00,0.149,1701,0,"the ECO on ivtc-flow-4's routing, now a dependency of make gds; check-cells-final passes on 187447 instances; setup and hold are the ECO stage's own"
 signoff-5,703e392,signoff,4,141453,,0.346,,-0.090,,0,"whole sign-off run on ivtc-flow-5: 26 checks pass (DRC 0 markers, LVS, IR 0.118%, gate simulation, electrical 19 of 19); hold at fast -0.090 ns on 195 fs_ input paths; RTL check 1289 of 22460 registers differ; mutants 24 of 30 (open); cells and area are the synthesized netlist's"
+ivtc-flow-6,8483b34,eco,4,187841,,0.185,0.00,0.139,1761,0,"new outline; flow/extract.tcl and 700 um trunk stages uncommitted; timing on sign-off's extraction (timing-final); quadrant spread 0.103 ns at slow; ECO hold margin 0.15 added 11403 hold cells"
+ivtc-flow-7,8483b34,route,4,,,,,,68094,,"column gaps thinned to 50% by placement blockages: placed setup -6.01 ns, global route stopped; dropped"
+ivtc-flow-8,2ba6736,eco,4,178089,,0.425,0.00,0.045,432,0,"Metal2 kept back 0.5; ECO hold margin 0.05; macro leads 0.375 and 0.365 ns miss the 0.35 bound"
+ivtc-flow-9,cb29dc0,eco,4,,,0.359,0.00,0.087,171,0,"Metal2 0.45 Metal3 0.4; tree macro lead target 0.25; leads 0.357 and 0.086 ns miss"
+ivtc-flow-10,cb29dc0,eco,4,,,0.431,0.00,0.080,16,0,"Metal3 0.3; ECO moves four macro clock pins on the extraction, all leads 0.18 to 0.31 ns"
+ivtc-flow-11,0974500,eco,4,,,0.424,0.00,0.092,3,0,"Metal2 0.4, Metal4 and 5 0.1"
+ivtc-flow-12,0974500,eco,4,,,0.167,0.00,0.082,1,0,"Metal2 0.35, Metal4 and 5 0.05"
+ivtc-flow-13,c61472c,eco,4,178156,,0.261,0.00,0.080,1,0,"Metal2 0.3; one track on Metal3 in the port strip"
+ivtc-flow-14,c61472c,eco,4,,,0.266,0.00,0.088,7,0,"846 port registers fixed at their pins (uncommitted): placed setup +0.54 ns, overflow 7, insertion 3.460 ns and skew 0.671 ns at slow; dropped"
+ivtc-flow-15,d90ef3d,gds,4,178156,,0.261,0.00,0.080,1,0,"ivtc-flow-13 rebuilt by make gds; insertion 2.841 ns, skew 0.520 ns at slow; first whole sign-off run on the new outline"

@@ -1,0 +1,120 @@
+Closure on the 3:2 outline
+==========================
+
+The layouts of this record were built on the die of 3,727.20 x 2,487.24 um (``doc/plan_floorplan.rst``) from the
+frozen netlist (141,453 cells), each from ``make`` with the scripts of the commit named in ``runs.csv``, rows
+``ivtc-flow-6`` to ``ivtc-flow-15``. Their timing is the flow's own on sign-off's extraction (``runs/parasitics.rst``),
+each corner and mode in a session of its own; the clock figures are ``make check-clocks`` on the same SPEFs. A run
+of the place-to-GDS stages took 6 to 10 minutes on 8 threads.
+
+Clock balance
+-------------
+
+On sign-off's extraction the trunks, in stages of up to 1,800 um, were mostly wire. Wire delay does not scale with
+the corner and the tree stage's placement estimate does not see it (changing the estimate's clock wire resistance
+moved no tap), so the trim balanced the taps on figures that routing then changed: the northeast quadrant arrived
+0.30 ns after the southwest. Trunk stages of 700 um are mostly buffer delay, which the estimate and the trim follow.
+
+================================== ================ ================
+Quadrant mean arrival (ns)         Fifth run, slow  ivtc-flow-6, slow
+================================== ================ ================
+SW                                 2.143            2.543
+SE                                 2.141            2.646
+NW                                 2.186            2.605
+NE                                 2.441            2.633
+spread                             0.298            0.103
+================================== ================ ================
+
+The shorter stages add four buffers to the longest trunk and about 0.3 ns of insertion. Insertion and skew over
+every ``clk_core`` register and macro clock pin on ``ivtc-flow-15``:
+
+====== ============ ======== ===========================================
+Corner Insertion    Skew     Macro clock lead over the capture flops
+====== ============ ======== ===========================================
+slow   2.841 ns     0.520 ns 0.185 to 0.326 ns (held to 0.15 to 0.35)
+typ    1.900 ns     0.363 ns within 0 to 0.35
+fast   1.343 ns     0.280 ns within 0 to 0.35
+====== ============ ======== ===========================================
+
+The macro clock leads were set at the tree stage on the placement estimate, and on the extraction two of them came
+out at 0.365 and 0.375 ns (``ivtc-flow-8``), then at 0.086 and 0.357 ns with a target of 0.25 in place of 0.3
+(``ivtc-flow-9``). The estimate missed the routed lead by up to 0.12 ns either way, 0.01 ns on the mean. The ECO now
+reads each lead on the extraction and moves a macro that lies outside 0.17 to 0.33 ns to the net above its capture
+flops whose lead, with the wire to the clock pin as it stands, comes nearest 0.25 ns. In ``ivtc-flow-10`` it moved
+four macros, expecting 0.189, 0.316, 0.177 and 0.260 ns, and the extraction gave 0.199, 0.282, 0.192 and 0.234.
+
+Hold at the fast corner
+-----------------------
+
+The ECO repairs hold at both corners on sign-off's extraction with a margin of 0.05 ns, derived from the measured
+difference between its own view and the final extraction (0.017 ns on the worst endpoint of ``ivtc-flow-6``; on
+``ivtc-flow-8`` the ten worst endpoints agreed within 0.007 ns, and one output port, ``fs_awaddr[6]``, by 0.052 ns).
+Its repair draws from the approved list, delay cells included, and puts them at the endpoints that miss. Hold
+before the ECO was already met on the extraction (+0.037 to +0.043 ns), because the tree no longer left the
+northeast registers late; the ECO keeps the margin. On ``ivtc-flow-15`` the worst hold is +0.080 ns at fast in both
+modes (``fs_rdata`` and ``csr_wdata`` port registers).
+
+Congestion
+----------
+
+The global route of the first layout on the new outline overflowed by 1,761 tracks, 1,088 of them on Metal2 in the
+gap between the prefetch A and B columns at the height of macro row 3, and most of the rest on Metal3 in the port
+strip where the ``fs_rdata`` and ``fs_wdata`` pins meet (x 2,000 to 2,250 um). The named nets there are the write
+data port nets, the landing and macro write data of channels 0 and 2 and the read-data broadcast. The gap is the
+only passage on Metal2 and Metal4 between the strip and the southern logic for the east half of the band.
+
+=============== =================================================================== ========== ===========
+Run             Change                                                              Overflow   Result
+=============== =================================================================== ========== ===========
+ivtc-flow-6     Metal2 0.65, Metal3 0.5, Metal4 and 5 0.15 kept back (as before)    1,761      routed, 0 DRC
+ivtc-flow-7     cells of the column gaps thinned to 50% by a placement blockage     68,094     stopped
+ivtc-flow-8     Metal2 0.5                                                          432        routed
+ivtc-flow-9     Metal2 0.45, Metal3 0.4                                             171        routed
+ivtc-flow-10    Metal3 0.3                                                          16         routed
+ivtc-flow-11    Metal2 0.4, Metal4 and 5 0.1                                        3          routed
+ivtc-flow-12    Metal2 0.35, Metal4 and 5 0.05                                      1          routed
+ivtc-flow-13    Metal2 0.3                                                          1          routed
+ivtc-flow-14    every port register fixed at its pin before placement               7          clocks fail
+=============== =================================================================== ========== ===========
+
+The blockage pushed the gaps' cells into the pin channel, where 2,394 nets then had to cross an edge with 1,465
+tracks, and placed setup fell to -6.0 ns. Fixing the port registers at their pins (846 of them; the ``fs_wdata``
+registers had been placed up to 2.8 mm from their pins) lifted placed setup from -0.88 to +0.54 ns, but moved the
+overflow into the gap instead of removing it and deepened one tap's tree, so insertion rose to 3.460 ns and skew to
+0.671 ns at slow; it was dropped. The layer shares that were kept leave Metal2 at 24% and Metal3 at 31% use. The
+detailed router took 13 s and ended with no violation in every run. One track of overflow on Metal3 in the port
+strip (x 2,225 um, y 2,362 um) remains; the detailed route closes it.
+
+Cells added by the layout
+-------------------------
+
+Instances of ``ivtc-flow-15`` by stage and kind, without fill (``flow/count_cells.py`` on each stage's DEF). The
+buffers are sorted by the names that each step gives them.
+
+======================== ========= ========= ========= ========= ========= =========
+Kind                     Synthesis Placement Scan      Tree      Route     ECO
+======================== ========= ========= ========= ========= ========= =========
+all                      141,453   172,713   179,473   175,018   176,622   178,156
+logic                    63,497    63,497    63,497    63,425    63,425    63,425
+scan flops               42,490    42,490    42,490    42,490    42,490    42,490
+inverters                26,036    37,624    37,624    34,660    34,660    34,660
+buffers                  9,396     26,584    33,344    30,213    31,014    32,270
+delay cells              0         0         0         1,644     2,356     2,634
+tie cells                2         2,486     2,486     2,486     2,486     2,486
+clock gates              20        20        20        88        88        88
+antenna diodes           0         0         0         0         91        91
+======================== ========= ========= ========= ========= ========= =========
+
+* Placement (+31,260): the repair of the Liberty limits (fanout 8, slew, capacitance) adds 28,776 buffers and
+  inverters, mostly on the enables and selects that reach 64 to 512 registers; the port buffers add 783; the tie
+  nets of the registers without a reset and of the scan pins are split to the fanout limit (2,484 tie cells).
+* Scan (+6,760): the ``scan_en`` tree of 6,077 buffers to 42,506 pins at a fanout of 8, and repair of the new nets.
+* Tree (-4,455): 7,086 tree buffers, 157 trunk, tap and trim buffers and 68 copies of the clock gates are added;
+  the repair after the tree removes 12,346 of the placement's buffers and adds 1,913 hold buffers and 1,644 delay
+  cells.
+* Route (+1,604) and ECO (+1,534): hold buffers and delay cells, design repair, and 91 antenna diodes.
+
+Every added cell answers a limit of the Liberty or the constraints, except those that the ECO's hold margin adds
+beyond need. That margin was 0.15 ns, and with it the ECO of ``ivtc-flow-6`` added 11,403 hold cells (187,841
+instances in all); at 0.05 ns the ECO adds about 1,800 and the block has 178,156 instances, 46,000 to 36,700 over
+the synthesized netlist.
