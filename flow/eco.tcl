@@ -46,6 +46,34 @@ set cap_margin 15
 remove_fillers
 global_route -start_incremental
 
+# port buffers
+# Repair can take out a port's buffer (scan_in[4] lost the scan stage's one at the tree stage), and rst_ctrl_n,
+# which reaches only its synchronizer, never had one. Every input whose net reaches a cell other than a buffer or
+# a delay cell gets a buffer beside its pin, so that no input meets logic.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate|antenna)} $master]} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  set box [$bterm getBBox]
+  set margin [expr {5 * $dbu}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set name [string map {[ _ ] _} [$bterm getName]]_port
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+  puts "port [$bterm getName]: buffer $name"
+  incr port_buffers
+}
+puts "$port_buffers port buffers added"
+
 # macro clock leads
 # The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
 # off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its

@@ -28,22 +28,22 @@ router's reads the width.
 
 Resistance (sum over a net's segments, ohm) and nominal capacitance (pF) of the ``clk_core`` trunks:
 
-=========================== ======= ======= ========= ====== ====== =========
-Net                         R flow  R DEF   R signoff C flow C DEF  C signoff
-=========================== ======= ======= ========= ====== ====== =========
-``clk_core_trunk_en_0_net`` 526     2074    2443      0.202  0.202  0.175
-``clk_core_trunk_en_1_net`` 363     615     952       0.163  0.163  0.138
-``clk_core_trunk_en_2_net`` 540     1152    1630      0.286  0.286  0.256
-``clk_core_trunk_en_3_net`` 561     1011    1525      0.300  0.300  0.263
-``clk_core_trunk_es_0_net`` 392     608     976       0.195  0.195  0.165
-``clk_core_trunk_es_1_net`` 411     807     1180      0.204  0.204  0.177
-``clk_core_trunk_es_2_net`` 547     1177    1659      0.268  0.268  0.235
-``clk_core_trunk_wn_0_net`` 342     738     1039      0.150  0.150  0.126
-``clk_core_trunk_wn_1_net`` 451     883     1290      0.239  0.239  0.213
-``clk_core_trunk_wn_2_net`` 579     1155    1674      0.321  0.321  0.284
-``clk_core_trunk_ws_0_net`` 369     693     1028      0.167  0.167  0.142
-``clk_core_trunk_ws_1_net`` 555     1275    1754      0.288  0.288  0.255
-=========================== ======= ======= ========= ====== ====== =========
+=========================== ====== ===== ========== ====== ===== ==========
+Net                         R flow R DEF R sign-off C flow C DEF C sign-off
+=========================== ====== ===== ========== ====== ===== ==========
+``clk_core_trunk_en_0_net`` 526    2074  2443       0.202  0.202 0.175
+``clk_core_trunk_en_1_net`` 363    615   952        0.163  0.163 0.138
+``clk_core_trunk_en_2_net`` 540    1152  1630       0.286  0.286 0.256
+``clk_core_trunk_en_3_net`` 561    1011  1525       0.300  0.300 0.263
+``clk_core_trunk_es_0_net`` 392    608   976        0.195  0.195 0.165
+``clk_core_trunk_es_1_net`` 411    807   1180       0.204  0.204 0.177
+``clk_core_trunk_es_2_net`` 547    1177  1659       0.268  0.268 0.235
+``clk_core_trunk_wn_0_net`` 342    738   1039       0.150  0.150 0.126
+``clk_core_trunk_wn_1_net`` 451    883   1290       0.239  0.239 0.213
+``clk_core_trunk_wn_2_net`` 579    1155  1674       0.321  0.321 0.284
+``clk_core_trunk_ws_0_net`` 369    693   1028       0.167  0.167 0.142
+``clk_core_trunk_ws_1_net`` 555    1275  1754       0.288  0.288 0.255
+=========================== ====== ===== ========== ====== ===== ==========
 
 Before
 ------
@@ -52,34 +52,34 @@ Slack of the fifth run's layout on the flow's extraction against sign-off's own 
 on the timing of ``flow/timing_final.tcl`` and sign-off's ``sta.tsv``). "Absent" means that the endpoint was not
 among the flow's 2,000 worst: the flow saw it well clear.
 
-============================================= ========== ========== ==========
-Endpoint, hold at fast                        Flow       Sign-off   Difference
-============================================= ========== ========== ==========
-``u_fs.r_data[24]`` (``fs_rdata[24]``)        +0.147     -0.090     0.237
-``u_ch3.u_pair.window_high[13]`` (scan in)    absent     -0.068
-``u_ch0.u_writer.tail_seq[2]``                absent     -0.067
-``u_ch0.u_luma.slot_minus2[2]`` (scan in)     absent     -0.066
-``u_ch0.u_pair.request_beat[1][4]`` (scan in) absent     -0.065
-============================================= ========== ========== ==========
+============================================= ====== ======== ==========
+Endpoint, hold at fast                        Flow   Sign-off Difference
+============================================= ====== ======== ==========
+``u_fs.r_data[24]`` (from ``fs_rdata[24]``)   +0.147 -0.090   0.237
+``u_ch3.u_pair.window_high[13]`` (scan in)    absent -0.068
+``u_ch0.u_writer.tail_seq[2]``                absent -0.067
+``u_ch0.u_luma.slot_minus2[2]`` (scan in)     absent -0.066
+``u_ch0.u_pair.request_beat[1][4]`` (scan in) absent -0.065
+============================================= ====== ======== ==========
 
-================================================ ========== ========== ==========
-Endpoint, setup at slow                          Flow       Sign-off   Difference
-================================================ ========== ========== ==========
-``u_ch3.u_pair.u_sram_a.rdata[1]``               +0.647     +0.346     0.301
-``u_ch3.u_pair.u_sram_a.rdata[15]``              +0.649     +0.347     0.302
-``u_ch3.u_pair.u_sram_a.rdata[17]``              +0.651     +0.348     0.303
-================================================ ========== ========== ==========
+=================================== ====== ======== ==========
+Endpoint, setup at slow             Flow   Sign-off Difference
+=================================== ====== ======== ==========
+``u_ch3.u_pair.u_sram_a.rdata[1]``  +0.647 +0.346   0.301
+``u_ch3.u_pair.u_sram_a.rdata[15]`` +0.649 +0.347   0.302
+``u_ch3.u_pair.u_sram_a.rdata[17]`` +0.651 +0.348   0.303
+=================================== ====== ======== ==========
 
 Clock arrival at the 42,490 registers, mean by quadrant of the die (ns), flow against sign-off:
 
-======== ======= ============ ============ ============ ============
-Quadrant Sinks   Slow, flow   Slow, s-o    Fast, flow   Fast, s-o
-======== ======= ============ ============ ============ ============
-SW       17,084  2.175        2.143        0.904        0.959
-SE       12,353  2.098        2.141        0.889        1.009
-NW        7,244  2.110        2.186        0.891        1.033
-NE        5,809  2.091        2.441        0.920        1.265
-======== ======= ============ ============ ============ ============
+======== ====== ========== ============== ========== ==============
+Quadrant Sinks  Slow, flow Slow, sign-off Fast, flow Fast, sign-off
+======== ====== ========== ============== ========== ==============
+SW       17,084 2.175      2.143          0.904      0.959
+SE       12,353 2.098      2.141          0.889      1.009
+NW       7,244  2.110      2.186          0.891      1.033
+NE       5,809  2.091      2.441          0.920      1.265
+======== ====== ========== ============== ========== ==============
 
 The flow saw a balanced tree. Sign-off saw the northeast quadrant, at the end of the longest trunk, 0.30 ns late at
 both corners, so the ``fs_`` port registers there clocked late against the mean arrival from which the port budgets
@@ -103,6 +103,35 @@ After
 -----
 
 With the extraction agreeing, the quadrant imbalance showed in the flow and was fixed in the tree
-(``runs/closure.rst``). On the layout that went to the first whole sign-off run of this record (``ivtc-flow-15``),
-the flow's own timing gives setup +0.261 ns at slow and hold +0.080 ns at fast in func, the same in shift, with
-the quadrant means within 0.10 ns at slow and fast. Sign-off's figures on that layout are in ``runs/signoff.rst``.
+(``runs/closure.rst``). The sixth whole sign-off run read the layout ``ivtc-flow-15`` and ended in its DRC step when
+the machine ran out of memory (``runs/signoff.rst``), after its timing checks. Its slack check and the flow's own
+timing of the same layout, endpoint by endpoint:
+
+=========================================== ====== ======== ==========
+Endpoint                                    Flow   Sign-off Difference
+=========================================== ====== ======== ==========
+setup at slow, func
+``u_ch2.u_pair.mem_wdata[0][28]``           +0.261 +0.261   0.000
+``u_ch2.u_pair.mem_wdata[1][15]``           +0.262 +0.266   -0.004
+``u_ch0.u_pair.mem_wdata[0][36]``           +0.314 +0.316   -0.002
+``u_ch2.u_luma.sram_wdata[2]``              +0.353 +0.353   0.000
+``u_ch1.u_pair.u_sram_a.rdata[3]``          +0.448 +0.449   0.000
+hold at fast, func
+``u_fs.r_data[50]``                         +0.080 +0.079   0.000
+``u_ch0.u_pair.u_sram_b.u_macro/A_ADDR[8]`` +0.094 +0.094   0.000
+``u_ch0.u_pair.u_sram_a.u_macro/A_DIN[29]`` +0.095 +0.095   0.000
+``u_fs.r_data[24]``                         +0.096 +0.096   0.000
+``u_csr.w_data[9]``                         +0.099 +0.099   0.000
+=========================================== ====== ======== ==========
+
+The ten worst endpoints of each side agree within 0.004 ns at slow and fast. The clock arrivals that the flow
+reports at the registers lie a uniform 0.124 ns (slow) and 0.057 ns (fast) above sign-off's list, within 0.011 ns
+of each other, because the flow's figure carries the 5% late derate and sign-off's list does not. Skew and the
+quadrant means compare alike. Sign-off's worst figures on that layout:
+
+===== ========== ========= ========= ========= ========== =========
+Mode  Setup slow Hold slow Setup typ Hold typ  Setup fast Hold fast
+===== ========== ========= ========= ========= ========== =========
+func  +0.261 ns  +0.244 ns +1.780 ns +0.148 ns +2.198 ns  +0.079 ns
+shift +5.064 ns  +0.244 ns +6.204 ns +0.148 ns +6.822 ns  +0.079 ns
+===== ========== ========= ========= ========= ========== =========
