@@ -7,14 +7,14 @@ FUNCTION_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench bench-short-line function check-cells-final early layout-signoff signoff signoff-run clean
+.PHONY: all test model-check bench function check-cells-final early layout-signoff signoff signoff-run clean
 
 all: gds
 
 include tools/*.mk
 
 # checks run by continuous integration: the function checks beside the layout, each group in flow order
-CI_FUNCTION := model-check function bench-short-line
+CI_FUNCTION := model-check function
 CI_LAYOUT   := cells check-cells-offlist synth check-cells equiv \
                place check-floorplan check-floorplan-turned early \
                scan cts route eco check-cells-final equiv-final-gates gds layout-signoff backend-checks handoff-checks
@@ -40,19 +40,6 @@ model-check:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
-
-# The bench's short-line run stays outside the sign-off set: it fails on the frozen RTL (tb/README.rst, Further
-# runs) and is open in signoff/pending.
-BENCH_EXTRA_DIR   := $(BUILD)/bench-extra
-BENCH_EXTRA_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-bench-short-line:
-	mkdir -p $(BENCH_EXTRA_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ivtc_tb -o bench \
-	    --Mdir $(BENCH_EXTRA_DIR)/obj $(BENCH_EXTRA_FILES) $(RTL_FILES) tests/scan_clock_gate.v $(SRAM_MODELS) \
-	    > $(BENCH_EXTRA_DIR)/build.log 2>&1 || { tail -20 $(BENCH_EXTRA_DIR)/build.log; exit 1; }
-	$(BENCH_EXTRA_DIR)/obj/bench +test=short_line +period_ns=7.936 > $(BENCH_EXTRA_DIR)/short_line.log 2>&1; \
-	    grep -m 8 "BENCH FAIL at" $(BENCH_EXTRA_DIR)/short_line.log; grep -qx "BENCH PASS" $(BENCH_EXTRA_DIR)/short_line.log
 
 # the bench with coverage and mutants
 function:

@@ -52,8 +52,10 @@ count. The gates' ``test_en`` inputs are tied low in the RTL, and scan stitching
 
 When a burst starts and no slot is free, the whole burst is dropped: its beats are discarded up to the next burst
 start, ``inc_dropped_burst`` pulses, and the field is marked bad. ``wb_urgent`` is set while two or more closed
-bursts hold beats in the FIFO (more than half of its 12 beats). A line that restarts (``px_sol``) while a burst is
-open gives that slot back and marks the field bad. ``fld_abort`` gives the open slots back.
+bursts hold beats in the FIFO (more than half of its 12 beats). A line start (``px_sol``) gives the slot of an open
+burst back. A line start that follows a line without its last pixel (``px_eol``) marks the field bad, because that
+line was not written completely. A short line can end with no burst open (a line of 12 pixels or fewer opens none),
+so the check follows the line end and not the bursts. ``fld_abort`` gives the open slots back.
 
 Stall margin
 ^^^^^^^^^^^^

@@ -129,6 +129,7 @@ module field_writer (
   end
 
   logic       release_open;
+  logic       line_done;
   logic       short_line;
   logic       pixel_complete;
   logic [7:0] pixel_count;
@@ -153,7 +154,7 @@ module field_writer (
   logic [1:0] luma_slot;
 
   assign release_open = fld_abort || (px_valid && px_sol);
-  assign short_line = px_valid && px_sol && (pixel_open || luma_open);
+  assign short_line = px_valid && px_sol && !line_done;
 
   assign pixel_complete = px_valid && !fld_abort && offset > 6'd58;
   assign pixel_index = pixel_count[1:0];
@@ -281,6 +282,7 @@ module field_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_done <= 1'b1;
       pixel_count <= '0;
       pixel_open <= 1'b0;
       pixel_slot <= '0;
@@ -308,6 +310,13 @@ module field_writer (
       wb_urgent <= 1'b0;
       wb_addr <= '0;
     end else begin
+      // A line that ends before its first beat opens no burst, so each line start is checked against the end of
+      // the line before.
+      if (px_valid && px_sol)
+        line_done <= 1'b0;
+      else if (px_valid && px_eol)
+        line_done <= 1'b1;
+
       if (px_valid && px_sol)
         pixel_count <= '0;
       else if (pixel_complete)

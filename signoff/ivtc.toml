@@ -53,7 +53,7 @@ reason = "registers are word accesses, and each read client counts the two beats
 top = "ivtc_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/fs_memory.sv", "tb/csr_manager.sv", "tb/video_source.sv",
          "tb/video_sink.sv", "tb/ivtc_tb.sv"]
-plusargs = ["+test=refill", "+test=house_phase +set=0", "+test=house_phase +set=1", "+test=house_phase +set=2",
+plusargs = ["+test=short_line", "+test=refill", "+test=house_phase +set=0", "+test=house_phase +set=1", "+test=house_phase +set=2",
             "+test=house_phase +set=3", "+test=house_phase +set=4", "+test=cut_phase +set=0", "+test=cut_phase +set=1",
             "+test=cut_phase +set=2"]
 
