@@ -66,7 +66,7 @@ The band is 1,190.70 um tall. The strip, the back-to-back gap and the channel ar
 each row is snapped down to the placement rows, which makes them slightly larger. The channel was first 190 um. It
 was the most congested region of the placements, and at 240 um its global-route overflow fell to a twentieth on the
 present netlist (``runs/place.rst``). The four column gaps are equal, (core width - 3 x 784.48) / 4, snapped to the
-site grid, which is 403.7 um on this outline. They carry the read-data bus and the north-south routing, since the
+site grid, which is 328.32 um on this outline. They carry the read-data bus and the north-south routing, since the
 macros block Metal1 to Metal4. Every macro origin is on the site and row grid, and so on the 5 nm manufacturing
 grid.
 
@@ -157,34 +157,35 @@ the step before it has changed.
 Placed figures
 --------------
 
-Run ``ivtc-place-10`` placed the netlist of the table above, with the first placement seed. Timing is at the slow
-corner with placement wire estimates and ideal clocks, before any timing repair.
+Run ``ivtc-flow-15`` placed the frozen netlist on the present outline. Timing is at the slow corner with placement
+wire estimates and ideal clocks, before any timing repair, and the global route is the placement stage's trial one
+(every layer keeps back 0.3 of its tracks).
 
 =========================== ==================================================================================
 Figure                      Value
 =========================== ==================================================================================
-placed cells                245,182 (4,974,154 um2), after the placer's buffering and ``repair_design``
-WNS, TNS on ``clk_core``    -0.068 ns, -0.643 ns (19 endpoints, ``fs_wready`` to ``u_fs.wq_data``)
-WNS, TNS on ``clk_ctrl``    +3.324 ns, 0
-WNS at global route         +0.076 ns on ``clk_core``, +3.865 ns on ``clk_ctrl``
-global-route overflow       45 tracks on 45 gcell edges of the adjusted capacity, all with free tracks
+placed cells                172,701 (3,960,285 um2), after the port buffers and ``repair_design``
+WNS, TNS on ``clk_core``    -0.880 ns, -16.145 ns (21 endpoints)
+WNS, TNS on ``clk_ctrl``    +3.022 ns, 0
+WNS at global route         +0.603 ns on ``clk_core``, +3.810 ns on ``clk_ctrl``
+global-route overflow       97 tracks on 96 gcell edges of the adjusted capacity, all with free tracks
 =========================== ==================================================================================
 
 ======================= ========== ========= ==========
 Region                  Free um2   Density   Overflow
 ======================= ========== ========= ==========
-port strip              560,701    47.2%     0
-pin channel             965,691    63.1%     41
-west gap                423,622    43.6%     0
-west-centre gap         423,454    61.9%     0
-centre-east gap         423,958    62.3%     4
-east gap                423,454    42.2%     0
-south logic             5,789,863  59.9%     3
+port strip              518,108    52.3%     58
+pin channel             892,333    54.1%     8
+west gap                344,539    34.7%     0
+west-centre gap         344,371    60.4%     0
+centre-east gap         344,875    62.5%     20
+east gap                344,371    15.9%     4
+south logic             4,532,286  60.5%     4
 ======================= ========== ========= ==========
 
 The density is the cell area placed in a region over its area less the macros. The overflow counts the tracks by
-which the gcells of the region exceed their adjusted capacity. Two other seeds gave -0.302 and -0.327 ns and 8 and
-13 tracks. Where the failing paths lie and how far the figures move from seed to seed is in ``runs/place.rst``.
+which the gcells of the region exceed their adjusted capacity at this trial route. The routing stage keeps back
+less of Metal2 to Metal5 and ends with one track of overflow (``runs/closure.rst``).
 
 Checks
 ------

@@ -226,7 +226,38 @@ corner, and in the ECO 0.12 ns. Neither ECO change closed that gap: sign-off rea
 next step is an ECO that reads sign-off's own parasitics, or a trunk of normal width that both extractions agree on.
 
 The RTL check passed in ``--only rtl`` on the third run's layout once the pairing unit's registers were listed under
-``[[retimed]]``, and failed on the fifth run's layout with half of the RTL's registers unpaired. Its reader warns of
-driver conflicts on the pairing unit's ``land_full`` and names some registers without their hierarchy
-(``rq_addr[191]``). The cause is not found. ``make equiv`` and the sign-off equiv check together prove the routed
-netlist equal to the RTL.
+``[[retimed]]``, and failed in the fifth run with half of the RTL's registers unpaired. The cause was found later:
+the fifth run's ``report.json`` lists the same DEF (sha256 673c19c3) and the same RTL files as an ``--only rtl``
+run alone on that layout, which passed, and the same check on the third run's layout gives an identical
+``points.txt``. The registers that lost their partners (the writers' ``slot_beat``, the pairing units' registers
+and ``rq_addr``) are those that the check pairs by behaviour rather than by name, in a search with a wall-clock
+limit: in the whole run its first comparison took 54 minutes, alone 6.5. Its reader's warnings of driver
+conflicts on ``land_full``, which each buffer's own process writes as one element of a shared array, appear in the
+passing run too; they leave those bits to the check's random runs. With ``[[retimed]]`` narrowed to the landing
+arrays (``u_ch*.u_pair.land_*``) the check alone proves 41,330 of 42,482 registers and 3,400 of 3,408 macro
+inputs, with no difference in its random runs. A whole run must therefore have the machine to itself.
+
+Sixth whole run
+---------------
+
+The sixth run (``signoff run signoff/ivtc.toml --record``, commit d90ef3d, layout ``ivtc-flow-15`` on the 3:2 outline
+with the flow timed on sign-off's extraction) was killed by the kernel's memory limit after 55 minutes, in its DRC
+and LVS steps, because an equivalence trial, the project's own checks and a testbench job shared the machine with
+it. It wrote no report. Its log up to then:
+
+::
+
+    PASS  lock, design, size, structure, antenna, placement, grid, equiv, crossings, coverage, macros,
+          parasitics, corners
+    PASS  bench        16 of 16 items passed, 181 s
+    OPEN  mutants      1 of 2 items passed, 306 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    FAIL  electrical   18 of 19 items passed, 636 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: rst_ctrl_n, scan_in[4]
+    PASS  slack        42 of 42 items passed, 691 s
+
+Setup and hold passed in both modes at every corner: setup +0.261 ns at slow and hold +0.079 ns at fast in func,
+against the fifth run's -0.090 ns (``runs/parasitics.rst``). ``rst_ctrl_n`` never had a port buffer and the repair
+after the tree had taken out the scan stage's buffer on ``scan_in[4]``; the ECO now buffers every input that meets
+logic. DRC, LVS, IR drop, gate simulation, power, the RTL check, clocks and activity did not run. The bench and
+mutants ran on the testbench of that commit (24 of 30), before the one that catches 25.
