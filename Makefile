@@ -13,11 +13,15 @@ all: gds
 
 include tools/*.mk
 
+# the project's own checks of the routed block, each a target of its own so that signoff/pending can name one
+BACKEND_CHECKS := check-clocks check-util check-tm2 fourstate scan-shift \
+                  check-clocks-bad check-util-bad check-tm2-bad fourstate-bad scan-shift-bad
+
 # checks run by continuous integration: the function checks beside the layout, each group in flow order
 CI_FUNCTION := model-check function
 CI_LAYOUT   := cells check-cells-offlist synth check-cells equiv \
                place check-floorplan check-floorplan-turned early \
-               scan cts route eco check-cells-final equiv-final-gates gds layout-signoff backend-checks handoff-checks
+               scan cts route eco check-cells-final equiv-final-gates gds layout-signoff $(BACKEND_CHECKS) handoff-checks
 CI_CHECKS   := $(CI_FUNCTION) $(CI_LAYOUT)
 
 # The function group runs its mutants on 4 threads beside the layout's 8.
@@ -57,13 +61,16 @@ layout-signoff: eco
 
 # the whole sign-off: the command on the routed block, then the project's own checks and the hand-off views
 SIGNOFF_CHECKS := model-check cells check-cells-offlist synth check-cells equiv gds check-cells-final signoff-run \
-                  equiv-final-gates equiv-final backend-checks handoff handoff-checks timing-final
+                  equiv-final-gates equiv-final $(BACKEND_CHECKS) handoff handoff-checks timing-final
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
-signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/ivtc
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
+signoff-run: gds handoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ivtc
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,7 +2,7 @@ Plan
 ====
 
 Butterfish-IVTC is closed as one flat level, ``ivtc``, in IHP SG13G2 on the approved cell list
-(``doc/cells.rst``) at 126 MHz. It holds 141,453 synthesized cells (132,055 without buffers and ties) and twelve
+(``doc/cells.rst``) at 126 MHz. It holds 141,284 synthesized cells (141,453 at the RTL freeze) and twelve
 RM_IHPSG13_1P_512x64_c2_bm_bist macros, three for each channel. The sizing parameter ``ZONES`` is 4, the value in its
 range of 4 to 32 that comes nearest the specification's estimate of about 110,000 cells (``runs/synth.rst``). The
 block stays above that estimate at every value, because its registers (landing space, writer FIFOs, port registers
@@ -102,3 +102,8 @@ The RTL was frozen after the first full pass through layout and sign-off, at com
 ``rtl/``. The outline was then fixed from the synthesized area of that RTL (``doc/plan_floorplan.rst``). A later
 change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and its run record
 names that reason.
+
+One change followed the freeze. The testbench run ``test=short_line`` found that the field writer did not flag a
+line that ends before its first beat (12 pixels or fewer, among others), so such a field's slot turned valid with the
+line unwritten. The writer now checks every line start against the end of the line before (commit af7c2e1). The
+netlist then has 141,284 cells and fills 61.99% of the frozen outline.

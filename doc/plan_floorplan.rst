@@ -35,6 +35,8 @@ core margin                            30.24 um on each side (63 sites, 8 rows)
 die                                    3,727.20 x 2,487.24 um, 9,270,441 um2, aspect ratio 1.4985
 ====================================== ====================================================================
 
+The one RTL change after the freeze (``doc/plan.rst``) gives 141,284 cells and 3,714,783 um2, 61.99% of this core.
+
 The specification's limits bound the die to 9,280,000 um2 and its aspect ratio to 1.495 to 1.505. The first outline
 of the frozen RTL made the core 3:2 (645 rows of 7,604 sites) and gave a die of 3,710.40 x 2,498.58 um, whose
 aspect ratio of 1.485 missed that range.

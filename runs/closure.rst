@@ -26,7 +26,7 @@ spread                             0.298            0.103
 ================================== ================ ================
 
 The shorter stages add four buffers to the longest trunk and about 0.3 ns of insertion. Insertion and skew over
-every ``clk_core`` register and macro clock pin on ``ivtc-flow-15``:
+every ``clk_core`` register and macro clock pin on ``ivtc-flow-15``, the frozen netlist:
 
 ====== ============ ======== ===========================================
 Corner Insertion    Skew     Macro clock lead over the capture flops
@@ -35,6 +35,14 @@ slow   2.841 ns     0.520 ns 0.185 to 0.326 ns (held to 0.15 to 0.35)
 typ    1.900 ns     0.363 ns within 0 to 0.35
 fast   1.343 ns     0.280 ns within 0 to 0.35
 ====== ============ ======== ===========================================
+
+The one RTL change after the freeze (the field writer's short-line check, ``doc/plan.rst``) gave a netlist of
+141,284 cells whose writers placed their clock gates so that the tree stage made 79 gate copies, where it had made
+68, and split an east tap. The east taps then reached 3.01 to 3.08 ns on the mean at slow with OCV, and the latest
+sink, a capture flop of ``u_ch2.u_pair.u_sram_b``, 3.279 ns (``ivtc-flow-16``; skew 0.573 ns, typ 2.152 ns, fast
+1.498 ns). Trunk stages of 1,000 um took the latest tap before trimming from 2.83 to 2.66 ns on the estimate, but
+gave 3.051 ns and a skew of 0.617 ns on the extraction (``ivtc-flow-17``), and were dropped. The insertion target is
+open in ``signoff/pending``.
 
 The macro clock leads were set at the tree stage on the placement estimate, and on the extraction two of them came
 out at 0.365 and 0.375 ns (``ivtc-flow-8``), then at 0.086 and 0.357 ns with a target of 0.25 in place of 0.3

@@ -48,3 +48,5 @@ ivtc-flow-13,c61472c,eco,4,178156,,0.261,0.00,0.080,1,0,"Metal2 0.3; one track o
 ivtc-flow-14,c61472c,eco,4,,,0.266,0.00,0.088,7,0,"846 port registers fixed at their pins (uncommitted): placed setup +0.54 ns, overflow 7, insertion 3.460 ns and skew 0.671 ns at slow; dropped"
 ivtc-flow-15,d90ef3d,gds,4,178156,,0.261,0.00,0.080,1,0,"ivtc-flow-13 rebuilt by make gds; insertion 2.841 ns, skew 0.520 ns at slow; first whole sign-off run on the new outline"
 signoff-6,d90ef3d,signoff,4,178156,,0.261,,0.079,,,"whole run on ivtc-flow-15 killed by the memory limit after 55 min (shared machine): slack 42 of 42, electrical 18 of 19 (port_buffers: rst_ctrl_n, scan_in[4]), bench, equiv, coverage pass, mutants 24 of 30 open; DRC, LVS, IR, gate simulation, RTL check not reached"
+ivtc-flow-16,af7c2e1,eco,4,,,0.433,0.00,0.086,1,0,"netlist of the short-line fix (141284 cells); 79 clock gate copies and a split on an east tap: insertion 3.279 ns at slow (3.0 allowed), skew 0.573 ns"
+ivtc-flow-17,af7c2e1,eco,4,,,0.433,0.00,0.083,2,0,"trunk stages of 1000 um (uncommitted): insertion 3.051 ns, skew 0.617 ns at slow; dropped"
