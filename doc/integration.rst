@@ -50,8 +50,8 @@ south       Metal2     ``csr_*``, from there to the middle of the edge      65  
 south       Metal2     ``scan_*``, from the middle to the east end          17      16
 =========== ========== ==================================================== ======= ========
 
-On the previous outline ``clk_core`` lay at x = 65.28 um and ``rst_ctrl_n`` at x = 155.04 um of the south edge
-(``handoff-1``). Release: (release run).
+On the release layout (``ivtc-flow-18``) ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` lie at
+x = 65.28, 95.04, 125.28 and 155.04 um of the south edge.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die and names no TopMetal2 shape. The signal
 pins are therefore reached from outside the die edge on their own layer. The pins keep the antenna areas of the
@@ -72,8 +72,7 @@ Pin     Use    Layer        Shapes
 ======= ====== ============ ================================================================================
 
 The chip joins the straps from its own TopMetal2 grid through TopVia2, with no other layer over the block. On the
-previous outline ``VDD`` had 48 straps and ``VSS`` 49, each 2,471.1 um long (``handoff-1``). Release:
-(release run).
+release layout ``VDD`` has 48 straps and ``VSS`` 49, each 2,459.76 um long.
 
 Over the block the chip's TopMetal2 must keep rule TM2.bR: two TopMetal2 lines that run side by side for more than
 50 um, one of them wider than 5 um, must be at least 5 um apart. ``make check-tm2`` counts those markers in a GDS.
@@ -107,15 +106,17 @@ delay, so that the block's registers, not its pins, are balanced with the chip's
 ============ ====== =================== =================== =================== ======================
 Clock        Corner Pin capacitance     Earliest insertion  Latest insertion    Release
 ============ ====== =================== =================== =================== ======================
-``clk_core`` slow   70.1 fF             1.657 ns            2.508 ns            (release run)
-``clk_core`` typ    74.0 fF             1.118 ns            1.750 ns            (release run)
-``clk_core`` fast   78.6 fF             0.804 ns            1.317 ns            (release run)
-``clk_ctrl`` slow   37.3 fF             1.952 ns            2.220 ns            (release run)
-``clk_ctrl`` typ    39.0 fF             1.263 ns            1.464 ns            (release run)
-``clk_ctrl`` fast   41.1 fF             0.882 ns            1.035 ns            (release run)
+``clk_core`` slow   70.1 fF             1.657 ns            2.508 ns            70.3 fF, 2.306 to 3.122 ns
+``clk_core`` typ    74.0 fF             1.118 ns            1.750 ns            74.1 fF, 1.502 to 2.053 ns
+``clk_core`` fast   78.6 fF             0.804 ns            1.317 ns            78.7 fF, 1.037 to 1.438 ns
+``clk_ctrl`` slow   37.3 fF             1.952 ns            2.220 ns            19.6 fF, 2.461 to 2.843 ns
+``clk_ctrl`` typ    39.0 fF             1.263 ns            1.464 ns            20.4 fF, 1.571 to 1.815 ns
+``clk_ctrl`` fast   41.1 fF             0.882 ns            1.035 ns            21.3 fF, 1.094 to 1.260 ns
 ============ ====== =================== =================== =================== ======================
 
-The figures are the previous outline's (``handoff-1``), with the block's 5% derates.
+The first four columns are the previous outline's (``handoff-1``), the last the release layout's
+(``handoff-2``), with the block's 5% derates. The release layout's insertion exceeds the specification's 3.0 ns at
+slow (``signoff/pending``, row ``check-clocks``).
 
 Resets
 ------
@@ -160,31 +161,29 @@ other port, the scan ports of chain 3 included, against ``clk_core``.
 The timing models describe the functional mode and count from the clock edge at the block's pin, the block's own
 insertion delay included. Setup and hold arcs are given at every input with a path to a register, and clock to
 output arcs at every output driven from one. The largest setup and hold and the range of clock to output at
-each interface were, on the previous outline (``handoff-1``, model and layout within the check's limit). A
+each interface are, on the release layout (``handoff-2``, model and layout within the check's limit). A
 negative setup lets data reach the pin after the capturing edge there, because the block's insertion delay clocks
 its registers later.
 
-========== ====== =============== =============== =============================
-Interface  Corner Largest setup   Largest hold    Clock to output, early to late
-========== ====== =============== =============== =============================
-``vin_``   slow   +0.104 ns       1.386 ns
-``vin_``   fast   -0.173 ns       0.707 ns
-``vout_``  slow   -0.708 ns       1.523 ns        3.163 to 3.983 ns
-``vout_``  fast   -0.496 ns       0.902 ns        1.542 to 1.880 ns
-``fs_``    slow   -0.614 ns       1.893 ns        2.890 to 4.662 ns
-``fs_``    fast   -0.342 ns       1.027 ns        1.312 to 2.141 ns
-``csr_``   slow   -0.481 ns       1.595 ns        2.596 to 3.738 ns
-``csr_``   fast   -0.289 ns       0.787 ns        1.181 to 1.592 ns
-``scan_``  slow   -0.353 ns       1.369 ns        2.811 to 3.934 ns
-``scan_``  fast   -0.269 ns       0.670 ns        1.256 to 1.694 ns
-========== ====== =============== =============== =============================
+========= ====== ============= ============ ==============================
+Interface Corner Largest setup Largest hold Clock to output, early to late
+========= ====== ============= ============ ==============================
+``vin_``  slow   -0.425 ns     2.192 ns
+``vin_``  fast   -0.423 ns     1.031 ns
+``vout_`` slow   -0.821 ns     2.037 ns     3.345 to 4.646 ns
+``vout_`` fast   -0.423 ns     1.018 ns     1.516 to 2.006 ns
+``fs_``   slow   -0.763 ns     2.371 ns     3.310 to 4.791 ns
+``fs_``   fast   -0.543 ns     1.100 ns     1.503 to 2.102 ns
+``csr_``  slow   -0.931 ns     2.084 ns     3.270 to 3.934 ns
+``csr_``  fast   -0.467 ns     0.952 ns     1.415 to 1.712 ns
+``scan_`` slow   -1.000 ns     2.179 ns     3.307 to 5.085 ns
+``scan_`` fast   -0.573 ns     0.985 ns     1.508 to 2.106 ns
+========= ====== ============= ============ ==============================
 
-Release: (release run). The mean clock arrival at the registers was 2.041 ns (slow), 1.364 ns (typ) and 0.971 ns
-(fast) for ``clk_core``, and 2.095, 1.382 and 0.978 ns for ``clk_ctrl``. As an example, ``fs_rdata[24]`` has a
-hold arc of 1.027 ns at the fast corner, 0.056 ns after the mean arrival: with the hold uncertainty of 0.05 ns the
-chip must hold it about 0.11 ns longer than the 0 ns minimum delay of its budget. That is the fast-corner hold miss
-on the ``fs_`` inputs that sign-off reports for the block (-0.090 ns in ``signoff-5``, with the input driver), and
-it stays open until the release run shows otherwise.
+The mean clock arrival at the registers of the release layout is 2.849 ns at slow on the tree stage's estimate.
+On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off read a hold miss
+of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release layout the flow, timed on sign-off's
+own extraction, reads +0.086 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``ivtc-flow-18``).
 
 Inside the models:
 
@@ -247,9 +246,9 @@ are on no chain.
 ================================ ================================ ===============
 Figure                           Previous outline (``handoff-1``) Release
 ================================ ================================ ===============
-``clk_core`` chains              15 of 2,796 or 2,797 registers   (release run)
-``clk_ctrl`` chain (chain 3)     1 of 536 registers               (release run)
-``scan_en`` to the last scan     8.41 ns slow, 3.23 ns fast       (release run)
+``clk_core`` chains              15 of 2,796 or 2,797 registers   15 of 2,796 or 2,797 registers
+``clk_ctrl`` chain (chain 3)     1 of 536 registers               1 of 536 registers
+``scan_en`` to the last scan     8.41 ns slow, 3.23 ns fast       not measured
 flop
 ================================ ================================ ===============
 
@@ -312,16 +311,20 @@ and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
 Open points
 -----------
 
-* The fast-corner hold of the ``fs_`` inputs, above.
-* The release layout's figures, marked (release run).
+* The core clock insertion of 3.279 ns at slow, over the specification's 3.0 ns (``signoff/pending``).
+* The ``scan_en`` delay to the last scan flop was measured on the previous outline only.
 
 Runs
 ----
 
-============== ================================================================================================
-Run            What it was
-============== ================================================================================================
-``signoff-5``  fifth whole sign-off run, commit 703e392, on the layout of run ``ivtc-flow-5`` (previous outline)
-``handoff-1``  ``make handoff`` and ``make check-model`` on the DEF that ``signoff-5`` read, with its sign-off
-               extraction, which equalled the ``signoff-5`` parasitics line for line
-============== ================================================================================================
+================ ================================================================================================
+Run              What it was
+================ ================================================================================================
+``signoff-5``    fifth whole sign-off run, commit 703e392, on the layout of run ``ivtc-flow-5`` (previous
+                 outline)
+``handoff-1``    ``make handoff`` and ``make check-model`` on the DEF that ``signoff-5`` read, with its sign-off
+                 extraction, which equalled the ``signoff-5`` parasitics line for line
+``handoff-2``    ``make handoff`` and ``make check-model`` on the release layout ``ivtc-flow-18`` (commit
+                 fc19b29): 5,784 figures, 0 faults, the largest difference 4.4 ps
+``ivtc-flow-18`` the release layout, as ``make gds`` builds it at commit fc19b29
+================ ================================================================================================

@@ -50,3 +50,5 @@ ivtc-flow-15,d90ef3d,gds,4,178156,,0.261,0.00,0.080,1,0,"ivtc-flow-13 rebuilt by
 signoff-6,d90ef3d,signoff,4,178156,,0.261,,0.079,,,"whole run on ivtc-flow-15 killed by the memory limit after 55 min (shared machine): slack 42 of 42, electrical 18 of 19 (port_buffers: rst_ctrl_n, scan_in[4]), bench, equiv, coverage pass, mutants 24 of 30 open; DRC, LVS, IR, gate simulation, RTL check not reached"
 ivtc-flow-16,af7c2e1,eco,4,,,0.433,0.00,0.086,1,0,"netlist of the short-line fix (141284 cells); 79 clock gate copies and a split on an east tap: insertion 3.279 ns at slow (3.0 allowed), skew 0.573 ns"
 ivtc-flow-17,af7c2e1,eco,4,,,0.433,0.00,0.083,2,0,"trunk stages of 1000 um (uncommitted): insertion 3.051 ns, skew 0.617 ns at slow; dropped"
+handoff-2,fc19b29,handoff,4,,,,,,,,"views of ivtc-flow-18: check-model 5784 figures, 0 faults (largest 4.4 ps); check-abstract pass; both bad cases fail"
+ivtc-flow-18,fc19b29,gds,4,176347,,0.433,0.00,0.086,1,0,"release layout: the short-line netlist with 700 um trunk stages rebuilt; insertion 3.279 ns, skew 0.573 ns at slow (check-clocks open); utilization 61.99% synthesized, 67.26% routed"
