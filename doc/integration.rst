@@ -5,8 +5,8 @@ Integration
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
 its Liberty models. This page gives what that takes without the RTL. Figures from the layout name the run that
-made them (see Runs at the end). Figures that only the release layout can give are marked "(release run)". Where
-the previous outline (3,710.40 x 2,498.58 um) gave one, it is shown beside the placeholder as an indication.
+made them (see Runs at the end). Where the previous outline (3,710.40 x 2,498.58 um) gave a figure as well, it is
+shown beside the release layout's for comparison.
 
 Views
 -----
@@ -84,9 +84,9 @@ and bumps.
 =========================== ============================== ================================
 Figure                      Previous outline               Release
 =========================== ============================== ================================
-static drop, ``VDD``        0.114% (``signoff-5``)         (release run)
-static drop, ``VSS``        0.118% (``signoff-5``)         (release run)
-power on the workload, typ  253.8 mW (``signoff-5``)       (release run)
+static drop, ``VDD``        0.114% (``signoff-5``)         0.120%, 1.44 mV (``signoff-7``)
+static drop, ``VSS``        0.118% (``signoff-5``)         0.125%, 1.50 mV (``signoff-7``)
+power on the workload, typ  253.8 mW (``signoff-5``)       254.6 mW (``signoff-7``)
 =========================== ============================== ================================
 
 Clocks
@@ -327,4 +327,5 @@ Run              What it was
 ``handoff-2``    ``make handoff`` and ``make check-model`` on the release layout ``ivtc-flow-18`` (commit
                  fc19b29): 5,784 figures, 0 faults, the largest difference 4.4 ps
 ``ivtc-flow-18`` the release layout, as ``make gds`` builds it at commit fc19b29
+``signoff-7``    the release run: ``make signoff`` in a clean clone of commit fc19b29, SIGNOFF OPEN (mutants)
 ================ ================================================================================================

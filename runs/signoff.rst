@@ -261,3 +261,49 @@ against the fifth run's -0.090 ns (``runs/parasitics.rst``). ``rst_ctrl_n`` neve
 after the tree had taken out the scan stage's buffer on ``scan_in[4]``; the ECO now buffers every input that meets
 logic. DRC, LVS, IR drop, gate simulation, power, the RTL check, clocks and activity did not run. The bench and
 mutants ran on the testbench of that commit (24 of 30), before the one that catches 25.
+
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit fc19b29 with an
+empty build folder. It rebuilt every stage from the RTL to the GDS and the hand-off views (layout ``ivtc-flow-18``,
+whose DEF is byte for byte the one built in the working tree), then ran the whole sign-off alone on the machine,
+in 45 minutes, and the project's own checks. The sign-off run wrote its figures to ``runs/signoff.csv``.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  electrical   19 of 19 items passed, 800 s
+    PASS  slack        42 of 42 items passed, 836 s
+    OPEN  mutants      1 of 2 items passed, 1538 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  clocks       16 of 16 items passed, 1538 s
+    PASS  ir           2 of 2 items passed, 1870 s
+    PASS  lvs          10 of 10 items passed, 2011 s
+    PASS  drc          3 of 3 items passed, 2109 s
+    PASS  rtl          7 of 7 items passed, 2683 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN ivtc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+================================== ============================== ==============================
+Figure                             Fifth run (703e392)            Release run (fc19b29)
+================================== ============================== ==============================
+die                                3,710.40 x 2,498.58 um         3,727.20 x 2,487.24 um
+die aspect ratio                   1.485                          1.4985
+setup slack, slow, func            +0.346 ns                      +0.433 ns
+hold slack, fast, func and shift   -0.090 ns                      +0.086 ns
+port skew, ``clk_core``, slow      0.284 ns                       0.291 ns
+static drop, VDD and VSS           0.114%, 0.118%                 0.120%, 0.125%
+power on ``test=workload``, typ    253.8 mW                       254.6 mW
+line and branch coverage           97.4%, 96.5%                   98.6%, 97.2%
+mutants caught, all and control    24 of 30, 17 of 20             25 of 30, 17 of 20
+gate simulation                    12 of 12 runs                  12 of 12 runs, 4 starts each
+RTL check                          failed                         7 of 7 (41,334 of 42,486 regs)
+DRC markers, LVS faults            0, 0                           0 (590 rules), 0
+placed cells, routed utilization   187,447, 68.6%                 176,335, 67.26%
+================================== ============================== ==============================
+
+Every check passed but the mutants, which stay open at 25 of 30 with the five survivors of ``tb/README.rst``. The
+RTL check, run with the machine to itself, passed with the narrowed ``[[retimed]]`` entry. The project's own checks
+that followed are in the README's table; ``check-clocks`` fails on the core insertion of 3.279 ns at slow and is
+open in ``signoff/pending``, and ``equiv-final`` ends without an answer as before.
