@@ -180,10 +180,11 @@ Interface Corner Largest setup Largest hold Clock to output, early to late
 ``scan_`` fast   -0.573 ns     0.985 ns     1.508 to 2.106 ns
 ========= ====== ============= ============ ==============================
 
-The mean clock arrival at the registers of the release layout is 2.849 ns at slow on the tree stage's estimate.
-On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off read a hold miss
-of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release layout the flow, timed on sign-off's
-own extraction, reads +0.086 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``ivtc-flow-18``).
+The port budgets count from the register whose clock arrives nearest the mean, 2.832 ns for ``clk_core`` and
+2.742 ns for ``clk_ctrl`` at slow on the release layout, and the port registers lie within 0.291 ns of it
+(``signoff-7``). On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
+read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release layout sign-off
+reads +0.086 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``signoff-7``).
 
 Inside the models:
 
