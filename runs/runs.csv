@@ -53,3 +53,4 @@ ivtc-flow-17,af7c2e1,eco,4,,,0.433,0.00,0.083,2,0,"trunk stages of 1000 um (unco
 handoff-2,fc19b29,handoff,4,,,,,,,,"views of ivtc-flow-18: check-model 5784 figures, 0 faults (largest 4.4 ps); check-abstract pass; both bad cases fail"
 ivtc-flow-18,fc19b29,gds,4,176347,,0.433,0.00,0.086,1,0,"release layout: the short-line netlist with 700 um trunk stages rebuilt; insertion 3.279 ns, skew 0.573 ns at slow (check-clocks open); utilization 61.99% synthesized, 67.26% routed"
 signoff-7,fc19b29,signoff,4,141272,,0.433,,0.086,,0,"release run: make signoff in a clean clone, the whole sign-off alone in 45 min: SIGNOFF OPEN, 29 passed, open mutants 25 of 30; DRC 0, LVS clean, IR 0.120%/0.125%, power 254.6 mW, RTL check 7 of 7, goals 7 of 7"
+release-1,fc19b29,signoff,4,141272,,0.433,,0.086,,0,"signoff run --release on the release layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30; no open row is allowed at a release); record 21 of 21"

@@ -307,3 +307,17 @@ Every check passed but the mutants, which stay open at 25 of 30 with the five su
 RTL check, run with the machine to itself, passed with the narrowed ``[[retimed]]`` entry. The project's own checks
 that followed are in the README's table; ``check-clocks`` fails on the core insertion of 3.279 ns at slow and is
 open in ``signoff/pending``, and ``equiv-final`` ends without an answer as before.
+
+``signoff run signoff/ivtc.toml --release --out build/signoff/release`` then ran on the same layout in the same
+clone, in 47 minutes, beside the release run's last project checks:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 436 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL ivtc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The release bars admit no open row, so the mutant bar that the release run left open fails them. Every other check
+passed, and the figures in ``runs/signoff.csv`` matched the rebuilt block (``record``, 21 of 21).
