@@ -48,16 +48,18 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macros] macro clock pins disconnected"
 
-# trunks and four-way taps
-# Sign-off's extraction gives a trunk the resistance of a plain Metal5 wire, about 0.6 ohm a micron, whatever
-# its width. Stages of 1,800 um were then mostly wire, which no corner scales and the placement estimate misses,
-# and the long northeast trunk arrived 0.3 ns after the others. Short stages are mostly buffer delay, which the
-# trim below balances at every corner.
+# trunks, taps and sub-taps
+# The trunks are chains of the strongest inverter. On the extracted wire (0.44 ohm and 0.11 fF a micron at slow)
+# its best spacing is 1.0 to 1.1 mm at 0.14 ns a millimetre, against 0.23 for buffers 700 um apart and 0.17 for
+# buffers at their own best spacing of 2 mm, because a buffer is two inverter stages. Each wire has an even
+# number of inverters, so that every tap is in phase with the pin. The cell at the pin stays a buffer.
 set trunk_buffer sg13g2_buf_16
-set trunk_step 700.0
+set trunk_repeater sg13g2_inv_16
+set trunk_step 1100.0
+set fanout_limit 8
 set trunk_nets {}
-set tap_nets {}
-set tap_drivers {}
+set sub_tap_nets {}
+set sub_tap_kind [dict create]
 set macro_keepout 12.0
 
 # A tree buffer that would fall on a macro is moved to the nearest point beside it.
@@ -79,12 +81,13 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-proc add_buffer {name input_net x y} {
+proc add_buffer {name input_net x y {master ""}} {
   global trunk_buffer
+  if {$master eq ""} { set master $trunk_buffer }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
@@ -92,17 +95,19 @@ proc add_buffer {name input_net x y} {
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { $iterm connect $output }
+  }
   return $output
 }
 
-# A wire from one point to another, with repeaters at most trunk_step apart, ends in a buffer at the far point.
+# A wire from one point to another, with an even number of inverters at most trunk_step apart.
 proc wire_to {name net from to} {
-  global trunk_step trunk_nets
+  global trunk_step trunk_nets trunk_repeater
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set stages [expr {2 * max(1, int(ceil($length / $trunk_step / 2)))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$length * $stage / $stages}]
     set run [expr {abs($x1 - $x0)}]
@@ -114,9 +119,95 @@ proc wire_to {name net from to} {
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
     }
     lappend trunk_nets $net
-    set net [add_buffer ${name}_$stage $net $x $y]
+    set net [add_buffer ${name}_$stage $net $x $y $trunk_repeater]
   }
   return $net
+}
+
+proc centroid {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Points {item x y} are cut in two, again and again, into at most groups groups of at most size points each, or
+# into exactly groups groups where exact is set. A cut goes into the widest gap along either axis, where that
+# gap is over min_gap and both sides still fit, so that a group never spans two rows of sinks with a macro
+# between them. Without such a gap the cut halves the points across the longer side of their span.
+set min_gap 20.0
+
+proc low_share {place count groups size exact} {
+  set high [expr {$count - $place}]
+  set low_least [expr {max($exact, ($place + $size - 1) / $size)}]
+  set high_least [expr {max($exact, ($high + $size - 1) / $size)}]
+  set low_most [expr {$groups - $high_least}]
+  if {$exact} {
+    set low_least [expr {max($low_least, $groups - $high)}]
+    set low_most [expr {min($low_most, $place)}]
+  }
+  if {$low_least > $low_most} { return "" }
+  return [expr {min($low_most, max($low_least, int(round($groups * double($place) / $count))))}]
+}
+
+proc bisect {points groups size {exact 0}} {
+  global min_gap
+  set count [llength $points]
+  if {$groups <= 1 || $count <= 1 || (!$exact && $count <= $size)} { return [list $points] }
+  set widest $min_gap
+  set best ""
+  foreach axis {1 2} {
+    set sorted($axis) [lsort -real -index $axis $points]
+    set values [lmap point $sorted($axis) {lindex $point $axis}]
+    set span($axis) [expr {[lindex $values end] - [lindex $values 0]}]
+    for {set place 1} {$place < $count} {incr place} {
+      set gap [expr {[lindex $values $place] - [lindex $values $place-1]}]
+      if {$gap <= $widest} { continue }
+      set low [low_share $place $count $groups $size $exact]
+      if {$low eq ""} { continue }
+      set widest $gap
+      set best [list $axis $place $low]
+    }
+  }
+  if {$best eq ""} {
+    set axis [expr {$span(1) >= $span(2) ? 1 : 2}]
+    set need [expr {$exact ? $groups : ($count + $size - 1) / $size}]
+    set place [expr {int(round($count * double($need / 2) / $need))}]
+    set best [list $axis $place [low_share $place $count $groups $size $exact]]
+  }
+  lassign $best axis place low
+  return [concat [bisect [lrange $sorted($axis) 0 $place-1] $low $size $exact] \
+                 [bisect [lrange $sorted($axis) $place end] [expr {$groups - $low}] $size $exact]]
+}
+
+proc sink_points {iterms} {
+  return [lmap iterm $iterms {list $iterm {*}[centre_of [$iterm getInst]]}]
+}
+
+# A tap drives exactly fanout_limit sub-taps, each at the centre of an equal share of the tap's sinks, so that
+# the depth below a tap never depends on how many sinks or clock gates happen to fall into its square. A gated
+# branch spreads over several squares: its sub-taps further than half a trunk step from the gate are reached
+# through a pair of trunk inverters, which took the latest of them from 0.47 to about 0.2 ns on the estimate.
+proc hang_sub_taps {name net iterms kind {from ""}} {
+  global fanout_limit sub_tap_nets sub_tap_kind trunk_step
+  set groups [expr {min($fanout_limit, [llength $iterms])}]
+  set size [expr {min($fanout_limit ** 3, int(ceil(1.25 * [llength $iterms] / $groups)))}]
+  set index 0
+  foreach group [bisect [sink_points $iterms] $groups $size 1] {
+    set centre [centroid $group]
+    set input $net
+    if {$from ne "" && abs([lindex $centre 0] - [lindex $from 0]) + abs([lindex $centre 1] - [lindex $from 1]) > $trunk_step / 2} {
+      set input [wire_to ${name}_reach$index $net $from $centre]
+    }
+    set output [add_buffer ${name}_sub$index $input {*}$centre]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend sub_tap_nets $output
+    dict set sub_tap_kind ${name}_sub$index $kind
+    incr index
+  }
 }
 
 # Taps sit at the centres of a four by four grid over the core, and each sink goes to the tap of its square.
@@ -139,20 +230,12 @@ proc halves {items low high} {
   return [list [list [lrange $items 0 $half-1] $low] [list [lrange $items $half end] $high]]
 }
 
-# The buffer at a quadrant's centre drives the taps of its four squares.
+# The inverter at a quadrant's centre drives the taps of its four squares.
 proc h_tree {name net point columns rows} {
-  global tap_nets tap_sinks tap_drivers
+  global tap_sinks
   if {[llength $columns] == 1 && [llength $rows] == 1} {
     set key [lindex $columns 0],[lindex $rows 0]
-    if {![info exists tap_sinks($key)]} { return }
-    lappend tap_nets $net
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { lappend tap_drivers [[$candidate getInst] getName] }
-    }
-    foreach iterm $tap_sinks($key) {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    if {[info exists tap_sinks($key)]} { hang_sub_taps $name $net $tap_sinks($key) tap }
     return
   }
   set parts {}
@@ -179,69 +262,68 @@ proc h_tree {name net point columns rows} {
   }
 }
 
-# Each clock gate is copied once for every tap square that its registers reach, and each copy sits among its
-# own registers. A gate shared across the die would otherwise start a late tree of its own far from the taps.
-proc clone_gates {root} {
+# Clock gates are not copied. Each one sits at the centre of its registers and drives them through a buffer
+# and sub-taps of its own, and the gates are fed by trunks of their own from the pin, which reach them ahead of
+# the taps, so that the trim can bring every gated branch to the same arrival as the rest.
+proc gated_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc feed_gates {clock root pin} {
   set block [ord::get_db_block]
-  set copies 0
+  set gates {}
   foreach iterm [$root getITerms] {
     set gate [$iterm getInst]
     if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
-    set gated [[$gate findITerm GCLK] getNet]
-    array unset groups
-    foreach load [$gated getITerms] {
-      if {[$load isOutputSignal]} { continue }
-      lappend groups([join [tap_of {*}[centre_of [$load getInst]]] ,]) $load
-    }
-    set keys [lsort [array names groups]]
-    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-      [concat {*}[lmap key $keys {list $key [llength $groups($key)]}]]] 0]
-    foreach key $keys {
-      set loads $groups($key)
-      set xs [lmap load $loads {lindex [centre_of [$load getInst]] 0}]
-      set ys [lmap load $loads {lindex [centre_of [$load getInst]] 1}]
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      set dbu [$block getDbUnitsPerMicron]
-      if {$key eq $largest} {
-        set copy $gate
-      } else {
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_[string map {, _} $key]"]
-        foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set net [odb::dbNet_create $block "[$gated getName]_[string map {, _} $key]"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach load $loads {
-          $load disconnect
-          $load connect $net
-        }
-        incr copies
-      }
-      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $copy setPlacementStatus PLACED
-    }
+    set loads [gated_loads $gate]
+    set centre [clear_of_macros {*}[centroid [sink_points $loads]]]
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend gates [list $gate {*}$centre]
   }
-  return $copies
+  if {![llength $gates]} { return 0 }
+  set index 0
+  foreach group [bisect $gates [expr {([llength $gates] + $::fanout_limit - 1) / $::fanout_limit}] $::fanout_limit 1] {
+    set feed [add_buffer ${clock}_feed${index}_0 $root {*}$pin]
+    set feed [wire_to ${clock}_feed$index $feed $pin [centroid $group]]
+    foreach point $group {
+      set gate [lindex $point 0]
+      set loads [gated_loads $gate]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $feed
+      foreach load $loads { $load disconnect }
+      set name ${clock}_gate${index}_[lsearch -exact $group $point]
+      set drive [add_buffer $name [[$gate findITerm GCLK] getNet] {*}[lrange $point 1 2]]
+      hang_sub_taps $name $drive $loads gated [lrange $point 1 2]
+    }
+    incr index
+  }
+  return [llength $gates]
 }
 
 foreach clock {clk_core clk_ctrl} {
   set port [$block findBTerm $clock]
   set root [$port getNet]
-  puts "$clock: [clone_gates $root] clock gate copies"
+  set box [$port getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_bottom + 2.0}]]
+  lappend trunk_nets $root
+  puts "$clock: [feed_gates $clock $root $pin] clock gates fed from their own trunks"
   array unset tap_sinks
   set count 0
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
+    if {[string match ${clock}_feed* [[$iterm getInst] getName]]} { continue }
     lassign [centre_of [$iterm getInst]] x y
     lappend tap_sinks([join [tap_of $x $y] ,]) $iterm
     incr count
   }
-  set box [$port getBBox]
-  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_bottom + 2.0}]]
-  # Each quadrant has a trunk of its own from the pin. The gated taps in the southwest then arrive before the
-  # others instead of setting their pace, and the trim pads the light taps.
-  lappend trunk_nets $root
-  set before [llength $tap_nets]
+  # Each quadrant has a trunk of its own from the pin.
+  set before [llength $sub_tap_nets]
   foreach {side columns rows} {ws {0 1} {0 1} wn {0 1} {2 3} es {2 3} {0 1} en {2 3} {2 3}} {
     set used 0
     foreach column $columns {
@@ -256,7 +338,7 @@ foreach clock {clk_core clk_ctrl} {
     set pin_net [add_buffer ${clock}_trunk_${side}_0 $root {*}$pin]
     h_tree ${clock}_h$side [wire_to ${clock}_trunk_$side $pin_net $pin $centre] $centre $columns $rows
   }
-  puts "$clock: $count sinks on [expr {[llength $tap_nets] - $before}] taps"
+  puts "$clock: $count sinks on [expr {[llength $sub_tap_nets] - $before}] sub-taps"
 }
 
 # the trunks carry double width and spacing
@@ -265,22 +347,6 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
-
-# leaf clusters of at most eight below the taps, and below every clock gate
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
-  lappend gated_nets [[$inst findITerm GCLK] getNet]
-}
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# The gated trees go first, so that the tap trees see the delay behind each gate and balance against it.
-if {[llength $gated_nets]} {
-  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
-    -buf_list $tree_buffers -sink_clustering_size 8 -apply_ndr none -no_inverters
-}
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
-  -buf_list $tree_buffers -sink_clustering_size 8 -apply_ndr none -no_inverters
-set_propagated_clock [all_clocks]
 
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -295,6 +361,38 @@ proc clock_loads {net} {
   }
   return $loads
 }
+
+# leaf levels
+# Below every sub-tap lie exactly two more levels, a middle one and the leaf clusters of at most eight sinks,
+# each buffer at the centre of its share of the sinks. With one depth everywhere the branches scale alike at
+# every corner, and the tree builder's own root buffer, a stage that the sub-tap already gives, is not added.
+set leaf_levels {sg13g2_buf_16 sg13g2_buf_8}
+proc grow_levels {name net iterms masters} {
+  global fanout_limit
+  if {![llength $masters]} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set below [expr {$fanout_limit ** [llength $masters]}]
+  set index 0
+  foreach group [bisect [sink_points $iterms] $fanout_limit $below] {
+    set output [add_buffer $name$index $net {*}[centroid $group] [lindex $masters 0]]
+    grow_levels ${name}${index}_ $output [lmap point $group {lindex $point 0}] [lrange $masters 1 end]
+    incr index
+  }
+}
+foreach net $sub_tap_nets {
+  set sinks [clock_loads $net]
+  if {[llength $sinks] > $fanout_limit ** [llength $leaf_levels] * $fanout_limit} {
+    error "[$net getName] has [llength $sinks] sinks, more than two levels can take"
+  }
+  grow_levels [string map {_net _m} [$net getName]] $net $sinks $leaf_levels
+}
+detailed_placement
+set_propagated_clock [all_clocks]
 
 # every net from the clock ports through buffers and clock gates
 proc clock_nets {} {
@@ -312,6 +410,8 @@ proc clock_nets {} {
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
         set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
       } elseif {[string match sg13g2_slgcp* $master] && $pin eq "CLK"} {
         set output [[$inst findITerm GCLK] getNet]
       } else {
@@ -323,30 +423,19 @@ proc clock_nets {} {
   return [dict values $found]
 }
 
-# The tree builder leaves the clock gates on a tap net beside its own top buffers, which gave taps of up to 17
-# loads against the kit's limit of 8. Such a net's loads are cut into groups behind split buffers, so that each
-# of them passes the same extra stage, and the trim below evens out the taps again.
-set fanout_limit 8
+# The tree builder can leave more than eight loads on a sub-tap net beside its own top buffers. Such a net's
+# loads are cut into groups behind split buffers, and the trim below evens out the sub-taps again.
 set split_buffer sg13g2_buf_8
 set split_nets 0
 foreach net [clock_nets] {
   set loads [clock_loads $net]
   set count [llength $loads]
   if {$count <= $fanout_limit} { continue }
-  set points [lmap iterm $loads {list $iterm {*}[centre_of [$iterm getInst]]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $points]
   set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
   if {$groups > $fanout_limit} { error "[$net getName] drives $count clock loads, too many for one split level" }
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sorted [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / [llength $members]}]
+  foreach members [bisect [sink_points $loads] $groups $fanout_limit] {
     insert_buffer -buffer_cell $split_buffer -load_pins [lmap point $members {sta_pin [lindex $point 0]}] \
-      -location [clear_of_macros $x $y] -buffer_name [$net getName]_split -net_name [$net getName]_split
+      -location [clear_of_macros {*}[centroid $members]] -buffer_name [$net getName]_split -net_name [$net getName]_split
   }
   puts "[$net getName]: $count clock loads split over $groups buffers"
   incr split_nets
@@ -354,8 +443,8 @@ foreach net [clock_nets] {
 puts "clock nets over $fanout_limit loads split: $split_nets"
 estimate_parasitics -placement
 
-# Every tap is padded with buffers up to the latest tap of either clock, so that the two trees meet at their
-# taps and the paths between them keep their hold margin.
+# Every sub-tap is padded with buffers up to the latest sub-tap of clk_core, gated ones and clk_ctrl's
+# included, so that the two trees meet at their sub-taps and the paths between them keep their hold margin.
 proc register_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -367,8 +456,8 @@ proc register_pins {} {
   return $pins
 }
 
-proc tap_above {iterm} {
-  global is_tap
+proc sub_tap_above {iterm} {
+  global sub_tap_kind
   set net [$iterm getNet]
   for {set level 0} {$level < 40} {incr level} {
     set driver NULL
@@ -376,7 +465,7 @@ proc tap_above {iterm} {
       if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
     }
     if {$driver eq "NULL"} { return "" }
-    if {[info exists is_tap([$driver getName])]} { return [$driver getName] }
+    if {[dict exists $sub_tap_kind [$driver getName]]} { return [$driver getName] }
     set input [$driver findITerm A]
     if {$input eq "NULL"} { set input [$driver findITerm CLK] }
     if {$input eq "NULL"} { return "" }
@@ -385,43 +474,56 @@ proc tap_above {iterm} {
   return ""
 }
 
-proc tap_means {} {
+proc sub_tap_means {} {
   array set sums {}
   foreach iterm [register_pins] {
-    set tap [tap_above $iterm]
-    if {$tap eq ""} { continue }
+    set sub_tap [sub_tap_above $iterm]
+    if {$sub_tap eq ""} { continue }
     set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-    if {![info exists sums($tap)]} { set sums($tap) {0.0 0} }
-    lassign $sums($tap) total count
-    set sums($tap) [list [expr {$total + $arrival}] [incr count]]
+    if {![info exists sums($sub_tap)]} { set sums($sub_tap) {0.0 0} }
+    lassign $sums($sub_tap) total count
+    set sums($sub_tap) [list [expr {$total + $arrival}] [incr count]]
   }
   set means {}
-  foreach tap [array names sums] {
-    lassign $sums($tap) total count
-    dict set means $tap [expr {$total / $count}]
+  foreach sub_tap [array names sums] {
+    lassign $sums($sub_tap) total count
+    dict set means $sub_tap [expr {$total / $count}]
   }
   return $means
 }
 
-foreach name $tap_drivers { set is_tap($name) 1 }
+proc report_sub_taps {means label} {
+  global sub_tap_kind
+  foreach kind {tap gated} {
+    foreach clock {clk_core clk_ctrl} {
+      set values [dict values [dict filter $means script {name mean} \
+        {expr {[dict get $sub_tap_kind $name] eq $kind && [string match $clock* $name]}}]]
+      if {![llength $values]} { continue }
+      puts [format "%s: %s %s sub-taps %d, means %.3f to %.3f ns" $label $clock $kind [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+}
+
 set trim_buffer sg13g2_buf_2
 set trim_stage 0.11
 set trim_tolerance 0.08
-# The target stays at the latest tap before trimming, so that a tap that overshoots by part of a stage does not
-# pull the others after it.
-set target [tcl::mathfunc::max {*}[dict values [tap_means]]]
+set means [sub_tap_means]
+report_sub_taps $means "before trim"
+set core_means [dict filter $means key clk_core*]
+set target [tcl::mathfunc::max {*}[dict values $core_means]]
+set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $core_means] 0]
+puts [format "trim target %.3f ns, set by %s" $target $latest]
 for {set round 0} {$round < 6} {incr round} {
-  set means [tap_means]
-  puts [format "trim round %d: tap means %.3f to %.3f ns, target %.3f ns" $round \
-    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
+  set means [sub_tap_means]
   set added 0
-  dict for {tap mean} $means {
+  dict for {sub_tap mean} $means {
     if {$target - $mean <= $trim_tolerance} { continue }
     set stages [expr {max(1, int(round(($target - $mean) / $trim_stage)))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set input [[$block findInst $tap] findITerm A]
-      insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pin $input] -location [centre_of [$block findInst $tap]] \
-        -buffer_name ${tap}_trim -net_name ${tap}_trim
+      set input [[$block findInst $sub_tap] findITerm A]
+      insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pin $input] -location [centre_of [$block findInst $sub_tap]] \
+        -buffer_name ${sub_tap}_trim -net_name ${sub_tap}_trim
       incr added
     }
   }
@@ -429,6 +531,7 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$added} { break }
   estimate_parasitics -placement
 }
+report_sub_taps [sub_tap_means] "after trim"
 detailed_placement
 estimate_parasitics -placement
 
@@ -464,6 +567,13 @@ proc capture_flops {macro} {
   return [dict values $flops]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [get_property [sta_pin $iterm] arrival_max_rise] }
@@ -491,6 +601,8 @@ foreach macro $macros {
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
     set net [[$driver findITerm A] getNet]
     if {[llength [clock_loads $net]] >= $fanout_limit} { continue }
+    # an inverter's output may lie in either phase, so the macro never joins there
+    if {[string match sg13g2_inv_* [[[net_driver $net] getMaster] getName]]} { continue }
     set lead [expr {$mean - [net_arrival $net]}]
     if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $lead $net] }
   }

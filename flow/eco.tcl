@@ -126,7 +126,9 @@ foreach macro [$block getInsts] {
     set driver [driver_of $net]
     if {$driver eq ""} { break }
     set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-    if {$net eq $current || $loads < $fanout_limit} {
+    # an inverter's output may lie in either phase, so a macro never joins there
+    set inverted [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
+    if {$net eq $current || ($loads < $fanout_limit && !$inverted)} {
       set guess [expr {$mean - [arrival_of $driver] - $wire}]
       if {abs($guess - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $guess $net] }
     }
