@@ -244,14 +244,14 @@ clock domains, so no lockup latch is needed between them. Chain 3 holds the ``cl
 other chains share the ``clk_core`` registers within one register of each other. The four reset synchronizer flops
 are on no chain.
 
-================================ ================================ ===============
+================================ ================================ =========================================
 Figure                           Previous outline (``handoff-1``) Release
-================================ ================================ ===============
+================================ ================================ =========================================
 ``clk_core`` chains              15 of 2,796 or 2,797 registers   15 of 2,796 or 2,797 registers
 ``clk_ctrl`` chain (chain 3)     1 of 536 registers               1 of 536 registers
-``scan_en`` to the last scan     8.41 ns slow, 3.23 ns fast       not measured
-flop
-================================ ================================ ===============
+``scan_en`` to the latest        8.41 ns slow, 3.23 ns fast       11.62 ns slow, 7.12 ns typ, 4.48 ns fast
+enable pin
+================================ ================================ =========================================
 
 The chain lengths were traced in the routed netlist from each ``scan_in`` pin to its ``scan_out`` pin. In shift mode
 both clocks run at 25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of
@@ -259,6 +259,13 @@ both clocks run at 25 MHz (40 ns), ``scan_en`` is 1, and every port but the cloc
 the clocks stopped, or between two edges: no sooner than the latest clock insertion delay after the first, and at
 least the ``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional operation
 ``scan_en`` must be held at 0.
+
+The ``scan_en`` delay of the release runs from the port to the latest of its 42,589 enable pins, which are the
+``SCE`` pins of the 42,490 scan flops and of the 99 clock gates. It was measured on the sign-off extraction of
+``ivtc-flow-18`` at each corner, with the input driver and the 5% derates of the shift constraints, by ``make
+scan-en-delay`` (``flow/scan_en_delay.tcl``). At every corner the latest pin is a capture flop of ``u_ch2.u_luma``,
+39 buffers and inverters behind the port, where the scan stage built a tree of six levels. The earliest pin is
+reached after 0.26 ns at fast and 0.67 ns at slow.
 
 Typical-only and abstract views
 -------------------------------
@@ -313,7 +320,6 @@ Open points
 -----------
 
 * The core clock insertion of 3.279 ns at slow, over the specification's 3.0 ns (``signoff/pending``).
-* The ``scan_en`` delay to the last scan flop was measured on the previous outline only.
 
 Runs
 ----
