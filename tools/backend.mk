@@ -12,7 +12,7 @@ SRAM_MODELS  := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bi
 CELL_MODELS  := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
 LAYPNR_ENV    = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_SDC=$(BACKEND_SDC) DONT_USE=$(BACKEND_CELLS)/dont_use.txt
 
-.PHONY: picture-final timing-final scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
+.PHONY: picture-final picture-units scan-en-delay timing-final scan cts route eco gds check-clocks check-clocks-bad check-util check-util-bad check-tm2 check-tm2-bad \
         fourstate fourstate-bad scan-shift scan-shift-bad backend-checks FORCE
 
 # A stage runs again only when the content of one of its inputs has changed: each stage's .inputs file holds
@@ -212,3 +212,39 @@ $(BACKEND_DIR)/ivtc_final.png: $(BACKEND_DIR)/gds.inputs
 	  || { tail -20 $(BACKEND_LOGS)/picture_final.log; exit 1; }
 	$(KLAYOUT) -zz -rd source=$(BACKEND_DIR)/pictures/final.png -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/shrink_picture.py
 	test -s $@
+
+# placed cells by unit with the clock trunks, drawn by KLayout from the DEF
+# KLayout draws text only with its GUI application, so it runs with -z on the offscreen platform, not with -zz.
+UNITS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(KIT_VERILOG)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+picture-units: $(BACKEND_DIR)/ivtc_units.png
+
+$(BACKEND_DIR)/ivtc_units.png: $(BACKEND_DIR)/final.def flow/picture_units.py
+	@mkdir -p $(BACKEND_LOGS)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd source=$(BACKEND_DIR)/final.def -rd lefs="$(UNITS_LEFS)" \
+	  -rd target=$@ -rd width=$(PICTURE_WIDTH) -r flow/picture_units.py > $(BACKEND_LOGS)/picture_units.log 2>&1 \
+	  || { tail -20 $(BACKEND_LOGS)/picture_units.log; rm -f $@; exit 1; }
+	@grep '^picture_units' $(BACKEND_LOGS)/picture_units.log
+	test -s $@
+
+# scan_en from the port to its latest scan-enable pin, at each corner on the final extraction
+scan-en-delay: $(BACKEND_DIR)/final_slow.spef
+	@mkdir -p $(SIM_DIR)
+	@status=0; for corner in slow typ fast; do \
+	    CORNER=$$corner THREADS=4 SCAN_DEF=$(BACKEND_DIR)/final.def SCAN_SDC=flow/ivtc_shift.sdc \
+	        SCAN_SPEF=$(BACKEND_DIR)/final_$$corner.spef \
+	        laypnr -exit flow/scan_en_delay.tcl > $(SIM_DIR)/scan_en_delay_$$corner.log 2>&1 || status=1; \
+	    grep "^scan_en_delay" $(SIM_DIR)/scan_en_delay_$$corner.log || tail -5 $(SIM_DIR)/scan_en_delay_$$corner.log; \
+	done; exit $$status
+
+# clock arrival at slow split by tree stage, for every tap of both clocks
+.PHONY: clock-breakdown
+clock-breakdown: $(SIM_DIR)/clock_breakdown_slow.tsv
+
+$(SIM_DIR)/clock_breakdown_slow.tsv: $(BACKEND_DIR)/final_slow.spef flow/clock_breakdown.tcl
+	@mkdir -p $(SIM_DIR)
+	@CORNER=slow CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_SDC=$(BACKEND_SDC) CHECK_SPEF=$(BACKEND_DIR)/final_slow.spef \
+	    BREAKDOWN_REPORT=$@ laypnr -exit flow/clock_breakdown.tcl > $(SIM_DIR)/clock_breakdown_slow.log 2>&1; \
+	    status=$$?; grep "^clock_breakdown" $(SIM_DIR)/clock_breakdown_slow.log || tail -5 $(SIM_DIR)/clock_breakdown_slow.log; \
+	    test $$status -eq 0 || { rm -f $@; exit 1; }
