@@ -57,7 +57,6 @@ set trunk_buffer sg13g2_buf_16
 set trunk_repeater sg13g2_inv_16
 set trunk_step 1100.0
 set fanout_limit 8
-set trunk_nets {}
 set sub_tap_nets {}
 set sub_tap_kind [dict create]
 set macro_keepout 12.0
@@ -103,7 +102,7 @@ proc add_buffer {name input_net x y {master ""}} {
 
 # A wire from one point to another, with an even number of inverters at most trunk_step apart.
 proc wire_to {name net from to} {
-  global trunk_step trunk_nets trunk_repeater
+  global trunk_step trunk_repeater
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -118,7 +117,6 @@ proc wire_to {name net from to} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
     }
-    lappend trunk_nets $net
     set net [add_buffer ${name}_$stage $net $x $y $trunk_repeater]
   }
   return $net
@@ -190,7 +188,7 @@ proc sink_points {iterms} {
 proc hang_sub_taps {name net iterms kind {from ""}} {
   global fanout_limit sub_tap_nets sub_tap_kind trunk_step
   set groups [expr {min($fanout_limit, [llength $iterms])}]
-  set size [expr {min($fanout_limit ** 3, int(ceil(1.25 * [llength $iterms] / $groups)))}]
+  set size [expr {min(($fanout_limit - 1) * $fanout_limit ** 2, int(ceil(1.25 * [llength $iterms] / $groups)))}]
   set index 0
   foreach group [bisect [sink_points $iterms] $groups $size 1] {
     set centre [centroid $group]
@@ -230,7 +228,7 @@ proc halves {items low high} {
   return [list [list [lrange $items 0 $half-1] $low] [list [lrange $items $half end] $high]]
 }
 
-# The inverter at a quadrant's centre drives the taps of its four squares.
+# The buffer at a quadrant's centre drives the taps of its four squares.
 proc h_tree {name net point columns rows} {
   global tap_sinks
   if {[llength $columns] == 1 && [llength $rows] == 1} {
@@ -311,7 +309,6 @@ foreach clock {clk_core clk_ctrl} {
   set root [$port getNet]
   set box [$port getBBox]
   set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$core_bottom + 2.0}]]
-  lappend trunk_nets $root
   puts "$clock: [feed_gates $clock $root $pin] clock gates fed from their own trunks"
   array unset tap_sinks
   set count 0
@@ -341,11 +338,6 @@ foreach clock {clk_core clk_ctrl} {
   puts "$clock: $count sinks on [expr {[llength $sub_tap_nets] - $before}] sub-taps"
 }
 
-# the trunks carry double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 detailed_placement
 
 proc sta_pin {iterm} {
@@ -367,7 +359,8 @@ proc clock_loads {net} {
 # each buffer at the centre of its share of the sinks. With one depth everywhere the branches scale alike at
 # every corner, and the tree builder's own root buffer, a stage that the sub-tap already gives, is not added.
 set leaf_levels {sg13g2_buf_16 sg13g2_buf_8}
-proc grow_levels {name net iterms masters} {
+set sub_tap_most [expr {($fanout_limit - 1) * $fanout_limit ** 2}]
+proc grow_levels {name net iterms masters budget} {
   global fanout_limit
   if {![llength $masters]} {
     foreach iterm $iterms {
@@ -378,18 +371,18 @@ proc grow_levels {name net iterms masters} {
   }
   set below [expr {$fanout_limit ** [llength $masters]}]
   set index 0
-  foreach group [bisect [sink_points $iterms] $fanout_limit $below] {
+  foreach group [bisect [sink_points $iterms] $budget $below] {
     set output [add_buffer $name$index $net {*}[centroid $group] [lindex $masters 0]]
-    grow_levels ${name}${index}_ $output [lmap point $group {lindex $point 0}] [lrange $masters 1 end]
+    grow_levels ${name}${index}_ $output [lmap point $group {lindex $point 0}] [lrange $masters 1 end] $fanout_limit
     incr index
   }
 }
 foreach net $sub_tap_nets {
   set sinks [clock_loads $net]
-  if {[llength $sinks] > $fanout_limit ** [llength $leaf_levels] * $fanout_limit} {
+  if {[llength $sinks] > $sub_tap_most} {
     error "[$net getName] has [llength $sinks] sinks, more than two levels can take"
   }
-  grow_levels [string map {_net _m} [$net getName]] $net $sinks $leaf_levels
+  grow_levels [string map {_net _m} [$net getName]] $net $sinks $leaf_levels [expr {$fanout_limit - 1}]
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -535,11 +528,13 @@ report_sub_taps [sub_tap_means] "after trim"
 detailed_placement
 estimate_parasitics -placement
 
-# Each macro clock pin joins the clock net above its capture flops whose lead over them comes nearest to
-# macro_lead, so that the macro is clocked about one leaf stage early and its read data gains that time. On
-# sign-off's extraction the routed leads came within 0.12 ns of this estimate either way, 0.01 ns shorter on the
-# mean, so the planned 0.25 sits in the middle of the 0.15 to 0.35 ns that the macros are held to.
-set macro_lead 0.25
+# macro clock pins
+# Each macro clock pin joins the sub-tap above most of its capture flops, which lie two levels below it (middle
+# and leaf), so that the macro is clocked ahead of them and its read data gain that time. Every sub-tap keeps a
+# free load for it. Routed, such a lead came out at 0.30 to 0.36 ns at slow, 0.04 to 0.08 ns over this estimate,
+# so a macro that leads here by more than macro_lead_most gets a buffer of its own at the pin (about 0.13 ns).
+set macro_lead_most 0.28
+set macro_buffer sg13g2_buf_8
 
 proc capture_flops {macro} {
   set flops {}
@@ -567,70 +562,45 @@ proc capture_flops {macro} {
   return [dict values $flops]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [get_property [sta_pin $iterm] arrival_max_rise] }
-  }
-  return ""
+proc capture_lead {macro} {
+  global capture
+  set times [lmap flop $capture([$macro getName]) {get_property [sta_pin [clock_pin_of $flop]] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [get_property [sta_pin [clock_pin_of $macro]] arrival_max_rise]}]
 }
 
 foreach macro $macros {
   set flops [capture_flops $macro]
   if {![llength $flops]} { error "[$macro getName] drives no capture flop" }
-  set leaves {}
-  set times {}
-  foreach flop $flops {
-    dict incr leaves [[[clock_pin_of $flop] getNet] getName]
-    lappend times [get_property [sta_pin [clock_pin_of $flop]] arrival_max_rise]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-  set best ""
-  for {set level 0} {$level < 4} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
-    set net [[$driver findITerm A] getNet]
-    if {[llength [clock_loads $net]] >= $fanout_limit} { continue }
-    # an inverter's output may lie in either phase, so the macro never joins there
-    if {[string match sg13g2_inv_* [[[net_driver $net] getMaster] getName]]} { continue }
-    set lead [expr {$mean - [net_arrival $net]}]
-    if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $lead $net] }
-  }
-  if {$best eq ""} { error "no clock net above the capture flops of [$macro getName]" }
-  lassign $best lead net
+  set shares {}
+  foreach flop $flops { dict incr shares [sub_tap_above [clock_pin_of $flop]] }
+  set sub_tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+  if {$sub_tap eq ""} { error "no sub-tap above the capture flops of [$macro getName]" }
+  set net [[[$block findInst $sub_tap] findITerm X] getNet]
+  if {[llength [clock_loads $net]] >= $fanout_limit} { error "$sub_tap has no free load for [$macro getName]" }
   [clock_pin_of $macro] connect $net
-  set capture_mean([$macro getName]) $mean
-  set joined_lead([$macro getName]) $lead
-  puts [format "%s clocked from %s, %.3f ns ahead of %d capture flops" [$macro getName] [$net getName] $lead \
-    [llength $flops]]
+  set capture([$macro getName]) $flops
 }
 estimate_parasitics -placement
-
-# The nets lie a leaf stage apart, so a macro whose net leads by over macro_lead_most gets one buffer. The lead is
-# read at the net's driver, because the estimate at the pin itself read up to 0.13 ns less than extraction.
-set macro_lead_most 0.35
 foreach macro $macros {
-  set lead $joined_lead([$macro getName])
-  if {$lead <= $macro_lead_most} { continue }
-  # The buffer goes at the clock pin. Placed at the macro centre, its wires ran 400 um out and back.
-  set pin_box [[clock_pin_of $macro] getBBox]
-  set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-                      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin [clock_pin_of $macro]] \
-    -location $pin_point -buffer_name [$macro getName]_clock -net_name [$macro getName]_clock
-  estimate_parasitics -placement
-  set after [expr {$capture_mean([$macro getName]) - [net_arrival [[clock_pin_of $macro] getNet]]}]
-  puts [format "%s: lead %.3f ns, %.3f ns behind a buffer" [$macro getName] $lead $after]
+  set lead [capture_lead $macro]
+  if {$lead > $macro_lead_most} {
+    set clock_pin [clock_pin_of $macro]
+    set clock_net [add_buffer [$macro getName]_clock [$clock_pin getNet] {*}[pin_point $clock_pin] $macro_buffer]
+    $clock_pin connect $clock_net
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach macro $macros {
+  set buffered [expr {[$block findInst [$macro getName]_clock] ne "NULL" ? ", behind a buffer" : ""}]
+  puts [format "%s clocked %.3f ns ahead of %d capture flops%s" [$macro getName] [capture_lead $macro] \
+    [llength $capture([$macro getName])] $buffered]
 }
 
 proc clock_arrivals {clock} {

@@ -77,9 +77,11 @@ puts "$port_buffers port buffers added"
 # macro clock leads
 # The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
 # off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its
-# capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now.
+# capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now. Where the
+# macro has a clock buffer of its own, the buffer moves with it.
 set macro_lead 0.25
 set macro_lead_band {0.17 0.33}
+set macro_buffer sg13g2_buf_8
 set fanout_limit 8
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -100,8 +102,11 @@ proc clock_pin_of {inst} {
   return ""
 }
 set moved_nets {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} { continue }
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach macro $macros {
   set clock_pin [clock_pin_of $macro]
   set leaves {}
   set times {}
@@ -118,7 +123,38 @@ foreach macro [$block getInsts] {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set lead [expr {$mean - [arrival_of $clock_pin]}]
   if {$lead >= [lindex $macro_lead_band 0] && $lead <= [lindex $macro_lead_band 1]} { continue }
-  set current [$clock_pin getNet]
+  set entry $clock_pin
+  set own_buffer [$block findInst [$macro getName]_clock]
+  if {$own_buffer ne "NULL" && [[$own_buffer findITerm X] getNet] eq [$clock_pin getNet]} {
+    set entry [$own_buffer findITerm A]
+  }
+  set current [$entry getNet]
+
+  # The macro's own buffer at its clock pin (about 0.13 ns) goes in where the lead is too long and out where it is
+  # too short, which leaves the lead within the band whenever the buffer is shorter than the band is wide.
+  if {$lead > [lindex $macro_lead_band 1] && $entry eq $clock_pin} {
+    set pin_box [$clock_pin getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] [$macro getName]_clock]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - round(12 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block [$macro getName]_clock_net]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm X] connect $clock_net
+    $clock_pin connect $clock_net
+    lappend moved_nets $current
+    puts [format "%s leads its capture flops by %.3f ns; buffered at its clock pin" [$macro getName] $lead]
+    continue
+  }
+  if {$lead < [lindex $macro_lead_band 0] && $entry ne $clock_pin} {
+    set buffered [$clock_pin getNet]
+    $clock_pin connect $current
+    odb::dbInst_destroy $own_buffer
+    odb::dbNet_destroy $buffered
+    lappend moved_nets $current
+    puts [format "%s leads its capture flops by %.3f ns; its clock buffer taken out" [$macro getName] $lead]
+    continue
+  }
   set wire [expr {[arrival_of $clock_pin] - [arrival_of [driver_of $current]]}]
   set best [list $lead $current]
   set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
@@ -126,9 +162,11 @@ foreach macro [$block getInsts] {
     set driver [driver_of $net]
     if {$driver eq ""} { break }
     set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-    # an inverter's output may lie in either phase, so a macro never joins there
+    # an inverter's output may lie in either phase, so a macro never joins there, nor behind a trim buffer,
+    # whose delay the new load would change
     set inverted [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
-    if {$net eq $current || ($loads < $fanout_limit && !$inverted)} {
+    set trim [string match *_trim* [[$driver getInst] getName]]
+    if {$net eq $current || ($loads < $fanout_limit && !$inverted && !$trim)} {
       set guess [expr {$mean - [arrival_of $driver] - $wire}]
       if {abs($guess - $macro_lead) < abs([lindex $best 0] - $macro_lead)} { set best [list $guess $net] }
     }
@@ -140,8 +178,8 @@ foreach macro [$block getInsts] {
   puts [format "%s leads its capture flops by %.3f ns; %s, expected %.3f ns" [$macro getName] $lead \
     [expr {$net eq $current ? "kept" : "moved to [$net getName]"}] $guess]
   if {$net eq $current} { continue }
-  $clock_pin disconnect
-  $clock_pin connect $net
+  $entry disconnect
+  $entry connect $net
   lappend moved_nets $current $net
 }
 

@@ -27,7 +27,8 @@ apply_cell_list $::env(DONT_USE)
 # by 16, single tracks on Metal2 and Metal4 at the macros' halos; at 0.4, 0.3 and 0.1 above, by 3 there; at 0.35,
 # 0.3 and 0.05, by one track on Metal2 beside a prefetch macro. The router's own time was not the limit at any of
 # these settings.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# The tree's nets above the leaf clusters stay on the two top layers, whose long runs need the fewest vias.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
