@@ -59,69 +59,72 @@ Clock trees
 
 Both clocks enter at the southwest corner and get the same structure. The core is divided into a four by four
 grid of squares, and each sink goes to the tap at the centre of its own square. Each quadrant of the core has a
-trunk of its own. It starts with an ``sg13g2_buf_16`` at the clock pin and runs along the south edge and then
-north to the centre of the quadrant, with an ``sg13g2_buf_16`` at most 700 um apart, and the buffer at the
-quadrant's centre drives the four tap buffers of its squares. Tree buffers that would fall on a macro are moved to
-12 um beside it. The trunk nets carry the rule ``clock_trunk`` of double width and double spacing, and the router lays
-them on Metal4 and Metal5. Sign-off's extraction gives a trunk the resistance of a plain wire, about 0.6 ohm a
-micron, whatever its width. Stages of 1,800 um were then mostly wire, which no corner scales and the tree stage's
-estimate does not see, and the northeast quadrant arrived 0.30 ns after the southwest at sign-off
-(``runs/parasitics.rst``). Stages of 700 um are mostly buffer delay, which the trim balances at every corner. A tap
-with no sink of a clock is not built for that clock, nor is a quadrant without a tap.
+trunk of its own. It starts with an ``sg13g2_buf_16`` at the clock pin, which keeps the port's load small, and runs
+along the south edge and then north to the centre of the quadrant, from where an H-tree branch runs to each of its
+four taps. Trunks and branches are chains of ``sg13g2_inv_16`` at most 1,100 um apart, with an even number of
+inverters on every wire, so that every tap is in phase with the pin. Tree cells that would fall on a macro are
+moved to 12 um beside it. A tap with no sink of a clock is not built for that clock, nor is a quadrant without a tap.
 
-The trunks are not balanced against each other, because the trim below evens out the taps. The squares of the
-southwest quadrant hold most of the clock gates (the writer gates ``u_ch*.u_writer``), and their registers lie
-behind a gate and the tree of the gate, about 0.4 ns later than those of a tap without gates. That quadrant
-lies next to the pins and has the shortest trunk, which makes up for the gates.
+The repeater and its spacing follow from the wire as sign-off extracts it, 0.44 ohm and 0.11 fF a micron at slow on
+Metal2 to Metal5 with 80 ohm via stacks at the ends (``runs/clock.rst``). The extraction rules know one width, so a
+wider wire has the resistance of a plain one, and the double-width rule that the trunks once carried was dropped.
+The stage delay t(L) fits t0 + a L + b L^2, and its delay per length is least at L = sqrt(t0 / b).
 
-=========== ============ ===============================================
-Quadrant    Trunk        ``sg13g2_buf_16`` from the pin to a tap input
-=========== ============ ===============================================
-southwest   1,490 um     3
-northwest   2,700 um     4
-southeast   3,330 um     5
-northeast   4,540 um     7
-=========== ============ ===============================================
+================================ ========== ========== =============
+Repeater at slow                 Best stage Stage      Delay per mm
+================================ ========== ========== =============
+``sg13g2_buf_16``, 700 um apart  0.70 mm    0.164 ns   0.234 ns
+``sg13g2_buf_16``                2.00 mm    0.349 ns   0.175 ns
+``sg13g2_inv_16``                1.13 mm    0.159 ns   0.140 ns
+================================ ========== ========== =============
 
-Below the taps the tree builder makes the leaf levels in clusters of at most eight sinks, because the
-Liberty's fanout limit of 8 binds clock nets too. It builds with ``sg13g2_buf_2`` to ``sg13g2_buf_16``, since
-``sg13g2_buf_1`` is off the list, and with no inverters. A clock gate whose registers lie in several squares is
-copied once for each square, and the trees behind the gates are built first, so that the tap trees see the
-delay behind each gate.
+A buffer is two inverter stages, so the inverter chain is the fastest of the approved cells per millimetre. The
+nets of the tree above the leaf clusters are routed on Metal4 and Metal5, whose long runs need the fewest vias.
 
-The tree builder leaves the clock gates of a tap on the tap net beside its own top buffers, so a tap net can end
-with more than eight loads (15 and 17 were seen on taps with gates). After the tree, every net from the clock
-ports through buffers and clock gates is searched. The loads of a net with more than eight are sorted along the
-longer side of their spread and cut into equal groups of at most eight, each behind an ``sg13g2_buf_8`` at the
-centre of its group. Every load of that net then passes one more stage, and the trim below evens out the taps. A
-macro clock pin joins only a net with fewer than eight loads, and the stage stops with an error if any clock net
-still drives more than eight after the repairs.
+Every tap drives exactly eight sub-taps (``sg13g2_buf_16``), each at the centre of an equal share of the tap's
+sinks, and below every sub-tap lie exactly two levels: at most seven middle buffers (``sg13g2_buf_16``) and leaf
+clusters (``sg13g2_buf_8``) of at most eight sinks each, because the Liberty's fanout limit of 8 binds clock nets
+too. The sinks are cut into groups by halving, and a cut goes into the widest gap along either axis where both
+sides still fit, so that no group spans the rows of capture flops on both sides of a macro. The depth below a tap
+is therefore the same everywhere and does not depend on how many registers or clock gates fall into its square. The
+script builds these levels itself. The tree builder, run on the sub-tap nets, put a root buffer of its own behind
+each sub-tap and left up to 52 loads on a net, so that every sub-tap needed a split stage.
 
-The taps are then trimmed. Each tap whose mean register arrival lies more than 0.08 ns before the latest tap
-gets ``sg13g2_buf_2`` stages (about 0.11 ns each at the slow corner) ahead of its tap buffer. The target is the
-latest tap of both clocks before trimming, so the two trees meet at their registers and the paths between
-``clk_core`` and ``clk_ctrl`` keep their hold margin.
+The 20 clock gates of ``clk_core`` (the writer gates ``u_ch*.u_writer``) are not copied, so the routed netlist
+keeps the synthesized gates and the direct equivalence check pairs them. Each gate sits at the centre of its
+registers, which spread over up to 1,600 by 1,900 um, and drives one ``sg13g2_buf_16`` and eight gated sub-taps
+with the same two levels below. A gated sub-tap more than 550 um from its gate is reached through a pair of trunk
+inverters. The gates are fed by three trunks of their own from the pin, each ending among up to eight gates.
 
-The macro clock pins are taken off the tree before it is built. Each is then joined to the clock net above its
-capture flops whose lead over their mean arrival comes nearest to 0.25 ns, estimated at the driver of the net. On
-sign-off's extraction the routed leads came within 0.12 ns of that estimate either way, 0.01 ns shorter on the
-mean. The ECO therefore reads every lead on the extraction and moves a macro whose lead lies outside 0.17 to
-0.33 ns to the candidate net whose lead, with the wire to the clock pin as it stands, comes nearest 0.25 ns. A macro
-whose net leads by over 0.35 ns at the tree stage gets one ``sg13g2_buf_2`` at its clock pin. The capture flops
-are found through any buffers that placement put on the read data.
+Every sub-tap is then trimmed. Each sub-tap whose mean register arrival lies more than 0.08 ns before the latest
+sub-tap of ``clk_core`` gets ``sg13g2_buf_2`` stages (about 0.11 ns each at the slow corner) ahead of it. The
+``clk_ctrl`` sub-taps are brought to the same target, so that the two trees meet at their registers and the paths
+between the two clocks keep their hold margin. No split stage is needed, and the stage stops with an error if any
+clock net drives more than eight loads.
 
-The insertion follows from the latest tap before trimming: the northeast trunk of seven stages reaches its taps at
-about 1.5 ns at the slow corner, and a tap adds about 1.2 ns below its input. The trim then leaves the tap means
-within 0.1 ns of each other. Taps in different quadrants share no clock path but the port, so a path between
-quadrants gets no credit for clock reconvergence.
+The macro clock pins are taken off the tree before it is built. Each then joins the sub-tap above most of its
+capture flops, which lie two levels below, and every sub-tap keeps a free load for it. Routed, such a lead came out
+at 0.30 to 0.36 ns at slow, so a macro whose lead exceeds 0.28 ns on the tree stage's estimate gets an
+``sg13g2_buf_8`` of its own at its clock pin, which takes about 0.13 ns off the lead. The ECO reads every lead on
+the extraction and puts that buffer in where the lead exceeds 0.33 ns and takes it out where the lead is under
+0.17 ns. Because the buffer is shorter than that band is wide, one of the two lies within it. Where neither
+applies, the macro moves to the net above its capture flops whose lead comes nearest 0.25 ns, never to a net behind
+an inverter or a trim buffer. The capture flops are found through any buffers that placement put on the read data.
+
+The insertion follows from the way to the farthest sub-taps and the three levels below them. On the release
+netlist the latest are gated sub-taps at the east end of the writers' registers, which lie about 0.15 ns behind the
+northeast taps on the tree stage's estimate, so the trim pads every other sub-tap to them. The trunk reaches the
+northeast taps at about 1.25 ns at the slow corner, and a sub-tap with its two levels adds about 0.36 ns. Taps in
+different quadrants share no clock path but the port, so a path between quadrants gets no credit for clock
+reconvergence.
 
 =================================================== ========== ========== ==========
-Figure, routed ``clk_core`` (``ivtc-flow-15``)      slow       typ        fast
+Figure, routed ``clk_core`` (``ivtc-flow-25``)      slow       typ        fast
 =================================================== ========== ========== ==========
-insertion at the latest sink                        2.841 ns   1.900 ns   1.343 ns
-skew over every sink                                0.520 ns   0.363 ns   0.280 ns
-lead of the macros over their capture flops         0.185 to   0.115 to   within
-                                                    0.326 ns   0.230 ns   0 to 0.35
+insertion at the latest sink                        2.462 ns   1.635 ns   1.182 ns
+skew over every sink                                0.475 ns   0.257 ns   0.184 ns
+lead of the macros over their capture flops         0.174 to   within     within
+                                                    0.324 ns   0 to 0.35  0 to 0.35
 =================================================== ========== ========== ==========
 
 After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold

@@ -126,3 +126,74 @@ Every added cell answers a limit of the Liberty or the constraints, except those
 beyond need. That margin was 0.15 ns, and with it the ECO of ``ivtc-flow-6`` added 11,403 hold cells (187,841
 instances in all); at 0.05 ns the ECO adds about 1,800 and the block has 178,156 instances, 46,000 to 36,700 over
 the synthesized netlist.
+
+Clock tree of release 1.1
+-------------------------
+
+On the release layout ``ivtc-flow-18`` the core insertion was 3.279 ns at slow with the 5% derate, against 3.0 ns
+(``runs/clock.rst``). The way to the tap took 1.929 ns over ten 700-um buffer stages, six levels below the tap took
+1.252 ns, and a macro-loaded ``sg13g2_buf_2`` alone 0.445 ns. The split tap carried no more than its own trims, so
+the split did not set the pace. The tree stage was rebuilt in the layouts below, all on the release netlist with
+``make gds check-clocks`` at 8 threads, figures at slow from ``make check-clocks`` on the final extraction.
+
+============= ===================================================================== ========= ===== ================
+Layout        Change                                                                Insertion Skew  Result
+============= ===================================================================== ========= ===== ================
+ivtc-flow-18  release 1.0: 700-um buffer trunks, gate copies, tree builder below    3.279     0.573 insertion over
+ivtc-flow-19  eight sub-taps on every tap, two levels of the script's own below,    3.084     0.653 skew and one
+              gates not copied and fed by trunks of their own, trim to the latest                       lead over
+              ``clk_core`` sub-tap; still 700-um buffer trunks
+ivtc-flow-20  ``sg13g2_inv_16`` trunks at most 1,100 um apart, far gated sub-taps   2.584     0.589 one lead at
+              reached by inverter pairs                                                               0.124 ns
+ivtc-flow-21  groups cut into the widest gap along either axis, so that no leaf     2.503     0.510 pass
+              spans the capture flops on both sides of a macro
+ivtc-flow-22  double-width rule dropped, tree nets above the leaves on Metal4-5     2.472     0.480 one lead at
+                                                                                                        0.353 ns
+ivtc-flow-23  macros on the sub-tap above their capture flops                       2.465     0.472 one lead at
+                                                                                                        0.355 ns
+ivtc-flow-24  gate drives split in two, gates at the middle of their span           2.519     0.559 two leads
+                                                                                                        under 0.15 ns
+ivtc-flow-25  macro buffer at the pin over 0.28 ns on the estimate, put in or       2.462     0.475 pass
+              taken out by the ECO on the extraction
+============= ===================================================================== ========= ===== ================
+
+The largest step was the trunk. On the extracted wire (0.44 ohm and 0.11 fF a micron) the inverter at its best
+spacing takes 0.140 ns a millimetre against 0.234 for the 700-um buffers, and the way from the pin to the northeast
+taps fell from 1.93 to about 1.25 ns. The second was the depth below the tap: the tree builder put a root buffer
+of its own behind every sub-tap and left up to 52 loads on a net, so that every sub-tap needed a split stage; the
+script's own two levels took that stage and the split out. On ``ivtc-flow-19`` a leaf cluster of eight capture
+flops took seven from below ``u_ch3.u_pair.u_sram_b`` and one from above ``u_ch2.u_pair.u_sram_b``, 430 um away
+round the macro, and its buffer took 0.63 ns; the cut into the widest gap removed that.
+
+The double-width rule brought nothing: the extraction rules know one width, so the wider trunk had the resistance
+of a plain wire, and without the rule the insertion fell by 0.03 ns. The macro leads were the last misses. A macro
+on its sub-tap leads its capture flops by the middle and leaf levels, which routed at 0.30 to 0.36 ns, and a buffer
+at its pin takes about 0.13 ns off that. Since the buffer is shorter than the ECO's band of 0.17 to 0.33 ns is
+wide, putting it in or taking it out on the extraction leaves every lead within the band. On ``ivtc-flow-24`` the
+ECO had moved a macro onto a trim buffer's output, whose delay the new load changed (0.278 ns expected, 0.034 ns
+routed), and the walk now skips such nets. Splitting each gate's drive in two slowed the gate more than it sped the
+drive and was dropped.
+
+Gated branches on a small netlist change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of ``ivtc-flow-25`` was also built on the frozen netlist (commit 2a55ef9, 169 cells more) from its own
+synthesis and placement, as ``ivtc-flow-26``. The stage counts are the same on both, with no split stage.
+
+=========================== ============= ============= ============= ==========
+Netlist                     Slow          Typ           Fast          Skew, slow
+=========================== ============= ============= ============= ==========
+release (``ivtc-flow-25``)  2.462 ns      1.635 ns      1.182 ns      0.475 ns
+frozen (``ivtc-flow-26``)   2.386 ns      1.605 ns      1.176 ns      0.528 ns
+difference                  0.076 ns      0.030 ns      0.006 ns
+=========================== ============= ============= ============= ==========
+
+On the old tree the same two netlists gave 2.841 and 3.279 ns. The 0.076 ns that remains at slow is the trim's
+target: on the frozen netlist the latest sub-tap before trimming is ``clk_core_henes_sub4`` at the northeast
+(2.384 ns on the estimate), and on the release netlist a gated sub-tap of ``u_ch0.u_writer.g_slot[0]``, whose
+registers the placer spread from x 2,053 to 3,673 um (2.524 ns, with the northeast at 2.375 ns). A gated branch
+passes the gate (0.20 ns), its buffer (0.22 ns) and on the far side an inverter pair (0.31 ns) where an ungated
+one passes the last trunk stages, so the spread of the writers' registers decides which of the two is latest. The
+0.05 ns asked for on a small netlist change is met at typ and fast and missed by 0.026 ns at slow.
+
+No other layout of this kind was built.

@@ -54,3 +54,12 @@ handoff-2,fc19b29,handoff,4,,,,,,,,"views of ivtc-flow-18: check-model 5784 figu
 ivtc-flow-18,fc19b29,gds,4,176347,,0.433,0.00,0.086,1,0,"release layout: the short-line netlist with 700 um trunk stages rebuilt; insertion 3.279 ns, skew 0.573 ns at slow (check-clocks open); utilization 61.99% synthesized, 67.26% routed"
 signoff-7,fc19b29,signoff,4,141272,,0.433,,0.086,,0,"release run: make signoff in a clean clone, the whole sign-off alone in 45 min: SIGNOFF OPEN, 29 passed, open mutants 25 of 30; DRC 0, LVS clean, IR 0.120%/0.125%, power 254.6 mW, RTL check 7 of 7, goals 7 of 7"
 release-1,fc19b29,signoff,4,141272,,0.433,,0.086,,0,"signoff run --release on the release layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30; no open row is allowed at a release); record 21 of 21"
+ivtc-flow-19,cf67828,gds,4,,,0.306,0.00,0.091,,0,"trial tree (not committed): eight sub-taps per tap with two script-built levels below, clock gates not copied and fed by own trunks, 700 um buffer trunks; check-clocks slow: insertion 3.084 ns, skew 0.653 ns, one macro lead 0.371 ns; a leaf spanned both sides of a macro; equiv-final EQUIVALENT in 31 s"
+ivtc-flow-20,cf67828,gds,4,,,0.295,0.00,0.086,,0,"trial tree (not committed): sg13g2_inv_16 trunks at most 1,100 um apart, far gated sub-taps through inverter pairs; insertion 2.584 ns, skew 0.589 ns, one macro lead 0.124 ns"
+ivtc-flow-21,348ebe4,gds,4,,,0.369,0.00,0.085,2,0,"groups cut into the widest gap on either axis; check-clocks passes: insertion 2.503/1.727/1.277 ns, skew 0.510/0.365/0.320 ns; equiv-final EQUIVALENT in 23 s, equiv-final-gates pass"
+ivtc-flow-22,348ebe4,gds,4,,,0.411,0.00,0.101,1,0,"trial (not committed): trunk double-width rule dropped, tree nets above the leaves on Metal4-5; insertion 2.472 ns, skew 0.480 ns, one macro lead 0.353 ns"
+ivtc-flow-23,348ebe4,gds,4,,,0.403,0.00,0.101,1,0,"trial (not committed): macros on the sub-tap above their capture flops; insertion 2.465 ns, skew 0.472 ns, one macro lead 0.355 ns"
+ivtc-flow-24,348ebe4,gds,4,,,0.337,0.00,0.071,,0,"trial (not committed): gate drives split in two, gates at the middle of their span, far gated sub-taps as inverter pairs; insertion 2.519 ns, skew 0.559 ns, two macro leads under 0.15 ns; dropped"
+ivtc-flow-25,6bcd6fe,gds,4,,,0.371,0.00,0.079,1,0,"macro buffer put in or taken out by the ECO; check-clocks passes: insertion 2.462/1.635/1.182 ns, skew 0.475/0.257/0.184 ns, macro leads 0.174 to 0.324 ns at slow; equiv-final EQUIVALENT in 27 s; 185,129 instances, none off the list"
+ivtc-flow-26,6bcd6fe,gds,4,,,0.399,0.00,0.098,,0,"the tree of ivtc-flow-25 on the frozen netlist of 2a55ef9 (169 cells more): insertion 2.386/1.605/1.176 ns, skew 0.528 ns at slow; 0.076/0.030/0.006 ns under ivtc-flow-25"
+handoff-3,75ba20d,handoff,4,,,,,,,,"views of ivtc-flow-25: check-model 5784 figures, 0 faults (largest 3.7 ps); check-abstract pass; both bad cases fail"
