@@ -116,7 +116,7 @@ Netlist                           Result                                        
 ================================= =============================================== ============================
 routed, previous outline          pass, 187,687 instances of 38 cells, none off   ``handoff-1``
                                   the list
-routed, release layout            pass, 176,186 instances of 39 cells, none off   ``ivtc-flow-18``
+routed, release 1.1 layout        pass, 185,129 instances of 39 cells, none off   ``ivtc-flow-25``
                                   the list
 ``tests/cases/offlist_cells.v``   fails as it must: ``in_buf`` (``sg13g2_buf_1``) ``make check-cells-offlist``
                                   is off the approved list, 1 of 4 instances

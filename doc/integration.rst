@@ -4,16 +4,17 @@ Integration
 ``ivtc`` is delivered as one flat hard macro in IHP SG13G2: a die of 3,727.20 x 2,487.24 um with twelve SRAM macros
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
-its Liberty models. This page gives what that takes without the RTL. Figures from the layout name the run that
-made them (see Runs at the end). Where the previous outline (3,710.40 x 2,498.58 um) gave a figure as well, it is
-shown beside the release layout's for comparison.
+its Liberty models. This page gives what that takes without the RTL. Its figures are those of release 1.1, the
+layout ``ivtc-flow-25`` and its views ``handoff-3``, unless a figure names another run (see Runs at the end). Some
+tables give the figures of release 1.0 (``ivtc-flow-18``) or of the previous outline (3,710.40 x 2,498.58 um)
+beside them for comparison.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``, and ``make views`` copies the abstract
 and the three timing models into ``views/``, where they are committed. Each committed view says so in its first
-line.
+line. The views in ``views/`` are those of ``handoff-3``.
 
 ==================== ============================================================== ===========================
 View                 Contents                                                       In ``views/``
@@ -50,8 +51,8 @@ south       Metal2     ``csr_*``, from there to the middle of the edge      65  
 south       Metal2     ``scan_*``, from the middle to the east end          17      16
 =========== ========== ==================================================== ======= ========
 
-On the release layout (``ivtc-flow-18``) ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` lie at
-x = 65.28, 95.04, 125.28 and 155.04 um of the south edge.
+On ``ivtc-flow-25``, as on ``ivtc-flow-18``, ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` lie
+at x = 65.28, 95.04, 125.28 and 155.04 um of the south edge.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die and names no TopMetal2 shape. The signal
 pins are therefore reached from outside the die edge on their own layer. The pins keep the antenna areas of the
@@ -71,8 +72,8 @@ Pin     Use    Layer        Shapes
 ``VSS`` ground TopMetal1    the same, inside the ``VDD`` ring and offset from the ``VDD`` straps
 ======= ====== ============ ================================================================================
 
-The chip joins the straps from its own TopMetal2 grid through TopVia2, with no other layer over the block. On the
-release layout ``VDD`` has 48 straps and ``VSS`` 49, each 2,459.76 um long.
+The chip joins the straps from its own TopMetal2 grid through TopVia2, with no other layer over the block. On
+``ivtc-flow-25``, as on ``ivtc-flow-18``, ``VDD`` has 48 straps and ``VSS`` 49, each 2,459.76 um long.
 
 Over the block the chip's TopMetal2 must keep rule TM2.bR: two TopMetal2 lines that run side by side for more than
 50 um, one of them wider than 5 um, must be at least 5 um apart. ``make check-tm2`` counts those markers in a GDS.
@@ -82,7 +83,7 @@ grid, fed at its TopMetal1 pins, uses the share below on the workload, so the ch
 and bumps.
 
 =========================== ============================== ================================
-Figure                      Previous outline               Release
+Figure                      Previous outline               Release 1.0
 =========================== ============================== ================================
 static drop, ``VDD``        0.114% (``signoff-5``)         0.120%, 1.44 mV (``signoff-7``)
 static drop, ``VSS``        0.118% (``signoff-5``)         0.125%, 1.50 mV (``signoff-7``)
@@ -103,20 +104,24 @@ insertion delay, from the pin to the earliest and the latest register or SRAM cl
 that the chip's tree builder and timer read. The chip's tree treats each clock pin as a sink with that insertion
 delay, so that the block's registers, not its pins, are balanced with the chip's own.
 
-============ ====== =================== =================== =================== ======================
-Clock        Corner Pin capacitance     Earliest insertion  Latest insertion    Release
-============ ====== =================== =================== =================== ======================
-``clk_core`` slow   70.1 fF             1.657 ns            2.508 ns            70.3 fF, 2.306 to 3.122 ns
-``clk_core`` typ    74.0 fF             1.118 ns            1.750 ns            74.1 fF, 1.502 to 2.053 ns
-``clk_core`` fast   78.6 fF             0.804 ns            1.317 ns            78.7 fF, 1.037 to 1.438 ns
-``clk_ctrl`` slow   37.3 fF             1.952 ns            2.220 ns            19.6 fF, 2.461 to 2.843 ns
-``clk_ctrl`` typ    39.0 fF             1.263 ns            1.464 ns            20.4 fF, 1.571 to 1.815 ns
-``clk_ctrl`` fast   41.1 fF             0.882 ns            1.035 ns            21.3 fF, 1.094 to 1.260 ns
-============ ====== =================== =================== =================== ======================
+============ ====== =========== ======== ======== ========================== ==========================
+Clock        Corner Capacitance Earliest Latest   Release 1.0                Previous outline
+============ ====== =========== ======== ======== ========================== ==========================
+``clk_core`` slow   122.1 fF    1.568 ns 2.209 ns 70.3 fF, 2.306 to 3.122 ns 70.1 fF, 1.657 to 2.508 ns
+``clk_core`` typ    128.9 fF    1.101 ns 1.475 ns 74.1 fF, 1.502 to 2.053 ns 74.0 fF, 1.118 to 1.750 ns
+``clk_core`` fast   137.0 fF    0.811 ns 1.080 ns 78.7 fF, 1.037 to 1.438 ns 78.6 fF, 0.804 to 1.317 ns
+``clk_ctrl`` slow   20.1 fF     2.105 ns 2.489 ns 19.6 fF, 2.461 to 2.843 ns 37.3 fF, 1.952 to 2.220 ns
+``clk_ctrl`` typ    20.8 fF     1.374 ns 1.603 ns 20.4 fF, 1.571 to 1.815 ns 39.0 fF, 1.263 to 1.464 ns
+``clk_ctrl`` fast   21.7 fF     0.972 ns 1.123 ns 21.3 fF, 1.094 to 1.260 ns 41.1 fF, 0.882 to 1.035 ns
+============ ====== =========== ======== ======== ========================== ==========================
 
-The first four columns are the previous outline's (``handoff-1``), the last the release layout's
-(``handoff-2``), with the block's 5% derates. The release layout's insertion exceeds the specification's 3.0 ns at
-slow (``signoff/pending``, row ``check-clocks``).
+The pin capacitance and the earliest and latest insertion delay are those of ``handoff-3``, and the last two
+columns give the same figures for release 1.0 (``handoff-2``) and the previous outline (``handoff-1``). The
+insertion delays contain the block's 5% derates and are read for a sharp edge at the pin, at the first entry of
+each table. The ``clk_core`` pin now drives seven ``sg13g2_buf_16``, the four trunks and the three feeds of the
+clock gates, where it drove four on release 1.0, so its capacitance is about 52 fF higher. The insertion meets
+the specification's 3.0 ns at every corner. With the constraints' input driver on the pin, ``make check-clocks``
+reads the latest ``clk_core`` sink at 2.462 ns at slow, 1.635 ns at typ and 1.182 ns at fast (``ivtc-flow-25``).
 
 Resets
 ------
@@ -156,34 +161,35 @@ Ports                                          Clock      ``func``      ``shift`
 ============================================== ========== ============= ============= =======================
 
 In ``shift`` both clocks are 40 ns clocks of their own, the ``csr_*`` ports count against ``clk_ctrl``, and every
-other port, the scan ports of chain 3 included, against ``clk_core``.
+other port, the scan ports of chain 2 included, against ``clk_core``.
 
 The timing models describe the functional mode and count from the clock edge at the block's pin, the block's own
 insertion delay included. Setup and hold arcs are given at every input with a path to a register, and clock to
-output arcs at every output driven from one. The largest setup and hold and the range of clock to output at
-each interface are, on the release layout (``handoff-2``, model and layout within the check's limit). A
-negative setup lets data reach the pin after the capturing edge there, because the block's insertion delay clocks
-its registers later.
+output arcs at every output driven from one. The table gives the largest setup and hold and the range of clock
+to output at each interface in the models of ``handoff-3``, which agree with the layout within the check's limit.
+A negative setup lets data reach the pin after the capturing edge there, because the block's insertion delay
+clocks its registers later. At slow the largest setup of ``vin_`` (``vin_data[16]``) and of ``fs_``
+(``fs_rid[0]``) is now positive, because the new tree clocks the registers earlier than on release 1.0.
 
 ========= ====== ============= ============ ==============================
 Interface Corner Largest setup Largest hold Clock to output, early to late
 ========= ====== ============= ============ ==============================
-``vin_``  slow   -0.425 ns     2.192 ns
-``vin_``  fast   -0.423 ns     1.031 ns
-``vout_`` slow   -0.821 ns     2.037 ns     3.345 to 4.646 ns
-``vout_`` fast   -0.423 ns     1.018 ns     1.516 to 2.006 ns
-``fs_``   slow   -0.763 ns     2.371 ns     3.310 to 4.791 ns
-``fs_``   fast   -0.543 ns     1.100 ns     1.503 to 2.102 ns
-``csr_``  slow   -0.931 ns     2.084 ns     3.270 to 3.934 ns
-``csr_``  fast   -0.467 ns     0.952 ns     1.415 to 1.712 ns
-``scan_`` slow   -1.000 ns     2.179 ns     3.307 to 5.085 ns
-``scan_`` fast   -0.573 ns     0.985 ns     1.508 to 2.106 ns
+``vin_``  slow   0.225 ns      1.510 ns
+``vin_``  fast   -0.147 ns     0.735 ns
+``vout_`` slow   -0.203 ns     1.260 ns     2.541 to 3.553 ns
+``vout_`` fast   -0.273 ns     0.710 ns     1.217 to 1.623 ns
+``fs_``   slow   0.022 ns      1.521 ns     2.566 to 4.139 ns
+``fs_``   fast   -0.207 ns     0.781 ns     1.222 to 1.931 ns
+``csr_``  slow   -0.627 ns     1.748 ns     2.824 to 3.437 ns
+``csr_``  fast   -0.359 ns     0.822 ns     1.255 to 1.500 ns
+``scan_`` slow   -0.147 ns     1.370 ns     2.575 to 3.925 ns
+``scan_`` fast   -0.263 ns     0.737 ns     1.187 to 1.660 ns
 ========= ====== ============= ============ ==============================
 
 The port budgets count from the register whose clock arrives nearest the mean, 2.832 ns for ``clk_core`` and
-2.742 ns for ``clk_ctrl`` at slow on the release layout, and the port registers lie within 0.291 ns of it
+2.742 ns for ``clk_ctrl`` at slow on the release 1.0 layout, and the port registers lie within 0.291 ns of it
 (``signoff-7``). On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
-read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release layout sign-off
+read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release 1.0 layout sign-off
 reads +0.086 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``signoff-7``).
 
 Inside the models:
@@ -192,8 +198,8 @@ Inside the models:
   again. Clock uncertainty is not contained.
 * Arcs count the chip's input slew and output load from their tables. The inputs carry no driver of the block's
   constraints.
-* ``clk_ctrl`` is a clock pin of its own, and the ``csr_`` ports, ``rst_ctrl_n``, ``scan_in[3]`` and
-  ``scan_out[3]`` have their arcs against it. The chip must still declare it as ``clk_core`` divided by 2. Paths
+* ``clk_ctrl`` is a clock pin of its own, and the ``csr_`` ports, ``rst_ctrl_n``, ``scan_in[2]`` and
+  ``scan_out[2]`` have their arcs against it. The chip must still declare it as ``clk_core`` divided by 2. Paths
   between the two clocks inside the block are not in the models, and only ``clk_core`` carries a minimum period.
 * Only the functional mode is modelled. ``scan_en`` is held at 0 and has no arc, and the scan ports have their
   functional arcs. Shift timing at the chip needs a flat analysis with ``ivtc.v``, the SPEF and
@@ -240,32 +246,38 @@ Test
 ----
 
 The block has 16 scan chains. Each starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and none mixes the two
-clock domains, so no lockup latch is needed between them. Chain 3 holds the ``clk_ctrl`` registers, and the 15
+clock domains, so no lockup latch is needed between them. Chain 2 holds the ``clk_ctrl`` registers, and the 15
 other chains share the ``clk_core`` registers within one register of each other. The four reset synchronizer flops
 are on no chain.
 
-================================ ================================ =========================================
-Figure                           Previous outline (``handoff-1``) Release
-================================ ================================ =========================================
-``clk_core`` chains              15 of 2,796 or 2,797 registers   15 of 2,796 or 2,797 registers
-``clk_ctrl`` chain (chain 3)     1 of 536 registers               1 of 536 registers
-``scan_en`` to the latest        8.41 ns slow, 3.23 ns fast       11.62 ns slow, 7.12 ns typ, 4.48 ns fast
-enable pin
-================================ ================================ =========================================
+=================== ================================== ================================== ==========================
+Figure              Release 1.1 (``ivtc-flow-25``)     Release 1.0 (``ivtc-flow-18``)     Previous outline
+                                                                                          (``handoff-1``)
+=================== ================================== ================================== ==========================
+``clk_core`` chains 15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797
+                                                                                          registers
+``clk_ctrl`` chain  chain 2, 536 registers             chain 2, 536 registers             1 of 536 registers
+``scan_en`` delay   9.602 ns slow, 5.751 ns typ,       11.62 ns slow, 7.12 ns typ,        8.41 ns slow, 3.23 ns fast
+                    3.602 ns fast                      4.48 ns fast
+latest enable pin   ``SCE`` of                         ``SCE`` of a capture flop of
+                    ``u_fs.bc_data[734]$_DFFE_PP_``    ``u_ch2.u_luma``
+=================== ================================== ================================== ==========================
 
-The chain lengths were traced in the routed netlist from each ``scan_in`` pin to its ``scan_out`` pin. In shift mode
-both clocks run at 25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of
-10 ns. ``scan_en`` is held constant in each mode, so its switching is timed in neither. The tester switches it with
-the clocks stopped, or between two edges: no sooner than the latest clock insertion delay after the first, and at
-least the ``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional operation
-``scan_en`` must be held at 0.
+The chain lengths were traced in the routed netlist from each ``scan_in`` pin to its ``scan_out`` pin, and on
+``ivtc-flow-25`` they hold the registers of ``scan_chains.txt`` in its order. In shift mode both clocks run at
+25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of 10 ns. ``scan_en`` is
+held constant in each mode, so its switching is timed in neither. The tester switches it with the clocks stopped,
+or between two edges: no sooner than the latest clock insertion delay after the first, and at least the
+``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional operation ``scan_en``
+must be held at 0.
 
-The ``scan_en`` delay of the release runs from the port to the latest of its 42,589 enable pins, which are the
-``SCE`` pins of the 42,490 scan flops and of the 99 clock gates. It was measured on the sign-off extraction of
-``ivtc-flow-18`` at each corner, with the input driver and the 5% derates of the shift constraints, by ``make
-scan-en-delay`` (``flow/scan_en_delay.tcl``). At every corner the latest pin is a capture flop of ``u_ch2.u_luma``,
-39 buffers and inverters behind the port, where the scan stage built a tree of six levels. The earliest pin is
-reached after 0.26 ns at fast and 0.67 ns at slow.
+The ``scan_en`` delay of release 1.1 runs from the port to the latest of its 42,510 enable pins, which are the
+``SCE`` pins of the 42,490 scan flops and of the 20 clock gates. It was measured on the final extraction of
+``ivtc-flow-25`` (``final_CORNER.spef``) at each corner, with the input driver and the 5% derates of the shift
+constraints, by ``make scan-en-delay`` (``flow/scan_en_delay.tcl``). The tree behind the port holds 7,315 buffers
+and inverters. At every corner the latest pin is a register of the frame store manager
+(``u_fs.bc_data[734]$_DFFE_PP_``), 34 of them behind the port. The earliest pin is reached after 0.228 ns at fast,
+0.347 ns at typ and 0.557 ns at slow.
 
 Typical-only and abstract views
 -------------------------------
@@ -311,15 +323,17 @@ stands for a bounded wire, not a register check. The full table is written to ``
 ``make check-model-bad`` raises the setup arc of ``fs_rdata[0]`` to 3 ns in a copy of the slow model
 (``tests/cases/model_arc.sed``), and the check fails on that arc alone.
 
-On the previous outline (``handoff-1``) all 5,784 figures of the three corners agreed within the limit, the largest
-difference being 10 ps on a 1.668 ns clock to output (``fs_wdata[227]``, fast). Models written without the scaling
-of the clock to output and tree delays failed on 1,022 of 1,928 figures at the slow corner, every clock to output
-and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
+On release 1.1 (``handoff-3``) all 5,784 figures of the three corners agree within the limit, the largest
+difference being 3.7 ps on a 3.286 ns clock to output (``vout_blank[2]``, late, slow). On the previous outline
+(``handoff-1``) the largest was 10 ps on a 1.668 ns clock to output (``fs_wdata[227]``, fast). Models written
+without the scaling of the clock to output and tree delays failed on 1,022 of 1,928 figures at the slow corner,
+every clock to output and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
 
 Open points
 -----------
 
-* The core clock insertion of 3.279 ns at slow, over the specification's 3.0 ns (``signoff/pending``).
+* The static drop, the power on the workload, the port budgets' reference arrival and the hold at fast are still
+  the figures of ``signoff-7`` on release 1.0, and will be replaced by those of the release 1.1 sign-off run.
 
 Runs
 ----
@@ -331,8 +345,12 @@ Run              What it was
                  outline)
 ``handoff-1``    ``make handoff`` and ``make check-model`` on the DEF that ``signoff-5`` read, with its sign-off
                  extraction, which equalled the ``signoff-5`` parasitics line for line
-``handoff-2``    ``make handoff`` and ``make check-model`` on the release layout ``ivtc-flow-18`` (commit
-                 fc19b29): 5,784 figures, 0 faults, the largest difference 4.4 ps
-``ivtc-flow-18`` the release layout, as ``make gds`` builds it at commit fc19b29
-``signoff-7``    the release run: ``make signoff`` in a clean clone of commit fc19b29, SIGNOFF OPEN (mutants)
+``ivtc-flow-18`` the release 1.0 layout, as ``make gds`` builds it at commit fc19b29
+``handoff-2``    ``make handoff`` and ``make check-model`` on ``ivtc-flow-18`` (commit fc19b29): 5,784 figures,
+                 0 faults, the largest difference 4.4 ps
+``signoff-7``    the release 1.0 run: ``make signoff`` in a clean clone of commit fc19b29, SIGNOFF OPEN (mutants)
+``ivtc-flow-25`` current layout, release 1.1: the layout of the flow at commit 75ba20d, as ``make gds`` builds
+                 it, with the clock tree of the Back end document (section Clock trees)
+``handoff-3``    current views: ``make handoff`` and ``make check-model`` on ``ivtc-flow-25``, committed in
+                 75ba20d: 5,784 figures, 0 faults, the largest difference 3.7 ps
 ================ ================================================================================================
