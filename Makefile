@@ -7,7 +7,7 @@ FUNCTION_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench function check-cells-final early layout-signoff signoff signoff-run clean
+.PHONY: all test model-check bench function seq-wrap check-cells-final early layout-signoff signoff signoff-run clean
 
 all: gds
 
@@ -48,6 +48,21 @@ bench:
 # the bench with coverage and mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(SIGNOFF_DIR)/function
+
+# The slip sequence through bit 15 and the wrap at 65,536 takes about two hours of simulation, so CI leaves it out.
+SEQ_WRAP_DIR    := $(BUILD)/seq-wrap
+SEQ_WRAP_FIELDS ?= 65560
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+
+seq-wrap:
+	mkdir -p $(SEQ_WRAP_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(FUNCTION_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique -Itb --Mdir $(SEQ_WRAP_DIR)/obj --top-module ivtc_tb \
+	    $(SRAM_MODELS) tests/scan_clock_gate.v $(RTL_FILES) $(BENCH_FILES) > $(SEQ_WRAP_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SEQ_WRAP_DIR)/build.log; exit 1; }
+	$(SEQ_WRAP_DIR)/obj/Vivtc_tb +test=seq_wrap +fields=$(SEQ_WRAP_FIELDS) > $(SEQ_WRAP_DIR)/run.log 2>&1; \
+	    grep -E "^\[[0-9]+\] channel [0-3]: |^BENCH" $(SEQ_WRAP_DIR)/run.log | tail -14; \
+	    grep -q "^BENCH PASS" $(SEQ_WRAP_DIR)/run.log && ! grep -q "BENCH FAIL" $(SEQ_WRAP_DIR)/run.log
 
 # approved cells in the routed netlist
 check-cells-final: netlist-final
