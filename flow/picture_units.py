@@ -220,8 +220,11 @@ def box(x, y, cell_width, cell_height, scale, height):
 
 # clock trunks: lines from each trunk or tap buffer to the buffers it drives, along x and then y as they were laid
 # The trim buffers between two stages of a tap's trunk are passed through.
-tree_names = re.compile(r"^(clk_\w+?)_(trunk_|h)")
-chained = {name: tree_names.match(name).group(1) for name in kind if tree_names.match(name)}
+# The sub-taps and the levels below them, whose names begin with their tap's, stay off the picture.
+tree_names = re.compile(r"^(clk_[a-z]+)_(trunk_|h[ewns]+_|feed)")
+below_taps = re.compile(r"_(sub|reach)\d")
+chained = {name: tree_names.match(name).group(1) for name in kind
+           if tree_names.match(name) and not below_taps.search(name)}
 tree = {name: clock for name, clock in chained.items() if "_trim" not in name}
 driver_of = {}
 loads_of = defaultdict(list)
