@@ -82,13 +82,13 @@ The static drop limit is 3% of the supply on each rail, from the chip's supply p
 grid, fed at its TopMetal1 pins, uses the share below on the workload, so the chip may spend the rest on its grid
 and bumps.
 
-=========================== ============================== ================================
-Figure                      Previous outline               Release 1.0
-=========================== ============================== ================================
-static drop, ``VDD``        0.114% (``signoff-5``)         0.120%, 1.44 mV (``signoff-7``)
-static drop, ``VSS``        0.118% (``signoff-5``)         0.125%, 1.50 mV (``signoff-7``)
-power on the workload, typ  253.8 mW (``signoff-5``)       254.6 mW (``signoff-7``)
-=========================== ============================== ================================
+========================== ======================== =============================== ===============================
+Figure                     Previous outline         Release 1.0                     Release 1.1
+========================== ======================== =============================== ===============================
+static drop, ``VDD``       0.114% (``signoff-5``)   0.120%, 1.44 mV (``signoff-7``) 0.129%, 1.55 mV (``signoff-8``)
+static drop, ``VSS``       0.118% (``signoff-5``)   0.125%, 1.50 mV (``signoff-7``) 0.099%, 1.19 mV (``signoff-8``)
+power on the workload, typ 253.8 mW (``signoff-5``) 254.6 mW (``signoff-7``)        259.4 mW (``signoff-8``)
+========================== ======================== =============================== ===============================
 
 Clocks
 ------
@@ -186,11 +186,13 @@ Interface Corner Largest setup Largest hold Clock to output, early to late
 ``scan_`` fast   -0.263 ns     0.737 ns     1.187 to 1.660 ns
 ========= ====== ============= ============ ==============================
 
-The port budgets count from the register whose clock arrives nearest the mean, 2.832 ns for ``clk_core`` and
-2.742 ns for ``clk_ctrl`` at slow on the release 1.0 layout, and the port registers lie within 0.291 ns of it
-(``signoff-7``). On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
-read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release 1.0 layout sign-off
-reads +0.086 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``signoff-7``).
+The port budgets count from the register whose clock arrives nearest the mean, 2.234 ns for ``clk_core`` and
+2.327 ns for ``clk_ctrl`` at slow on the release 1.1 layout, and the port registers lie within 0.147 ns and
+0.098 ns of it (``signoff-8``; 2.832 and 2.742 ns, within 0.291 ns, on release 1.0 in ``signoff-7``). On the
+previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
+read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release 1.1 layout sign-off
+reads +0.078 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``signoff-8``; +0.086 ns on release
+1.0).
 
 Inside the models:
 
@@ -329,12 +331,6 @@ difference being 3.7 ps on a 3.286 ns clock to output (``vout_blank[2]``, late, 
 without the scaling of the clock to output and tree delays failed on 1,022 of 1,928 figures at the slow corner,
 every clock to output and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
 
-Open points
------------
-
-* The static drop, the power on the workload, the port budgets' reference arrival and the hold at fast are still
-  the figures of ``signoff-7`` on release 1.0, and will be replaced by those of the release 1.1 sign-off run.
-
 Runs
 ----
 
@@ -353,4 +349,6 @@ Run              What it was
                  it, with the clock tree of the Back end document (section Clock trees)
 ``handoff-3``    current views: ``make handoff`` and ``make check-model`` on ``ivtc-flow-25``, committed in
                  75ba20d: 5,784 figures, 0 faults, the largest difference 3.7 ps
+``signoff-8``    the release 1.1 run: ``make signoff`` in a clean clone of commit d46358e, which rebuilt
+                 ``ivtc-flow-25`` and its views, SIGNOFF OPEN (mutants)
 ================ ================================================================================================

@@ -197,3 +197,27 @@ one passes the last trunk stages, so the spread of the writers' registers decide
 0.05 ns asked for on a small netlist change is met at typ and fast and missed by 0.026 ns at slow.
 
 No other layout of this kind was built.
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+One track of overflow remains on ``ivtc-flow-18`` and on every layout since. It is not where the pins meet. The
+first global route of ``ivtc-flow-18`` overflows on Metal3 at x 2,578 to 2,585 um, y 2,311 to 2,318 um
+(``reports/route_congestion.rpt``, capacity 18, usage 18), the northwest corner of ``u_ch0.u_pair.u_sram_b`` at the
+foot of the port strip, and after the repair it moves to that macro's southwest corner (y 1,908 um). The edges
+there lose capacity at the macro's corner, where the column gap between the centre and east macros meets the strip,
+and they carry channel 0's landing and write data, the read data, and ``fs_wdata`` nets whose registers lie south of
+the strip. The ``fs_`` pins are spread evenly at 5.28 to 5.76 um, 140 um away on Metal2.
+
+=========================================================== ================= =============
+Global route of ``ivtc-flow-18``'s ``cts.odb`` at 4 threads Overflow          Wire length
+=========================================================== ================= =============
+release route log (8 threads)                               1 track, 1 edge   17,485,000 um
+again                                                       2 tracks, 2 edges 17,486,694 um
+pins written again by the pin script, same order            2 tracks, 2 edges 17,486,694 um
+``fs_`` pins moved 350 um east, 64 wrapped to the west end  0                 17,708,189 um
+=========================================================== ================= =============
+
+The one move that clears the track breaks the order of the bus along the edge and lengthens the wire by 1.3%, and
+a single track lies within what the runs above vary by between two global routes of the same placement, so the
+pins were left as they are. The detailed route closes the track with no violation on every layout.

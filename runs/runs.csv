@@ -63,3 +63,5 @@ ivtc-flow-24,348ebe4,gds,4,,,0.337,0.00,0.071,,0,"trial (not committed): gate dr
 ivtc-flow-25,6bcd6fe,gds,4,,,0.371,0.00,0.079,1,0,"macro buffer put in or taken out by the ECO; check-clocks passes: insertion 2.462/1.635/1.182 ns, skew 0.475/0.257/0.184 ns, macro leads 0.174 to 0.324 ns at slow; equiv-final EQUIVALENT in 27 s; 185,129 instances, none off the list"
 ivtc-flow-26,6bcd6fe,gds,4,,,0.399,0.00,0.098,,0,"the tree of ivtc-flow-25 on the frozen netlist of 2a55ef9 (169 cells more): insertion 2.386/1.605/1.176 ns, skew 0.528 ns at slow; 0.076/0.030/0.006 ns under ivtc-flow-25"
 handoff-3,75ba20d,handoff,4,,,,,,,,"views of ivtc-flow-25: check-model 5784 figures, 0 faults (largest 3.7 ps); check-abstract pass; both bad cases fail"
+signoff-8,d46358e,signoff,4,141272,,0.560,,0.078,,0,"release 1.1 run: make signoff SIGNOFF_FLAGS=--record in a clean clone with an empty build folder rebuilt ivtc-flow-25 (DEF identical) and its views; SIGNOFF OPEN, 29 passed, open mutants 25 of 30; IR 0.129%/0.099%, power 259.4 mW, port skew 0.147 ns, DRC 0, LVS clean, RTL check 7 of 7, rebuilt 4 of 4; make signoff 24 of 24 targets in 60 min, check-clocks and equiv-final pass"
+release-2,d46358e,signoff,4,141272,,0.560,,0.078,,0,"signoff run --release on the release 1.1 layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30; the main bench alone counts and no open row is allowed); record 21 of 21; 43 min"

@@ -321,3 +321,83 @@ clone, in 47 minutes, beside the release run's last project checks:
 
 The release bars admit no open row, so the mutant bar that the release run left open fails them. Every other check
 passed, and the figures in ``runs/signoff.csv`` matched the rebuilt block (``record``, 21 of 21).
+
+Release 1.1 run
+---------------
+
+The release 1.1 run is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit d46358e with
+an empty build folder and an empty ``HOME``. It rebuilt every stage from the RTL to the GDS and the hand-off views
+(layout ``ivtc-flow-25``, whose DEF is byte for byte the one built in the working tree) and ran the whole sign-off
+and the project's own checks. The sign-off run took about 50 minutes and wrote its figures to
+``runs/signoff.csv``; ``make signoff`` as a whole took 60 minutes and ended with 24 of its 24 targets passed. The
+machine ran nothing else but one single-threaded simulation of ``make seq-wrap`` (about 2 GB, at the lowest
+priority), which the session could not otherwise have finished.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 544 s
+    PASS  slack        42 of 42 items passed, 1035 s
+    PASS  gatesim      24 of 24 items passed, 1470 s
+    PASS  power        4 of 4 items passed, 1507 s
+    OPEN  mutants      1 of 2 items passed, 1696 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  clocks       16 of 16 items passed, 1791 s
+    PASS  ir           2 of 2 items passed, 1978 s
+    PASS  lvs          10 of 10 items passed, 2159 s
+    PASS  drc          3 of 3 items passed, 2264 s
+    PASS  rtl          7 of 7 items passed, 2991 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN ivtc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+==================================== ============================== ==============================
+Figure                               Release 1.0 (fc19b29)          Release 1.1 (d46358e)
+==================================== ============================== ==============================
+core clock insertion, slow / typ /   3.279 / 2.152 / 1.498 ns       2.462 / 1.635 / 1.182 ns
+fast (``make check-clocks``)
+core clock skew, slow                0.573 ns                       0.475 ns
+port skew, ``clk_core``, slow        0.291 ns                       0.147 ns
+clock-pin slew, typ                                                 59.7 ps
+setup slack, slow, func              +0.433 ns                      +0.560 ns
+hold slack, fast, func and shift     +0.086 ns                      +0.078 ns
+static drop, VDD and VSS             0.120%, 0.125%                 0.129%, 0.099%
+power on ``test=workload``, typ      254.6 mW                       259.4 mW
+line and branch coverage             98.6%, 97.2%                   98.6%, 97.2%
+mutants caught, all and control      25 of 30, 17 of 20             25 of 30, 17 of 20
+gate simulation                      12 of 12 runs, 4 starts each   12 of 12 runs on both netlists,
+                                                                    4 starts each
+RTL check                            7 of 7                         7 of 7 (41,334 of 42,486 regs)
+direct equivalence (``equiv-final``) no answer                      EQUIVALENT in 30 s
+DRC markers, LVS                     0 (590 rules), clean           0 (590 rules), clean, 446,818
+                                                                    instances
+final netlist, off-list cells        176,186 instances, 0           185,129 instances, 0
+routed utilization                   67.26%                         67.97%
+==================================== ============================== ==============================
+
+Every check passed but the mutants, which stay open at 25 of 30: the one survivor that a run could reach, bit 15
+of the slip sequence, is caught by ``make seq-wrap`` outside the checks, whose runs are limited to 60 minutes
+(``tb/README.rst``). The final netlist holds 8,943 more instances than release 1.0's. By ``flow/count_cells.py`` on the two DEFs,
+the clock tree has 9,050 cells against 7,596, the hold repair 10,672 buffers and 5,228 delay cells against 3,093
+and 2,523, and the clock gates 20 against 99. Why the hold repair grew threefold with the new tree was not
+analysed. The power on the workload rose by 4.8 mW. The project's own checks all passed:
+``check-clocks`` at every corner, ``equiv-final`` and ``equiv-final-gates``, ``check-util``, ``check-tm2``, the
+four-state run, the scan shift through all 16 chains, the cell check of the final netlist, the hand-off checks, and
+each bad case failing as it must.
+
+``signoff run signoff/ivtc.toml --release --out build/signoff/release`` then ran on the same layout in the same
+clone, beside the same simulation, in 43 minutes:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 354 s
+    FAIL  mutants      1 of 2 items passed, 436 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2088 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  rtl          7 of 7 items passed, 2574 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL ivtc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The release bars admit no open row and count the main bench alone, so the mutants fail them at 25 of 30, as they
+did on release 1.0. Every other check passed, and the figures in ``runs/signoff.csv`` matched the rebuilt block.
