@@ -65,3 +65,4 @@ ivtc-flow-26,6bcd6fe,gds,4,,,0.399,0.00,0.098,,0,"the tree of ivtc-flow-25 on th
 handoff-3,75ba20d,handoff,4,,,,,,,,"views of ivtc-flow-25: check-model 5784 figures, 0 faults (largest 3.7 ps); check-abstract pass; both bad cases fail"
 signoff-8,d46358e,signoff,4,141272,,0.560,,0.078,,0,"release 1.1 run: make signoff SIGNOFF_FLAGS=--record in a clean clone with an empty build folder rebuilt ivtc-flow-25 (DEF identical) and its views; SIGNOFF OPEN, 29 passed, open mutants 25 of 30; IR 0.129%/0.099%, power 259.4 mW, port skew 0.147 ns, DRC 0, LVS clean, RTL check 7 of 7, rebuilt 4 of 4; make signoff 24 of 24 targets in 60 min, check-clocks and equiv-final pass"
 release-2,d46358e,signoff,4,141272,,0.560,,0.078,,0,"signoff run --release on the release 1.1 layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30; the main bench alone counts and no open row is allowed); record 21 of 21; 43 min"
+seq-wrap-1,d46358e,bench,4,,,,,,,,"make seq-wrap: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks), BENCH PASS, 0 failures, across sequence 32,768 and the wrap at 65,536; 131 min wall at the lowest priority beside signoff-8 and release-2"
