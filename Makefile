@@ -45,9 +45,13 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-# the bench with coverage and mutants
+# The bench with coverage and mutants. CI's configuration leaves out the slip sequence run of ivtc_seq_tb, which
+# takes about half an hour in each build, so CI's mutant check gives 25 of 30; FUNCTION_CONFIG=signoff/ivtc.toml runs
+# the checks as make signoff does.
+FUNCTION_CONFIG ?= signoff/ivtc_ci.toml
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(SIGNOFF_DIR)/function
+	signoff run $(FUNCTION_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out $(SIGNOFF_DIR)/function
 
 # The slip sequence through bit 15 and the wrap at 65,536 takes about two hours of simulation, so CI leaves it out.
 SEQ_WRAP_DIR    := $(BUILD)/seq-wrap

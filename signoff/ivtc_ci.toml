@@ -1,0 +1,2 @@
+include = ["signoff/ivtc.limits.toml", "signoff/ivtc_common.toml"]
+patience = 3
