@@ -5,7 +5,9 @@ Integration
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
 its Liberty models. This page gives what that takes without the RTL. Its figures are those of release 1.1, the
-layout ``ivtc-flow-25`` and its views ``handoff-3``, unless a figure names another run (see Runs at the end). Some
+layout ``ivtc-flow-25`` and its views ``handoff-3``, unless a figure names another run (see Runs at the end).
+Release 1.2 changed only the testbench and the sign-off configuration, and its run ``signoff-9`` rebuilt the same
+layout byte for byte with the same figures. Some
 tables give the figures of release 1.0 (``ivtc-flow-18``) or of the previous outline (3,710.40 x 2,498.58 um)
 beside them for comparison.
 

@@ -66,3 +66,10 @@ handoff-3,75ba20d,handoff,4,,,,,,,,"views of ivtc-flow-25: check-model 5784 figu
 signoff-8,d46358e,signoff,4,141272,,0.560,,0.078,,0,"release 1.1 run: make signoff SIGNOFF_FLAGS=--record in a clean clone with an empty build folder rebuilt ivtc-flow-25 (DEF identical) and its views; SIGNOFF OPEN, 29 passed, open mutants 25 of 30; IR 0.129%/0.099%, power 259.4 mW, port skew 0.147 ns, DRC 0, LVS clean, RTL check 7 of 7, rebuilt 4 of 4; make signoff 24 of 24 targets in 60 min, check-clocks and equiv-final pass"
 release-2,d46358e,signoff,4,141272,,0.560,,0.078,,0,"signoff run --release on the release 1.1 layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30; the main bench alone counts and no open row is allowed); record 21 of 21; 43 min"
 seq-wrap-1,d46358e,bench,4,,,,,,,,"make seq-wrap: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks), BENCH PASS, 0 failures, across sequence 32,768 and the wrap at 65,536; 131 min wall at the lowest priority beside signoff-8 and release-2"
+seq-fast-1,ae8d06c,bench,4,,,,,,,,"ivtc_seq_tb +fields=32792 in the sign-off's plain build: BENCH PASS on all four channels, 159,705,626 clocks in 1,983 s wall (80,500 clocks/s) beside seq-fast-2, seq-fast-3 and a mutant check; channel 1 repeated an empty queue 13,112 times, 8 from bit 15"
+seq-fast-2,ae8d06c,bench,4,,,,,,,,"ivtc_seq_tb +fields=32792 in the sign-off's mutant build with no mutant on: BENCH PASS, 2,483 s wall (64,300 clocks/s) beside seq-fast-1 and seq-fast-3"
+seq-fast-3,ae8d06c,bench,4,,,,,,,,"ivtc_seq_tb +fields=32792 in the mutant build with mutant 2 on (slip last_bot_seq[15] stuck at 0): BENCH FAIL at field 32,771, line 1 of the repeated frame black with vout_film 0 (clock 159,608,187), 3,307 s wall beside a mutant check on four threads"
+function-ci-1,9ef9050,function,4,,,,,,,,"make function on signoff/ivtc_ci.toml (CI's function checks, without ivtc_seq_tb), -j 4 beside seq-fast-1 to seq-fast-3: bench 16 of 16, coverage 98.6% lines and 97.2% branches, mutants OPEN 25 of 30 and 17 of 20 (ivtc_ci:mutants:all), 30 min"
+signoff-9,9ef9050,signoff,4,141272,,0.560,,0.078,,0,"release 1.2 run: make signoff SIGNOFF_FLAGS=--record in a clean clone with an empty build folder rebuilt ivtc-flow-25 (DEF identical) and its views; SIGNOFF PASS, 30 passed; mutants 26 of 30 and 17 of 20 with ivtc_seq_tb catching mutant 2 at field 32,771; coverage 98.6%/97.2%; the 19 recorded figures unchanged; bench 584 s, coverage 2,767 s, mutants 7,841 s; make signoff 24 of 24 targets in 141 min"
+ci-12,9ef9050,ci,4,,,,,,,,"bash .ci/run in a fresh clone with an empty build folder, niced beside signoff-9: layout group 28 passed, function group 2 passed (signoff/ivtc_ci.toml, mutants open at 25 of 30 as listed); 1,621 s"
+release-3,9ef9050,signoff,4,141272,,0.560,,0.078,,0,"signoff run --release on the release 1.2 layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30: a release counts the main bench alone and runs no extra bench); record 21 of 21; 44 min"

@@ -401,3 +401,87 @@ clone, beside the same simulation, in 43 minutes:
 
 The release bars admit no open row and count the main bench alone, so the mutants fail them at 25 of 30, as they
 did on release 1.0. Every other check passed, and the figures in ``runs/signoff.csv`` matched the rebuilt block.
+
+Release 1.2 run
+---------------
+
+The release 1.2 run is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit 9ef9050 with
+an empty build folder and an empty ``HOME``. Its one change against release 1.1 is the second extra bench,
+``ivtc_seq_tb +fields=32792`` (``tb/README.rst``, "Slip sequence bench"), with ``patience`` 6 and CI's function
+checks moved to ``signoff/ivtc_ci.toml``. The RTL, the flow and the layout are those of release 1.1: the rebuilt DEF is
+byte for byte that of ``ivtc-flow-25``, and the 19 figures that ``--record`` wrote equal those in
+``runs/signoff.csv`` already. The sign-off command ended SIGNOFF PASS, and ``make signoff`` passed 24 of its 24
+targets in 141 minutes, with nothing else on the machine for its first 50 minutes and CI's rehearsal (below) beside it
+for the next 27.
+
+::
+
+    PASS  bench        16 of 16 items passed, 584 s
+    PASS  slack        42 of 42 items passed, 1204 s
+    PASS  gatesim      24 of 24 items passed, 1934 s
+    PASS  lvs          10 of 10 items passed, 2249 s
+    PASS  drc          3 of 3 items passed, 2414 s
+    PASS  coverage     3 of 3 items passed, 2767 s
+    PASS  rtl          7 of 7 items passed, 3356 s
+    PASS  mutants      2 of 2 items passed, 7841 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS ivtc: 30 passed; not applicable: frozen, levels, faults, record
+
+The mutants reached 26 of 30 (86.7%) and 17 of 20 in control logic. The new run caught mutant 2, bit 15 of the slip
+unit's ``last_bot_seq`` stuck at 0, which was the survivor of release 1.1. The other four survivors of the draw over all
+modules are those of ``tb/README.rst``. The luma store's entry slot bit is inverted in a lookup whose entries ``e``
+and ``e^1`` are always taken together with the same slot bits, so it finds the same data. The pairing unit's
+``settle`` holds 2 at most and counts down in every clock, its ``top_slot`` is read only while a selection is held and
+loads in the same clock as the flag that the reset clears, and the statistics' ``s1_end`` loads a reset register in
+the first clock in reset, so none of the three lost resets shows after the two clocks of reset that the synchronizer
+gives after any release. All four are called equivalent from that reasoning and from the runs that were tried on
+each, not from a proof: the command did not try them for equivalence, because its prover could not model the
+design. Coverage stayed at 98.6% of lines and 97.2% of branches.
+
+The times of the checks that run the benches, as the command prints them, before and after:
+
+============================== ========================= =========================
+Check                          release 1.1, ``signoff-8`` release 1.2, ``signoff-9``
+============================== ========================= =========================
+bench                          303 s                     584 s
+coverage                       544 s                     2,767 s
+mutants                        1,696 s                   7,841 s
+the sign-off command           about 50 min              131 min
+``make signoff`` as a whole    60 min                    141 min
+============================== ========================= =========================
+
+The mutant check ran on the command's default core count, with no ``-j``. It ran the baselines of ``ivtc_seq_tb``
+one after the other, 2,403 s from a plain start and 1,929 s from the all-ones start, then the 42 mutants that the
+other 22 runs catch, and last the eight survivors of those runs (five of the draw over all modules, three of the draw
+in control logic) through the new run side by side, 2,314 to 2,774 s each. The new run took 2,727 s in the coverage
+build. Every one of these times is under half of the 120 minutes that ``patience`` 6 gives a run, which the 60 minutes
+of ``patience`` 3 would not have been. The bench check took longer than in ``signoff-8`` because it shared the start
+of the run with the builds of the coverage and mutant checks.
+
+The project's own checks all passed with the figures of release 1.1: ``check-clocks`` (insertion 2.462 / 1.635 /
+1.182 ns, skew 0.475 / 0.257 / 0.184 ns), ``equiv-final`` and ``equiv-final-gates`` (EQUIVALENT), ``check-util``
+(61.99%), ``check-tm2``, the four-state run, the scan shift through all 16 chains, the cell check of the final
+netlist (185,129 instances of 39 cells, none off the list), the hand-off checks and every bad case failing as it must.
+
+CI was rehearsed on the same commit: ``bash .ci/run`` in a fresh clone with an empty build folder, at the lowest
+priority beside the sign-off run, passed in 27 minutes. The layout group passed 28 of 28 targets, and the function
+group's sign-off run of ``signoff/ivtc_ci.toml`` ended with the mutants open at 25 of 30 (``ivtc_ci:mutants:all``).
+The same function checks, run alone on the working tree as ``function-ci-1``, took 30 minutes on four threads.
+
+``signoff run signoff/ivtc.toml --release --out build/signoff/release`` then ran on the same layout in the same
+clone, with nothing else on the machine, in 44 minutes. A release counts the main bench alone (its coverage and
+mutant checks took 432 and 444 s, so the slip sequence run was not among their runs), and the mutants stood at 25 of
+30 and failed:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 432 s
+    FAIL  mutants      1 of 2 items passed, 444 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2140 s
+    PASS  rtl          7 of 7 items passed, 2612 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL ivtc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+Release 1.2 therefore passes ``make signoff`` and fails the release bars on the mutant bar alone.
