@@ -7,7 +7,8 @@ FUNCTION_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench function seq-wrap check-cells-final early layout-signoff signoff signoff-run clean
+.PHONY: all test model-check bench function seq-wrap check-cells-final power-table power-table-bad register-enables \
+        register-enables-bad early layout-signoff signoff signoff-run clean
 
 all: gds
 
@@ -71,6 +72,46 @@ seq-wrap:
 # approved cells in the routed netlist
 check-cells-final: netlist-final
 	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(BACKEND_DIR)/final.v
+
+# the sign-off run's power by group, kind of cell and unit
+POWER_DIR ?= $(SIGNOFF_DIR)/ivtc/power
+
+power-table:
+	@mkdir -p $(BUILD)/power
+	python3 flow/power_table.py $(POWER_DIR) > $(BUILD)/power/power_table.txt \
+	    || { rm -f $(BUILD)/power/power_table.txt; exit 1; }
+	@cat $(BUILD)/power/power_table.txt
+
+# The case holds one row of five fields.
+power-table-bad:
+	@mkdir -p $(BUILD)/power
+	@if python3 flow/power_table.py tests/cases/power_bad > $(BUILD)/power/power_table_bad.log 2>&1; then \
+	    cat $(BUILD)/power/power_table_bad.log; echo "power-table-bad: the table passed a malformed row"; exit 1; \
+	fi
+	@cat $(BUILD)/power/power_table_bad.log
+	@grep -q "instances.tsv line 4: 5 fields, 6 expected" $(BUILD)/power/power_table_bad.log
+	@echo "power-table-bad: failed as expected"
+
+# enable groups of the routed block, their load frequency and cost on the workload run
+ACTIVITY_FILE ?= $(SIGNOFF_DIR)/ivtc/activity/activity.tcl
+
+register-enables:
+	@mkdir -p $(BUILD)/power
+	python3 flow/register_enables.py $(BACKEND_DIR)/final.v $(ACTIVITY_FILE) $(POWER_DIR)/instances.tsv $(POWER_DIR)/clocks.log \
+	    > $(BUILD)/power/register_enables.txt || { rm -f $(BUILD)/power/register_enables.txt; exit 1; }
+	@cat $(BUILD)/power/register_enables.txt
+
+# The case holds two registers behind one mux select, and the last activity line has no duty.
+REGISTER_ENABLES_CASE := $(addprefix tests/cases/register_enables_bad/,netlist.v activity.tcl instances.tsv clocks.log)
+
+register-enables-bad:
+	@mkdir -p $(BUILD)/power
+	@if python3 flow/register_enables.py $(REGISTER_ENABLES_CASE) > $(BUILD)/power/register_enables_bad.log 2>&1; then \
+	    cat $(BUILD)/power/register_enables_bad.log; echo "register-enables-bad: the table passed an unparsed activity line"; exit 1; \
+	fi
+	@cat $(BUILD)/power/register_enables_bad.log
+	@grep -q "activity.tcl:19: unparsed activity line" $(BUILD)/power/register_enables_bad.log
+	@echo "register-enables-bad: failed as expected"
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early

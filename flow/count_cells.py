@@ -3,30 +3,7 @@ import collections
 import re
 import sys
 
-KINDS = (
-    ("macro", r"^RM_IHPSG13"),
-    ("filler", r"^sg13g2_(fill|decap)"),
-    ("tap", r"^sg13g2_tap|TAP"),
-    ("antenna diode", r"^sg13g2_antenna"),
-    ("tie", r"^sg13g2_tie"),
-    ("scan flop", r"^sg13g2_sdf"),
-    ("delay cell", r"^sg13g2_dlygate"),
-    ("other flop or latch", r"^sg13g2_(df|dlh|dll|sdl)"),
-    ("clock gate", r"^sg13g2_(s?lgcp)"),
-    ("buffer", r"^sg13g2_buf"),
-    ("inverter", r"^sg13g2_inv"),
-)
-
-# buffers and delay cells by the stage that names them
-ORIGINS = (
-    ("port buffer", r"^(input|output)\d+$"),
-    ("scan_en tree", r"^scan_en_"),
-    ("clock trunk, tap and trim", r"^clk_(core|ctrl)_(trunk|h)"),
-    ("clock tree", r"^clkbuf|^clkload|_split\d*$"),
-    ("hold repair", r"^hold\d+"),
-    ("setup repair", r"^rebuffer\d+|^split\d+|^gate_clone"),
-    ("design repair", r"^(wire|max_length|load_slew|fanout)\d+"),
-)
+from cell_kinds import kind as kind_of, origin as origin_of
 
 
 def instances(path):
@@ -58,10 +35,10 @@ def main():
         total = 0
         for name, master in instances(path):
             total += 1
-            kind = next((label for label, pattern in KINDS if re.search(pattern, master)), "logic")
+            kind = kind_of(master)
             kinds[kind] += 1
             if kind in ("buffer", "delay cell", "inverter"):
-                origin = next((label for label, pattern in ORIGINS if re.search(pattern, name)), "synthesis or unnamed")
+                origin = origin_of(name)
                 origins[origin] += 1
         if total == 0:
             sys.exit(f"{path}: no instance")
