@@ -371,9 +371,18 @@ module fs_manager (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hit)
-        bc_data[256*c +: 256] <= r_data;
+    // The region's data loads through a clock gate, with its test enable moved onto scan_en by scan stitching.
+    logic data_clock;
+
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (hit),
+      .test_en (1'b0),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      bc_data[256*c +: 256] <= r_data;
     end
   end
 

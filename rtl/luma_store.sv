@@ -472,11 +472,24 @@ module luma_store #(
     end
   end
 
+  // Each entry's data loads through a clock gate, with its test enable moved onto scan_en by scan stitching.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat & (land_pointer == 2'(e))),
+      .test_en (1'b0),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data[e] <= bc_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (beat & (land_pointer == 2'(e))) begin
-        entry_data[e] <= bc_data;
-      end
       if (issue & (alloc_pointer == 2'(e))) begin
         entry_slot[e] <= issue_slot;
       end

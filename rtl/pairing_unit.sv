@@ -413,12 +413,23 @@ module pairing_unit #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hit) begin
-        land_data[m][entry] <= bc_data;
-        land_tag[m][entry] <= request_tag[m];
-        land_ok[m][entry] <= bc_ok;
-        land_beat[m][entry] <= request_beat[m] + {7'b0, entry};
+    // Each landing entry loads through a clock gate. Its test enable is tied low here, and scan stitching moves
+    // it onto scan_en.
+    for (genvar e = 0; e < 2; e++) begin : g_land
+      logic land_clock;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (hit && entry == 1'(e)),
+        .test_en (1'b0),
+        .gclk    (land_clock)
+      );
+
+      always_ff @(posedge land_clock) begin
+        land_data[m][e] <= bc_data;
+        land_tag[m][e] <= request_tag[m];
+        land_ok[m][e] <= bc_ok;
+        land_beat[m][e] <= request_beat[m] + 8'(e);
       end
     end
 
