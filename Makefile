@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/ivtc.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 
 .PHONY: all test model-check bench function seq-wrap check-cells-final power-table power-table-bad register-enables \
-        register-enables-bad early layout-signoff signoff signoff-run clean
+        register-enables-bad hold-cells hold-cells-bad early layout-signoff signoff signoff-run clean
 
 all: gds
 
@@ -112,6 +112,30 @@ register-enables-bad:
 	@cat $(BUILD)/power/register_enables_bad.log
 	@grep -q "activity.tcl:19: unparsed activity line" $(BUILD)/power/register_enables_bad.log
 	@echo "register-enables-bad: failed as expected"
+
+# hold cells of the routed block by stage, kind, unit and clock branch, traced at the fast corner with scan_en free
+# as the layout stages time it
+HOLD_DIR ?= $(BUILD)/power/hold
+
+hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	HOLD_DIR=$(HOLD_DIR) HOLD_DEF=$(BACKEND_DIR)/final.def HOLD_SPEF=$(BACKEND_DIR)/final_fast.spef HOLD_CORNER=fast \
+	    HOLD_SDC=flow/ivtc_func.sdc HOLD_SCAN_FREE=1 THREADS=$(THREADS) \
+	    HOLD_STAGES="cts $(BACKEND_DIR)/cts.def route $(BACKEND_DIR)/route.def eco {}" \
+	    openroad -no_init -exit flow/hold_cells.tcl > $(HOLD_DIR)/hold_cells.log 2>&1 \
+	    || { tail -5 $(HOLD_DIR)/hold_cells.log; exit 1; }
+	@cat $(HOLD_DIR)/hold_summary.txt
+
+# The case's cell table has a row of four fields.
+hold-cells-bad:
+	@rm -rf $(BUILD)/power/hold_bad; mkdir -p $(BUILD)/power; cp -r tests/cases/hold_bad $(BUILD)/power/hold_bad
+	@if HOLD_DIR=$(BUILD)/power/hold_bad HOLD_TABLES_ONLY=1 THREADS=1 openroad -no_init -exit flow/hold_cells.tcl \
+	    > $(BUILD)/power/hold_cells_bad.log 2>&1; then \
+	    cat $(BUILD)/power/hold_cells_bad.log; echo "hold-cells-bad: the tables passed a short row"; exit 1; \
+	fi
+	@grep "^hold_cells:" $(BUILD)/power/hold_cells_bad.log
+	@grep -q "unparsed line" $(BUILD)/power/hold_cells_bad.log
+	@echo "hold-cells-bad: failed as expected"
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early

@@ -315,3 +315,211 @@ percent of clocks will save somewhat less than shown.
 Over all 274 groups of 9 or more registers (17,045 registers) the checked net saving is about
 77 mW, against 259 mW for the whole block at the typical corner, of which the registers draw
 142 mW. The five arrays at the head of the table make up about 43 mW of it.
+
+Hold cells
+----------
+
+The release 1.2 layout (commit 9ef9050, the layout of ``ivtc-flow-25``) holds 10,672 hold cells, named
+``hold*`` by the repair: 6,048 buffers and 4,624 delay cells. Release 1.0 (fc19b29) held 3,093. The 5,228 delay
+cells of the netlist count 604 more that the port buffers, the setup repair and the scan stage placed, and they
+are left out here. Together the hold cells draw 0.36 mW (the table by kind of cell above), so their cost is area, routing and
+ECO time rather than power.
+
+The figures below come from ``flow/hold_cells.tcl`` on ``final.def`` with ``final_fast.spef`` (and
+``final_slow.spef``), the func constraints with ``scan_en`` left free as the layout stages leave it, propagated
+clocks and the 5% derates. Its worst hold at fast is +0.078 ns, as at sign-off. The script traces the worst hold
+path into every load behind a chain of hold cells and writes ``hold_cells.tsv`` (cell, master, stage, endpoint,
+startpoint, delay), ``hold_endpoints.tsv`` (slack, clock arrivals and sub-tap at launch and capture) and
+``hold_summary.txt``. ``make hold-cells`` runs it on the build's layout, with the three stage DEFs, and
+``make hold-cells-bad`` shows that a short row in its tables stops it.
+
+A cell belongs to the first stage whose DEF holds it. Set ``HOLD_TABLES_ONLY=1`` to redo the summary from the
+tables. A corner takes 5 to 8 minutes at 185,129 instances.
+
+Cells by stage and kind
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ========== ================================ ======= ===== ====== ===========================
+Stage            Margin     View of the repair               Buffers Delay All    Log
+================ ========== ================================ ======= ===== ====== ===========================
+tree (cts)       0.1 ns     placement estimate, slow, fast   1,702   4,299 6,001  54 + 5,947
+route            0.1 ns     global routes, slow, fast        798     266   1,064  30 + 9 + 40 + 985
+ECO              0.05 ns    route extraction, slow, fast     3,548   59    3,607  3,607 (RSZ-9495)
+all                                                          6,048   4,624 10,672
+================ ========== ================================ ======= ===== ====== ===========================
+
+Every cell named in a stage's DEF is still in the final netlist, and the counts equal the logs' own. The route and
+ECO stages resized 2,182 of the tree stage's cells, so kinds are given as they stand in the final netlist.
+
+By the pin they sit in front of, 8,497 cells (80%) feed scan inputs (``SCD``), 1,160 feed the SRAMs' inputs
+(``A_DIN`` 1,020, ``A_ADDR`` 106, enables 34), 989 feed functional ``D`` pins and 26 feed output ports. By unit of
+the endpoint:
+
+============== ======
+Unit           Cells
+============== ======
+``u_writer``   8,337
+``u_pair``     1,048
+``u_csr``      534
+``u_luma``     450
+``u_fs``       190
+other          113
+============== ======
+
+Path groups
+~~~~~~~~~~~
+
+Most cells serve scan hops, a flop's ``Q`` wired straight to the next flop's ``SCD``, between the registers of
+different clock gates of one writer (``g_slot[0..2]``, ``u_out_gate`` and ``u_luma_gate``). Times are means per
+endpoint at fast, in ns. Skew is the capture clock's arrival less the launch clock's, both at the early derate,
+and the slack without is the final slack less the hold cells' delay.
+
+========================================== ====== ========= ====== ======== ====== ==================
+Launch and capture                         Cells  Endpoints Hold   Slack    Skew   Endpoints that
+                                                            delay  without                sign-off needs
+========================================== ====== ========= ====== ======== ====== ==================
+scan hop, one clock gate to another        6,701  6,298     0.072  +0.091   +0.007 0
+scan hop, gate to tap or tap to gate       1,360  1,201     0.096  +0.084   +0.001 4
+SRAM inputs, flops of another sub-tap      1,007  559       0.373  -0.046   -0.081 317
+scan hop, tap to tap                       436    416       0.089  +0.101   +0.011 0
+``clk_ctrl`` tap to ``clk_core`` tap       428    347       0.096  +0.091   -0.016 0
+SRAM inputs, flops of the same sub-tap     153    100       0.284  -0.145   -0.096 95
+other                                      587    573       0.080  +0.114   +0.021 68
+========================================== ====== ========= ====== ======== ====== ==================
+
+The largest pairs of branches are those of ``u_ch2.u_writer``: ``g_slot[1]`` (``clk_core_gate2_0``) to and from
+``g_slot[2]`` (``clk_core_gate1_5``, 810 cells) and ``g_slot[0]`` (``clk_core_gate1_6``, 625 cells).
+
+Skew plays almost no part. Over all 9,459 endpoints the cells add 922.8 ns of delay at fast, sign-off needs 71.7
+ns of it (the delay that takes each endpoint from its slack without the cells to zero), and capture later than
+launch accounts for 1.2 ns (2%) of that. At slow the cells add 2,284 ns, sign-off needs 118 ns, and skew none.
+Sign-off needs cells at 484 endpoints, 412 of them SRAM inputs, whose library hold time the flops' own
+clock-to-output does not cover. Elsewhere the need is a short data path against the hold check's pessimism. On a scan hop between two gates the timer sees
+no common clock cell, because every gate has a feed trunk of its own from the pin, so the 5% derates act on the
+whole insertion and give about 0.10 ns at fast (0.23 ns at slow) with no reconvergence credit. For example, at
+fast::
+
+    u_ch2.u_writer.slot_beat[0][1][62]$_DFF_P_/CLK    0.988  (feed 1, g_slot[0] gate, early)
+    u_ch2.u_writer.wd_data[62]$_DFF_P_/CLK            1.136  (feed 2, u_out_gate, late)
+    clock reconvergence pessimism                     0.000
+    clock-to-Q 0.134, hold cell 0.245, library hold -0.094, uncertainty 0.050, slack 0.275
+
+Without the delay cell this hop keeps +0.03 ns, which is enough for sign-off but not for a margin of 0.1 ns. On the
+same tap the common trunk gives back about 0.03 ns (``u_csr`` scan hop on ``clk_ctrl_hwswn``).
+
+Margins of the stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stage's view was timed again on its own database by openroad: the tree stage's ``cts.def`` on the placement
+estimate, the route stage's view as ``cts.def`` after ``global_route`` with the stage's layer settings, and the
+ECO's view as ``route.def`` with ``route_{slow,fast}.spef``. Every view was compared with the final extraction
+on the endpoints that no later stage gave a hold cell and whose final slack is under 0.25 ns. A positive
+difference means the stage read the endpoint better than sign-off does.
+
+======== ======== ======== ======== ======== ======== ========= =====================================
+Stage    Margin   Median   99%      99.9%    Largest  Endpoints Margin the difference supports
+======== ======== ======== ======== ======== ======== ========= =====================================
+tree     0.1 ns   +0.003   +0.087   +0.189   +0.320   53,794    none needed: route and ECO repair after
+route    0.1 ns   +0.009   +0.050   +0.102   +0.243   54,637    0.05 ns, the ECO takes the tail
+ECO      0.05 ns  0.000    +0.006   +0.023   +0.056   58,202    0.03 ns (the largest is 0.056 ns)
+======== ======== ======== ======== ======== ======== ========= =====================================
+
+The ECO's view agrees with the stage's log (worst +0.028 ns before the ECO in both). The route view agrees in
+count (372 endpoints under 0.1 ns at fast, against the log's 295 after 79 cells of the setup pass), but not
+endpoint by endpoint. The tree view does not agree with the stage's own estimate, which prices clock trunks by
+their routing layers: openroad reads 9,367 endpoints under 0.1 ns at fast on ``cts.def`` where the stage had left
+none. The tree row is therefore openroad's placement estimate, not the stage's. The endpoints that it padded and no
+later stage touched read +0.103 ns or more on the final extraction (median +0.171 ns), so its own view
+was not optimistic where it padded.
+
+How many cells sign-off needs was estimated by taking each endpoint's hold-cell delay off its final slack at fast
+and at slow, which ignores the small change of load that removing a cell brings:
+
+======================================================== ===========================================
+Cells removed                                            Cells whose endpoints still meet sign-off
+======================================================== ===========================================
+the ECO's 3,607                                          3,607 (worst hold left +0.028 ns at fast)
+the tree stage's 6,001, the others kept                  4,758
+every hold cell                                          9,304 (8,738 with 0.05 ns to spare)
+======================================================== ===========================================
+
+By openroad's route view, 978 of the tree stage's cells lie at endpoints that would read 0.1 ns or more at the route
+stage without them, at both corners. The tree stage rebuilt with a margin of 0 (on a copy, same netlist and
+scan database) inserted 2,313 hold buffers in place of 6,001.
+
+The ECO's padding
+^^^^^^^^^^^^^^^^^
+
+The ECO found no endpoint under its margin of 0.05 ns (worst +0.053 ns after the macro clock moves). The router's
+repair then padded 4,903 endpoints that it judges to meet hold too narrowly for coupling and variation
+(RSZ-9495), with 3,607 cells, 3,548 of them ``sg13g2_buf_2``, and took the worst endpoint to +0.079 ns. On the
+3,578 endpoints whose worst path passes them, they read +0.028 to +0.25 ns before the ECO (median +0.114 ns) and
++0.078 to +0.44 ns after (99% above +0.135 ns). The padding is
+applied whenever the hold margin is 0 or more. Sign-off asks for 0 and gets +0.078 ns at fast with it and about
++0.028 ns without it, at ``u_ch2.u_pair.u_sram_a.u_macro/A_DIN[47]``, so sign-off does not need it.
+
+Growth since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margins and corners of the three repairs have not changed since release 1.0: 0.1, 0.1 and 0.05 ns, each at
+slow and fast (``git diff fc19b29 9ef9050 -- flow``, where ``route.tcl`` changed only its clock layers). The
+growth comes from the tree, which was rebuilt in 348ebe4 and 6bcd6fe. The tree stage of release 1.0 was rebuilt
+on a copy from the release 1.2 scan database, with fc19b29's ``cts.tcl`` and the other flow files of 9ef9050,
+so that only the tree differs. The release 1.2 tree stage rebuilt the same way gave its log's figures again.
+
+===================================== ============== ==============
+Tree stage, same netlist              Release 1.0    Release 1.2
+===================================== ============== ==============
+endpoints under 0.1 ns before repair  1,413          5,866
+hold cells inserted                   50 + 1,395     54 + 5,947
+trim buffers                          141            1,486
+latest register, slow estimate        3.135 ns       2.669 ns
+skew below a tap (builder's report)   5 to 20 ps     no builder
+===================================== ============== ==============
+
+The causes, by size:
+
+* The tree stage: 4,556 more cells on the same netlist. Clock gates are no longer copied into each tap square
+  but fed by trunks of their own from the pin, and each quadrant has its own trunk, so a scan hop between two
+  gates or two quadrants shares no clock cell and carries the full 0.10 ns of derate at fast. Location-stitched
+  chains cross gated branches often in the writers, whose registers the placer spreads over 1.6 mm. Such a hop
+  keeps +0.05 to +0.11 ns without a cell (10th to 90th percentile), under the margin of 0.1 ns, so nearly every one gets a cell. Of
+  the 8,061 cells on scan hops that leave their branch, 6,701 join two gates.
+* The ECO's padding: 3,607 cells. It pads the endpoints left just above the margin, whose number follows the
+  repaired endpoints of the earlier stages, so it grew with the tree stage's count.
+* The margins themselves (not a change, but most of the count): 87% of the cells stand where sign-off would pass
+  without any hold cell.
+
+The trims are not a cause. The skew between the registers of a padded pair is within 0.02 ns at fast on the
+extraction, and the sub-tap means spread by 0.097 ns at fast against 0.251 ns at slow. The inverter trunks shortened
+the insertion from 3.279 to 2.462 ns at slow, which lowers the derate on every path and works against hold cells.
+
+Recommended changes
+~~~~~~~~~~~~~~~~~~~
+
+======================================================================== ================================
+Change                                                                   Expected saving
+======================================================================== ================================
+ECO: repair with ``-hold_margin -0.001``, with the measured 0.03 ns      3,607 cells (estimated worst
+added to the hold uncertainty in the ECO session only, so that the       hold +0.028 ns at fast)
+padding stays off and the repair still keeps 0.03 ns
+Tree stage: hold margin 0, since route and ECO repair again on better    3,688 at the tree stage
+views                                                                    (rebuilt), of which 978 the
+                                                                         route would not replace
+Route stage: hold margin 0.05 ns, its 99th percentile                    not measured
+Scan chains stitched again after the tree, so that a hop stays within    up to 8,061 cells on hops that
+one gate's branch, or gate feeds that share a trunk down to the tap      leave their branch; the 1.0 tree
+square                                                                   needed 4,556 fewer at the tree
+======================================================================== ================================
+
+The first two change only margins and need no new tree. They should be judged by a full layout and sign-off's
+slack run, because the savings above are estimates on one layout.
+
+Open points
+~~~~~~~~~~~
+
+* No release 1.0 layout is kept, so its 3,093 cells could not be split by stage or pin.
+* The tree stage's own placement estimate could not be reproduced with the open tools. Its row in the margin
+  table is openroad's estimate.
+* The savings of a lower route margin and of restitched chains were not measured by a layout.
+* Removing a cell was modelled by its delay alone, without the change of load.
