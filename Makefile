@@ -5,6 +5,11 @@ ZONES   ?= 4
 FUNCTION_THREADS ?= 4
 
 SIGNOFF_CONFIG := signoff/ivtc.toml
+
+# The outline was fixed from the cell area of the frozen RTL's synthesized netlist (commit 2a55ef9, ZONES 4, in
+# doc/plan_floorplan.rst). The floorplan and utilization checks judge the outline on that area and report the
+# current netlist's share beside it, since clock gating has since taken cells out.
+CELL_AREA_UM2 ?= 3715354
 SIGNOFF_DIR    := $(BUILD)/signoff
 
 .PHONY: all test model-check bench function seq-wrap check-cells-final power-table power-table-bad register-enables \

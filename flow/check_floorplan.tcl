@@ -74,9 +74,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set netlist_utilization [expr {($netlist_area + $macro_area) / ($core_width * $core_height)}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "(%.0f + %.0f) / %.0f um2 = %.2f %% (netlist cells %.0f um2)" $cell_area $macro_area \
-     [expr {$core_width * $core_height}] [expr {100 * $utilization}] $netlist_area]
+  [format "(%.0f + %.0f) / %.0f um2 = %.2f %% (this netlist's cells %.0f um2, %.2f %%)" $cell_area $macro_area \
+     [expr {$core_width * $core_height}] [expr {100 * $utilization}] $netlist_area [expr {100 * $netlist_utilization}]]
 
 # macro band
 verdict [expr {[llength $macros] == 12}] macro_count "[llength $macros] macros"

@@ -24,6 +24,7 @@ proc master_area {master} {
 
 # synthesized: every instance of the netlist
 set synthesized 0.0
+set macro_area 0.0
 set instances 0
 set netlist [open $::env(CHECK_NETLIST) r]
 while {[gets $netlist line] >= 0} {
@@ -31,6 +32,7 @@ while {[gets $netlist line] >= 0} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { continue }
   set synthesized [expr {$synthesized + [master_area $master]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + [master_area $master]}] }
   incr instances
 }
 close $netlist
@@ -60,6 +62,14 @@ puts [format "check_utilization: synthesized %.0f um2 in %d instances, %.2f %% (
 puts [format "check_utilization: routed %.0f um2 without %d fillers, %.2f %% (at most %.1f %%)" \
   $routed $fillers [expr {100 * $routed_share}] [expr {100 * $most_routed}]]
 if {$synthesized_share > $target + $synthesized_tolerance} { incr failures }
+
+# the outline's basis, the frozen netlist's cell area
+if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
+  set frozen_share [expr {($::env(CELL_AREA_UM2) + $macro_area) / $core_area}]
+  puts [format "check_utilization: frozen netlist %.0f um2 of cells, %.2f %% (target %.1f %%, tolerance %.1f)" \
+    $::env(CELL_AREA_UM2) [expr {100 * $frozen_share}] [expr {100 * $target}] [expr {100 * $synthesized_tolerance}]]
+  if {abs($frozen_share - $target) > $synthesized_tolerance} { incr failures }
+}
 if {$routed_share > $most_routed} { incr failures }
 if {$failures} {
   puts "check_utilization: FAIL"
