@@ -32,8 +32,13 @@ gates.
 The 16 chains are shared between the domains in proportion to their registers, with at least one chain for
 ``clk_ctrl``, so that no chain mixes the clocks and no lockup latch is needed. Each domain is cut into vertical
 stripes of equal register count, and each stripe is walked as a snake over an even number of columns, so that a
-chain starts and ends near the south edge where the scan pins are. Chains are assigned to the ``scan_in`` and
-``scan_out`` pins from west to east.
+chain starts and ends near the south edge where the scan pins are. Within a stripe the registers of one clock
+branch follow each other in that order, a branch being the clock gate in front of a register or, for an ungated
+register, the quadrant of the tree that it lies in. The gates and the quadrants reach back to the pin on buffers of
+their own, so a scan link between two branches shares no clock cell, gets no credit for clock reconvergence and
+needed a hold cell nearly every time: such links took 8,061 of the 10,672 hold cells of release 1.2. With the
+branches kept together, a stripe crosses from one branch to the next only a few times, 483 links over the 16
+chains. Chains are assigned to the ``scan_in`` and ``scan_out`` pins from west to east.
 
 The four flops of ``u_rst_core`` and ``u_rst_ctrl`` are left off the chains with their scan pins tied low, so
 no chain starts or ends on a synchronizer. Every ``scan_in`` port gets a buffer, and every ``scan_out`` port keeps
@@ -90,30 +95,57 @@ is therefore the same everywhere and does not depend on how many registers or cl
 script builds these levels itself. The tree builder, run on the sub-tap nets, put a root buffer of its own behind
 each sub-tap and left up to 52 loads on a net, so that every sub-tap needed a split stage.
 
-The 20 clock gates of ``clk_core`` (the writer gates ``u_ch*.u_writer``) are not copied, so the routed netlist
-keeps the synthesized gates and the direct equivalence check pairs them. Each gate sits at the centre of its
-registers, which spread over up to 1,600 by 1,900 um, and drives one ``sg13g2_buf_16`` and eight gated sub-taps
-with the same two levels below. A gated sub-tap more than 550 um from its gate is reached through a pair of trunk
-inverters. The gates are fed by three trunks of their own from the pin, each ending among up to eight gates.
+The 56 clock gates of ``clk_core`` are not copied, so the routed netlist keeps the synthesized gates and the
+direct equivalence check pairs them. Twenty are the writers' (``u_ch*.u_writer``), and 36 load the landing
+entries of the pairing units (16), the entry data of the luma stores (16) and the broadcast regions' data (4).
+Each gate sits at the centre of its registers, which spread over up to 1,600 by 1,900 um, and drives one
+``sg13g2_buf_16`` and eight gated sub-taps with the same two levels below. A gated sub-tap more than 550 um from
+its gate is reached through a pair of trunk inverters. A gated branch often lies on both sides of a row of
+macros, so its registers are first parted by the macro rows and each part gets its share of the eight sub-taps;
+a sub-tap whose wires ran round a macro came out 0.3 ns late. The legalizer can put a gate or its drive buffer
+hundreds of microns from the point that they share when that point lies in a full row beside a macro, so after
+placement the one of the pair farther from its feed is put back beside the other.
+
+The gates are fed by trunks of their own from the pin. A feed ends at the centre of its gates and reaches each
+over a bare wire, so the gates are cut into as many groups as keep every gate within 150 um of its feed's end:
+eleven groups of up to eight. The pin then drives the four quadrant trunks and eleven feeds, more than the
+Liberty's fanout limit of 8, so the tree stage parts these fifteen loads behind two ``sg13g2_buf_8`` at the pin.
+That stage adds about 0.18 ns to every path at the slow corner. With the gated sub-taps setting the trim target
+(2.70 ns on the stage's estimate, against 2.52 ns with 20 gates), the budget is as follows.
+
+=================================================== ========================== ==========================
+Clock gates and their cost, slow corner              release 1.2 (20 gates)     release 1.3 (56 gates)
+=================================================== ========================== ==========================
+feeds and loads at the pin                           3 feeds, 7 loads           11 feeds, 15 loads behind
+                                                                                two split buffers
+split stage                                          none                       about 0.18 ns on every path
+trim target on the tree stage's estimate             2.524 ns                   2.703 ns
+insertion at the latest sink (``check-clocks``)      2.462 ns                   2.826 ns
+skew over every sink, macros included                0.475 ns                   0.597 ns
+=================================================== ========================== ==========================
 
 Every sub-tap is then trimmed. Each sub-tap whose mean register arrival lies more than 0.08 ns before the latest
 sub-tap of ``clk_core`` gets ``sg13g2_buf_2`` stages (about 0.11 ns each at the slow corner) ahead of it. The
 ``clk_ctrl`` sub-taps are brought to the same target, so that the two trees meet at their registers and the paths
-between the two clocks keep their hold margin. No split stage is needed, and the stage stops with an error if any
-clock net drives more than eight loads.
+between the two clocks keep their hold margin. Any clock net left with more than eight loads, the pin's among
+them, is parted behind split buffers before the trim, and the stage stops with an error where one split level
+would not do.
 
 The macro clock pins are taken off the tree before it is built. Each then joins the sub-tap above most of its
 capture flops, which lie two levels below, and every sub-tap keeps a free load for it. Routed, such a lead came out
 at 0.30 to 0.36 ns at slow, so a macro whose lead exceeds 0.28 ns on the tree stage's estimate gets an
 ``sg13g2_buf_8`` of its own at its clock pin, which takes about 0.13 ns off the lead. The ECO reads every lead on
-the extraction and puts that buffer in where the lead exceeds 0.33 ns and takes it out where the lead is under
-0.17 ns. Because the buffer is shorter than that band is wide, one of the two lies within it. Where neither
-applies, the macro moves to the net above its capture flops whose lead comes nearest 0.25 ns, never to a net behind
-an inverter or a trim buffer. The capture flops are found through any buffers that placement put on the read data.
+the extraction and puts that buffer in where the lead exceeds 0.28 ns and takes it out where the lead is under
+0.15 ns. The buffer is about as long as that band is wide, so one of the two lies within it. Where neither
+applies, the macro moves to the net above its capture flops whose lead comes nearest 0.215 ns, never to a net
+behind an inverter or a trim buffer. The skew counts the macro clock pins, so with the registers spread over 0.45 ns
+at slow in release 1.3 the band stops at 0.28 ns rather than the 0.33 ns of release 1.2. The capture flops are found through any buffers that placement put on the read data.
 
-The insertion follows from the way to the farthest sub-taps and the three levels below them. On the release
-netlist the latest are gated sub-taps at the east end of the writers' registers, which lie about 0.15 ns behind the
-northeast taps on the tree stage's estimate, so the trim pads every other sub-tap to them. The trunk reaches the
+The insertion follows from the way to the farthest sub-taps and the three levels below them. On the release 1.2
+netlist the latest were gated sub-taps at the east end of the writers' registers, which lay about 0.15 ns behind the
+northeast taps on the tree stage's estimate, so the trim padded every other sub-tap to them. In release 1.3 the
+latest are the entry gates of the channel 3 luma store, whose registers lie on both sides of that channel's
+prefetch macros. The trunk reaches the
 northeast taps at about 1.25 ns at the slow corner, and a sub-tap with its two levels adds about 0.36 ns. Taps in
 different quadrants share no clock path but the port, so a path between quadrants gets no credit for clock
 reconvergence.
@@ -127,9 +159,14 @@ lead of the macros over their capture flops         0.174 to   within     within
                                                     0.324 ns   0 to 0.35  0 to 0.35
 =================================================== ========== ========== ==========
 
-After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. The hold
-margin is 0.1 ns at the tree and after the global route, as paths into the SRAMs need at this kit, and 0.05 ns
-in the ECO on extracted wires.
+After the tree, the SDC is read again, the clocks are propagated and setup and hold are repaired. Each stage's
+hold margin follows from the difference between its own view and the final extraction on the release 1.2 layout
+(``runs/power.rst``, Hold cells). The tree stage repairs only endpoints that miss hold (margin 0), because its
+placement estimate is off by up to 0.32 ns and the later stages repair again. The route stage keeps 0.05 ns, the
+99th percentile of its difference, and the ECO 0.05 ns on the extraction, three times the 0.017 ns that it read
+too well on the first extracted layout. Every repair runs with ``-hold_missed_only``, since the router's repair
+otherwise pads endpoints that already meet the margin (3,607 cells at the ECO of release 1.2, which sign-off did
+not need).
 
 Routing
 -------

@@ -48,6 +48,13 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macros] macro clock pins disconnected"
 
+# the middle of each row of macros, for the gated branches
+set macro_rows {}
+foreach macro $macros {
+  lappend macro_rows [lindex [centre_of $macro] 1]
+}
+set macro_rows [lsort -real -unique $macro_rows]
+
 # trunks, taps and sub-taps
 # The trunks are chains of the strongest inverter. On the extracted wire (0.44 ohm and 0.11 fF a micron at slow)
 # its best spacing is 1.0 to 1.1 mm at 0.14 ns a millimetre, against 0.23 for buffers 700 um apart and 0.17 for
@@ -185,12 +192,47 @@ proc sink_points {iterms} {
 # the depth below a tap never depends on how many sinks or clock gates happen to fall into its square. A gated
 # branch spreads over several squares: its sub-taps further than half a trunk step from the gate are reached
 # through a pair of trunk inverters, which took the latest of them from 0.47 to about 0.2 ns on the estimate.
+# A gated branch often lies on both sides of a row of macros. Its sinks are first parted by the macro rows, and
+# each part gets its share of the sub-taps, so that no sub-tap's wires run round a macro (such sub-taps came out
+# up to 0.3 ns late on the first layout with the landing and entry gates).
+proc macro_band {y} {
+  global macro_rows
+  set band 0
+  foreach middle $macro_rows { if {$y > $middle} { incr band } }
+  return $band
+}
+
+proc band_groups {points groups share} {
+  global fanout_limit
+  set parts [dict create]
+  foreach point $points { dict lappend parts [macro_band [lindex $point 2]] $point }
+  if {[dict size $parts] > $groups} { return "" }
+  set left $groups
+  set remaining [llength $points]
+  set bands_after [dict size $parts]
+  set cut {}
+  foreach band [lsort -integer [dict keys $parts]] {
+    set part [dict get $parts $band]
+    incr bands_after -1
+    set count [expr {max(1, min($left - $bands_after, int(round(double($left) * [llength $part] / $remaining))))}]
+    set count [expr {min($count, [llength $part])}]
+    set size [expr {min(($fanout_limit - 1) * $fanout_limit ** 2, int(ceil($share * [llength $part] / $count)))}]
+    lappend cut {*}[bisect $part $count $size 1]
+    incr left -$count
+    incr remaining -[llength $part]
+  }
+  return $cut
+}
+
 proc hang_sub_taps {name net iterms kind {from ""}} {
   global fanout_limit sub_tap_nets sub_tap_kind trunk_step
   set groups [expr {min($fanout_limit, [llength $iterms])}]
   set size [expr {min(($fanout_limit - 1) * $fanout_limit ** 2, int(ceil(1.25 * [llength $iterms] / $groups)))}]
+  set cut ""
+  if {$kind eq "gated"} { set cut [band_groups [sink_points $iterms] $groups 1.25] }
+  if {$cut eq ""} { set cut [bisect [sink_points $iterms] $groups $size 1] }
   set index 0
-  foreach group [bisect [sink_points $iterms] $groups $size 1] {
+  foreach group $cut {
     set centre [centroid $group]
     set input $net
     if {$from ne "" && abs([lindex $centre 0] - [lindex $from 0]) + abs([lindex $centre 1] - [lindex $from 1]) > $trunk_step / 2} {
@@ -271,6 +313,10 @@ proc gated_loads {gate} {
   return $loads
 }
 
+# The pin drives the four quadrant trunks and the feeds through one split stage, which takes up to twelve feeds.
+set feed_reach 150.0
+set feeds_most 12
+
 proc feed_gates {clock root pin} {
   set block [ord::get_db_block]
   set gates {}
@@ -285,8 +331,27 @@ proc feed_gates {clock root pin} {
     lappend gates [list $gate {*}$centre]
   }
   if {![llength $gates]} { return 0 }
+
+  # A feed ends at the centre of its gates and reaches each over a bare wire, so the gates are cut into more
+  # groups until every gate lies within feed_reach of its group's centre. With 56 gates, seven groups left one
+  # gate 465 um from its feed's end, and that gate's branch set the trim target.
+  set groups [expr {([llength $gates] + $::fanout_limit - 1) / $::fanout_limit}]
+  while 1 {
+    set cut [bisect $gates $groups $::fanout_limit 1]
+    set farthest 0.0
+    foreach group $cut {
+      lassign [centroid $group] centre_x centre_y
+      foreach point $group {
+        set farthest [expr {max($farthest, abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y))}]
+      }
+    }
+    if {$farthest <= $::feed_reach || $groups >= $::feeds_most} { break }
+    incr groups
+  }
+  puts [format "%s: %d gates in %d feed groups, farthest %.0f um from its feed's end" $clock [llength $gates] \
+    $groups $farthest]
   set index 0
-  foreach group [bisect $gates [expr {([llength $gates] + $::fanout_limit - 1) / $::fanout_limit}] $::fanout_limit 1] {
+  foreach group $cut {
     set feed [add_buffer ${clock}_feed${index}_0 $root {*}$pin]
     set feed [wire_to ${clock}_feed$index $feed $pin [centroid $group]]
     foreach point $group {
@@ -339,6 +404,48 @@ foreach clock {clk_core clk_ctrl} {
 }
 
 detailed_placement
+
+# A gate and its drive buffer share one point, and where that point lies in a full row beside a macro the
+# legalizer can put one of them hundreds of microns away (450 um on the first layout with 56 gates, whose branch
+# then set the trim target 1.3 ns late). Of such a pair, the cell farther from the end of the gate's feed is put
+# back beside the other, and both are placed again.
+set gate_gap_most 40.0
+proc gap {a b} {
+  lassign [centre_of $a] ax ay
+  lassign [centre_of $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+    set loads [gated_loads $inst]
+    if {[llength $loads] != 1} { continue }
+    set drive [[lindex $loads 0] getInst]
+    set pair_gap [gap $inst $drive]
+    if {$pair_gap <= $gate_gap_most} { continue }
+    set feed_end NULL
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set feed_end [$iterm getInst] }
+    }
+    if {$feed_end ne "NULL" && [gap $drive $feed_end] > [gap $inst $feed_end]} {
+      set keep $inst
+      set move $drive
+    } else {
+      set keep $drive
+      set move $inst
+    }
+    puts [format "  %s %.0f um from %s, %s moved" [$inst getName] $pair_gap [$drive getName] [$move getName]]
+    set box [$keep getBBox]
+    $move setLocation [$box xMax] [$box yMin]
+    $move setPlacementStatus PLACED
+    incr moved
+  }
+  puts "gates put back beside their drive buffers, round $round: $moved"
+  if {!$moved} { break }
+  detailed_placement
+}
+if {$moved} { error "$moved clock gates stay over $gate_gap_most um from their drive buffers" }
 
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -631,11 +738,15 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # repair
-set hold_margin 0.1
+# The placement estimate reads hold within 0.09 ns of the final extraction at 99% of the endpoints but is off by
+# up to 0.32 ns at the rest, and the route and ECO stages repair hold again on better views. Of the cells that a
+# margin of 0.1 ns inserted here, sign-off needed only 1,243 of 6,001 (runs/power.rst, Hold cells), so
+# this stage repairs only the endpoints that miss, and pads none that meet hold.
+set hold_margin 0.0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -78,9 +78,10 @@ puts "$port_buffers port buffers added"
 # The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
 # off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its
 # capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now. Where the
-# macro has a clock buffer of its own, the buffer moves with it.
-set macro_lead 0.25
-set macro_lead_band {0.17 0.33}
+# macro has a clock buffer of its own, the buffer moves with it. The skew counts the macro clock pins, and with the
+# gated branches of release 1.3 the registers spread over 0.45 ns at slow, so the band stops at 0.28 ns.
+set macro_lead 0.215
+set macro_lead_band {0.15 0.28}
 set macro_buffer sg13g2_buf_8
 set fanout_limit 8
 proc sta_pin {iterm} {
@@ -185,7 +186,9 @@ foreach macro $macros {
 
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+# Without -hold_missed_only the repair also pads endpoints that already meet the margin, which took 3,607 cells
+# on the release 1.2 layout that sign-off did not need.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -43,11 +43,13 @@ report_worst_slack -min
 # Sign-off takes the slow corner at 1.12 times the extracted capacitance, so a net just under its limit here
 # fails there. The repairs keep 15% of every capacitance limit in hand.
 set cap_margin 15
-set hold_margin 0.1
+# The global routes read hold within 0.05 ns of the final extraction at 99% of the endpoints (runs/power.rst),
+# and the ECO repairs the rest on the extraction itself.
+set hold_margin 0.05
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing

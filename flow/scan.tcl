@@ -168,18 +168,50 @@ proc stripe_order {insts} {
   return $order
 }
 
+# Registers of one clock branch are chained together. The branches of the clock gates and the quadrants of the
+# tree reach back to the pin on buffers of their own, so a link between two of them shares no clock cell, and the
+# derates then ask for a hold cell on nearly every such link. A branch is the clock gate in front of a register,
+# or else the quadrant that it lies in, and a stripe takes its branches in the order that the snake meets them.
+set core_box [$block getCoreArea]
+set core_centre [list [expr {([$core_box xMin] + [$core_box xMax]) / 2}] [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
+
+proc branch_of {inst} {
+  global core_centre
+  set driver [driver_of [[clock_pin_of $inst] getNet]]
+  if {$driver ne "NULL"} { return [[$driver getInst] getName] }
+  lassign [location $inst] x y
+  return [expr {$x < [lindex $core_centre 0] ? "west" : "east"}]_[expr {$y < [lindex $core_centre 1] ? "south" : "north"}]
+}
+
+proc by_branch {insts} {
+  set branches [dict create]
+  foreach inst $insts { dict lappend branches [branch_of $inst] $inst }
+  set order {}
+  dict for {branch members} $branches { lappend order {*}$members }
+  return $order
+}
+
 set chains {}
+set branch_links 0
 foreach domain $domains {
   set sorted [lmap point [lsort -integer -index 1 [lmap inst $flops($domain) {list $inst {*}[location $inst]}]] {lindex $point 0}]
   set count [llength $sorted]
   for {set stripe 0} {$stripe < $share($domain)} {incr stripe} {
     set first [expr {$stripe * $count / $share($domain)}]
     set last [expr {($stripe + 1) * $count / $share($domain) - 1}]
-    set members [stripe_order [lrange $sorted $first $last]]
+    set members [by_branch [stripe_order [lrange $sorted $first $last]]]
+    set previous ""
+    foreach inst $members {
+      set branch [branch_of $inst]
+      if {$previous ne "" && $branch ne $previous} { incr branch_links }
+      set previous $branch
+    }
     set xs [lmap inst $members {lindex [location $inst] 0}]
     lappend chains [list [expr {[tcl::mathfunc::min {*}$xs]}] $domain $members]
   }
 }
+
+puts "scan: $branch_links links between clock branches"
 
 # chains from west to east onto the scan ports from west to east
 proc port_order {pattern} {
