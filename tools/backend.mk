@@ -115,7 +115,8 @@ check-clocks-bad:
 
 check-util:
 	@mkdir -p $(SIM_DIR)
-	@CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_NETLIST=$(SYNTH_DIR)/ivtc.v laypnr -exit flow/check_utilization.tcl \
+	@CHECK_DEF=$(BACKEND_DIR)/final.def CHECK_NETLIST=$(SYNTH_DIR)/ivtc.v CELL_AREA_UM2=$(CELL_AREA_UM2) \
+	    laypnr -exit flow/check_utilization.tcl \
 	    > $(SIM_DIR)/check_util.log 2>&1; status=$$?; grep "^check_utilization" $(SIM_DIR)/check_util.log \
 	    || tail -5 $(SIM_DIR)/check_util.log; exit $$status
 

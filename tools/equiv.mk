@@ -60,3 +60,27 @@ equiv-final-gates: $(FINAL_NETLIST)
 	$(call copy_without_scan,$(SYNTH_DIR)/ivtc.v,$$real/in/synth.v); \
 	$(call copy_without_scan,$(FINAL_NETLIST),$$real/in/final.v); \
 	$(run_job)
+
+# Release 1.3's clock gates against release 1.2: the synthesized netlist of release 1.2's RTL, taken from git, and
+# the current one are compared register by register, each new clock gate read as the load enable of its
+# registers. make equiv proves each netlist equal to its own RTL, so the two RTL versions are equal through them.
+GATING_BASE ?= 9ef9050
+GATING_DIR  ?= $(BUILD)/eqcheck-gating
+
+.PHONY: equiv-gating
+
+equiv-gating: $(BUILD)/synth/ivtc.v $(BUILD)/cells/approved.txt
+	rm -rf $(GATING_DIR); mkdir -p $(GATING_DIR)/base
+	git archive $(GATING_BASE) rtl design.json | tar -x -C $(GATING_DIR)/base
+	set -e; real=$$(cd $(GATING_DIR) && pwd -P); top=$$(pwd -P); \
+	cd $$real/base; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > rtl.f; \
+	gatesyn $$top/tools/synth.tcl $$real/base/synth rtl.f $(RTL_TOP) $(ZONES) $(THREADS) $$top/$(CELLS_DIR) \
+	    $$top/$(FUNC_SDC) > $$real/base_synth.log 2>&1 || { tail -20 $$real/base_synth.log; exit 1; }; \
+	cd $$top; mkdir -p $$real/in; cp $$real/base/synth/ivtc.v $$real/in/base.v; cp $(SYNTH_DIR)/ivtc.v $$real/in/ivtc.v; \
+	gatesyn ref --top $(RTL_TOP) --lib $(STD_LIB) --lib $(SRAM_LIB) -G ZONES=$(ZONES) --threads $(THREADS) \
+	    -o $$real/in/ref.v $(RTL_FILES) > $$real/ref.log 2>&1 || { tail -20 $$real/ref.log; exit 1; }; \
+	sed -e 's|@STD_LIB@|$(STD_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|@TOP@|$(RTL_TOP)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_gating.yaml > $$real/job.yaml; \
+	cd $$real; start=$$(date +%s); status=0; eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; \
+	    tail -3 run.txt; echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
