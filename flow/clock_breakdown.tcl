@@ -269,9 +269,9 @@ proc timer_arrivals {iterm} {
 
 proc output_pin {name} {
   foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    if {[$iterm isOutputSignal]} { return $name/[[$iterm getMTerm] getName] }
+    if {[$iterm isOutputSignal]} { return [string map {\\ {}} $name/[[$iterm getMTerm] getName]] }
   }
-  return $name
+  return [string map {\\ {}} $name]
 }
 
 proc check_path {clock} {

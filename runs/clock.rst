@@ -281,3 +281,28 @@ Only the slow corner was broken down, on ``ivtc-flow-18`` and ``ivtc-flow-21``. 
 figures come from the synthetic chain and not from a routed layout, and the trunk's R and C were taken from one
 clean net. The layouts that followed ``ivtc-flow-21`` are compared in ``runs/closure.rst`` by the clock check's
 figures alone.
+
+Release 1.3
+-----------
+
+Release 1.3 adds 36 clock gates to the 20 of the writers (``doc/plan_backend.rst``). On its layout
+``ivtc-flow-32`` (commit 1d21691) ``make check-clocks`` reads these figures.
+
+=========================================== ================== ================== ==================
+Figure                                      slow               typ                fast
+=========================================== ================== ================== ==================
+insertion at the latest sink                2.826 ns           1.916 ns           1.375 ns
+skew over every sink, macros included       0.597 ns           0.395 ns           0.290 ns
+lead of the macros over their capture flops 0.153 to 0.275 ns  0.089 to 0.173 ns  within 0 to 0.35
+=========================================== ================== ================== ==================
+
+The latest ``clk_core`` sink is a register of the channel 3 luma store's entry 3 (``make clock-breakdown``). Its path
+runs through the split stage at the pin (0.198 ns), the feed of its gate group (five stages, 0.91 ns), the gate
+(0.257 ns) and its drive buffer (0.240 ns), four trim stages (0.63 ns), and the sub-tap and its two levels
+(0.56 ns). The tree stage's estimate put that sub-tap early and trimmed it, which the extraction did not bear out.
+The earliest sink is the clock pin of ``u_ch1.u_pair.u_sram_b`` at 2.230 ns, 0.275 ns ahead of its capture flops.
+
+``make clock-breakdown`` failed on this layout before its comparison with the timer was mended: the path's instance
+names kept the escapes of the database (``g_entry\[3\]``) where the timer's report has none, so the gate's output
+pin was reported missing. The names are now compared without escapes, and the latest path of each clock matches the
+timer at 16 and 24 pins within 0.05 ps.
