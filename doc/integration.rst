@@ -4,19 +4,20 @@ Integration
 ``ivtc`` is delivered as one flat hard macro in IHP SG13G2: a die of 3,727.20 x 2,487.24 um with twelve SRAM macros
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
-its Liberty models. This page gives what that takes without the RTL. Its figures are those of release 1.1, the
-layout ``ivtc-flow-25`` and its views ``handoff-3``, unless a figure names another run (see Runs at the end).
-Release 1.2 changed only the testbench and the sign-off configuration, and its run ``signoff-9`` rebuilt the same
-layout byte for byte with the same figures. Some
-tables give the figures of release 1.0 (``ivtc-flow-18``) or of the previous outline (3,710.40 x 2,498.58 um)
-beside them for comparison.
+its Liberty models. This page gives what that takes without the RTL. Its figures are those of release 1.3, the
+layout ``ivtc-flow-32`` and its views ``handoff-4``, unless a figure names another run (see Runs at the end).
+Release 1.3 adds 36 clock gates, 56 in all, reworks the hold repair and rebuilds the clock tree.
+Release 1.2 changed only the testbench and the sign-off configuration, and its run ``signoff-9`` rebuilt the
+release 1.1 layout (``ivtc-flow-25``, ``handoff-3``) byte for byte with the same figures, so the tables give these
+once, as release 1.1 and 1.2. Some tables also give the figures of release 1.0 (``ivtc-flow-18``) or of the
+previous outline (3,710.40 x 2,498.58 um) for comparison.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``, and ``make views`` copies the abstract
 and the three timing models into ``views/``, where they are committed. Each committed view says so in its first
-line. The views in ``views/`` are those of ``handoff-3``.
+line. The views in ``views/`` are those of ``handoff-4``.
 
 ==================== ============================================================== ===========================
 View                 Contents                                                       In ``views/``
@@ -53,8 +54,8 @@ south       Metal2     ``csr_*``, from there to the middle of the edge      65  
 south       Metal2     ``scan_*``, from the middle to the east end          17      16
 =========== ========== ==================================================== ======= ========
 
-On ``ivtc-flow-25``, as on ``ivtc-flow-18``, ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` lie
-at x = 65.28, 95.04, 125.28 and 155.04 um of the south edge.
+On ``ivtc-flow-32``, as on ``ivtc-flow-25`` and ``ivtc-flow-18``, ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and
+``rst_ctrl_n`` lie at x = 65.28, 95.04, 125.28 and 155.04 um of the south edge.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die and names no TopMetal2 shape. The signal
 pins are therefore reached from outside the die edge on their own layer. The pins keep the antenna areas of the
@@ -75,7 +76,8 @@ Pin     Use    Layer        Shapes
 ======= ====== ============ ================================================================================
 
 The chip joins the straps from its own TopMetal2 grid through TopVia2, with no other layer over the block. On
-``ivtc-flow-25``, as on ``ivtc-flow-18``, ``VDD`` has 48 straps and ``VSS`` 49, each 2,459.76 um long.
+``ivtc-flow-32``, as on ``ivtc-flow-25`` and ``ivtc-flow-18``, ``VDD`` has 48 straps and ``VSS`` 49, each
+2,459.76 um long.
 
 Over the block the chip's TopMetal2 must keep rule TM2.bR: two TopMetal2 lines that run side by side for more than
 50 um, one of them wider than 5 um, must be at least 5 um apart. ``make check-tm2`` counts those markers in a GDS.
@@ -84,13 +86,16 @@ The static drop limit is 3% of the supply on each rail, from the chip's supply p
 grid, fed at its TopMetal1 pins, uses the share below on the workload, so the chip may spend the rest on its grid
 and bumps.
 
-========================== ======================== =============================== ===============================
-Figure                     Previous outline         Release 1.0                     Release 1.1
-========================== ======================== =============================== ===============================
-static drop, ``VDD``       0.114% (``signoff-5``)   0.120%, 1.44 mV (``signoff-7``) 0.129%, 1.55 mV (``signoff-8``)
-static drop, ``VSS``       0.118% (``signoff-5``)   0.125%, 1.50 mV (``signoff-7``) 0.099%, 1.19 mV (``signoff-8``)
-power on the workload, typ 253.8 mW (``signoff-5``) 254.6 mW (``signoff-7``)        259.4 mW (``signoff-8``)
-========================== ======================== =============================== ===============================
+========================== ======================== =============================== =============================== ==============================
+Figure                     Previous outline         Release 1.0                     Release 1.1 and 1.2             Release 1.3
+========================== ======================== =============================== =============================== ==============================
+static drop, ``VDD``       0.114% (``signoff-5``)   0.120%, 1.44 mV (``signoff-7``) 0.129%, 1.55 mV (``signoff-8``) not measured
+static drop, ``VSS``       0.118% (``signoff-5``)   0.125%, 1.50 mV (``signoff-7``) 0.099%, 1.19 mV (``signoff-8``) not measured
+power on the workload, typ 253.8 mW (``signoff-5``) 254.6 mW (``signoff-7``)        259.4 mW (``signoff-8``)        198.5 mW (``power-1``)
+========================== ======================== =============================== =============================== ==============================
+
+The power of release 1.3 was read by sign-off's power check alone on ``ivtc-flow-32`` (``power-1``). Its static
+drop was not measured before these views were committed, and the README gives the figure of its release run.
 
 Clocks
 ------
@@ -101,29 +106,37 @@ paths between the two domains are timed as synchronous paths. The chip must deli
 most 0.15 ns apart, in both directions and at every corner. The block's constraints add these 0.15 ns to the setup
 and hold uncertainty of every path between the clocks.
 
-Each clock pin drives a tree of its own inside the block. The timing models give each pin's capacitance and its
-insertion delay, from the pin to the earliest and the latest register or SRAM clock pin, as clock tree path arcs
-that the chip's tree builder and timer read. The chip's tree treats each clock pin as a sink with that insertion
-delay, so that the block's registers, not its pins, are balanced with the chip's own.
+Each clock pin drives a tree of its own inside the block. ``clk_core`` reaches part of its registers through 56
+clock gates (``sg13g2_slgcp_1``): 20 in the writers, 16 on the pairing units' landing entries, 16 on the luma
+stores' entry data and 4 on the broadcast regions' data. The gates are fed from the pin through one split stage,
+over eleven feeds of their own, and each gate drives its registers through an ``sg13g2_buf_16`` of its own.
 
-============ ====== =========== ======== ======== ========================== ==========================
-Clock        Corner Capacitance Earliest Latest   Release 1.0                Previous outline
-============ ====== =========== ======== ======== ========================== ==========================
-``clk_core`` slow   122.1 fF    1.568 ns 2.209 ns 70.3 fF, 2.306 to 3.122 ns 70.1 fF, 1.657 to 2.508 ns
-``clk_core`` typ    128.9 fF    1.101 ns 1.475 ns 74.1 fF, 1.502 to 2.053 ns 74.0 fF, 1.118 to 1.750 ns
-``clk_core`` fast   137.0 fF    0.811 ns 1.080 ns 78.7 fF, 1.037 to 1.438 ns 78.6 fF, 0.804 to 1.317 ns
-``clk_ctrl`` slow   20.1 fF     2.105 ns 2.489 ns 19.6 fF, 2.461 to 2.843 ns 37.3 fF, 1.952 to 2.220 ns
-``clk_ctrl`` typ    20.8 fF     1.374 ns 1.603 ns 20.4 fF, 1.571 to 1.815 ns 39.0 fF, 1.263 to 1.464 ns
-``clk_ctrl`` fast   21.7 fF     0.972 ns 1.123 ns 21.3 fF, 1.094 to 1.260 ns 41.1 fF, 0.882 to 1.035 ns
-============ ====== =========== ======== ======== ========================== ==========================
+The timing models give each pin's capacitance and its insertion delay, from the pin to the earliest and the latest
+register or SRAM clock pin, as clock tree path arcs that the chip's tree builder and timer read. The chip's tree
+treats each clock pin as a sink with that insertion delay, so that the block's registers, not its pins, are
+balanced with the chip's own.
 
-The pin capacitance and the earliest and latest insertion delay are those of ``handoff-3``, and the last two
-columns give the same figures for release 1.0 (``handoff-2``) and the previous outline (``handoff-1``). The
-insertion delays contain the block's 5% derates and are read for a sharp edge at the pin, at the first entry of
-each table. The ``clk_core`` pin now drives seven ``sg13g2_buf_16``, the four trunks and the three feeds of the
-clock gates, where it drove four on release 1.0, so its capacitance is about 52 fF higher. The insertion meets
-the specification's 3.0 ns at every corner. With the constraints' input driver on the pin, ``make check-clocks``
-reads the latest ``clk_core`` sink at 2.462 ns at slow, 1.635 ns at typ and 1.182 ns at fast (``ivtc-flow-25``).
+============ ====== =========== ======== ======== =========================== ========================== ==========================
+Clock        Corner Capacitance Earliest Latest   Release 1.1 and 1.2         Release 1.0                Previous outline
+============ ====== =========== ======== ======== =========================== ========================== ==========================
+``clk_core`` slow   24.2 fF     1.957 ns 2.759 ns 122.1 fF, 1.568 to 2.209 ns 70.3 fF, 2.306 to 3.122 ns 70.1 fF, 1.657 to 2.508 ns
+``clk_core`` typ    24.4 fF     1.341 ns 1.877 ns 128.9 fF, 1.101 to 1.475 ns 74.1 fF, 1.502 to 2.053 ns 74.0 fF, 1.118 to 1.750 ns
+``clk_core`` fast   24.9 fF     0.961 ns 1.352 ns 137.0 fF, 0.811 to 1.080 ns 78.7 fF, 1.037 to 1.438 ns 78.6 fF, 0.804 to 1.317 ns
+``clk_ctrl`` slow   20.1 fF     2.250 ns 2.682 ns 20.1 fF, 2.105 to 2.489 ns  19.6 fF, 2.461 to 2.843 ns 37.3 fF, 1.952 to 2.220 ns
+``clk_ctrl`` typ    20.8 fF     1.458 ns 1.731 ns 20.8 fF, 1.374 to 1.603 ns  20.4 fF, 1.571 to 1.815 ns 39.0 fF, 1.263 to 1.464 ns
+``clk_ctrl`` fast   21.7 fF     1.029 ns 1.215 ns 21.7 fF, 0.972 to 1.123 ns  21.3 fF, 1.094 to 1.260 ns 41.1 fF, 0.882 to 1.035 ns
+============ ====== =========== ======== ======== =========================== ========================== ==========================
+
+The pin capacitance and the earliest and latest insertion delay are those of ``handoff-4``, and the last three
+columns give the same figures for release 1.1 and 1.2 (``handoff-3``), release 1.0 (``handoff-2``) and the
+previous outline (``handoff-1``). The insertion delays contain the block's 5% derates and are read for a sharp edge
+at the pin, at the first entry of each table. The ``clk_core`` pin now drives only the two ``sg13g2_buf_8`` of the
+split stage, which drive the four trunks and the eleven feeds of the clock gates. On release 1.1 it drove seven
+``sg13g2_buf_16`` (the four trunks and three feeds), so its capacitance has fallen to about a fifth. The insertion
+meets the specification's 3.0 ns at every corner. With the constraints' input driver on the pin,
+``make check-clocks`` reads the latest ``clk_core`` sink at 2.826 ns at slow, 1.916 ns at typ and 1.375 ns at
+fast, and a skew of 0.597, 0.395 and 0.290 ns against its limit of 0.6 ns (``ivtc-flow-32``). On ``ivtc-flow-25``
+the latest sink was at 2.462, 1.635 and 1.182 ns.
 
 Resets
 ------
@@ -168,33 +181,36 @@ other port, the scan ports of chain 2 included, against ``clk_core``.
 The timing models describe the functional mode and count from the clock edge at the block's pin, the block's own
 insertion delay included. Setup and hold arcs are given at every input with a path to a register, and clock to
 output arcs at every output driven from one. The table gives the largest setup and hold and the range of clock
-to output at each interface in the models of ``handoff-3``, which agree with the layout within the check's limit.
+to output at each interface in the models of ``handoff-4``, which agree with the layout within the check's limit.
 A negative setup lets data reach the pin after the capturing edge there, because the block's insertion delay
-clocks its registers later. At slow the largest setup of ``vin_`` (``vin_data[16]``) and of ``fs_``
-(``fs_rid[0]``) is now positive, because the new tree clocks the registers earlier than on release 1.0.
+clocks its registers later. Every largest setup is negative on release 1.3, and the largest holds are 0.36 to
+0.79 ns larger at slow than on release 1.1, because the rebuilt tree clocks the registers later (latest insertion
+2.759 ns against 2.209 ns at slow). At slow on release 1.1 the largest setup of ``vin_`` was 0.225 ns and of
+``fs_`` 0.022 ns.
 
 ========= ====== ============= ============ ==============================
 Interface Corner Largest setup Largest hold Clock to output, early to late
 ========= ====== ============= ============ ==============================
-``vin_``  slow   0.225 ns      1.510 ns
-``vin_``  fast   -0.147 ns     0.735 ns
-``vout_`` slow   -0.203 ns     1.260 ns     2.541 to 3.553 ns
-``vout_`` fast   -0.273 ns     0.710 ns     1.217 to 1.623 ns
-``fs_``   slow   0.022 ns      1.521 ns     2.566 to 4.139 ns
-``fs_``   fast   -0.207 ns     0.781 ns     1.222 to 1.931 ns
-``csr_``  slow   -0.627 ns     1.748 ns     2.824 to 3.437 ns
-``csr_``  fast   -0.359 ns     0.822 ns     1.255 to 1.500 ns
-``scan_`` slow   -0.147 ns     1.370 ns     2.575 to 3.925 ns
-``scan_`` fast   -0.263 ns     0.737 ns     1.187 to 1.660 ns
+``vin_``  slow   -0.113 ns     1.959 ns
+``vin_``  fast   -0.296 ns     0.952 ns
+``vout_`` slow   -0.203 ns     2.047 ns     2.787 to 4.322 ns
+``vout_`` fast   -0.299 ns     0.968 ns     1.332 to 1.857 ns
+``fs_``   slow   -0.748 ns     2.081 ns     2.801 to 4.433 ns
+``fs_``   fast   -0.494 ns     1.029 ns     1.287 to 2.047 ns
+``csr_``  slow   -1.041 ns     2.111 ns     2.815 to 3.680 ns
+``csr_``  fast   -0.525 ns     0.980 ns     1.257 to 1.603 ns
+``scan_`` slow   -0.759 ns     1.931 ns     2.976 to 4.482 ns
+``scan_`` fast   -0.447 ns     0.907 ns     1.344 to 1.984 ns
 ========= ====== ============= ============ ==============================
 
-The port budgets count from the register whose clock arrives nearest the mean, 2.234 ns for ``clk_core`` and
-2.327 ns for ``clk_ctrl`` at slow on the release 1.1 layout, and the port registers lie within 0.147 ns and
-0.098 ns of it (``signoff-8``; 2.832 and 2.742 ns, within 0.291 ns, on release 1.0 in ``signoff-7``). On the
-previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
-read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release 1.1 layout sign-off
-reads +0.078 ns of hold at fast on every endpoint, the ``fs_`` inputs included (``signoff-8``; +0.086 ns on release
-1.0).
+The port budgets count from the register whose clock arrives nearest the mean, 2.449 ns for ``clk_core`` and
+2.524 ns for ``clk_ctrl`` at slow on the release 1.3 layout, and the port registers lie within 0.176 ns and
+0.101 ns of it (sign-off's clock check on ``ivtc-flow-32``). On release 1.1 and 1.2 the means were 2.234 and
+2.327 ns, within 0.147 and 0.098 ns (``signoff-8``), and on release 1.0 2.832 and 2.742 ns, within 0.291 ns
+(``signoff-7``). On the previous outline the ``fs_`` input registers clocked late against that mean, and sign-off
+read a hold miss of -0.090 ns at the fast corner on those inputs (``signoff-5``). On the release 1.3 layout
+sign-off reads +0.018 ns of hold at fast on every endpoint, the ``fs_`` inputs included, against +0.078 ns on
+release 1.1 (``signoff-8``) and +0.086 ns on release 1.0.
 
 Inside the models:
 
@@ -254,34 +270,40 @@ clock domains, so no lockup latch is needed between them. Chain 2 holds the ``cl
 other chains share the ``clk_core`` registers within one register of each other. The four reset synchronizer flops
 are on no chain.
 
-=================== ================================== ================================== ==========================
-Figure              Release 1.1 (``ivtc-flow-25``)     Release 1.0 (``ivtc-flow-18``)     Previous outline
-                                                                                          (``handoff-1``)
-=================== ================================== ================================== ==========================
-``clk_core`` chains 15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797
-                                                                                          registers
-``clk_ctrl`` chain  chain 2, 536 registers             chain 2, 536 registers             1 of 536 registers
-``scan_en`` delay   9.602 ns slow, 5.751 ns typ,       11.62 ns slow, 7.12 ns typ,        8.41 ns slow, 3.23 ns fast
-                    3.602 ns fast                      4.48 ns fast
-latest enable pin   ``SCE`` of                         ``SCE`` of a capture flop of
-                    ``u_fs.bc_data[734]$_DFFE_PP_``    ``u_ch2.u_luma``
-=================== ================================== ================================== ==========================
+=================== ================================ ================================== ================================== ==========================
+Figure              Release 1.3 (``ivtc-flow-32``)   Release 1.1 and 1.2                Release 1.0 (``ivtc-flow-18``)     Previous outline
+                                                     (``ivtc-flow-25``)                                                    (``handoff-1``)
+=================== ================================ ================================== ================================== ==========================
+``clk_core`` chains 15 of 2,796 or 2,797 registers   15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797 registers     15 of 2,796 or 2,797
+                                                                                                                           registers
+``clk_ctrl`` chain  chain 2, 536 registers           chain 2, 536 registers             chain 2, 536 registers             1 of 536 registers
+``scan_en`` delay   11.585 ns slow, 6.995 ns typ,    9.602 ns slow, 5.751 ns typ,       11.62 ns slow, 7.12 ns typ,        8.41 ns slow, 3.23 ns fast
+                    4.370 ns fast                    3.602 ns fast                      4.48 ns fast
+latest enable pin   ``SCE`` of                       ``SCE`` of                         ``SCE`` of a capture flop of
+                    ``u_ch1.u_luma.word_o[15]``      ``u_fs.bc_data[734]$_DFFE_PP_``    ``u_ch2.u_luma``
+=================== ================================ ================================== ================================== ==========================
 
 The chain lengths were traced in the routed netlist from each ``scan_in`` pin to its ``scan_out`` pin, and on
-``ivtc-flow-25`` they hold the registers of ``scan_chains.txt`` in its order. In shift mode both clocks run at
-25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of 10 ns. ``scan_en`` is
-held constant in each mode, so its switching is timed in neither. The tester switches it with the clocks stopped,
-or between two edges: no sooner than the latest clock insertion delay after the first, and at least the
-``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional operation ``scan_en``
-must be held at 0.
+``ivtc-flow-32``, as on ``ivtc-flow-25``, they hold the registers of ``scan_chains.txt`` in its order. In shift
+mode both clocks run at 25 MHz (40 ns), ``scan_en`` is 1, and every port but the clocks and resets has a budget of
+10 ns. ``scan_en`` is held constant in each mode, so its switching is timed in neither. The tester switches it
+with the clocks stopped, or between two edges: no sooner than the latest clock insertion delay after the first,
+and at least the ``scan_en`` delay above plus a flop's setup (about 0.4 ns) before the second. In functional
+operation ``scan_en`` must be held at 0.
 
-The ``scan_en`` delay of release 1.1 runs from the port to the latest of its 42,510 enable pins, which are the
-``SCE`` pins of the 42,490 scan flops and of the 20 clock gates. It was measured on the final extraction of
+On release 1.3 the ``scan_en`` delay runs from the port to the latest of its 42,546 enable pins, the ``SCE`` pins
+of the 42,490 scan flops and of the 56 clock gates, through 7,372 buffers and inverters, and the latest pin is a
+capture flop of the channel 1 luma store (``u_ch1.u_luma.word_o[15]``). The earliest is reached after 0.187 ns at
+fast, 0.289 ns at typ and 0.473 ns at slow. The ``scan_en`` delay of release 1.1 runs from the port to the latest
+of its 42,510 enable pins, which are the ``SCE`` pins of the 42,490 scan flops and of the 20 clock gates. It was measured on the final extraction of
 ``ivtc-flow-25`` (``final_CORNER.spef``) at each corner, with the input driver and the 5% derates of the shift
 constraints, by ``make scan-en-delay`` (``flow/scan_en_delay.tcl``). The tree behind the port holds 7,315 buffers
 and inverters. At every corner the latest pin is a register of the frame store manager
 (``u_fs.bc_data[734]$_DFFE_PP_``), 34 of them behind the port. The earliest pin is reached after 0.228 ns at fast,
 0.347 ns at typ and 0.557 ns at slow.
+
+On ``ivtc-flow-32`` the port reaches 42,546 enable pins, those of the 42,490 scan flops and of the 56 clock gates,
+through 7,372 buffers and inverters. Its delay has not yet been measured on that layout.
 
 Typical-only and abstract views
 -------------------------------
@@ -327,11 +349,12 @@ stands for a bounded wire, not a register check. The full table is written to ``
 ``make check-model-bad`` raises the setup arc of ``fs_rdata[0]`` to 3 ns in a copy of the slow model
 (``tests/cases/model_arc.sed``), and the check fails on that arc alone.
 
-On release 1.1 (``handoff-3``) all 5,784 figures of the three corners agree within the limit, the largest
-difference being 3.7 ps on a 3.286 ns clock to output (``vout_blank[2]``, late, slow). On the previous outline
-(``handoff-1``) the largest was 10 ps on a 1.668 ns clock to output (``fs_wdata[227]``, fast). Models written
-without the scaling of the clock to output and tree delays failed on 1,022 of 1,928 figures at the slow corner,
-every clock to output and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
+On release 1.3 (``handoff-4``) all 5,784 figures of the three corners agree within the limit, the largest
+difference being 3.8 ps on a 3.063 ns clock to output (``vout_data[5]``, early, slow). On release 1.1 and 1.2
+(``handoff-3``) the largest was 3.7 ps on a 3.286 ns clock to output (``vout_blank[2]``, late, slow). On the
+previous outline (``handoff-1``) the largest was 10 ps on a 1.668 ns clock to output (``fs_wdata[227]``, fast).
+Models written without the scaling of the clock to output and tree delays failed on 1,022 of 1,928 figures at the
+slow corner, every clock to output and tree delay among them, by about 5% (180 ps on ``vout_data[26]``).
 
 Runs
 ----
@@ -347,10 +370,16 @@ Run              What it was
 ``handoff-2``    ``make handoff`` and ``make check-model`` on ``ivtc-flow-18`` (commit fc19b29): 5,784 figures,
                  0 faults, the largest difference 4.4 ps
 ``signoff-7``    the release 1.0 run: ``make signoff`` in a clean clone of commit fc19b29, SIGNOFF OPEN (mutants)
-``ivtc-flow-25`` current layout, release 1.1: the layout of the flow at commit 75ba20d, as ``make gds`` builds
-                 it, with the clock tree of the Back end document (section Clock trees)
-``handoff-3``    current views: ``make handoff`` and ``make check-model`` on ``ivtc-flow-25``, committed in
-                 75ba20d: 5,784 figures, 0 faults, the largest difference 3.7 ps
+``ivtc-flow-25`` the release 1.1 and 1.2 layout: the layout of the flow at commit 75ba20d, as ``make gds`` builds
+                 it, with 20 clock gates
+``handoff-3``    the release 1.1 and 1.2 views: ``make handoff`` and ``make check-model`` on ``ivtc-flow-25``,
+                 committed in 75ba20d: 5,784 figures, 0 faults, the largest difference 3.7 ps
 ``signoff-8``    the release 1.1 run: ``make signoff`` in a clean clone of commit d46358e, which rebuilt
                  ``ivtc-flow-25`` and its views, SIGNOFF OPEN (mutants)
+``ivtc-flow-32`` current layout, release 1.3: the layout of the flow at commit 1d21691, as ``make gds`` builds
+                 it, with 56 clock gates and the clock tree of the Back end document (section Clock trees),
+                 on which sign-off's slack, electrical and clock checks, run alone, pass
+``handoff-4``    current views: ``make handoff``, ``make views`` and ``make check-model`` on ``ivtc-flow-32``:
+                 5,784 figures, 0 faults, the largest difference 3.8 ps
+``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
 ================ ================================================================================================

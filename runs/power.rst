@@ -523,3 +523,79 @@ Open points
   table is openroad's estimate.
 * The savings of a lower route margin and of restitched chains were not measured by a layout.
 * Removing a cell was modelled by its delay alone, without the change of load.
+
+Release 1.3
+-----------
+
+Release 1.3 takes its changes from the tables above. The clock gates come from the register table: the landing
+entries of the pairing units (16 gates, 268 registers each), the luma stores' entry data (16 gates of 256) and the
+broadcast regions' data (4 gates of 256) load on under 6% of clocks and were the costliest groups, at 14.1, 15.6 and
+4.3 mW of estimated net saving. Each gate takes the group's load enable, with its test enable tied low in the RTL
+and moved onto ``scan_en`` by the scan stage (all 56 gates, ``scan.log``). The hold cells were fixed where the hold
+table puts them: the scan chains keep each clock branch together, and no repair pads an endpoint that already meets
+its margin. The macros' capture registers stay ungated, so each SRAM clock still joins an ungated sub-tap.
+
+The figures below are those of the layout ``ivtc-flow-32`` (commit 1d21691, the RTL of eb7e1cb) against release
+1.2's ``ivtc-flow-25`` (``signoff-9``). The power is the sign-off command's power check on each (``power-1`` and
+``signoff-9``), summed by ``make power-table``.
+
+==================================== ============== ==============
+Figure                               Release 1.2    Release 1.3
+==================================== ============== ==============
+power on ``test=workload``, typ      259.4 mW       198.5 mW
+clock group                          89.8 mW        69.1 mW
+sequential group                     141.9 mW       102.4 mW
+combinational group                  8.7 mW         8.1 mW
+macro group                          18.9 mW        18.9 mW
+internal, switching                  213.3, 46.0    161.2, 37.2
+final netlist instances              185,129        158,118
+hold cells (buffers, delay cells)    10,672         1,524
+                                     (6,048, 4,624) (308, 1,216)
+clock gates                          20             56
+clock trims                          1,486          3,100
+gated-branch buffers                 3,016          5,721
+clock trunks, taps and leaves        4,548          3,287
+setup and design repair              26,122         22,979
+logic cells                          88,486         70,649
+core insertion, slow / typ / fast    2.462 / 1.635  2.826 / 1.916
+                                     / 1.182 ns     / 1.375 ns
+core skew, slow / typ / fast         0.475 / 0.257  0.597 / 0.395
+                                     / 0.184 ns     / 0.290 ns
+synthesized utilization              61.99%         59.63% (62.00% on
+                                                    the frozen area)
+routed utilization                   67.97%         65.22%
+==================================== ============== ==============
+
+Both targets are met on this layout: 198.5 mW against at most 233 mW, and 158,118 instances against at most 166,600.
+The registers draw 39.6 mW less, of which the 9,392 newly gated registers account for most: on the workload a
+register of the landing entries draws 0.16 uW, one of the luma entries 0.14 uW and one of the broadcast regions 0.78
+uW, against about 4.5 uW each before (2.0 mW for the three groups, against 41.9 mW in release 1.2). The clock group
+draws 20.7 mW less, since the leaf levels under the gates toggle only when their gate opens, although the trims
+doubled.
+
+Hold cells
+~~~~~~~~~~
+
+================ ===================== ===================== =====================
+Stage            Release 1.2           Release 1.3           Margin, release 1.3
+================ ===================== ===================== =====================
+tree             6,001                 1,046                 0, endpoints that miss
+route            1,064                 428                   0.05 ns
+ECO              3,607 (padding)       50                    0.05 ns
+all              10,672                1,524
+================ ===================== ===================== =====================
+
+The tree stage's count fell with the chains: 483 links between clock branches remain, against a chain order that
+crossed branches on most links of the writers. The ECO's count fell with ``-hold_missed_only``. Sign-off's hold on
+this layout is given in the README's table.
+
+Clock tree
+~~~~~~~~~~
+
+The 56 gates take eleven feeds from the pin, so the pin's fifteen loads sit behind two split buffers, about 0.18 ns
+on every path (``doc/plan_backend.rst``). The gated branches are the latest sub-taps, and the trim pads the others
+to them, so the trims doubled and the insertion rose by 0.36 ns at slow, within the 3.0 ns limit. Four layouts went
+into the latest branch (``runs/runs.csv``, ``ivtc-flow-26`` to ``-31``): a gate or drive buffer that legalization
+had put up to 456 um away from its pair, a gate far from its feed's end, and gated sub-taps whose sinks lay on both
+sides of a prefetch macro row. The skew of 0.597 ns at slow counts the macro clock pins, which lead their capture
+flops, so the ECO's band for that lead now ends at 0.28 ns. It leaves 3 ps below the limit.

@@ -73,3 +73,16 @@ function-ci-1,9ef9050,function,4,,,,,,,,"make function on signoff/ivtc_ci.toml (
 signoff-9,9ef9050,signoff,4,141272,,0.560,,0.078,,0,"release 1.2 run: make signoff SIGNOFF_FLAGS=--record in a clean clone with an empty build folder rebuilt ivtc-flow-25 (DEF identical) and its views; SIGNOFF PASS, 30 passed; mutants 26 of 30 and 17 of 20 with ivtc_seq_tb catching mutant 2 at field 32,771; coverage 98.6%/97.2%; the 19 recorded figures unchanged; bench 584 s, coverage 2,767 s, mutants 7,841 s; make signoff 24 of 24 targets in 141 min"
 ci-12,9ef9050,ci,4,,,,,,,,"bash .ci/run in a fresh clone with an empty build folder, niced beside signoff-9: layout group 28 passed, function group 2 passed (signoff/ivtc_ci.toml, mutants open at 25 of 30 as listed); 1,621 s"
 release-3,9ef9050,signoff,4,141272,,0.560,,0.078,,0,"signoff run --release on the release 1.2 layout: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30: a release counts the main bench alone and runs no extra bench); record 21 of 21; 44 min"
+gating-bench-1,eb7e1cb,bench,4,,,,,,,,"signoff run --only lock,design,bench on the gated RTL (36 new clock gates): 16 of 16 items, 12 of 12 runs pass, 212 s"
+synth-gated-1,eb7e1cb,synth,4,120724,5305637,,,,,,"synthesis of the gated RTL: 120,724 cells (141,284 at 9ef9050), 56 clock gates, cell area 3,504,209 um2 (59.63% of the core); make equiv EQUIVALENT"
+equiv-gating-1,eb7e1cb,equiv,4,,,,,,,,"release 1.2's RTL reference against the gated netlist, mode replace, both resets named, 4 reset cycles: INCONCLUSIVE after 1,609 s of search (no relation between the registers found); the first try without resets was INCONCLUSIVE after 18 min"
+equiv-gating-2,b78197c,equiv,4,,,,,,,,"make equiv-gating: release 1.2's synthesized netlist (git archive 9ef9050, same synthesis) against the gated one, registers paired, clock_gates as_enables: EQUIVALENT in 472 s on 4 threads"
+ivtc-flow-26,eb7e1cb,eco,4,,,0.011,,0.051,,,"first layout of the gated netlist with chains kept by clock branch (483 links) and hold repair without padding (margins 0/0.05/0.05): trim target 3.834 ns, set by a luma entry gate that legalization put 450 um from its drive buffer; 9,109 trims; check-clocks insertion 4.200 ns, skew 0.820 ns at slow"
+ivtc-flow-27,eb7e1cb,eco,4,,,0.272,,0.051,,,"gate put back beside its drive buffer after legalization: trim target 2.737 ns; insertion 3.209 ns, skew 0.963 ns at slow, the gate 456 um from its feed's end"
+ivtc-flow-28,eb7e1cb,eco,4,,,0.503,,0.051,,,"feeds grouped so that each gate lies within 150 um of its feed's end (11 feeds, 15 loads at the pin behind two split buffers): insertion 2.970 ns, skew 0.764 ns at slow; the luma entry gate of channel 3 still moved away from its feed"
+ivtc-flow-29,eb7e1cb,eco,4,,,0.427,,0.051,,,"of a gate and drive buffer that legalization parts, the one farther from the feed moves: insertion 2.955 ns, skew 0.743 ns; sub-taps of the channel 3 luma entry gates span the prefetch macro row"
+ivtc-flow-30,eb7e1cb,eco,4,,,0.357,,0.050,,,"gated shares allowed to differ (2.0 of the mean): no change at the macro rows; insertion 2.941 ns, skew 0.747 ns"
+ivtc-flow-31,eb7e1cb,eco,4,,,0.128,,0.050,,,"gated sinks parted by macro rows before the cut: insertion 2.826 ns, skew 0.612 ns at slow (macro u_ch2.u_luma earliest, lead 0.295 ns)"
+ivtc-flow-32,1d21691,gds,4,158118,5803452,0.398,,0.145,6,0,"macro lead band 0.15-0.28 ns: check-clocks insertion 2.826/1.916/1.375 ns and skew 0.597/0.395/0.290 ns (slow/typ/fast); 158,118 instances, 1,524 hold cells; sign-off slack 42 of 42 and electrical 19 of 19 (so7-slack); routed 65.22%"
+power-1,1d21691,signoff,4,158118,,,,,,,"signoff run --only power on ivtc-flow-32: 198.47 mW at typ on test=workload (259.4 in signoff-9): clock 69.1, sequential 102.4, combinational 8.1, macro 18.9 mW"
+handoff-4,1d21691,handoff,4,,,,,,,,"make handoff views check-model on ivtc-flow-32: 5,784 figures, 0 faults; views committed"
