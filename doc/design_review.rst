@@ -72,3 +72,28 @@ once at phases 4 to 7 and 2:3:3:2 two or three times at every phase, as the spec
 (twenty for 2:3:3:2) house fields of service, and no phase slipped after that. The statuses of O4, O5, S1 and S2 come
 from those runs on the testbench of this revision, and the others from the testbench on commit e0575d6 and the layout
 runs recorded in ``runs/``.
+
+Power and area recovery
+-----------------------
+
+The plan of release 1.3 (clock gates on the landing and entry registers, hold cells fixed at their cause) was read
+against the release 1.2 repository for changes that would break a passing check.
+
+==== ========= ==================================================== ======================================================= =========================================== ========
+Case Severity  Failing case                                         Fix                                                     Test or run                                 Status
+==== ========= ==================================================== ======================================================= =========================================== ========
+P1   serious   A gated capture register would gate its SRAM's       The capture registers (``word_a``, ``word_b``,          ``equiv-final`` and the macro leads of      see README
+               clock, since each macro joins the sub-tap above its  ``word_o``, ``window_low``, ``window_high``) stay       ``check-clocks`` on ``ivtc-flow-32``,
+               capture flops                                        ungated                                                 gate simulation in the release run
+P2   serious   ``check-floorplan`` fails once the synthesized area  The frozen netlist's area as ``CELL_AREA_UM2``, the     ``check-floorplan``, ``check-util``         passes
+               falls below the 62% band                             current share reported beside it
+P3   serious   A gate hung below a sub-tap pulls the trim target    New gates on the clock net, fed by trunks of their own  ``check-clocks`` at every corner            passes
+               and the insertion late; past 32 gates the pin needs  (11 feeds), the split stage budgeted in
+               a split stage                                        ``doc/plan_backend.rst``
+P4   serious   The release run compares the new block with release  Views, ``check-model`` and the integration notes        ``rebuilt`` in the release run              see README
+               1.2's committed views                                committed before the clean-checkout run
+P5   serious   The mutant bar has no slack, and the edited enables  ``make function`` with ``signoff/ivtc.toml`` on the     the mutant check of that run and of the     see README
+               move the draw                                        first gated commit                                      release run
+P6   moderate  A proof against release 1.2's RTL fails on a change  The clock-gating commit proved before any macro change, ``make equiv-gating``                        passes
+               to the macros' idle pins                             the macros' idle pins were not changed
+==== ========= ==================================================== ======================================================= =========================================== ========
