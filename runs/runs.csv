@@ -86,3 +86,7 @@ ivtc-flow-31,eb7e1cb,eco,4,,,0.128,,0.050,,,"gated sinks parted by macro rows be
 ivtc-flow-32,1d21691,gds,4,158118,5803452,0.398,,0.145,6,0,"macro lead band 0.15-0.28 ns: check-clocks insertion 2.826/1.916/1.375 ns and skew 0.597/0.395/0.290 ns (slow/typ/fast); 158,118 instances, 1,524 hold cells; sign-off slack 42 of 42 and electrical 19 of 19 (so7-slack); routed 65.22%"
 power-1,1d21691,signoff,4,158118,,,,,,,"signoff run --only power on ivtc-flow-32: 198.47 mW at typ on test=workload (259.4 in signoff-9): clock 69.1, sequential 102.4, combinational 8.1, macro 18.9 mW"
 handoff-4,1d21691,handoff,4,,,,,,,,"make handoff views check-model on ivtc-flow-32: 5,784 figures, 0 faults; views committed"
+function-13,eb7e1cb,function,4,,,,,,,,"make function FUNCTION_CONFIG=signoff/ivtc.toml FUNCTION_THREADS=8 on the first gated commit, started before the first layout and run beside the layout work: bench 16 of 16 (628 s), coverage 98.6% lines and 97.2% branches (2,943 s), mutants PASS 26 of 30 and 17 of 20 (9,379 s), the same four survivors as release 1.2"
+function-ci-2,b78197c,function,4,,,,,,,,"make function on signoff/ivtc_ci.toml, -j 4: bench 16 of 16, coverage pass, mutants OPEN 25 of 30 and 17 of 20 with the same survivors (ivtc_ci:mutants:all unchanged), 1,531 s for the mutants"
+signoff-10,682b359,signoff,4,120724,,0.396,,0.018,,0,"release 1.3 run: make signoff SIGNOFF_FLAGS=--record THREADS=8 in a clean clone with an empty build folder and HOME rebuilt ivtc-flow-32 (DEF identical) and its views; 23 of 24 targets passed (every project check, equiv-final 39 s, handoff-checks); the sign-off command was killed by the memory limit after 28 min, at 16 checks passed, while function-13's mutant check ran beside it; make signoff 45 min"
+signoff-11,682b359,signoff,4,120724,,0.396,,0.018,,0,"the sign-off command alone in the clone of signoff-10 (make signoff-run SIGNOFF_FLAGS=--record THREADS=8, empty HOME): SIGNOFF PASS, 30 passed; power 198.5 mW; mutants 26 of 30 and 17 of 20 (7,779 s); coverage pass; DRC, LVS, IR, gate simulation and RTL check pass; 19 figures written to runs/signoff.csv; 130 min"

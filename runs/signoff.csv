@@ -4,17 +4,17 @@ ivtc,bench_line_latency_cycles,6
 ivtc,bench_mixed_frames,0
 ivtc,bench_relock_fields,12
 ivtc,bench_vout_pixels_per_clock,1
-ivtc,cell_area_um2,4.24711e+06
+ivtc,cell_area_um2,4.00222e+06
 ivtc,core_area_um2,8.89825e+06
 ivtc,die_area_um2,9.27044e+06
 ivtc,die_aspect_ratio,1.49853
 ivtc,excepted_endpoints,16
 ivtc,exceptions,6
-ivtc,hold_slack_ns,0.077537
+ivtc,hold_slack_ns,0.018205
 ivtc,max_delays_ns,7.936
 ivtc,period_ns,7.936
-ivtc,power_mw,259.416
-ivtc,setup_slack_ns,0.560075
-ivtc,synth_cells,141272
-ivtc,timed_endpoints,197902
-ivtc,wire_length_um,1.33685e+07
+ivtc,power_mw,198.466
+ivtc,setup_slack_ns,0.39639
+ivtc,synth_cells,120712
+ivtc,timed_endpoints,197974
+ivtc,wire_length_um,1.40655e+07
