@@ -92,3 +92,4 @@ signoff-10,682b359,signoff,4,120724,,0.396,,0.018,,0,"release 1.3 run: make sign
 signoff-11,682b359,signoff,4,120724,,0.396,,0.018,,0,"the sign-off command alone in the clone of signoff-10 (make signoff-run SIGNOFF_FLAGS=--record THREADS=8, empty HOME): SIGNOFF PASS, 30 passed; power 198.5 mW; mutants 26 of 30 and 17 of 20 (7,779 s); coverage pass; DRC, LVS, IR, gate simulation and RTL check pass; 19 figures written to runs/signoff.csv; 130 min"
 release-4,682b359,signoff,4,120724,,0.396,,0.018,,0,"signoff run signoff/ivtc.toml --release on the release 1.3 layout (ivtc-flow-32, in the clone of signoff-10 and signoff-11, empty HOME): SIGNOFF FAIL, 30 passed, failed mutants (25 of 30, 83.3% against 85%: a release counts the main bench alone and runs no extra bench; the survivors of release-3); record 21 of 21; power 198.47 mW, setup +0.396 ns, hold +0.018 ns; 44 min"
 ci-13,a57db6a,ci,4,,,,,,,,"bash .ci/run in a fresh clone of the commit with an empty build folder and HOME, beside the single-threaded seq-wrap-2: layout group 28 passed, 0 open; function group 2 passed (signoff/ivtc_ci.toml, mutants open at 25 of 30 as listed); 1,804 s"
+seq-wrap-2,d36d600,bench,4,,,,,,,,"make seq-wrap FUNCTION_THREADS=2 on the gated RTL (the RTL of 682b359), at the lowest priority beside release-4 and ci-13: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks, as seq-wrap-1), BENCH PASS, 0 failures, across sequence 32,768 and the wrap at 65,536; 173 min wall"

@@ -21,7 +21,7 @@ The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized 
 | testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12 pass | signoff-11, 682b359 |
 | further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 pass | signoff-11 (extra bench in the coverage check), 682b359 |
 | slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | BENCH PASS on four channels in the coverage and mutant checks (CI leaves it out) | signoff-11, 682b359 |
-| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | BENCH PASS over 65,560 fields on four channels, 0 failures (`make seq-wrap`, outside CI; not run on the gated RTL) | seq-wrap-1, d46358e |
+| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | BENCH PASS over 65,560 fields on four channels, 0 failures (`make seq-wrap`, outside CI) | seq-wrap-2, d36d600 (the RTL of 682b359) |
 | `vout_pixels_per_clock` | at least 1.0 | 1.0 | signoff-11, 682b359 |
 | `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | signoff-11, 682b359 |
 | `relock_fields` | at most 12 | 12 | signoff-11, 682b359 |
