@@ -4,7 +4,13 @@ THREADS ?= 8
 ZONES   ?= 4
 FUNCTION_THREADS ?= 4
 
-SIGNOFF_CONFIG := signoff/ivtc.toml
+SIGNOFF_CONFIG ?= signoff/ivtc.toml
+SIGNOFF_NAME   := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+# One layout serves the 126 MHz and the 133.33 MHz grade. Every stage of the flow reads the SDCs at the faster
+# grade's period, and each grade's sign-off configuration sets its own in the modes' vars.
+FLOW_PERIOD_NS := 7.5
+export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
 
 # The outline was fixed from the cell area of the frozen RTL's synthesized netlist (commit 2a55ef9, ZONES 4, in
 # doc/plan_floorplan.rst). The floorplan and utilization checks judge the outline on that area and report the
@@ -13,7 +19,7 @@ CELL_AREA_UM2 ?= 3715354
 SIGNOFF_DIR    := $(BUILD)/signoff
 
 .PHONY: all test model-check bench function seq-wrap check-cells-final power-table power-table-bad register-enables \
-        register-enables-bad hold-cells hold-cells-bad early layout-signoff signoff signoff-run clean
+        register-enables-bad hold-cells hold-cells-bad speed-table speed-table-bad early layout-signoff signoff signoff-run clean
 
 all: gds
 
@@ -142,11 +148,39 @@ hold-cells-bad:
 	@grep -q "unparsed line" $(BUILD)/power/hold_cells_bad.log
 	@echo "hold-cells-bad: failed as expected"
 
+# setup endpoints near failing at slow by unit and kind, the make-up of the worst paths and the port paths against
+# the block's share, at SPEED_PERIOD_NS on the final extraction (runs/speed.rst)
+SPEED_DIR       ?= $(BUILD)/speed
+SPEED_PERIOD_NS ?= 7.5
+
+speed-table: $(BACKEND_DIR)/final_slow.spef
+	@mkdir -p $(SPEED_DIR)
+	CORE_PERIOD_NS=$(SPEED_PERIOD_NS) THREADS=$(THREADS) SPEED_DIR=$(SPEED_DIR) SPEED_DEF=$(BACKEND_DIR)/final.def \
+	    SPEED_SPEF=$(BACKEND_DIR)/final_slow.spef SPEED_SDC=flow/ivtc_func.sdc SPEED_WINDOW_NS=0.6 SPEED_PATHS=20 \
+	    openroad -no_splash -exit flow/speed_paths.tcl > $(SPEED_DIR)/speed_paths.log 2>&1 \
+	    || { tail -5 $(SPEED_DIR)/speed_paths.log; exit 1; }
+	@grep '^speed_paths:' $(SPEED_DIR)/speed_paths.log
+	python3 flow/speed_table.py $(SPEED_DIR) $(SPEED_PERIOD_NS) > $(SPEED_DIR)/speed_table.txt \
+	    || { rm -f $(SPEED_DIR)/speed_table.txt; exit 1; }
+	@cat $(SPEED_DIR)/speed_table.txt
+
+# The case's endpoint table has a row of six fields.
+speed-table-bad:
+	@mkdir -p $(SPEED_DIR)
+	@if python3 flow/speed_table.py tests/cases/speed_bad 7.5 > $(SPEED_DIR)/speed_table_bad.log 2>&1; then \
+	    cat $(SPEED_DIR)/speed_table_bad.log; echo "speed-table-bad: the table passed a short row"; exit 1; \
+	fi
+	@cat $(SPEED_DIR)/speed_table_bad.log
+	@grep -q "endpoints.tsv line 3: 6 fields, 7 expected" $(SPEED_DIR)/speed_table_bad.log
+	@echo "speed-table-bad: failed as expected"
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/place.def --out $(SIGNOFF_DIR)/early
 
+# the routed block against both grades' constraints
 layout-signoff: eco
-	signoff run $(SIGNOFF_CONFIG) --only slack,placement,macros,grid,routing --out $(SIGNOFF_DIR)/layout
+	signoff run signoff/ivtc.toml --only slack,placement,macros,grid,routing --out $(SIGNOFF_DIR)/layout
+	signoff run signoff/ivtc_133.toml --only slack --out $(SIGNOFF_DIR)/layout_133
 
 # the whole sign-off: the command on the routed block, then the project's own checks and the hand-off views
 SIGNOFF_CHECKS := model-check cells check-cells-offlist synth check-cells equiv gds check-cells-final signoff-run \
@@ -155,11 +189,12 @@ SIGNOFF_CHECKS := model-check cells check-cells-offlist synth check-cells equiv 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv, and SIGNOFF_CONFIG=signoff/ivtc_133.toml signs off the
+# 133.33 MHz grade
 SIGNOFF_FLAGS ?=
 
 signoff-run: gds handoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ivtc
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME)
 
 clean:
 	rm -rf $(BUILD)/*

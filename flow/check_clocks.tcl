@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set corner $::env(CORNER)
-set most_insertion 3.0
-set most_skew 0.6
-set macro_lead_range [expr {$::env(CORNER) eq "slow" ? {0.15 0.35} : {0.0 0.35}}]
+# The release bars lie 5% inside the specification's limits, so that an ECO on the released layout can still add
+# a clock cell.
+set limit_insertion 3.0
+set limit_skew 0.6
+set most_insertion 2.85
+set most_skew 0.57
+# The lead band at slow is the part of the skew bar left to the macros (doc/plan.rst, Clock skew).
+set macro_lead_range [expr {$::env(CORNER) eq "slow" ? {0.15 0.28} : {0.0 0.35}}]
 
 switch $corner {
   slow { set std_lib sg13g2_stdcell_slow_1p08V_125C; set sram_lib ${sram_master}_slow_1p08V_125C }
@@ -72,9 +77,10 @@ set failures 0
 set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 puts [format "check_clocks %s: %d clk_core sinks, parasitics %s" $corner [llength $arrivals] $parasitics]
-puts [format "check_clocks %s: insertion %.3f ns at %s (limit %.1f)" $corner $insertion [lindex $latest 1] $most_insertion]
-puts [format "check_clocks %s: skew %.3f ns, earliest %.3f ns at %s (limit %.1f)" $corner $skew \
-  [lindex $earliest 0] [lindex $earliest 1] $most_skew]
+puts [format "check_clocks %s: insertion %.3f ns at %s (bar %.2f, limit %.1f)" $corner $insertion [lindex $latest 1] \
+  $most_insertion $limit_insertion]
+puts [format "check_clocks %s: skew %.3f ns, earliest %.3f ns at %s (bar %.2f, limit %.1f)" $corner $skew \
+  [lindex $earliest 0] [lindex $earliest 1] $most_skew $limit_skew]
 puts [format "check_clocks %s: worst setup slack %.3f ns, hold slack %.3f ns (not judged here)" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 if {$insertion > $most_insertion} { incr failures }

@@ -1,20 +1,23 @@
 # clk_core
-create_clock -name clk_core -period 7.936 [get_ports clk_core]
-set_clock_uncertainty -setup 0.238 [get_clocks clk_core]
+# The period is the speed grade's, from CORE_PERIOD_NS: 7.936 ns at 126 MHz and 7.5 ns at 133.33 MHz. Setup
+# uncertainty is 3% of each clock's period.
+set core_period $::env(CORE_PERIOD_NS)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period}]] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_ctrl
 # The control clock comes from the chip's divider beside clk_core, so it is declared at its own port as clk_core
 # divided by 2. Paths between the two domains are then timed as synchronous paths.
 create_generated_clock -name clk_ctrl -source [get_ports clk_core] -divide_by 2 [get_ports clk_ctrl]
-set_clock_uncertainty -setup 0.476 [get_clocks clk_ctrl]
+set_clock_uncertainty -setup [format %.3f [expr {0.06 * $core_period}]] [get_clocks clk_ctrl]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_ctrl]
 
 # between the clocks
 # The two clock ports may be up to 0.15 ns apart at the block edge, so that skew is added to the
 # capturing clock's own uncertainty on every crossing, in both directions.
-set_clock_uncertainty -setup 0.626 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
-set_clock_uncertainty -setup 0.388 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [format %.3f [expr {0.06 * $core_period + 0.15}]] -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $core_period + 0.15}]] -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 set_clock_uncertainty -hold 0.2 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
 set_clock_uncertainty -hold 0.2 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 
@@ -71,5 +74,5 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # rst_core_n and rst_ctrl_n are asserted asynchronously and reach only the clear pins of their reset
 # synchronizers, so they carry no input delay. Their wires are bounded to one core period instead, and the
 # hold check is dropped because the synchronizer takes care of the release.
-set_max_delay 7.936 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

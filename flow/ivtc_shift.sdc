@@ -56,6 +56,7 @@ set_output_delay {*}$ctrl_outside -min 0.0 $csr_out
 # resets
 # rst_core_n and rst_ctrl_n are asserted asynchronously and reach only the clear pins of their reset
 # synchronizers, so they carry no input delay. Their wires are bounded to one core period of functional
-# mode instead, and the hold check is dropped because the synchronizer takes care of the release.
-set_max_delay 7.936 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+# mode instead (the grade's CORE_PERIOD_NS), and the hold check is dropped because the synchronizer takes care of
+# the release.
+set_max_delay $::env(CORE_PERIOD_NS) -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]

@@ -32,7 +32,8 @@ foreach side {max min} {
     incr count
   }
   if {$count == 0} { error "no $side path" }
-  puts [format "timing %s %s: worst %s slack %.3f ns" $::env(MODE) $corner $side [sta::worst_slack -$side]]
+  puts [format "timing %s %s at %s ns: worst %s slack %.3f ns" $::env(MODE) $corner $::env(CORE_PERIOD_NS) $side \
+    [sta::worst_slack -$side]]
 }
 
 # clock arrival at every register and macro clock pin

@@ -1,5 +1,3 @@
-design = "design.json"
-
 [vars]
 layout = "build/layout"
 
@@ -7,14 +5,6 @@ layout = "build/layout"
 synth = "build/synth/ivtc.v"
 def = "$layout/final.def"
 gds = "$layout/ivtc.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/ivtc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/ivtc_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -62,6 +52,10 @@ built = "build/handoff/ivtc.lef"
 [[rebuilt]]
 committed = "views/ivtc_*.lib"
 built = "build/handoff/ivtc_*.lib"
+
+[[rebuilt]]
+committed = "views/ivtc_*.sdc"
+built = "build/handoff/ivtc_*.sdc"
 
 [[retimed]]
 registers = ["u_ch*.u_pair.land_*"]
