@@ -18,13 +18,18 @@ LAYPNR_ENV    = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) LAYOUT_SDC=$(BACKEN
 # A stage runs again only when the content of one of its inputs has changed: each stage's .inputs file holds
 # their hashes and is rewritten only when these differ.
 define stage_inputs
-$(BACKEND_DIR)/$(1).inputs: $(3) FORCE
+$(BACKEND_DIR)/$(1).inputs: $(3) $(BACKEND_DIR)/flow_period.txt FORCE
 	@mkdir -p $(BACKEND_LOGS)
 	@sha256sum $(2) $(3) > $$@.new || { rm -f $$@.new; echo "$(1): an input is missing"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-LAYOUT_COMMON := flow/settings.tcl $(BACKEND_SDC) $(BACKEND_CELLS)/dont_use.txt
+# the flow's period, kept in a file that changes only with it
+$(BACKEND_DIR)/flow_period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD_NS) | cmp -s - $@ || echo $(CORE_PERIOD_NS) > $@
+
+LAYOUT_COMMON := flow/settings.tcl $(BACKEND_SDC) $(BACKEND_CELLS)/dont_use.txt $(BACKEND_DIR)/flow_period.txt
 $(eval $(call stage_inputs,scan,flow/scan.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/place.odb))
 $(eval $(call stage_inputs,cts,flow/cts.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/scan.odb))
 $(eval $(call stage_inputs,route,flow/route.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/cts.odb))
@@ -77,19 +82,24 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs | $(BACKEND_DIR)/route_slow.sp
 $(BACKEND_DIR)/ivtc.gds: $(BACKEND_DIR)/gds.inputs
 	LAYOUT_DIR=$(BACKEND_DIR) $(PYTHON_EXE) flow/gds.py
 
-# setup and hold on the final extraction, one corner and mode a session, as sign-off times them
+# setup and hold on the final extraction at each grade's period, one corner and mode a session, as sign-off times them
+TIMING_GRADES  := 126 133
 TIMING_CORNERS := slow typ fast
 TIMING_MODES   := func shift
-TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(BACKEND_DIR)/reports/timing_$(mode)_$(corner).tsv))
+TIMING_REPORTS := $(foreach grade,$(TIMING_GRADES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+                    $(BACKEND_DIR)/reports/timing_$(grade)_$(mode)_$(corner).tsv)))
 
 timing-final: $(TIMING_REPORTS)
-	@grep -h '^timing ' $(BACKEND_LOGS)/timing_*.log
+	@grep -h '^timing ' $(BACKEND_LOGS)/timing_*_*_*.log
 
-$(BACKEND_DIR)/reports/timing_%.tsv: $(BACKEND_DIR)/final_slow.spef flow/timing_final.tcl
+$(BACKEND_DIR)/reports/timing_126_%.tsv: TIMING_PERIOD_NS := 7.936
+$(BACKEND_DIR)/reports/timing_133_%.tsv: TIMING_PERIOD_NS := 7.5
+
+$(BACKEND_DIR)/reports/timing_%.tsv: $(BACKEND_DIR)/final_slow.spef flow/timing_final.tcl flow/ivtc_func.sdc flow/ivtc_shift.sdc
 	@mkdir -p $(@D)
-	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	CORNER=$$corner MODE=$$mode THREADS=4 TIMING_DEF=$(BACKEND_DIR)/final.def TIMING_SPEF=$(BACKEND_DIR)/final_$$corner.spef \
-	    TIMING_SDC=flow/ivtc_$$mode.sdc TIMING_REPORT=$@ TIMING_ENDPOINTS=200 \
+	mode=$$(echo $* | cut -d_ -f2); corner=$$(echo $* | cut -d_ -f3); \
+	CORE_PERIOD_NS=$(TIMING_PERIOD_NS) CORNER=$$corner MODE=$$mode THREADS=4 TIMING_DEF=$(BACKEND_DIR)/final.def \
+	    TIMING_SPEF=$(BACKEND_DIR)/final_$$corner.spef TIMING_SDC=flow/ivtc_$$mode.sdc TIMING_REPORT=$@ TIMING_ENDPOINTS=200 \
 	    laypnr -exit flow/timing_final.tcl > $(BACKEND_LOGS)/timing_$*.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/timing_$*.log; rm -f $@; exit 1; }
 
@@ -110,7 +120,7 @@ check-clocks-bad:
 	    grep "^check_clocks" $(SIM_DIR)/check_clocks_bad.log; echo "check-clocks-bad: the check passed a chained clock"; exit 1; \
 	fi
 	@grep "^check_clocks" $(SIM_DIR)/check_clocks_bad.log
-	@grep -q "skew .* (limit 0.6)" $(SIM_DIR)/check_clocks_bad.log
+	@grep -q "skew .* (bar 0.57, limit 0.6)" $(SIM_DIR)/check_clocks_bad.log
 	@echo "check-clocks-bad: failed on the skew as expected"
 
 check-util:

@@ -9,9 +9,11 @@ MODEL_SCRIPTS   := flow/model_figures.tcl flow/settings.tcl
 MODEL_ENV        = THREADS=$(THREADS) LAYOUT_DIR=$(BACKEND_DIR) MODEL_PORTS=$(HANDOFF_WORK)/port_directions.txt \
                    MODEL_SDC=$(HANDOFF_WORK)/views_func.sdc
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ivtc.gds ivtc.lef ivtc.v ivtc_func.sdc ivtc_shift.sdc) \
+HANDOFF_GRADES  := 126 133
+HANDOFF_SDCS    := $(foreach grade,$(HANDOFF_GRADES),ivtc_func_$(grade).sdc ivtc_shift_$(grade).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ivtc.gds ivtc.lef ivtc.v $(HANDOFF_SDCS)) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ivtc_$(corner).lib $(HANDOFF_DIR)/ivtc_$(corner).spef)
-COMMITTED_VIEWS := ivtc.lef $(foreach corner,$(HANDOFF_CORNERS),ivtc_$(corner).lib)
+COMMITTED_VIEWS := ivtc.lef $(foreach corner,$(HANDOFF_CORNERS),ivtc_$(corner).lib) $(HANDOFF_SDCS)
 
 .PHONY: handoff views check-abstract check-abstract-bad check-model check-model-bad handoff-checks
 
@@ -28,10 +30,23 @@ $(HANDOFF_DIR)/ivtc.v: $(FINAL_NETLIST)
 	cp $< $@
 	@grep -q '^module ivtc *(' $@ || { echo "$@: no module ivtc"; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/ivtc_%.sdc: flow/ivtc_%.sdc
+# Each grade's constraints are the flow's SDC with the grade's period written in.
+$(HANDOFF_DIR)/ivtc_%_126.sdc: HANDOFF_PERIOD_NS := 7.936
+$(HANDOFF_DIR)/ivtc_%_133.sdc: HANDOFF_PERIOD_NS := 7.5
+
+$(HANDOFF_DIR)/ivtc_func_%.sdc: flow/ivtc_func.sdc
 	@mkdir -p $(@D)
-	cp $< $@
-	@grep -q '^create_clock ' $@ || { echo "$@: no clock"; rm -f $@; exit 1; }
+	{ echo "# written by make handoff from $< at the period of $(HANDOFF_PERIOD_NS) ns"; \
+	  sed 's/\$$::env(CORE_PERIOD_NS)/$(HANDOFF_PERIOD_NS)/' $<; } > $@
+	@grep -q '^create_clock ' $@ && grep -q '^set core_period $(HANDOFF_PERIOD_NS)$$' $@ && ! grep -q 'env(' $@ \
+	    || { echo "$@: no clock, or the period is not written in"; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/ivtc_shift_%.sdc: flow/ivtc_shift.sdc
+	@mkdir -p $(@D)
+	{ echo "# written by make handoff from $< with the reset bound of $(HANDOFF_PERIOD_NS) ns"; \
+	  sed 's/\$$::env(CORE_PERIOD_NS)/$(HANDOFF_PERIOD_NS)/' $<; } > $@
+	@grep -q '^create_clock ' $@ && grep -q '^set_max_delay $(HANDOFF_PERIOD_NS) ' $@ && ! grep -q 'env(' $@ \
+	    || { echo "$@: no clock, or the period is not written in"; rm -f $@; exit 1; }
 
 # signal ports of the routed design, one a line, and with their directions
 $(HANDOFF_WORK)/port_directions.txt: $(BACKEND_DIR)/ivtc.gds

@@ -10,7 +10,7 @@ OPENROAD       ?= openroad
 KLAYOUT        ?= klayout
 
 layout_env = LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  DONT_USE=$(DONT_USE) THREADS=$(THREADS) CELL_AREA_UM2=$(CELL_AREA_UM2)
+  DONT_USE=$(DONT_USE) THREADS=$(THREADS) CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 .PHONY: floorplan place picture check-floorplan check-floorplan-turned layout-force
 

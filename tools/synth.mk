@@ -43,7 +43,13 @@ $(SYNTH_DIR)/zones: zones-changed
 	@mkdir -p $(SYNTH_DIR)
 	@echo $(ZONES) | cmp -s - $@ || echo $(ZONES) > $@
 
-$(SYNTH_DIR)/ivtc.v: tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/zones $(RTL_FILES) $(FUNC_SDC) $(CELLS_DIR)/approved.txt
+# and when the period that the SDC reads differs
+$(SYNTH_DIR)/period: zones-changed
+	@mkdir -p $(SYNTH_DIR)
+	@echo $(CORE_PERIOD_NS) | cmp -s - $@ || echo $(CORE_PERIOD_NS) > $@
+
+$(SYNTH_DIR)/ivtc.v: tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/zones $(SYNTH_DIR)/period $(RTL_FILES) $(FUNC_SDC) \
+                     $(CELLS_DIR)/approved.txt
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(RTL_TOP) $(ZONES) $(THREADS) $(CELLS_DIR) $(FUNC_SDC) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^synth:" $(SYNTH_DIR)/synth.log
