@@ -97,3 +97,37 @@ P5   serious   The mutant bar has no slack, and the edited enables  ``make funct
 P6   moderate  A proof against release 1.2's RTL fails on a change  The clock-gating commit proved before any macro change, ``make equiv-gating``                        passes
                to the macros' idle pins                             the macros' idle pins were not changed
 ==== ========= ==================================================== ======================================================= =========================================== ========
+
+Speed grade
+-----------
+
+The plan of release 1.4, one layout signed off at 126 MHz and at 133.33 MHz, was read against the release 1.3
+repository for cases that would break a passing check or a fixed behaviour of the block.
+
+==== ========= ==================================================== ======================================================= =========================================== ========
+Case Severity  Failing case                                         Fix                                                     Test or run                                 Status
+==== ========= ==================================================== ======================================================= =========================================== ========
+G1   serious   Both grades' release runs in one run take 365 to 393 One release run for each grade, each recorded on its    the records of the two release runs in      see README
+               min, more than a run can hold (for each grade about  own, from a clean checkout of the same release commit.  ``runs/runs.csv``
+               130 min of sign-off command and 44 of ``--release``, The second run rebuilds the DEF and GDS byte for byte
+               and 17 to 45 min of flow and checks)
+G2   moderate  The block's share of a port budget is taken without  Shares of period less budget less the 3% setup margin:  the port paths in ``runs/speed.rst``        see README
+               the setup margin (3.1 instead of 2.875 ns for the    2.875 ns for the frame store, 4.075 ns for video and
+               frame store at 7.5 ns), so the port paths are closed 6.65 ns for AXI4-Lite
+               against too much time
+G3   moderate  The gap at 7.5 ns is taken as the 0.44 ns of period, Expected WNS and failing endpoints counted first, and   the breakdown of release 1.3's layout at    see README
+               where release 1.3's worst path stands at +0.396 -    the tree and placement tried before any RTL change      7.5 ns (``speed-1``, ``runs/speed.rst``)
+               0.436 + 0.013 = -0.027 ns, so RTL work is planned
+               that the layout may not need
+G4   moderate  A register stage added for speed breaks a fixed      Neither path takes a stage, and the line latency stays  the bench's latency figure                  see README
+               behaviour: each zone counter updates in its pixel's  at 7 clocks or less                                     (``bench_line_latency_cycles``) and the
+               clock, and a line request gets its first pixel                                                               benches, which the lock check holds
+               within 7 clocks                                                                                              unchanged
+G5   moderate  The skew bar is shared with the macros' deliberate   The 0.57 ns split into a lead band of 0.15 to 0.28 ns   ``check-clocks`` at every corner, and the   see README
+               lead (0.597 ns = 0.321 ns of register spread + 0.275 and at most 0.29 ns of register spread, with the read   macro read paths at slow
+               ns of lead on release 1.3), and the same lead        budget beside it (Plan, section Clock skew).
+               carries the macro read budget                        ``check-clocks`` fails at the release's bars
+G6   moderate  The grade's limits are not among the locked limits,  ``signoff/ivtc_133.limits.toml`` in place before the    the lock check in every run                 see README
+               so its configuration has no locked limits file of    work, included by ``signoff/ivtc_133.toml``. The lock
+               its own to include                                   check passes only with it
+==== ========= ==================================================== ======================================================= =========================================== ========

@@ -15,23 +15,53 @@ previous outline (3,710.40 x 2,498.58 um) for comparison.
 Views
 -----
 
-``make handoff`` writes the views of the routed block into ``build/handoff``, and ``make views`` copies the abstract
-and the three timing models into ``views/``, where they are committed. Each committed view says so in its first
-line. The views in ``views/`` are those of ``handoff-4``.
+``make handoff`` writes the views of the routed block into ``build/handoff``, and ``make views`` copies the abstract,
+the three timing models and the four constraint sets into ``views/``, where they are committed. The abstract and the
+timing models say so in their first line. The abstract and timing models in ``views/`` are those of ``handoff-4``.
 
-==================== ============================================================== ===========================
-View                 Contents                                                       In ``views/``
-==================== ============================================================== ===========================
-``ivtc.lef``         abstract: outline, pins, obstructions                          yes
-``ivtc_slow.lib``    timing model, slow corner (1.08 V, 125 C)                      yes
-``ivtc_typ.lib``     timing model, typical corner (1.20 V, 25 C)                    yes
-``ivtc_fast.lib``    timing model, fast corner (1.32 V, -40 C)                      yes
-``ivtc.gds``         the layout with the kit's cells and the SRAM macros            no, built
-``ivtc.v``           routed netlist, without fill, decap, tap and antenna cells     no, built
-``ivtc_CORNER.spef`` parasitics of the routed nets, one file a corner               no, built
-``ivtc_func.sdc``    functional constraints of the block                            no, copied from ``flow/``
-``ivtc_shift.sdc``   scan shift constraints of the block                            no, copied from ``flow/``
-==================== ============================================================== ===========================
+====================== ============================================================== ===========================
+View                   Contents                                                       In ``views/``
+====================== ============================================================== ===========================
+``ivtc.lef``           abstract: outline, pins, obstructions                          yes
+``ivtc_slow.lib``      timing model, slow corner (1.08 V, 125 C)                      yes
+``ivtc_typ.lib``       timing model, typical corner (1.20 V, 25 C)                    yes
+``ivtc_fast.lib``      timing model, fast corner (1.32 V, -40 C)                      yes
+``ivtc.gds``           the layout with the kit's cells and the SRAM macros            no, built
+``ivtc.v``             routed netlist, without fill, decap, tap and antenna cells     no, built
+``ivtc_CORNER.spef``   parasitics of the routed nets, one file a corner               no, built
+``ivtc_func_126.sdc``  functional constraints of the 126 MHz grade                    yes, from release 1.4
+``ivtc_shift_126.sdc`` scan shift constraints of the 126 MHz grade                    yes, from release 1.4
+``ivtc_func_133.sdc``  functional constraints of the 133.33 MHz grade                 yes, from release 1.4
+``ivtc_shift_133.sdc`` scan shift constraints of the 133.33 MHz grade                 yes, from release 1.4
+====================== ============================================================== ===========================
+
+Speed grades
+------------
+
+One block serves two speed grades, 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory. The
+layout is closed at the faster grade, so both grades use the same GDS, abstract, netlist and parasitics, and one
+timing model for each corner. They differ only in their constraint sets.
+
+==================================== ========================== ==========================
+Figure                               126 MHz                    133.33 MHz
+==================================== ========================== ==========================
+functional constraints               ``ivtc_func_126.sdc``      ``ivtc_func_133.sdc``
+scan shift constraints               ``ivtc_shift_126.sdc``     ``ivtc_shift_133.sdc``
+``clk_core`` period                  7.936 ns                   7.5 ns
+``clk_ctrl`` period                  15.872 ns                  15.0 ns
+setup uncertainty, ``clk_core``      0.238 ns                   0.225 ns
+setup uncertainty, ``clk_ctrl``      0.476 ns                   0.45 ns
+setup uncertainty, core to control   0.626 ns                   0.600 ns
+setup uncertainty, control to core   0.388 ns                   0.375 ns
+reset wires bounded to               7.936 ns                   7.5 ns
+==================================== ========================== ==========================
+
+The hold uncertainty, the derates, the drivers and loads and the scan shift clocks are the same in both sets, and
+so is every port budget of the Port timing section, in ns. The faster grade leaves the chip's paths to the pins the
+same time and takes the difference from the block's side. The timing models contain no clock uncertainty, so the
+chip applies that of its grade. The models also give ``clk_core`` a minimum period, which must not exceed 7.5 ns at
+the slow corner for the faster grade. On the models of release 1.3 (``handoff-4``) it is 7.541 ns at slow,
+4.567 ns at typ and 2.946 ns at fast.
 
 Placement and pins
 ------------------
@@ -89,18 +119,20 @@ and bumps.
 ========================== ======================== =============================== =============================== ==============================
 Figure                     Previous outline         Release 1.0                     Release 1.1 and 1.2             Release 1.3
 ========================== ======================== =============================== =============================== ==============================
-static drop, ``VDD``       0.114% (``signoff-5``)   0.120%, 1.44 mV (``signoff-7``) 0.129%, 1.55 mV (``signoff-8``) not measured
-static drop, ``VSS``       0.118% (``signoff-5``)   0.125%, 1.50 mV (``signoff-7``) 0.099%, 1.19 mV (``signoff-8``) not measured
+static drop, ``VDD``       0.114% (``signoff-5``)   0.120%, 1.44 mV (``signoff-7``) 0.129%, 1.55 mV (``signoff-8``) 0.123%, 1.47 mV (``signoff-11``)
+static drop, ``VSS``       0.118% (``signoff-5``)   0.125%, 1.50 mV (``signoff-7``) 0.099%, 1.19 mV (``signoff-8``) 0.103%, 1.24 mV (``signoff-11``)
 power on the workload, typ 253.8 mW (``signoff-5``) 254.6 mW (``signoff-7``)        259.4 mW (``signoff-8``)        198.5 mW (``power-1``)
 ========================== ======================== =============================== =============================== ==============================
 
-The power of release 1.3 was read by sign-off's power check alone on ``ivtc-flow-32`` (``power-1``). Its static
-drop was not measured before these views were committed, and the README gives the figure of its release run.
+The power of release 1.3 was first read by sign-off's power check alone on ``ivtc-flow-32`` (``power-1``), and its
+release run gave the same 198.5 mW. Its static drop was measured by the sign-off command of that release run
+(``signoff-11``), on ``ivtc-flow-32`` as the run rebuilt it byte for byte.
 
 Clocks
 ------
 
-Both clocks enter at the southwest corner from the chip's clock divider. ``clk_core`` runs at 126 MHz (7.936 ns).
+Both clocks enter at the southwest corner from the chip's clock divider. ``clk_core`` runs at 126 MHz (7.936 ns),
+or at 133.33 MHz (7.5 ns) in the faster grade.
 ``clk_ctrl`` must be ``clk_core`` divided by 2, with its rising edges on rising edges of ``clk_core``, because the
 paths between the two domains are timed as synchronous paths. The chip must deliver the two clocks to their pins at
 most 0.15 ns apart, in both directions and at every corner. The block's constraints add these 0.15 ns to the setup
@@ -144,7 +176,8 @@ Resets
 ``rst_core_n`` and ``rst_ctrl_n`` are active low, asserted asynchronously, and released inside the block by a
 two-stage synchronizer in their own domain, so the chip can drive them from any source and independently. Each
 must stay asserted for at least 16 ``clk_core`` cycles (``rst_core_n``) or 8 ``clk_ctrl`` cycles (``rst_ctrl_n``),
-with both clocks running. Their wires inside the block are bounded to 7.936 ns, and no hold arc is given for them.
+with both clocks running. Their wires inside the block are bounded to one core period (7.936 ns at 126 MHz and
+7.5 ns at 133.33 MHz), and no hold arc is given for them.
 
 The frame store's interconnect must be reset with ``rst_core_n``, and the AXI4-Lite segment with ``rst_ctrl_n``.
 A core reset drops every AXI4 valid and ready of the block, and a transfer that the interconnect still held would
@@ -159,9 +192,10 @@ they hold. To start with software's settings, release ``rst_ctrl_n``, write the 
 Port timing
 -----------
 
-The block was closed to the budgets below. A budget is the time left outside the block in the clock period, from the
-mean clock arrival at the block's registers, and every port with a budget has a minimum delay of 0. The chip meets
-them when its paths to and from the pins fit the budget with its clocks balanced to that mean arrival.
+The block was closed to the budgets below, which are the same in ns at both speed grades. A budget is the time left
+outside the block in the clock period, from the mean clock arrival at the block's registers, and every port with a
+budget has a minimum delay of 0. The chip meets them when its paths to and from the pins fit the budget with its
+clocks balanced to that mean arrival.
 
 ============================================== ========== ============= ============= =======================
 Ports                                          Clock      ``func``      ``shift``     Direction
@@ -222,15 +256,15 @@ Inside the models:
   ``scan_out[2]`` have their arcs against it. The chip must still declare it as ``clk_core`` divided by 2. Paths
   between the two clocks inside the block are not in the models, and only ``clk_core`` carries a minimum period.
 * Only the functional mode is modelled. ``scan_en`` is held at 0 and has no arc, and the scan ports have their
-  functional arcs. Shift timing at the chip needs a flat analysis with ``ivtc.v``, the SPEF and
-  ``ivtc_shift.sdc``.
+  functional arcs. Shift timing at the chip needs a flat analysis with ``ivtc.v``, the SPEF and the grade's
+  shift constraints (``ivtc_shift_126.sdc`` or ``ivtc_shift_133.sdc``).
 * The reset ports have a setup arc against their own clock and no hold arc.
 * ``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and ``fs_rlast`` are read by nothing, and ``csr_bresp``, ``csr_rresp``,
   ``fs_awlen``, ``fs_awsize``, ``fs_awburst``, ``fs_arlen``, ``fs_arsize`` and ``fs_arburst`` are constant, so
   these ports have no arc.
 
-Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock
-arrival, which the chip must provide or replace.
+Every constraint set sources the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets against the mean
+clock arrival, which the chip must provide or replace.
 
 Frame store
 -----------
@@ -382,4 +416,6 @@ Run              What it was
 ``handoff-4``    current views: ``make handoff``, ``make views`` and ``make check-model`` on ``ivtc-flow-32``:
                  5,784 figures, 0 faults, the largest difference 3.8 ps
 ``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
+``signoff-11``   the sign-off command of the release 1.3 run, in the clean clone of commit 682b359 whose
+                 ``make signoff`` (``signoff-10``) rebuilt ``ivtc-flow-32`` byte for byte: SIGNOFF PASS, 198.5 mW
 ================ ================================================================================================

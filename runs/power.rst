@@ -7,16 +7,19 @@ The release 1.2 layout draws 259.4 mW on the workload, of which the registers ta
 comes from a run without cell delays, so glitch power is left out. The die measures 3,727.2 by 2,487.2 um, the cells
 cover 4.247 mm² (the twelve macros 1.801 mm²), and the routed utilization is 67.97%.
 
-The tables below were made from the check's own per-instance table and group list with
+The tables below were made from the check's own per-instance table and group list, in the checkout of the run
+after its ``make signoff``, with
 
 ::
 
-    make power-table POWER_DIR=/var/cache/ivtc-release12/signoff/ivtc/power
+    make power-table POWER_DIR=build/signoff/ivtc/power
 
 which runs ``flow/power_table.py`` on ``instances.tsv`` and ``clocks.log`` and writes
-``$(BUILD)/power/power_table.txt``. The script groups as the check does: the clock group holds the instances that
-``clocks.log`` lists as clock, the macro group the ``RM_IHPSG13*`` cells, the sequential group the other instances it
-lists as sequential, and the combinational group the rest. The group totals agree with the figures of the run's
+``$(BUILD)/power/power_table.txt``. ``build/signoff/ivtc/power`` is where the sign-off run of ``signoff/ivtc.toml``
+puts its power check, and it is the default of ``POWER_DIR`` (the 133.33 MHz grade's run puts it in
+``build/signoff/ivtc_133/power``). The script groups as the check does: the clock group holds the instances that
+``clocks.log`` lists as clock, the macro group the ``RM_IHPSG13*`` cells, the sequential group the other instances
+it lists as sequential, and the combinational group the rest. The group totals agree with the figures of the run's
 ``report.json`` to the last printed digit (259.416, 213.313, 46.040 and 0.0623 mW, and per group 89.824, 141.949,
 8.719 and 18.923 mW). ``make power-table-bad`` shows that a malformed row stops the script.
 
