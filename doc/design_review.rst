@@ -123,8 +123,8 @@ G4   moderate  A register stage added for speed breaks a fixed      Neither path
                behaviour: each zone counter updates in its pixel's  at 7 clocks or less                                     (``bench_line_latency_cycles``) and the
                clock, and a line request gets its first pixel                                                               benches, which the lock check holds
                within 7 clocks                                                                                              unchanged
-G5   moderate  The skew bar is shared with the macros' deliberate   The 0.57 ns split into a lead band of 0.15 to 0.28 ns   ``check-clocks`` at every corner, and the   see README
-               lead (0.597 ns = 0.321 ns of register spread + 0.275 and at most 0.29 ns of register spread, with the read   macro read paths at slow
+G5   moderate  The skew bar is shared with the macros' deliberate   The 0.57 ns split into a lead band of 0.15 to 0.32 ns   ``check-clocks`` at every corner, and the   see README
+               lead (0.597 ns = 0.321 ns of register spread + 0.275 and at most 0.25 ns of register spread, with the read   macro read paths at slow
                ns of lead on release 1.3), and the same lead        budget beside it (Plan, section Clock skew).
                carries the macro read budget                        ``check-clocks`` fails at the release's bars
 G6   moderate  The grade's limits are not among the locked limits,  ``signoff/ivtc_133.limits.toml`` in place before the    the lock check in every run                 see README

@@ -66,8 +66,8 @@ field-end evaluation           pipelined over at most 1,000       the same
 
 A macro read takes 6.45 ns of access, 6.77 ns with the 5% derate, and the capture flop 0.3 ns of setup. The capture
 flops sit at the macro pins with no logic between. The macro's clock is joined one leaf level ahead of its capture
-flops, and that lead adds to the read budget. With the lead in the ECO's band of 0.15 to 0.28 ns, a read has 0.355
-to 0.485 ns at 133.33 MHz and 0.78 to 0.91 ns at 126 MHz. The port budgets outside the block are the same in ns at
+flops, and that lead adds to the read budget. With the lead in the band of 0.15 to 0.32 ns, a read has 0.355
+to 0.525 ns at 133.33 MHz and 0.78 to 0.95 ns at 126 MHz. The port budgets outside the block are the same in ns at
 both grades, so each pin's share inside is the period less the budget and the setup uncertainty. Every ``fs_`` port
 has a register at the pin for that reason. The zone counter update and the line request path take no further
 register stage at either grade, because each zone counter must update in its pixel's clock and the line latency
@@ -84,8 +84,8 @@ slow is split between them as follows.
 ========================== ============================== ===============================
 Part at slow               Release 1.3 (``ivtc-flow-32``) Release 1.4, at most
 ========================== ============================== ===============================
-lead of the earliest macro 0.275 ns                       0.28 ns (band 0.15 to 0.28 ns)
-register spread            0.321 ns                       0.29 ns
+lead of the earliest macro 0.275 ns                       0.32 ns (band 0.15 to 0.32 ns)
+register spread            0.321 ns                       0.25 ns
 skew                       0.597 ns                       0.57 ns
 insertion                  2.826 ns                       2.85 ns
 ========================== ============================== ===============================
@@ -94,8 +94,9 @@ On release 1.3 the earliest sink was ``u_ch1.u_pair.u_sram_b``. The two parts ar
 The lead and the read budget pull against each other. A shorter lead leaves more of the bar to the registers but
 takes it from the read path, which has only 0.205 ns plus the lead at 133.33 MHz, and a longer lead does the
 reverse. The ECO stage therefore moves any macro whose lead on the extraction lies outside the band
-(``macro_lead_band`` in ``flow/eco.tcl``), and takes trims out of sub-taps that the extraction finds late, which
-narrows the register spread. ``make check-clocks`` holds each macro's lead at slow to the band of 0.15 to 0.28 ns
+(``macro_lead_band`` in ``flow/eco.tcl``, which starts at 0.17 ns so that the final extraction stays above 0.15),
+and takes trims out of sub-taps that the extraction finds late, which
+narrows the register spread. ``make check-clocks`` holds each macro's lead at slow to the band of 0.15 to 0.32 ns
 besides the skew bar. The macro read paths at slow are timed by sign-off's slack
 check at each grade.
 

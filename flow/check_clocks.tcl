@@ -8,7 +8,7 @@ set limit_skew 0.6
 set most_insertion 2.85
 set most_skew 0.57
 # The lead band at slow is the part of the skew bar left to the macros (doc/plan.rst, Clock skew).
-set macro_lead_range [expr {$::env(CORNER) eq "slow" ? {0.15 0.28} : {0.0 0.35}}]
+set macro_lead_range [expr {$::env(CORNER) eq "slow" ? {0.15 0.32} : {0.0 0.35}}]
 
 switch $corner {
   slow { set std_lib sg13g2_stdcell_slow_1p08V_125C; set sram_lib ${sram_master}_slow_1p08V_125C }

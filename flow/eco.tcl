@@ -74,16 +74,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers port buffers added"
 
-# macro clock leads
-# The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
-# off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its
-# capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now. Where the
-# macro has a clock buffer of its own, the buffer moves with it. The skew counts the macro clock pins, and with the
-# gated branches of release 1.3 the registers spread over 0.45 ns at slow, so the band stops at 0.28 ns.
-set macro_lead 0.215
-set macro_lead_band {0.15 0.28}
-set macro_buffer sg13g2_buf_8
-set fanout_limit 8
+# clock nets
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -103,6 +94,103 @@ proc clock_pin_of {inst} {
   return ""
 }
 set moved_nets {}
+
+# clock trims
+# The tree stage trims every sub-tap up to the latest one on placement estimates, and the extraction finds some
+# trimmed sub-taps up to 0.1 ns later than that estimate (on ivtc-flow-32 a gated sub-tap of the channel 3 luma
+# store, with four trims, set both the insertion and the skew). Each clk_core sub-tap whose latest register lies
+# more than trim_band over the median of the sub-tap means loses trims from the end of its chain, one for each
+# trim_stage of excess, while it has any. The macros on such a sub-tap move with their flops.
+set trim_band 0.08
+set trim_stage 0.10
+proc trim_chain {sub_tap} {
+  set chain {}
+  set net [[$sub_tap findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match *_trim* [$driver getName]]} { break }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+proc registers_below {sub_tap} {
+  set pins {}
+  set nets [list [[$sub_tap findITerm X] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} { continue }
+        if {[$master isSequential]} {
+          lappend pins $iterm
+        } elseif {[$inst getFirstOutput] ne "NULL"} {
+          lappend next [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+set sub_taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_core_.*_sub[0-9]+$} [$inst getName]]} { lappend sub_taps $inst }
+}
+set sub_tap_mean [dict create]
+set sub_tap_latest [dict create]
+foreach sub_tap $sub_taps {
+  set times [lmap iterm [registers_below $sub_tap] {arrival_of $iterm}]
+  if {![llength $times]} { continue }
+  dict set sub_tap_mean [$sub_tap getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set sub_tap_latest [$sub_tap getName] [tcl::mathfunc::max {*}$times]
+}
+if {![dict size $sub_tap_mean]} { error "no clk_core sub-tap with registers found" }
+set means [lsort -real [dict values $sub_tap_mean]]
+set median [lindex $means [expr {[llength $means] / 2}]]
+set trims_removed 0
+dict for {name latest} $sub_tap_latest {
+  set excess [expr {$latest - $median - $trim_band}]
+  if {$excess <= 0} { continue }
+  set sub_tap [$block findInst $name]
+  set chain [trim_chain $sub_tap]
+  set count [expr {min([llength $chain], int(ceil($excess / $trim_stage)))}]
+  if {$count > 0} {
+    # the trims next to the sub-tap go, and the sub-tap takes the input net of the last of them
+    set input_net [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+    [$sub_tap findITerm A] disconnect
+    [$sub_tap findITerm A] connect $input_net
+    foreach trim [lrange $chain 0 [expr {$count - 1}]] {
+      set output_net [[$trim findITerm X] getNet]
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $output_net
+    }
+    lappend moved_nets $input_net
+    incr trims_removed $count
+  }
+  puts [format "%s: latest register %.3f ns, %.3f over the median sub-tap; %d of %d trims taken out" $name $latest \
+    [expr {$latest - $median}] $count [llength $chain]]
+}
+puts [format "clock trims: median sub-tap mean %.3f ns, %d trims taken out" $median $trims_removed]
+
+# macro clock leads
+# The tree stage joins each macro clock pin on placement estimates, and the routed leads came out up to 0.12 ns
+# off them either way. A macro whose lead on the extraction lies outside macro_lead_band moves to the net above its
+# capture flops whose lead comes nearest macro_lead, counting the wire to the clock pin as it is now. Where the
+# macro has a clock buffer of its own, the buffer moves with it. At 7.5 ns the read data have 0.205 ns besides the
+# lead, so the band starts at 0.17 ns. The buffer at a macro pin takes 0.155 to 0.165 ns off the lead (on the first
+# layouts at 7.5 ns a lead of 0.303 ns fell to 0.148 ns behind sg13g2_buf_8 and to 0.140 ns behind sg13g2_buf_2),
+# so only a lead over 0.32 ns is buffered, and the skew bar leaves the registers 0.25 ns (doc/plan.rst).
+set macro_lead 0.215
+set macro_lead_band {0.17 0.32}
+set macro_buffer sg13g2_buf_8
+set fanout_limit 8
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }

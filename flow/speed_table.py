@@ -116,7 +116,7 @@ def table(header, rows):
 
 
 def short(name):
-    return "``" + name.replace("$_DFFE_PN0P_", "").replace("$_DFFE_PP_", "").replace("$_DFF_PN0_", "") + "``"
+    return "``" + re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$", "", name) + "``"
 
 
 def main():
