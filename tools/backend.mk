@@ -259,3 +259,22 @@ $(SIM_DIR)/clock_breakdown_slow.tsv: $(BACKEND_DIR)/final_slow.spef flow/clock_b
 	    BREAKDOWN_REPORT=$@ laypnr -exit flow/clock_breakdown.tcl > $(SIM_DIR)/clock_breakdown_slow.log 2>&1; \
 	    status=$$?; grep "^clock_breakdown" $(SIM_DIR)/clock_breakdown_slow.log || tail -5 $(SIM_DIR)/clock_breakdown_slow.log; \
 	    test $$status -eq 0 || { rm -f $@; exit 1; }
+
+.PHONY: speed-table
+# setup endpoints near failing at slow by unit and kind, the make-up of the worst paths and the port paths against
+# the block's share, at SPEED_PERIOD_NS on the final extraction (runs/speed.rst)
+# OpenROAD read the channel 2 pairing unit's worst path on ivtc-flow-32 0.3 ns faster than sign-off does, and the
+# layout tool within 2 ps of it, so the paths are traced in the layout tool.
+SPEED_DIR       ?= $(BUILD)/speed
+SPEED_PERIOD_NS ?= 7.5
+
+speed-table: $(BACKEND_DIR)/final_slow.spef
+	@mkdir -p $(SPEED_DIR)
+	CORE_PERIOD_NS=$(SPEED_PERIOD_NS) THREADS=$(THREADS) SPEED_DIR=$(SPEED_DIR) SPEED_DEF=$(BACKEND_DIR)/final.def \
+	    SPEED_SPEF=$(BACKEND_DIR)/final_slow.spef SPEED_SDC=flow/ivtc_func.sdc SPEED_WINDOW_NS=0.6 SPEED_PATHS=20 \
+	    laypnr -exit flow/speed_paths.tcl > $(SPEED_DIR)/speed_paths.log 2>&1 \
+	    || { tail -5 $(SPEED_DIR)/speed_paths.log; exit 1; }
+	@grep '^speed_paths:' $(SPEED_DIR)/speed_paths.log
+	python3 flow/speed_table.py $(SPEED_DIR) $(SPEED_PERIOD_NS) > $(SPEED_DIR)/speed_table.txt \
+	    || { rm -f $(SPEED_DIR)/speed_table.txt; exit 1; }
+	@cat $(SPEED_DIR)/speed_table.txt
