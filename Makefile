@@ -148,22 +148,6 @@ hold-cells-bad:
 	@grep -q "unparsed line" $(BUILD)/power/hold_cells_bad.log
 	@echo "hold-cells-bad: failed as expected"
 
-# setup endpoints near failing at slow by unit and kind, the make-up of the worst paths and the port paths against
-# the block's share, at SPEED_PERIOD_NS on the final extraction (runs/speed.rst)
-SPEED_DIR       ?= $(BUILD)/speed
-SPEED_PERIOD_NS ?= 7.5
-
-speed-table: $(BACKEND_DIR)/final_slow.spef
-	@mkdir -p $(SPEED_DIR)
-	CORE_PERIOD_NS=$(SPEED_PERIOD_NS) THREADS=$(THREADS) SPEED_DIR=$(SPEED_DIR) SPEED_DEF=$(BACKEND_DIR)/final.def \
-	    SPEED_SPEF=$(BACKEND_DIR)/final_slow.spef SPEED_SDC=flow/ivtc_func.sdc SPEED_WINDOW_NS=0.6 SPEED_PATHS=20 \
-	    openroad -no_splash -exit flow/speed_paths.tcl > $(SPEED_DIR)/speed_paths.log 2>&1 \
-	    || { tail -5 $(SPEED_DIR)/speed_paths.log; exit 1; }
-	@grep '^speed_paths:' $(SPEED_DIR)/speed_paths.log
-	python3 flow/speed_table.py $(SPEED_DIR) $(SPEED_PERIOD_NS) > $(SPEED_DIR)/speed_table.txt \
-	    || { rm -f $(SPEED_DIR)/speed_table.txt; exit 1; }
-	@cat $(SPEED_DIR)/speed_table.txt
-
 # The case's endpoint table has a row of six fields.
 speed-table-bad:
 	@mkdir -p $(SPEED_DIR)

@@ -4,8 +4,10 @@ Integration
 ``ivtc`` is delivered as one flat hard macro in IHP SG13G2: a die of 3,727.20 x 2,487.24 um with twelve SRAM macros
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
-its Liberty models. This page gives what that takes without the RTL. Its figures are those of release 1.3, the
-layout ``ivtc-flow-32`` and its views ``handoff-4``, unless a figure names another run (see Runs at the end).
+its Liberty models. This page gives what that takes without the RTL. The views in ``views/`` are those of release
+1.4, the layout ``ivtc-flow-36`` and its views ``handoff-5``, whose figures the section Speed grades gives for both
+grades. The other sections give the figures of release 1.3, the layout ``ivtc-flow-32`` and its views
+``handoff-4``, unless a figure names another run (see Runs at the end); they were not measured again on release 1.4.
 Release 1.3 adds 36 clock gates, 56 in all, reworks the hold repair and rebuilds the clock tree.
 Release 1.2 changed only the testbench and the sign-off configuration, and its run ``signoff-9`` rebuilt the
 release 1.1 layout (``ivtc-flow-25``, ``handoff-3``) byte for byte with the same figures, so the tables give these
@@ -60,8 +62,23 @@ The hold uncertainty, the derates, the drivers and loads and the scan shift cloc
 so is every port budget of the Port timing section, in ns. The faster grade leaves the chip's paths to the pins the
 same time and takes the difference from the block's side. The timing models contain no clock uncertainty, so the
 chip applies that of its grade. The models also give ``clk_core`` a minimum period, which must not exceed 7.5 ns at
-the slow corner for the faster grade. On the models of release 1.3 (``handoff-4``) it is 7.541 ns at slow,
-4.567 ns at typ and 2.946 ns at fast.
+the slow corner for the faster grade. On the models of release 1.4 (``handoff-5``) it is 7.369 ns at slow,
+4.533 ns at typ and 3.112 ns at fast (7.541, 4.567 and 2.946 ns on release 1.3, ``handoff-4``, which the faster
+grade could not use).
+
+Release 1.4 is closed at 7.5 ns and timed at both periods. The figures below come from sign-off's timing checks on
+``ivtc-flow-36`` at each grade (``timing-133-1``, ``timing-126-1``) and from ``make check-clocks`` on the same
+layout.
+
+==================================== ========================== ==========================
+Figure, ``ivtc-flow-36``             126 MHz                    133.33 MHz
+==================================== ========================== ==========================
+setup slack at slow, functional      +0.558 ns                  +0.135 ns
+hold slack at fast, both modes       +0.046 ns                  +0.046 ns
+core insertion at slow, typ, fast    2.656, 1.854, 1.393 ns     the same
+core skew at slow, typ, fast         0.477, 0.362, 0.318 ns     the same
+final netlist instances              158,695                    the same
+==================================== ========================== ==========================
 
 Placement and pins
 ------------------
@@ -415,6 +432,11 @@ Run              What it was
                  on which sign-off's slack, electrical and clock checks, run alone, pass
 ``handoff-4``    current views: ``make handoff``, ``make views`` and ``make check-model`` on ``ivtc-flow-32``:
                  5,784 figures, 0 faults, the largest difference 3.8 ps
+``ivtc-flow-36`` release 1.4 layout: the flow at commit 1005fac, closed at 7.5 ns, as ``make gds`` builds it
+``handoff-5``    release 1.4 views: ``make handoff``, ``make views`` and ``make check-model`` on ``ivtc-flow-36``,
+                 committed in b6b00ab: 5,784 figures, 0 faults, with a constraint set for each grade
+``timing-133-1`` sign-off's timing checks alone on ``ivtc-flow-36`` with ``signoff/ivtc_133.toml``: 8 of 8 pass
+``timing-126-1`` the same with ``signoff/ivtc.toml``: 8 of 8 pass
 ``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
 ``signoff-11``   the sign-off command of the release 1.3 run, in the clean clone of commit 682b359 whose
                  ``make signoff`` (``signoff-10``) rebuilt ``ivtc-flow-32`` byte for byte: SIGNOFF PASS, 198.5 mW

@@ -13,15 +13,17 @@ proc unit_of {name} {
 
 # register, macro, port or clock-gate enable, from the pin's instance
 proc kind_of {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} { return port }
-  set inst_name [get_full_name [get_property $pin instance]]
+  if {[string first / $pin_name] < 0} { return port }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} { return port }
+  # the database keeps the escapes of the DEF (rdata\[21\]), which the timer's names drop
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
   set master [$inst getMaster]
   if {[$master isBlock]} { return macro }
   if {[string match sg13g2_slgcp* [$master getName]]} { return clock_gate }
-  if {[$master isSequential]} { return register }
+  # the masters' sequential flag is not set in every reader, so flops go by name (sg13g2_sdfrbpq_1 and the like)
+  if {[$master isSequential] || [regexp {^sg13g2_s?df} [$master getName]]} { return register }
   return logic
 }
 

@@ -49,6 +49,9 @@ def parse_paths(path):
         edges = [i for i, row in enumerate(rows) if re.match(r"clock \S+ \((rise|fall) edge\)", row[2])]
         arrival = [i for i, row in enumerate(rows) if row[2] == "data arrival time"]
         slack = [row for row in rows if row[2].startswith("slack")]
+        if len(edges) < 2 and any(row[2] == "max_delay" for row in rows):
+            # a set_max_delay path (the reset wires) has no capture clock
+            continue
         if len(edges) < 2 or not arrival or not slack:
             raise ParseError(f"{path}: path {number} lacks a clock edge, its arrival or its slack")
         launch_rows = rows[edges[0]:arrival[0]]

@@ -93,3 +93,11 @@ signoff-11,682b359,signoff,4,120724,,0.396,,0.018,,0,"the sign-off command alone
 release-4,682b359,signoff,4,120724,,0.396,,0.018,,0,"signoff run signoff/ivtc.toml --release on the release 1.3 layout (ivtc-flow-32, in the clone of signoff-10 and signoff-11, empty HOME): SIGNOFF FAIL, 30 passed, failed mutants (25 of 30, 83.3% against 85%: a release counts the main bench alone and runs no extra bench; the survivors of release-3); record 21 of 21; power 198.47 mW, setup +0.396 ns, hold +0.018 ns; 44 min"
 ci-13,a57db6a,ci,4,,,,,,,,"bash .ci/run in a fresh clone of the commit with an empty build folder and HOME, beside the single-threaded seq-wrap-2: layout group 28 passed, 0 open; function group 2 passed (signoff/ivtc_ci.toml, mutants open at 25 of 30 as listed); 1,804 s"
 seq-wrap-2,d36d600,bench,4,,,,,,,,"make seq-wrap FUNCTION_THREADS=2 on the gated RTL (the RTL of 682b359), at the lowest priority beside release-4 and ci-13: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks, as seq-wrap-1), BENCH PASS, 0 failures, across sequence 32,768 and the wrap at 65,536; 173 min wall"
+speed-1,7f3d4ed,signoff,4,120724,,-0.027,-0.027,0.018,,,"signoff run signoff/ivtc_133.toml --only timing on the release 1.3 layout ivtc-flow-32 at 7.5 ns: 7 of 8 timing checks pass, setup fails at one endpoint by 0.0266 ns (u_ch2.u_pair.drain_entry[1] to mem_wdata[1][38]), 1 of 85,888; the same layout traced by flow/speed_paths.tcl: 807 endpoints within 0.6 ns, macro reads of all twelve macros at +0.108 to +0.271 ns (runs/speed.rst); 17 min"
+ivtc-flow-33,ff2397e,gds,4,120932,5809973,0.130,,0.037,4,0,"first layout at 7.5 ns (synthesis, tree, route and ECO at CORE_PERIOD_NS 7.5) with the ECO's clock trims from the route extraction (81 trims out): setup +0.130 ns at 7.5 and +0.553 at 7.936 ns (timing-final), insertion 2.651 ns, skew 0.449 ns at slow; check-clocks fails on the lead of u_ch3.u_luma.u_sram (0.148 ns against 0.15), buffered by the ECO at 0.303 ns"
+ivtc-flow-34,ff2397e,gds,4,120932,5809973,0.130,,0.037,4,0,"ECO band for the macro lead from 0.17 ns: no macro below it, the same layout as ivtc-flow-33"
+ivtc-flow-35,ff2397e,gds,4,120932,,0.119,,,4,0,"setup as the clock check's own timer reads it at 7.5 ns (timing-final not run); the ECO's macro pin buffer sg13g2_buf_2 for sg13g2_buf_8: u_ch3.u_luma.u_sram lead 0.140 ns, check-clocks still fails at slow"
+ivtc-flow-36,1005fac,gds,4,120932,5809973,0.135,,0.046,4,0,"pin buffer only for a lead over 0.32 ns, lead band 0.15 to 0.32 ns at slow: check-clocks passes at every corner (insertion 2.656/1.854/1.393 ns, skew 0.477/0.362/0.318 ns); setup +0.135 ns at 7.5, +0.558 at 7.936; hold +0.218/+0.112/+0.046 ns; 158,695 instances (make check-cells-final), 1,675 hold cells; routed 65%; router 0 violations"
+timing-133-1,1005fac,signoff,4,120932,,0.135,,0.046,,,"signoff run signoff/ivtc_133.toml --only timing on ivtc-flow-36: 8 of 8 timing checks pass (slack 42 of 42), setup +0.13481 ns, hold +0.046395 ns; 20 min beside timing-126-1"
+timing-126-1,1005fac,signoff,4,120932,,0.558,,0.046,,,"signoff run signoff/ivtc.toml --only timing on ivtc-flow-36: 8 of 8 timing checks pass (slack 42 of 42), setup +0.55781 ns, hold +0.046395 ns"
+handoff-5,1005fac,handoff,4,,,,,,,,"make handoff views check-model on ivtc-flow-36: 5,784 figures, 0 faults; slow model minimum period 7.369 ns (7.541 on handoff-4); views and the four constraint sets committed in b6b00ab"
