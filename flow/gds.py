@@ -66,5 +66,8 @@ if missing:
     print("gds: no layout for " + ", ".join(sorted(set(missing))[:20]))
     sys.exit(1)
 
-layout.write(os.path.join(layout_dir, "ivtc.gds"))
+# no time stamps in the library and structure headers, so that the same layout writes the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.path.join(layout_dir, "ivtc.gds"), options)
 print(f"gds: {replaced} cells from the kit, top {top_name}, written to {layout_dir}/ivtc.gds")
