@@ -67,8 +67,10 @@ the slow corner for the faster grade. On the models of release 1.4 (``handoff-5`
 grade could not use).
 
 Release 1.4 is closed at 7.5 ns and timed at both periods. The figures below come from sign-off's timing checks on
-``ivtc-flow-36`` at each grade (``timing-133-1``, ``timing-126-1``) and from ``make check-clocks`` on the same
-layout.
+``ivtc-flow-36`` at each grade (``timing-133-1``, ``timing-126-1``), from ``make check-clocks`` on the same
+layout, from sign-off's power check at 126 MHz (``power-2``) and from the release run of the 133.33 MHz grade
+(``signoff-12``). The release run of the 126 MHz grade has not been made yet, so its static drop on this layout is
+not measured.
 
 ==================================== ========================== ==========================
 Figure, ``ivtc-flow-36``             126 MHz                    133.33 MHz
@@ -78,6 +80,9 @@ hold slack at fast, both modes       +0.046 ns                  +0.046 ns
 core insertion at slow, typ, fast    2.656, 1.854, 1.393 ns     the same
 core skew at slow, typ, fast         0.477, 0.362, 0.318 ns     the same
 final netlist instances              158,695                    the same
+power on the workload, typ           197.4 mW (``power-2``)     208.9 mW (``signoff-12``)
+static drop, ``VDD``                 not measured               0.144%, 1.72 mV (``signoff-12``)
+static drop, ``VSS``                 not measured               0.124%, 1.49 mV (``signoff-12``)
 ==================================== ========================== ==========================
 
 Placement and pins
@@ -437,6 +442,10 @@ Run              What it was
                  committed in b6b00ab: 5,784 figures, 0 faults, with a constraint set for each grade
 ``timing-133-1`` sign-off's timing checks alone on ``ivtc-flow-36`` with ``signoff/ivtc_133.toml``: 8 of 8 pass
 ``timing-126-1`` the same with ``signoff/ivtc.toml``: 8 of 8 pass
+``power-2``      sign-off's power check alone with ``signoff/ivtc.toml`` on ``ivtc-flow-36`` as CI's rehearsal
+                 ``ci-14`` rebuilt it from commit 27d9d06: 197.4 mW on the workload at 126 MHz
+``signoff-12``   the release run of the 133.33 MHz grade: ``make signoff`` with ``signoff/ivtc_133.toml`` in a clean
+                 clone of commit 93aaa53, which rebuilt ``ivtc-flow-36`` byte for byte: SIGNOFF PASS, 208.9 mW
 ``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
 ``signoff-11``   the sign-off command of the release 1.3 run, in the clean clone of commit 682b359 whose
                  ``make signoff`` (``signoff-10``) rebuilt ``ivtc-flow-32`` byte for byte: SIGNOFF PASS, 198.5 mW

@@ -101,3 +101,7 @@ ivtc-flow-36,1005fac,gds,4,120932,5809973,0.135,,0.046,4,0,"pin buffer only for 
 timing-133-1,1005fac,signoff,4,120932,,0.135,,0.046,,,"signoff run signoff/ivtc_133.toml --only timing on ivtc-flow-36: 8 of 8 timing checks pass (slack 42 of 42), setup +0.13481 ns, hold +0.046395 ns; 20 min beside timing-126-1"
 timing-126-1,1005fac,signoff,4,120932,,0.558,,0.046,,,"signoff run signoff/ivtc.toml --only timing on ivtc-flow-36: 8 of 8 timing checks pass (slack 42 of 42), setup +0.55781 ns, hold +0.046395 ns"
 handoff-5,1005fac,handoff,4,,,,,,,,"make handoff views check-model on ivtc-flow-36: 5,784 figures, 0 faults; slow model minimum period 7.369 ns (7.541 on handoff-4); views and the four constraint sets committed in b6b00ab"
+ci-14,27d9d06,ci,4,120932,5809973,0.135,,0.046,4,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, alone on the machine: layout group 28 passed, 0 open, in 50 min (layout-signoff: slack 42 of 42 at 7.936 ns and at 7.5 ns, setup +0.13481 ns at 7.5, hold +0.046395 ns; check-clocks insertion 2.656 ns and skew 0.477 ns at slow), rebuilding the layout of ivtc-flow-36; the function group failed at once because its output folder held the files of a first start stopped by hand, whose sign-off process wrote there after the folder was emptied; the function group run again alone in the same clone (scripts/run_checks.sh model-check function): 2 passed, mutants open at 25 of 30 as listed, 36 min"
+power-2,27d9d06,signoff,4,120932,,,,,,,"signoff run signoff/ivtc.toml --only power on the layout that ci-14 rebuilt (ivtc-flow-36), at 126 MHz, beside ci-14's function group: 197.42 mW on the workload at typ (clock 68.29, sequential 102.35, combinational 7.86, macro 18.92 mW by make power-table); 19 min"
+signoff-12,93aaa53,signoff,4,120932,5809973,0.135,,0.046,4,0,"release 1.4 run of the 133.33 MHz grade: make signoff SIGNOFF_CONFIG=signoff/ivtc_133.toml SIGNOFF_FLAGS=--record THREADS=8 in a clean clone with an empty build folder and HOME, alone on the machine; rebuilt ivtc-flow-36 (final.def MD5 9bb8d8ce, byte for byte that of ci-14; GDS MD5 b66f393f, as the writer of 93aaa53 wrote ci-14's layout twice); 24 of 24 targets passed in 207 min; sign-off command SIGNOFF PASS, 30 passed, 192 min: power 208.9 mW, setup +0.135 ns, hold +0.046 ns, mutants 26 of 30 and 17 of 20 (25 of 30 by the main bench), coverage 98.6%/97.2%, IR 0.144%/0.124%, DRC 0 markers, LVS, gate simulation and RTL check pass, 19 figures written to runs/signoff.csv as ivtc_133; a first start at afdd76e was stopped after 31 min, as its sign-off command began, when its GDS was found to differ from ci-14's in header dates"
+release-5,93aaa53,signoff,4,120932,5809973,0.135,,0.046,,0,"signoff run signoff/ivtc_133.toml --release on the layout of signoff-12, in its clone, alone on the machine: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30, 83.3% against 85%: a release counts the main bench alone and runs no extra bench; the survivors of release-3 and release-4); record 21 of 21; 61 min"

@@ -485,3 +485,67 @@ mutant checks took 432 and 444 s, so the slip sequence run was not among their r
     SIGNOFF FAIL ivtc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
 Release 1.2 therefore passes ``make signoff`` and fails the release bars on the mutant bar alone.
+
+Release 1.4 runs
+----------------
+
+Release 1.4 signs off one layout at two grades, each in a release run of its own: ``make signoff
+SIGNOFF_CONFIG=signoff/ivtc_133.toml SIGNOFF_FLAGS=--record THREADS=8`` for 133.33 MHz and the same with
+``signoff/ivtc.toml`` for 126 MHz, each in a clean clone of the release commit with an empty build folder, an empty
+``HOME`` and nothing else on the machine, then ``signoff run ... --release`` on the same layout in the same clone.
+The 133.33 MHz grade's runs are below; the 126 MHz grade's have not been made yet.
+
+A first start of the 133.33 MHz run, at commit afdd76e, was stopped after 31 minutes, as its sign-off command began,
+because its GDS differed from the one that CI's rehearsal ``ci-14`` had built from the same DEF in 1,254 bytes, all
+of them in the dates of the library and structure headers, where KLayout writes the time of writing. The GDS writer
+then left the time stamps out (commit 93aaa53, ``flow/gds.py``), and two writes of ``ci-14``'s layout gave the same
+bytes. The run was started again at 93aaa53.
+
+The 133.33 MHz run (``signoff-12``) rebuilt ``ivtc-flow-36``: its ``final.def`` is byte for byte that of ``ci-14``
+(MD5 9bb8d8ce1225e482c955964033b93736), and its ``ivtc.gds`` byte for byte the GDS that the writer of 93aaa53 made
+from ``ci-14``'s layout (MD5 b66f393f8b261dfd796cae9ac748f677). ``make signoff`` passed 24 of its 24 targets in 207
+minutes, and the sign-off command ended SIGNOFF PASS with 30 checks passing::
+
+    PASS  rebuilt      8 of 8 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 824 s
+    PASS  slack        42 of 42 items passed, 1392 s
+    PASS  gatesim      24 of 24 items passed, 2320 s
+    PASS  power        4 of 4 items passed, 2423 s
+    PASS  drc          3 of 3 items passed, 2757 s
+    PASS  lvs          10 of 10 items passed, 2782 s
+    PASS  ir           2 of 2 items passed, 3049 s
+    PASS  coverage     3 of 3 items passed, 3632 s
+    PASS  rtl          7 of 7 items passed, 4145 s
+    PASS  mutants      2 of 2 items passed, 11502 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    figures: ... power_mw=208.89 period_ns=7.5 setup_slack_ns=0.13481 hold_slack_ns=0.046395 ...
+    SIGNOFF PASS ivtc_133: 30 passed; not applicable: frozen, levels, faults, record
+
+The mutants stood at 26 of 30 and 17 of 20 in control logic, with the survivors of releases 1.2 and 1.3
+(``tb/README.rst``); the slip sequence run caught mutant 2, bit 15 of ``last_bot_seq``, at 7.5 ns as at 7.936 ns.
+The mutant check ended 192 minutes after the command started. Its last step, the eight survivors of the other runs
+through the slip sequence run side by side, took 63 to 74 minutes a run, where ``signoff-9`` gave 39 to 46, so these
+runs stand at up to 62% of the 120 minutes that ``patience`` 6 allows. The static drop at 133.33 MHz is 0.144% on
+``VDD`` (1.72 mV) and 0.124% on ``VSS`` (1.49 mV), and the power on the workload 208.9 mW, the 126 MHz figure of
+``power-2`` (197.4 mW) times the ratio of the clocks, as the bench runs the same cycles.
+
+The project's own checks passed: ``check-clocks`` (insertion 2.656 / 1.854 / 1.393 ns, skew 0.477 / 0.362 /
+0.318 ns, leads 0.180 to 0.300 ns at slow), ``timing-final`` (setup at slow +0.557 ns at 7.936 ns and +0.134 ns at
+7.5 ns, hold +0.218 / +0.112 / +0.046 ns at both), ``equiv-final`` and ``equiv-final-gates`` (EQUIVALENT),
+``check-util`` (59.63%, 62.00% on the frozen area, 65.29% routed), ``check-tm2``, the four-state run, the scan shift
+through all 16 chains, the cell check of the final netlist (158,695 instances of 39 cells, none off the list), the
+hand-off checks with ``check-model`` (5,784 figures, 0 faults), and every bad case failing as it must.
+
+``signoff run signoff/ivtc_133.toml --release --out build/signoff/release_133`` then ran on the same layout in the
+same clone, with nothing else on the machine, in 61 minutes (``release-5``). A release counts the main bench alone,
+and the mutants stood at 25 of 30 and failed, as in ``release-3`` and ``release-4``::
+
+    PASS  coverage     3 of 3 items passed, 483 s
+    FAIL  mutants      1 of 2 items passed, 944 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2863 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL ivtc_133 (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The 133.33 MHz grade therefore passes ``make signoff`` and fails the release bars on the mutant bar alone, as
+releases 1.2 and 1.3 do at 126 MHz.
