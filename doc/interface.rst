@@ -51,7 +51,8 @@ Port              Dir   Width    Description
 The input has no back pressure. Pixel positions are counted from ``vin_sof`` (line 0, pixel 0) and ``vin_sol``
 (next line, pixel 0). Pixels at or beyond the programmed width or height are ignored. A field is complete when its
 pixel (``WIDTH``-1, ``HEIGHT``-1) is accepted. A ``vin_sof`` that arrives before the field in progress is complete
-abandons that field: its slot stays invalid, no evaluation is made for it, and ``SHORT_FIELDS`` counts it.
+abandons that field: its slot stays invalid, no evaluation is made for it, and ``SHORT_FIELDS`` counts it. A
+``vin_sof`` abandons an open field also when the load in its clock sets ``ENABLE`` to 0.
 
 The source must keep these rules, which the standard's timing meets (3,733 clocks a line at 1080i59.94):
 
@@ -84,8 +85,11 @@ constant over a line. Black is luma 64 and chroma 512 (``vout_data`` = ``20'h102
 The requester must keep these rules, which the house formatter meets:
 
 * line requests at least 1.9 x ``WIDTH`` clocks apart (3,648 at 1,920 pixels, where 1080p29.97 gives 3,737);
+* frame pulses at least three clocks apart;
 * the first line request of a frame at least twice that after its ``vout_frame_req``;
 * at most 2 x ``HEIGHT`` line requests per frame. A request beyond them is answered with a black line, film 0.
+
+A line request before the first ``vout_frame_req`` after a core reset is answered with a black line, film 0.
 
 Frame store manager (north edge)
 --------------------------------
@@ -238,11 +242,15 @@ Offset  Name               Type  Reset    Fields
 ======= ================== ===== ======== ===========================================================
 0x00    ``CTRL``           RW    1        0 ``ENABLE``; 1 ``APPLY``, write 1 to set, reads 1 until the shadows load
 0x04    ``GEOMETRY``       RW    540/1920 10:0 ``WIDTH`` (256 to 1920, a multiple of 64), 25:16 ``HEIGHT`` (8 to 540)
-0x08    ``ZONE_SIZE``      RW    135/320  10:0 ``ZONE_W`` pixels, 25:16 ``ZONE_H`` lines
+0x08    ``ZONE_SIZE``      RW    135/320  10:0 ``ZONE_W`` pixels, 25:16 ``ZONE_H`` lines, each at
+                                          least 1
 0x0C    ``THRESH``         RW    16/16    7:0 ``CHANGE_T``, 15:8 ``COMB_T``
 0x10    ``ZONE_LIMITS``    RW    64/64    15:0 ``MOTION_MIN``, 31:16 ``COMB_MIN``
 0x14    ``BASE``           RW    c        4:0 ``BASE``, address bits 31:27 of the channel's slots
-0x18    ``SLIP``           RW    2/5/3    3:0 ``LOW``, 7:4 ``HIGH``, 11:8 ``START``, in house fields
+0x18    ``SLIP``           RW    2/5/3    3:0 ``LOW``, 7:4 ``HIGH``, 11:8 ``START``, in house fields.
+                                          Supported up to the defaults (``LOW`` 2, ``HIGH`` 5,
+                                          ``START`` 3), for which the Plan derives the life of the
+                                          slots.
 0x40    ``STATUS``         RO    0        0 locked, 2:1 cadence (0 none, 1 3:2, 2 2:2, 3 2:3:3:2), 6:3 phase,
                                           7 film output, 31:16 field sequence number
 0x44    ``SKIPPED``        RO    0        15:0 pixels skipped for missing reference data

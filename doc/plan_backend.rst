@@ -132,14 +132,15 @@ them, is parted behind split buffers before the trim, and the stage stops with a
 would not do.
 
 The macro clock pins are taken off the tree before it is built. Each then joins the sub-tap above most of its
-capture flops, which lie two levels below, and every sub-tap keeps a free load for it. Routed, such a lead came out
-at 0.30 to 0.36 ns at slow, so a macro whose lead exceeds 0.28 ns on the tree stage's estimate gets an
-``sg13g2_buf_8`` of its own at its clock pin, which takes about 0.13 ns off the lead. The ECO reads every lead on
-the extraction and puts that buffer in where the lead exceeds 0.28 ns and takes it out where the lead is under
-0.15 ns. The buffer is about as long as that band is wide, so one of the two lies within it. Where neither
-applies, the macro moves to the net above its capture flops whose lead comes nearest 0.215 ns, never to a net
-behind an inverter or a trim buffer. The skew counts the macro clock pins, so with the registers spread over 0.45 ns
-at slow in release 1.3 the band stops at 0.28 ns rather than the 0.33 ns of release 1.2. The capture flops are found through any buffers that placement put on the read data.
+capture flops, which lie two levels below, and every sub-tap keeps a free load for it. The routed leads come out up
+to 0.12 ns off the tree stage's estimate either way, so the ECO reads every lead on the extraction and holds it in a
+band of 0.17 to 0.32 ns around 0.215 ns. At 7.5 ns the read data have 0.205 ns besides the lead, which sets the
+lower end, and the skew bar leaves the registers 0.25 ns, which sets the upper end (Plan, Clock skew). A macro whose
+lead exceeds 0.32 ns gets an ``sg13g2_buf_8`` of its own at its clock pin, which takes 0.155 to 0.165 ns off the
+lead, and a macro with such a buffer whose lead is under 0.17 ns loses it. The buffer is shorter than the band is
+wide, so a lead that it moves lies within the band. Any other macro whose lead lies outside the band moves to the
+net above its capture flops whose lead comes nearest 0.215 ns, never to a net behind an inverter or a trim buffer.
+The capture flops are found through any buffers that placement put on the read data.
 
 The insertion follows from the way to the farthest sub-taps and the three levels below them. On the release 1.2
 netlist the latest were gated sub-taps at the east end of the writers' registers, which lay about 0.15 ns behind the
@@ -209,12 +210,14 @@ input in ``tests/cases``, by a make target with the suffix ``-bad`` that expects
 ================= ========================= ============================================= ==========================
 Target            Script                    Measures                                      Bad input
 ================= ========================= ============================================= ==========================
-``check-clocks``  ``check_clocks.tcl``      insertion (at most 3.0 ns) and skew (at most  ``clock_chain.def``: half
-                                            0.6 ns) over every ``clk_core`` register and  of the registers behind 24
+``check-clocks``  ``check_clocks.tcl``      insertion (at most 2.85 ns) and skew (at most ``clock_chain.def``: half
+                                            0.57 ns) over every ``clk_core`` register and of the registers behind 24
                                             macro clock pin, at the slow, typical and     buffers
-                                            fast corner, and the lead of each macro over
-                                            its capture flops (0.15 to 0.35 ns at slow,
-                                            0 to 0.35 ns at the others)
+                                            fast corner, judged at the release bars and
+                                            printed beside the specification's limits of
+                                            3.0 and 0.6 ns, and the lead of each macro
+                                            over its capture flops (0.15 to 0.32 ns at
+                                            slow, 0 to 0.35 ns at the others)
 ``check-util``    ``check_utilization.tcl`` cells and macros over the core, synthesized   ``util_dense.def``: a
                                             (at most 62.5%) and routed without fillers    core at 94%
                                             (at most 70%)

@@ -22,6 +22,11 @@ be locked after the field-end evaluation of field 12 at the latest, once the new
 field 1 on (``relock_fields`` is the number of the field whose evaluation sets lock). Fields 1 and 2 still compare
 against the old material, and the ten-field window first holds only new comparisons at field 12.
 
+A core reset is not an edit. After a core reset the history holds no ``d`` or ``k``, so the first voting fields
+agree with several hypotheses and the lowest-numbered one wins. With a clean cadence from the first field after a
+core reset, counted as field 1, the channel can therefore first lock on another hypothesis that the fields seen so
+far allow, and it holds the right one from the evaluation of field 13 at the latest.
+
 Luma cut
 --------
 

@@ -86,7 +86,8 @@ clock after it takes its slot, which is no later than the clock of ``fld_end``. 
 into a tail counter, which each response then decrements, and ``slot_done`` pulses when it reaches 0.
 ``slot_done_ok`` is 1 when the field had no dropped burst, no short line and no response other than OKAY. If the
 next field starts before the tail counter reaches 0, the older field is reported with ``slot_done_ok`` at 0. Every
-non-OKAY response pulses ``inc_write_error``.
+non-OKAY response pulses ``inc_write_error``. A response other than OKAY also marks bad the field being written when
+it arrives, whichever field's burst it answers.
 
 ======================= ===== =====================================================================
 Port                    Dir   Meaning
@@ -192,7 +193,9 @@ Event                         Action
                               reaches ``START`` + 2.
 ``ev_confirm``, over ``HIGH`` the queue is started and the occupancy with the new frame is above ``HIGH``. A
                               hold of 3 enters as 2, and a 2:2 frame is not entered. Either counts one
-                              ``inc_slip_drop``. A full queue also drops the frame whole.
+                              ``inc_slip_drop``. A full queue also drops the frame whole. A frame that a
+                              full queue drops counts one drop, also when it lost a field above ``HIGH``
+                              first.
 frame pulse, started          the head frame is selected with film 1. With the occupancy below ``LOW`` its hold
                               first grows by 1 (by 2 for 2:2) and ``inc_slip_repeat`` pulses. Then two house
                               fields are consumed from the front, removing every frame whose hold reaches 0.
