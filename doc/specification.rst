@@ -157,9 +157,10 @@ Frame store traffic
 
 At 1080i59.94 a channel writes 13.8 bits a clock, reads 7.9 for the statistics and up to 9.9 for the output, which
 for four channels is 126 of the 256 bits a clock that the port moves. Each writer's FIFO holds 12 beats (three
-bursts) shared by the two planes, which rides out a stall of the write channel of 96 clocks at the standard's
-pixel rate. A longer stall of the write channel drops whole bursts, and the
-field's slot stays invalid.
+bursts) shared by the two planes, and the four writers share a W queue of 10 beats in front of the port. With all
+four channels writing at the standard's active pixel rate, a stall of the write data channel (``fs_wready`` low)
+or of the write address channel (``fs_awready`` low) of up to 36 clocks is ridden out with no dropped burst at any
+channel. A longer stall can drop whole bursts, and the field's slot then stays invalid.
 
 Resets
 ------

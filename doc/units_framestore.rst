@@ -43,8 +43,8 @@ that order.
 
 The output register ``wd_data`` is loaded from the bottom of the slot that holds the next beat, and that slot
 shifts in the same clock. A load happens when the register is empty or is popped, so the read side selects among
-three beats. A slot is free again when its fourth beat has moved into ``wd_data``. During a stall of the W channel
-the manager still pops three beats into its W path, so the stalled burst gives its slot back.
+three beats. A slot is free again when its fourth beat has moved into ``wd_data``, which happens at the third pop
+of its burst.
 
 The slots, the luma shift register and ``wd_data`` load through ``clock_gate`` instances, one for each slot and
 one each for the other two, because an enable multiplexer on each of these 3,584 registers would double the cell
@@ -60,12 +60,30 @@ so the check follows the line end and not the bursts. ``fld_abort`` gives the op
 Stall margin
 ^^^^^^^^^^^^
 
-Every 256 pixels, and at every line end, both planes close a burst in the same clock. At the standard's rate of
-one pixel per 1.944 clocks the next pixel burst then opens after 25 clocks, the next luma burst after 62 and the
-pixel burst after that after 124. A W stall that starts at the double close is survived until the third of these
-starts, less the time that the two closed bursts take to leave once the W channel runs again. A W stall of up to
-96 clocks is ridden out without a drop at any phase of the line. A stall of 98 clocks starting just after a line
-end drops a burst.
+Every 256 pixels, and at every line end, both planes close a burst in the same clock. The margin is set by four
+channels in step at the standard's active pixel rate, one pixel per 1.699 clocks of 126 MHz. A double close then
+leaves two closed bursts in each of the four writers. Each writer opens its next pixel burst 22 clocks later in its
+third slot, and its next luma burst 54 clocks after the close, which needs one of the two closed bursts to have
+given its slot back. The pixel burst after that opens at 109 clocks and needs both, but by then the W channel has
+had time to move them, so the luma burst sets the margin.
+
+All four writers are urgent after a double close, so the manager takes one burst from each of them first, and the
+fourth writer's first burst gives its slot back at the 15th pop. The first address is presented in clock 5 after
+the close and the first beat in clock 8. A stall that starts there fills the W path and holds it:
+
+======================= ========== ============================= ======================================
+Stall                   Beats held Slots given back in the stall Fourth slot free after the stall ends
+======================= ========== ============================= ======================================
+W (``fs_wready`` low)   11         three writers                 10 clocks (4 pops)
+AW (``fs_awready`` low) 10         two writers                   13 clocks (5 pops)
+======================= ========== ============================= ======================================
+
+During an AW stall the port register stays empty, because no beat may lead its address. After the stall every
+further pop waits for a beat to leave the W queue, at one beat in two clocks. The fourth slot is thus free in clock
+8 + S + 10 after a W stall of S clocks and in clock 5 + S + 13 after an AW stall, and both must come no later than
+clock 54. Either stall is therefore ridden out up to 36 clocks, and a stall of 37 clocks at the worst phase drops
+the fourth writer's luma burst. At 7.5 ns the same pixel rate is one pixel per 1.798 clocks, which moves the luma
+burst to 57 clocks and the figure to 39 clocks.
 
 Burst addresses
 ^^^^^^^^^^^^^^^
@@ -117,12 +135,15 @@ Frame-store manager
 Writes
 ^^^^^^
 
-A write burst is started when the previous burst has issued its four pops and ``fs_awvalid`` is low. A writer
-with two complete bursts waiting in its FIFO (``wb_urgent``) is served first, and round robin from the last writer
-served decides among the candidates. The start loads the AW register and pulses ``wb_ready``. The four beats are
-popped only after ``fs_awvalid`` has fallen, because the store may refuse data that leads its address. Pops are
-limited by three credits, one for each beat place in the W path (the port register and a two-entry queue behind
-it). B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
+A write burst is granted when the previous grant has issued its four pops and the four-entry address queue has
+room. A writer with two complete bursts waiting in its FIFO (``wb_urgent``) is served first, and round robin from
+the last writer served decides among the candidates. The grant is registered as the ``wb_ready`` pulse, and in
+that clock, while the writer still shows the granted address, the burst's ID and address enter the address queue.
+The queue loads the AW register whenever ``fs_awvalid`` is low. The four beats are popped one a clock into the W
+queue, a ring of 10 beats shared by the writers, as long as it has a free place and without waiting for the
+address. A beat moves from the W queue into the W port register only once the address of its burst has been
+accepted, because the store may refuse data that leads its address. With the port register the W path holds 11
+beats. B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
 ``wr_resp_ok`` set for OKAY.
 
 Reads
@@ -146,7 +167,7 @@ gate in front of their own channel's valid flop and nothing else, because the 3.
 leaves cannot also cover the hold enable of a wide port register. A valid flop clears itself in the clock after its
 transfer, and the port register behind it is loaded only while the valid is low, so every transfer is followed by
 at least one clock with the valid low. The rest of the manager learns of a transfer from the fall of the valid one
-clock later: the fall of ``fs_awvalid`` releases the pops, and the fall of ``fs_wvalid`` returns a W credit.
+clock later, so the fall of ``fs_awvalid`` releases the beats of its burst to the W port register.
 
 ======= ================================================ ============ ==========================================
 Channel Peak                                             Beats/clock  Needed, four channels at 1080i59.94

@@ -379,8 +379,8 @@ module field_writer (
       if (pop_last)
         queue_head <= queue_head + 2'd1;
 
-      // A slot is freed when its last beat moves into wd_data, before the fourth pop. During a W stall the
-      // manager takes three beats into its own W path, so this frees the slot of the stalled burst.
+      // A slot is freed when its last beat moves into wd_data, after the third pop, so a burst whose first three
+      // beats fit in the manager's W queue gives its slot back even while the port is stalled.
       if (fetch && fetch_beat == 2'd3)
         slot_busy[fetch_slot] <= 1'b0;
 

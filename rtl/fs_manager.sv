@@ -52,7 +52,8 @@ module fs_manager (
   input  logic          fs_rlast
 );
 
-  localparam int W_CREDITS = 3;
+  localparam int W_DEPTH = 10;
+  localparam int A_DEPTH = 4;
 
   assign fs_awlen = 8'd3;
   assign fs_awsize = 3'd5;
@@ -102,24 +103,6 @@ module fs_manager (
     pick12 = result;
   endfunction
 
-  // write arbiter
-  logic [3:0] write_last;
-  logic [3:0] write_request;
-  logic [3:0] write_urgent;
-  logic [3:0] write_grant;
-  logic       write_start;
-  logic [1:0] burst_writer;
-  logic [2:0] pops_left;
-  logic [2:0] w_outstanding;
-  logic       w_taken;
-  logic       pop_now;
-  logic [1:0] pop_count;
-
-  assign write_request = wb_valid & ~wb_ready;
-  assign write_urgent = write_request & wb_urgent;
-  assign write_grant = pick4((write_urgent != '0) ? write_urgent : write_request, write_last);
-  assign write_start = (pops_left == '0) && !fs_awvalid && (write_request != '0);
-
   function automatic logic [1:0] index4(input logic [3:0] onehot);
     logic [1:0] index;
     index = '0;
@@ -138,124 +121,191 @@ module fs_manager (
     index12 = index;
   endfunction
 
-  // Each ready pin feeds only its own valid flop, and a port register loads only while its valid is low.
-  // This keeps the pins off the wide hold enables, at the cost of one idle clock after every transfer.
+  function automatic logic [3:0] next_place(input logic [3:0] place);
+    next_place = (place == 4'(W_DEPTH - 1)) ? '0 : place + 4'd1;
+  endfunction
+
+  // write arbiter
+  logic [3:0] write_last;
+  logic [3:0] write_request;
+  logic [3:0] write_urgent;
+  logic [3:0] write_grant;
+  logic [1:0] grant_index;
+  logic       write_start;
+  logic [1:0] burst_writer;
+  logic [2:0] pops_left;
+  logic [3:0] w_free;
+  logic       pop_now;
+  logic       beat_last;
+
+  // address queue
+  logic [33:0] aq_entry [A_DEPTH];
+  logic [1:0]  aq_head;
+  logic [1:0]  aq_tail;
+  logic [2:0]  aq_count;
+  logic        address_push;
+  logic        aw_load;
+  logic        aw_was_valid;
+  logic        aw_taken;
+  logic [2:0]  aw_open;
+
+  assign write_request = wb_valid & ~wb_ready;
+  assign write_urgent = write_request & wb_urgent;
+  assign write_grant = pick4((write_urgent != '0) ? write_urgent : write_request, write_last);
+  assign grant_index = index4(write_grant);
+  assign write_start = (pops_left == '0) && (aq_count != 3'(A_DEPTH)) && (write_request != '0);
+
+  // A burst is granted as soon as the previous one has issued its pops, and its address waits in the address
+  // queue. Its beats are popped into the W queue without waiting for AW, so an AW stall still empties the
+  // writers' slots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_last <= 4'b1000;
       wb_ready <= '0;
       burst_writer <= '0;
-      fs_awvalid <= 1'b0;
-      fs_awid <= '0;
-      fs_awaddr <= '0;
     end else begin
       wb_ready <= '0;
-      fs_awvalid <= write_start || (fs_awvalid && !fs_awready);
-
       if (write_start) begin
         write_last <= write_grant;
         wb_ready <= write_grant;
-        burst_writer <= index4(write_grant);
-        fs_awid <= index4(write_grant);
-        fs_awaddr <= wb_addr[32*index4(write_grant) +: 32];
+        burst_writer <= grant_index;
       end
     end
   end
 
-  // pops wait until fs_awvalid has fallen, because the store may reject data that leads its address
-  assign pop_now = (pops_left != '0) && !fs_awvalid
-                   && ((w_outstanding - {2'b0, w_taken}) < 3'(W_CREDITS));
+  // the grant is registered in wb_ready, and the writer still shows the granted address in that clock
+  assign address_push = wb_ready != '0;
+
+  always_ff @(posedge clk) begin
+    if (address_push)
+      aq_entry[aq_tail] <= {burst_writer, wb_addr[32*burst_writer +: 32]};
+  end
+
+  // AW port register
+  // Each ready pin feeds only its own valid flop, and a port register loads only while its valid is low.
+  // This keeps the pins off the wide hold enables, at the cost of one idle clock after every transfer.
+  assign aw_load = !fs_awvalid && (aq_count != '0);
+
+  // fs_awvalid falls only on a transfer, so its fall is the accept seen one clock late
+  assign aw_taken = aw_was_valid && !fs_awvalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_awvalid <= 1'b0;
+      fs_awid <= '0;
+      fs_awaddr <= '0;
+      aw_was_valid <= 1'b0;
+      aq_head <= '0;
+      aq_tail <= '0;
+      aq_count <= '0;
+    end else begin
+      fs_awvalid <= aw_load || (fs_awvalid && !fs_awready);
+      aw_was_valid <= fs_awvalid;
+      if (aw_load) begin
+        {fs_awid, fs_awaddr} <= aq_entry[aq_head];
+        aq_head <= aq_head + 2'd1;
+      end
+      if (address_push)
+        aq_tail <= aq_tail + 2'd1;
+      aq_count <= aq_count + 3'(address_push) - 3'(aw_load);
+    end
+  end
+
+  // pops, one a clock while the W queue has a free place
+  assign pop_now = (pops_left != '0) && (w_free != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pops_left <= '0;
       wd_pop <= '0;
-      pop_count <= '0;
-      w_outstanding <= '0;
+      beat_last <= 1'b0;
     end else begin
       wd_pop <= '0;
-      w_outstanding <= w_outstanding + {2'b0, pop_now} - {2'b0, w_taken};
-
       if (write_start)
         pops_left <= 3'd4;
       if (pop_now) begin
         pops_left <= pops_left - 3'd1;
         wd_pop[burst_writer] <= 1'b1;
+        beat_last <= pops_left == 3'd1;
       end
-
-      if (wd_pop != '0)
-        pop_count <= pop_count + 2'd1;
     end
   end
 
-  // W output slice
+  // W queue
   logic [255:0] beat_data;
   logic         beat_pad;
   logic         beat_valid;
   logic [1:0]   pop_writer;
   logic         w_fill;
-  logic         w_was_valid;
 
-  logic [255:0] wq_data [2];
-  logic         wq_pad [2];
-  logic         wq_last [2];
-  logic [1:0]   wq_count;
-  logic         wq_head;
-  logic         wq_push;
-  logic         wq_tail;
+  logic [255:0] wq_data [W_DEPTH];
+  logic         wq_pad [W_DEPTH];
+  logic         wq_last [W_DEPTH];
+  logic [3:0]   wq_head;
+  logic [3:0]   wq_tail;
+  logic [3:0]   wq_count;
 
   assign pop_writer = index4(wd_pop);
   assign beat_valid = wd_pop != '0;
   assign beat_data = wd_data[256*pop_writer +: 256];
   assign beat_pad = wd_pad[pop_writer];
-  assign w_fill = !fs_wvalid && (wq_count != '0 || beat_valid);
-  assign wq_push = beat_valid && (fs_wvalid || wq_count != '0);
-  assign wq_tail = wq_head ^ wq_count[0];
 
-  // fs_wvalid falls only on a transfer, so its fall is the accept seen one clock late
-  assign w_taken = w_was_valid && !fs_wvalid;
+  // a beat goes to the port only once the address of its burst has been accepted
+  assign w_fill = !fs_wvalid && (wq_count != '0) && (aw_open != '0);
 
+  for (genvar p = 0; p < W_DEPTH; p++) begin : g_place
+    logic place_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat_valid && wq_tail == 4'(p)),
+      .test_en (1'b0),
+      .gclk    (place_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      wq_data[p] <= beat_data;
+      wq_pad[p] <= beat_pad;
+      wq_last[p] <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wq_head <= '0;
+      wq_tail <= '0;
+      wq_count <= '0;
+      w_free <= 4'(W_DEPTH);
+      aw_open <= '0;
+    end else begin
+      if (beat_valid)
+        wq_tail <= next_place(wq_tail);
+      if (w_fill)
+        wq_head <= next_place(wq_head);
+      wq_count <= wq_count + 4'(beat_valid) - 4'(w_fill);
+      w_free <= w_free - 4'(pop_now) + 4'(w_fill);
+      aw_open <= aw_open + 3'(aw_taken) - 3'(w_fill && wq_last[wq_head]);
+    end
+  end
+
+  // W port register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fs_wvalid <= 1'b0;
       fs_wstrb <= '0;
       fs_wlast <= 1'b0;
-      w_was_valid <= 1'b0;
-      wq_count <= '0;
-      wq_head <= 1'b0;
     end else begin
       fs_wvalid <= w_fill || (fs_wvalid && !fs_wready);
-      w_was_valid <= fs_wvalid;
-
       if (w_fill) begin
-        if (wq_count != '0) begin
-          fs_wstrb <= {32{!wq_pad[wq_head]}};
-          fs_wlast <= wq_last[wq_head];
-        end else begin
-          fs_wstrb <= {32{!beat_pad}};
-          fs_wlast <= pop_count == 2'd3;
-        end
+        fs_wstrb <= {32{!wq_pad[wq_head]}};
+        fs_wlast <= wq_last[wq_head];
       end
-
-      if (w_fill && wq_count != '0)
-        wq_head <= !wq_head;
-      wq_count <= wq_count + {1'b0, wq_push} - {1'b0, w_fill && wq_count != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_fill) begin
-      if (wq_count != '0)
-        fs_wdata <= wq_data[wq_head];
-      else
-        fs_wdata <= beat_data;
-    end
-
-    if (wq_push) begin
-      wq_data[wq_tail] <= beat_data;
-      wq_pad[wq_tail] <= beat_pad;
-      wq_last[wq_tail] <= pop_count == 2'd3;
-    end
+    if (w_fill)
+      fs_wdata <= wq_data[wq_head];
   end
 
   // write responses

@@ -60,3 +60,9 @@ built = "build/handoff/ivtc_*.sdc"
 [[retimed]]
 registers = ["u_ch*.u_pair.land_*"]
 reason = "synthesis names a bit of the pairing unit's landing arrays (land_data, land_beat, land_tag, land_ok, land_full, indexed by buffer and entry) as [buffer][entry][bit], while the RTL check's reader numbers buffer and entry as one memory word [2 x buffer + entry][bit], so equal names stand for different bits; the equivalence check proves these registers of the synthesized netlist equal to the RTL (make equiv), and the equiv check proves the routed netlist equal to the synthesized one"
+
+[[extra_bench]]
+top = "ivtc_stall_tb"
+files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/csr_manager.sv", "tb/ivtc_stall_tb.sv"]
+plusargs = ["+stall=w +length=36", "+stall=w +length=36 +every=497", "+stall=aw +length=36",
+            "+stall=aw +length=36 +every=516", "+stall=w +length=48 +drop", "+stall=aw +length=48 +drop"]

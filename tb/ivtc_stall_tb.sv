@@ -1,0 +1,407 @@
+`timescale 1ns / 1ps
+
+module ivtc_stall_tb;
+
+  import ivtc_tb_pkg::*;
+
+  localparam int CTRL = 'h00;
+  localparam int GEOMETRY = 'h04;
+  localparam int DROPPED_BURSTS = 'h4c;
+
+  localparam int WIDTH = 1920;
+  localparam int HEIGHT = 8;
+  localparam int LINE_CLOCKS = 3737;
+  localparam int BLANK_LINES = 2;
+  localparam int FIELDS = 2;
+  localparam int BURSTS_PER_LINE = 53;
+  localparam int B_LATENCY = 12;
+  localparam int R_LATENCY = 20;
+
+  logic         clk_core;
+  logic         clk_ctrl;
+  logic         rst_core_n;
+  logic         rst_ctrl_n;
+
+  logic [3:0]   vin_valid;
+  logic [79:0]  vin_data;
+  logic [3:0]   vin_sol;
+  logic [3:0]   vin_sof;
+  logic [3:0]   vin_field;
+  logic [3:0]   vout_frame_req;
+  logic [3:0]   vout_line_req;
+  logic [3:0]   vout_valid;
+  logic [79:0]  vout_data;
+  logic [3:0]   vout_film;
+  logic [3:0]   vout_blank;
+
+  logic         fs_awvalid;
+  logic         fs_awready;
+  logic [1:0]   fs_awid;
+  logic [31:0]  fs_awaddr;
+  logic [7:0]   fs_awlen;
+  logic [2:0]   fs_awsize;
+  logic [1:0]   fs_awburst;
+  logic         fs_wvalid;
+  logic         fs_wready;
+  logic [255:0] fs_wdata;
+  logic [31:0]  fs_wstrb;
+  logic         fs_wlast;
+  logic         fs_bvalid;
+  logic         fs_bready;
+  logic [1:0]   fs_bid;
+  logic [1:0]   fs_bresp;
+  logic         fs_arvalid;
+  logic         fs_arready;
+  logic [3:0]   fs_arid;
+  logic [31:0]  fs_araddr;
+  logic [7:0]   fs_arlen;
+  logic [2:0]   fs_arsize;
+  logic [1:0]   fs_arburst;
+  logic         fs_rvalid;
+  logic         fs_rready;
+  logic [3:0]   fs_rid;
+  logic [255:0] fs_rdata;
+  logic [1:0]   fs_rresp;
+  logic         fs_rlast;
+
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  ivtc dut (.*);
+
+  csr_manager u_csr (
+    .clk         (clk_ctrl),
+    .rst_n       (rst_ctrl_n),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_awaddr  (csr_awaddr),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_bresp   (csr_bresp),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_araddr  (csr_araddr),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp)
+  );
+
+  // run settings
+  string  stall_channel = "w";
+  int     stall_length = 0;
+  int     stall_period = 505;
+  bit     expect_drop = 0;
+  longint stall_from = NEVER;
+  longint stall_until = NEVER;
+  longint video_start;
+
+  // clocks: clk_ctrl toggles on every rising edge of clk_core
+
+  initial begin
+    clk_core = 0;
+    clk_ctrl = 0;
+    scan_en = 0;
+    scan_in = 0;
+    void'($value$plusargs("period_ns=%f", clock_period));
+    forever begin
+      #(clock_period / 2);
+      cycle++;
+      clk_core = 1;
+      clk_ctrl = !clk_ctrl;
+      #(clock_period / 2);
+      clk_core = 0;
+    end
+  end
+
+  // video sources, all four channels in step
+
+  // pixel x of a line leaves floor(3737 x / 2200) clocks after the line start, the 1080i59.94 sample rate in the
+  // 126 MHz clock
+  logic        source_valid;
+  logic [19:0] source_data;
+  logic        source_sol;
+  logic        source_sof;
+  logic        source_field;
+
+  assign #1 vin_valid = {4{source_valid}};
+  assign #1 vin_data = {4{source_data}};
+  assign #1 vin_sol = {4{source_sol}};
+  assign #1 vin_sof = {4{source_sof}};
+  assign #1 vin_field = {4{source_field}};
+  assign vout_frame_req = '0;
+  assign vout_line_req = '0;
+
+  int field_number = 0;
+  int field_line = 0;
+  int line_clock = 0;
+  int next_pixel = 0;
+  bit video_on = 0;
+  bit video_done = 0;
+
+  function automatic longint pixel_at(int x);
+    return (longint'(x) * LINE_CLOCKS) / 2200;
+  endfunction
+
+  always @(posedge clk_core) begin
+    source_valid <= 0;
+    source_sol <= 0;
+    source_sof <= 0;
+    if (video_on && !video_done) begin
+      if (field_line < HEIGHT && next_pixel < WIDTH && line_clock == pixel_at(next_pixel)) begin
+        source_valid <= 1;
+        source_data <= {10'(64 + (next_pixel + field_line) % 876), 10'(next_pixel * 7 + field_number)};
+        source_sol <= next_pixel == 0;
+        source_sof <= next_pixel == 0 && field_line == 0;
+        source_field <= field_number[0];
+        next_pixel++;
+      end
+      line_clock++;
+      if (line_clock == LINE_CLOCKS) begin
+        line_clock = 0;
+        next_pixel = 0;
+        field_line++;
+        if (field_line == HEIGHT + BLANK_LINES) begin
+          field_line = 0;
+          field_number++;
+          if (field_number == FIELDS)
+            video_done = 1;
+        end
+      end
+    end
+  end
+
+  // frame store: stalls of one channel, fast replies otherwise
+
+  logic       awready_q;
+  logic       wready_q;
+  logic       bvalid_q;
+  logic [1:0] bid_q;
+  logic       rvalid_q;
+  logic [3:0] rid_q;
+  logic       rlast_q;
+
+  assign #1 fs_awready = awready_q;
+  assign #1 fs_wready = wready_q;
+  assign #1 fs_arready = 1'b1;
+  assign #1 fs_bvalid = bvalid_q;
+  assign #1 fs_bid = bid_q;
+  assign #1 fs_bresp = 2'b00;
+  assign #1 fs_rvalid = rvalid_q;
+  assign #1 fs_rid = rid_q;
+  assign #1 fs_rdata = '0;
+  assign #1 fs_rresp = 2'b00;
+  assign #1 fs_rlast = rlast_q;
+
+  typedef struct {
+    int     id;
+    longint due;
+  } reply_t;
+
+  reply_t     aw_pending[$];
+  reply_t     b_queue[$];
+  reply_t     r_queue[$];
+  int         w_beats = 0;
+  int         r_beat = 0;
+  int         bursts[CHANNELS];
+  int         stalls = 0;
+  bit         w_was_taken = 0;
+  bit         aw_was_taken = 0;
+  bit         w_waiting = 0;
+  bit [288:0] w_held;
+
+  function automatic bit stalled(longint at);
+    if (at < stall_from || at >= stall_until)
+      return 0;
+    return ((at - stall_from) % stall_period) < stall_length;
+  endfunction
+
+  always @(posedge clk_core) begin
+    reply_t entry;
+    if (!rst_core_n) begin
+      awready_q <= 0;
+      wready_q <= 0;
+      bvalid_q <= 0;
+      rvalid_q <= 0;
+      rlast_q <= 0;
+    end else begin
+      // handshakes of the cycle that ends here
+      if (fs_awvalid && fs_awready) begin
+        if (fs_awlen != 3 || fs_awaddr[6:0] != 0 || fs_awaddr[31:27] != 5'(fs_awid))
+          fail($sformatf("AW id %0d address %08h length %0d", fs_awid, fs_awaddr, fs_awlen));
+        entry.id = fs_awid;
+        entry.due = 0;
+        aw_pending.push_back(entry);
+      end
+      if (fs_wvalid && fs_wready) begin
+        if (aw_pending.size() == 0)
+          fail("W beat before its address");
+        else begin
+          if (fs_wlast != (w_beats == 3))
+            fail($sformatf("W last %0d on beat %0d", fs_wlast, w_beats));
+          w_beats++;
+          if (w_beats == 4) begin
+            entry = aw_pending.pop_front();
+            entry.due = cycle + B_LATENCY;
+            b_queue.push_back(entry);
+            bursts[entry.id]++;
+            w_beats = 0;
+          end
+        end
+      end
+      if (fs_arvalid && fs_arready) begin
+        entry.id = fs_arid;
+        entry.due = cycle + R_LATENCY;
+        r_queue.push_back(entry);
+      end
+      if (fs_bvalid && !fs_bready)
+        fail("B valid while bready is low");
+      if (fs_rvalid && !fs_rready)
+        fail("R valid while rready is low");
+
+      // valid holds with its payload until ready, and falls after a transfer
+      if (w_waiting && (!fs_wvalid || w_held != {fs_wlast, fs_wstrb, fs_wdata}))
+        fail("W valid or payload changed before ready");
+      if (w_was_taken && fs_wvalid)
+        fail("W valid in the clock after a W transfer");
+      if (aw_was_taken && fs_awvalid)
+        fail("AW valid in the clock after an AW transfer");
+      w_was_taken = fs_wvalid && fs_wready;
+      aw_was_taken = fs_awvalid && fs_awready;
+      w_waiting = fs_wvalid && !fs_wready;
+      w_held = {fs_wlast, fs_wstrb, fs_wdata};
+
+      // readies for the next cycle
+      if (stalled(cycle + 1) && !stalled(cycle))
+        stalls++;
+      awready_q <= !(stall_channel == "aw" && stalled(cycle + 1));
+      wready_q <= !(stall_channel == "w" && stalled(cycle + 1));
+
+      // responses, taken in the clock they are shown because both readies stay high
+      bvalid_q <= 0;
+      if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
+        entry = b_queue.pop_front();
+        bvalid_q <= 1;
+        bid_q <= 2'(entry.id);
+      end
+      rvalid_q <= 0;
+      if (r_queue.size() > 0 && r_queue[0].due <= cycle) begin
+        rvalid_q <= 1;
+        rid_q <= 4'(r_queue[0].id);
+        rlast_q <= r_beat == 1;
+        r_beat++;
+        if (r_beat == 2) begin
+          r_beat = 0;
+          void'(r_queue.pop_front());
+        end
+      end
+    end
+  end
+
+  // register access
+
+  function automatic bit [11:0] channel_address(int c, int offset);
+    return 12'(32'h100 * (c + 1) + offset);
+  endfunction
+
+  // run
+
+  initial begin
+    bit [31:0] value;
+    int dropped;
+    int dropped_in_all;
+    int expected;
+
+    void'($value$plusargs("stall=%s", stall_channel));
+    void'($value$plusargs("length=%d", stall_length));
+    void'($value$plusargs("every=%d", stall_period));
+    expect_drop = $test$plusargs("drop");
+    if (stall_channel != "w" && stall_channel != "aw")
+      fail($sformatf("unknown stall channel %s", stall_channel));
+    if (stall_length <= 0 || stall_period <= stall_length)
+      fail($sformatf("stall of %0d clocks every %0d", stall_length, stall_period));
+
+    rst_core_n = 0;
+    rst_ctrl_n = 0;
+    repeat (20) @(posedge clk_core);
+    #(clock_period * 0.3);
+    rst_ctrl_n = 1;
+    ctrl_reset_asserted = 0;
+    repeat (8) @(posedge clk_core);
+    for (int c = 0; c < CHANNELS; c++)
+      u_csr.write(channel_address(c, GEOMETRY), {6'b0, 10'(HEIGHT), 5'b0, 11'(WIDTH)});
+
+    // the shadows load from the register file when the core reset is released
+    @(posedge clk_core);
+    #(clock_period * 0.3);
+    rst_core_n = 1;
+    core_reset_asserted = 0;
+    repeat (40) @(posedge clk_core);
+
+    video_start = cycle + 1;
+    stall_from = video_start + 300;
+    stall_until = video_start + longint'(FIELDS) * (HEIGHT + BLANK_LINES) * LINE_CLOCKS;
+    video_on = 1;
+    note($sformatf("%s stalls of %0d clocks every %0d clocks, four channels of %0d pixels in step, one pixel per %.3f clocks",
+                   stall_channel, stall_length, stall_period, WIDTH, real'(LINE_CLOCKS) / 2200.0));
+    wait (video_done);
+    repeat (400) @(posedge clk_core);
+
+    expected = FIELDS * HEIGHT * BURSTS_PER_LINE;
+    dropped_in_all = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_csr.read(channel_address(c, DROPPED_BURSTS), value);
+      dropped = value[15:0];
+      dropped_in_all += dropped;
+      note($sformatf("channel %0d: %0d bursts written, %0d dropped, %0d expected in all", c, bursts[c], dropped,
+                     expected));
+      if (bursts[c] + dropped != expected)
+        fail($sformatf("channel %0d: %0d bursts written and %0d dropped, %0d sent", c, bursts[c], dropped, expected));
+      if (!expect_drop && dropped != 0)
+        fail($sformatf("channel %0d: %0d bursts dropped with %s stalls of %0d clocks", c, dropped, stall_channel,
+                       stall_length));
+    end
+    if (expect_drop && dropped_in_all == 0)
+      fail($sformatf("no burst dropped with %s stalls of %0d clocks", stall_channel, stall_length));
+    if (stalls < 100)
+      fail($sformatf("only %0d stalls applied", stalls));
+    note($sformatf("%0d stalls applied", stalls));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(clock_period * 140000);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
