@@ -208,7 +208,9 @@ read returns the written value.
 Software writes a channel's settings and then sets ``CTRL.APPLY``. The shadows copy every setting of the channel in
 one core cycle at the first field boundary after that, and the same cycle clears ``APPLY``, so a load is never
 partial. A setting written while ``APPLY`` is already pending may or may not be included in that load (the order is
-free), and is included in the next one.
+free), and is included in the next one. A write of 1 to ``APPLY`` is served by a load that comes after it, so a
+``CTRL`` write performed at the clock edge of a load leaves ``APPLY`` at 1 for the next boundary. An ``APPLY`` that is
+pending at a core reset reads 1 through the reset and is served by the load after the release.
 
 Scan
 ----
@@ -240,7 +242,7 @@ channel's shadow registers, which load at the first field boundary after ``CTRL.
 ======= ================== ===== ======== ===========================================================
 Offset  Name               Type  Reset    Fields
 ======= ================== ===== ======== ===========================================================
-0x00    ``CTRL``           RW    1        0 ``ENABLE``; 1 ``APPLY``, write 1 to set, reads 1 until the shadows load
+0x00    ``CTRL``           RW    1        0 ``ENABLE``; 1 ``APPLY``, write 1 to set, reads 1 until a load after the write
 0x04    ``GEOMETRY``       RW    540/1920 10:0 ``WIDTH`` (256 to 1920, a multiple of 64), 25:16 ``HEIGHT`` (8 to 540)
 0x08    ``ZONE_SIZE``      RW    135/320  10:0 ``ZONE_W`` pixels, 25:16 ``ZONE_H`` lines, each at
                                           least 1

@@ -92,12 +92,14 @@ vote counts the voting zones consistent with it, and the best hypothesis is the 
 lowest number winning a tie. An unlocked channel locks when there is at least one voting zone and every voting zone
 is consistent with the best hypothesis. Lock adds no hysteresis, so a clean window locks at once.
 
-A locked channel advances its hypothesis by one position at each field end and checks the new field in every zone.
-A zone rejects the field if it does not follow video, has ``d`` for the field, and the field's role is S with ``k``
-or R. Whether the zone follows video is judged on the ten fields before the new one, because a cut seen in the new
-field would otherwise look like video. This holds for zones that were still before the field, so a cut from a still picture to another shot in the
-middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and ``UNLOCKS`` counts it. The channel cannot lock again in
-the same evaluation.
+A locked channel advances its hypothesis by one position at each field end and checks the new field in every zone. A
+zone that does not follow video rejects a field in role S if it is moving and has ``k`` for the field, and a field
+in role R if it has ``d`` for the field. The zone is moving when any field of its window, the new one included, has
+``d``, so a field in role S that combs is rejected even when it shows no change against the field two back. Whether
+the zone follows video is judged on the ten fields before the new one, because a cut seen in the new field would
+otherwise look like video. This holds for zones that were still before the field, so a cut from a still picture to
+another shot in the middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and
+``UNLOCKS`` counts it. The channel cannot lock again in the same evaluation.
 A locked channel with no moving zone stays locked (a still picture confirms every frame).
 
 Confirmation

@@ -203,13 +203,14 @@ then                       ``ev_valid`` with every ``ev_*`` field
 under evaluation is taken from ``fld_start`` (``fld_seq``, ``fld_slot``, ``px_bottom``), which the next field
 cannot overwrite before the field blanking of two line periods has passed.
 
-A channel locked before the field end advances its hypothesis and checks the new field. A zone rejects it when it
-did not follow video before the field, has ``d``, and the field is in role S with ``k`` or in role R. A rejection
-unlocks the channel (``ev_unlock``, ``inc_unlock``), and the vote is tried again from the next field end. An
-unlocked channel locks when at least one zone votes and the best count equals the number of voting zones. A field
-in role S confirms its frame whenever the channel is locked after the evaluation, including the evaluation that
-locks. ``ev_first_seq`` and ``ev_first_slot`` are those of the field before, ``ev_first_bottom`` is the parity
-of the previous evaluated field, and ``ev_hold`` is 3 when the next position is R and 2 otherwise.
+A channel locked before the field end advances its hypothesis and checks the new field. A zone that did not follow
+video before the field (``zone_video_before``) rejects it in role S when the zone is moving and has ``k``
+(``zone_moving`` and ``zone_k``), and in role R when it has ``d`` (``zone_d``). ``zone_moving`` includes the new
+field. A rejection unlocks the channel (``ev_unlock``, ``inc_unlock``), and the vote is tried again from the next
+field end. An unlocked channel locks when at least one zone votes and the best count equals the number of voting
+zones. A field in role S confirms its frame whenever the channel is locked after the evaluation, including the
+evaluation that locks. ``ev_first_seq`` and ``ev_first_slot`` are those of the field before, ``ev_first_bottom`` is
+the parity of the previous evaluated field, and ``ev_hold`` is 3 when the next position is R and 2 otherwise.
 
 ``st_locked``, ``st_cadence`` and ``st_phase`` are the registered ``ev_locked``, ``ev_cadence`` and ``ev_phase``,
 which show cadence 0 and phase 0 while unlocked.

@@ -38,26 +38,32 @@ the range that ``doc/interface.rst`` gives is not corrected.
 Apply handshake
 ---------------
 
-Each channel has an apply bit ``apply_pending`` on ``clk_ctrl`` and a toggle ``apply_done`` on ``clk_core``, and
-``csr_regs`` keeps ``apply_seen``, the value of ``apply_done`` at the previous ``clk_ctrl`` edge.
+Each channel has an apply bit ``apply_pending`` and a request toggle ``apply_request`` on ``clk_ctrl``, and a
+toggle ``apply_done`` and the copy ``apply_taken`` on ``clk_core``. ``csr_regs`` keeps ``apply_seen``, the value of
+``apply_done`` at the previous ``clk_ctrl`` edge.
 
 ========================= ===========================================================================
 Step                      Action
 ========================= ===========================================================================
-set                       a write of 1 to ``CTRL.APPLY`` sets ``apply_pending``
-take                      ``field_boundary`` high (or the first clock after a core reset) while
-                          ``apply_pending`` is set and ``apply_done`` equals ``apply_seen``: the
-                          shadows load and ``apply_done`` toggles
-clear                     at the next ``clk_ctrl`` edge ``apply_seen`` differs from ``apply_done``,
-                          ``apply_pending`` clears and ``apply_seen`` follows
+set                       a write of 1 to ``CTRL.APPLY`` sets ``apply_pending`` and toggles
+                          ``apply_request``
+take                      ``field_boundary`` high (or ``initial_take``, the clock after the load
+                          that follows a core reset) while ``apply_pending`` is set and
+                          ``apply_done`` equals ``apply_seen``: the shadows load, ``apply_done``
+                          toggles and ``apply_taken`` copies ``apply_request``
+clear                     at the next ``clk_ctrl`` edge ``apply_seen`` differs from ``apply_done``:
+                          ``apply_pending`` clears if ``apply_taken`` equals ``apply_request``, and
+                          ``apply_seen`` follows
 ========================= ===========================================================================
 
 ``CTRL.APPLY`` reads ``apply_pending``, so it reads 1 until at most two core clocks after the load. Between the take
 and the clear the core side is locked out by the toggle comparison, so a second ``field_boundary`` in that window
-loads nothing. A write of 1 to ``CTRL.APPLY`` in the same ``clk_ctrl`` cycle as the clear keeps the bit set and is
-served at the next boundary. An apply that is pending over a core reset is served by the load after the release.
-``apply_done`` is reset by the control reset together with the two bits it pairs
-with, so a core reset never breaks the handshake.
+loads nothing. A take at a ``clk_ctrl`` edge samples the register file and ``apply_request`` from before that edge,
+so a ``CTRL`` write performed at the same edge is not part of the load. The write toggles ``apply_request`` after
+the take has copied it, the clear then leaves ``apply_pending`` set, and the next boundary loads the channel. A write
+of 1 to ``CTRL.APPLY`` at the clearing edge also keeps the bit set and is served at the next boundary.
+``apply_done`` and ``apply_taken`` are reset by the control reset together with the bits they pair with, so a core
+reset never breaks the handshake.
 
 Shadow load
 -----------
@@ -117,6 +123,12 @@ Reset alone          Register file           ``CTRL.APPLY``      Shadows        
                                              the release         the release
 ``rst_ctrl_n``       reset values            cleared             kept                 kept
 ==================== ======================= =================== ==================== ===================
+
+No take can happen while the core is in reset. An apply that is pending at the release is taken at the second
+``clk_core`` edge after the synchronized release, one clock after the load of every setting, and that take loads
+the shadows again. It is timed by ``initial_take``, a register that the core reset clears, so the assertion of
+``rst_core_n`` can only hold a take off and never start one. ``CTRL.APPLY`` therefore reads 1 through a core reset
+and clears at most two core clocks after that take.
 
 During a control reset every ready and valid of the AXI4-Lite port is 0, and a response that the manager has not
 taken is dropped. The register reset values are those of ``doc/interface.rst``, with ``ZONE_W`` reset to

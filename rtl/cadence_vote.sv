@@ -142,7 +142,7 @@ module cadence_vote #(
         group_consistent = zone_consistent[g * 4 * HYPOTHESES +: 4 * HYPOTHESES];
         group_voting = zone_moving[g * 4 +: 4] & ~zone_video[g * 4 +: 4];
         group_reject_r = ~zone_video_before[g * 4 +: 4] & zone_d[g * 4 +: 4];
-        group_reject_s = ~zone_video_before[g * 4 +: 4] & zone_d[g * 4 +: 4] & zone_k[g * 4 +: 4];
+        group_reject_s = ~zone_video_before[g * 4 +: 4] & zone_moving[g * 4 +: 4] & zone_k[g * 4 +: 4];
       end
     end
   end

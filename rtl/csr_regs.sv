@@ -79,8 +79,10 @@ module csr_regs #(
   logic [3:0][3:0]  reg_slip_high;
   logic [3:0][3:0]  reg_slip_start;
   logic [3:0]       apply_pending;
+  logic [3:0]       apply_request;
   logic [3:0]       apply_seen;
   logic [3:0]       apply_done;
+  logic [3:0]       apply_taken;
 
   // status from the core side
   logic [3:0][31:0] status_word;
@@ -244,16 +246,20 @@ module csr_regs #(
   end
 
   // apply bits
+  // A take at the clk_ctrl edge of a write sampled the request from before it, so the clear waits until the
+  // request that the core took is the one in the register file.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       apply_pending <= 4'd0;
+      apply_request <= 4'd0;
       apply_seen <= 4'd0;
     end else begin
       apply_seen <= apply_done;
       for (int c = 0; c < 4; c++) begin
         if (w_channel_hit[c] && (w_word == 6'h00) && w_strb[0] && w_data[1]) begin
           apply_pending[c] <= 1'b1;
-        end else if (apply_done[c] != apply_seen[c]) begin
+          apply_request[c] <= ~apply_request[c];
+        end else if ((apply_done[c] != apply_seen[c]) && (apply_taken[c] == apply_request[c])) begin
           apply_pending[c] <= 1'b0;
         end
       end
@@ -346,8 +352,10 @@ module csr_regs #(
       .reg_slip_high        (reg_slip_high[c]),
       .reg_slip_start       (reg_slip_start[c]),
       .apply_pending        (apply_pending[c]),
+      .apply_request        (apply_request[c]),
       .apply_seen           (apply_seen[c]),
       .apply_done           (apply_done[c]),
+      .apply_taken          (apply_taken[c]),
       .field_boundary       (field_boundary[c]),
       .cfg_enable           (cfg_enable[c]),
       .cfg_width            (cfg_width[c]),

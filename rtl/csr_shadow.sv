@@ -20,8 +20,10 @@ module csr_shadow #(
   input  logic [3:0]  reg_slip_high,
   input  logic [3:0]  reg_slip_start,
   input  logic        apply_pending,
+  input  logic        apply_request,
   input  logic        apply_seen,
   output logic        apply_done,
+  output logic        apply_taken,
 
   input  logic        field_boundary,
   output logic        cfg_enable,
@@ -69,6 +71,7 @@ module csr_shadow #(
   localparam logic [10:0] ZONE_W_RESET = 11'(1920 / (ZONES / 4));
 
   logic initial_load;
+  logic initial_take;
   logic [15:0] status_seq;
   logic [7:0] status_flags;
   logic take_apply;
@@ -77,24 +80,29 @@ module csr_shadow #(
   logic [COUNTERS-1:0][15:0] count;
 
   // apply handshake
-  // the load after a core reset copies every setting, so it also serves a pending apply
-  assign take_apply = (field_boundary || initial_load) && apply_pending && (apply_done == apply_seen);
+  assign take_apply = (field_boundary || initial_take) && apply_pending && (apply_done == apply_seen);
   assign load = take_apply || initial_load;
 
   // the toggle pairs with the register file, so it follows the control reset and a core reset leaves the handshake alone
   always_ff @(posedge clk or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       apply_done <= 1'b0;
+      apply_taken <= 1'b0;
     end else if (take_apply) begin
       apply_done <= ~apply_done;
+      apply_taken <= apply_request;
     end
   end
 
+  // The take that serves a pending apply after a core reset comes one clock after the initial load, from a register
+  // that the reset clears, so that it never starts while the core is held or at the asynchronous assertion.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       initial_load <= 1'b1;
+      initial_take <= 1'b0;
     end else begin
       initial_load <= 1'b0;
+      initial_take <= initial_load;
     end
   end
 

@@ -66,3 +66,13 @@ top = "ivtc_stall_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/csr_manager.sv", "tb/ivtc_stall_tb.sv"]
 plusargs = ["+stall=w +length=36", "+stall=w +length=36 +every=497", "+stall=aw +length=36",
             "+stall=aw +length=36 +every=516", "+stall=w +length=48 +drop", "+stall=aw +length=48 +drop"]
+
+[[extra_bench]]
+top = "ivtc_vote_tb"
+files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_seq_pkg.sv", "tb/ivtc_vote_tb.sv"]
+plusargs = ["+test=drop_s"]
+
+[[extra_bench]]
+top = "ivtc_apply_tb"
+files = ["tb/ivtc_apply_tb.sv"]
+plusargs = ["+test=edge", "+test=core_reset"]

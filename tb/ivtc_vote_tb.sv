@@ -1,0 +1,600 @@
+`timescale 1ns / 1ps
+
+module ivtc_vote_tb;
+
+  import ivtc_model_pkg::*;
+  import ivtc_tb_pkg::*;
+  import ivtc_seq_pkg::*;
+
+  localparam int FIELDS = 40;
+  localparam int READ_LATENCY = 22;
+  localparam int WRITE_LATENCY = 14;
+  localparam int STALL_LIMIT = 3 * FIELD_PERIOD;
+  localparam longint LIMIT = longint'(FIELDS) * FIELD_PERIOD + 60_000;
+
+  localparam bit [11:0] STATUS = 12'h040;
+  localparam bit [11:0] COUNTERS = 12'h044;
+
+  // One moving zone whose picture repeats every two film frames, so that after a dropped second field the first
+  // field of the next film frame matches the field two back and combs only against the field before.
+  class vote_lane extends seq_lane;
+
+    int          zone;
+    int          drop_frame;
+    int unsigned drop_seq;
+    int          film_of[RING];
+    int unsigned film_frames_out;
+
+    function new(int channel, channel_state state, int cadence, int zone, int drop_frame);
+      super.new(channel, state, cadence, 2 * HEIGHT);
+      this.zone = zone;
+      this.drop_frame = drop_frame;
+      drop_seq = 0;
+      film_frames_out = 0;
+    endfunction
+
+    function void start_field();
+      if (role_of(cadence, position) == ROLE_N)
+        film_frame++;
+      if (film_frame == drop_frame && role_of(cadence, position) == ROLE_S && drop_seq == 0) begin
+        position = (position + 1) % cycle_of(cadence);
+        if (role_of(cadence, position) == ROLE_N)
+          film_frame++;
+        drop_seq = sent;
+        if (role_of(cadence, position) != ROLE_N)
+          fail($sformatf("bench: channel %0d drop is not followed by a new film frame", channel));
+      end
+      parity = !parity;
+      current = '{default: 0};
+      current.scene = 70 + channel;
+      current.kind = KIND_FILM;
+      current.frame = 2 * (film_frame % 2);
+      current.cadence = cadence;
+      current.position = position;
+      current.moving = 32'h1 << zone;
+      current.short_line = -1;
+      current.bottom = parity;
+      current.seq = sent;
+      current.numbered = 1;
+      current.width = WIDTH;
+      current.height = HEIGHT;
+      current.zone_w = state.shadows.zone_w;
+      current.zone_h = state.shadows.zone_h;
+      film_of[sent % RING] = film_frame;
+      position = (position + 1) % cycle_of(cadence);
+      for (int y = 0; y < HEIGHT; y++)
+        for (int x = 0; x < WIDTH; x++)
+          pixels[y * WIDTH + x] = pixel(current, x, y);
+    endfunction
+
+    // the field after the drop is in role S for the locked hypothesis and must unlock the channel
+    function void check_drop(bit [31:0] value);
+      int unsigned seq;
+      seq = value[31:16];
+      if (seq + 1 == drop_seq && !value[0])
+        fail($sformatf("bench: channel %0d not locked before the drop (STATUS %08h)", channel, value));
+      if (seq == drop_seq && value[0])
+        fail($sformatf("channel %0d: field %0d, the first of film frame %0d, combs in role S and was not rejected (STATUS %08h)",
+                       channel, seq, film_of[seq % RING], value));
+    endfunction
+
+    function void check_selection();
+      if (!selection.film)
+        return;
+      film_frames_out++;
+      if (film_of[selection.top_seq % RING] != film_of[selection.bot_seq % RING])
+        fail($sformatf("channel %0d: film output frame of fields %0d and %0d pairs film frames %0d and %0d", channel,
+                       selection.top_seq, selection.bot_seq, film_of[selection.top_seq % RING],
+                       film_of[selection.bot_seq % RING]));
+    endfunction
+
+  endclass
+
+  logic         clk_core = 0;
+  logic         clk_ctrl = 0;
+  logic         rst_core_n = 0;
+  logic         rst_ctrl_n = 0;
+
+  logic [3:0]   vin_valid = 0;
+  logic [79:0]  vin_data = 0;
+  logic [3:0]   vin_sol = 0;
+  logic [3:0]   vin_sof = 0;
+  logic [3:0]   vin_field = 0;
+  logic [3:0]   vout_frame_req = 0;
+  logic [3:0]   vout_line_req = 0;
+  logic [3:0]   vout_valid;
+  logic [79:0]  vout_data;
+  logic [3:0]   vout_film;
+  logic [3:0]   vout_blank;
+
+  logic         fs_awvalid;
+  logic         fs_awready = 1;
+  logic [1:0]   fs_awid;
+  logic [31:0]  fs_awaddr;
+  logic [7:0]   fs_awlen;
+  logic [2:0]   fs_awsize;
+  logic [1:0]   fs_awburst;
+  logic         fs_wvalid;
+  logic         fs_wready = 1;
+  logic [255:0] fs_wdata;
+  logic [31:0]  fs_wstrb;
+  logic         fs_wlast;
+  logic         fs_bvalid = 0;
+  logic         fs_bready;
+  logic [1:0]   fs_bid = 0;
+  logic [1:0]   fs_bresp = 0;
+  logic         fs_arvalid;
+  logic         fs_arready = 1;
+  logic [3:0]   fs_arid;
+  logic [31:0]  fs_araddr;
+  logic [7:0]   fs_arlen;
+  logic [2:0]   fs_arsize;
+  logic [1:0]   fs_arburst;
+  logic         fs_rvalid = 0;
+  logic         fs_rready;
+  logic [3:0]   fs_rid = 0;
+  logic [255:0] fs_rdata = 0;
+  logic [1:0]   fs_rresp = 0;
+  logic         fs_rlast = 0;
+
+  logic         csr_awvalid = 0;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr = 0;
+  logic         csr_wvalid = 0;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata = 0;
+  logic [3:0]   csr_wstrb = 0;
+  logic         csr_bvalid;
+  logic         csr_bready = 1;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid = 0;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr = 0;
+  logic         csr_rvalid;
+  logic         csr_rready = 1;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+
+  ivtc dut (.*);
+
+  // clocks: clk_ctrl toggles on every rising edge of clk_core
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clock_period));
+    forever begin
+      #(clock_period / 2);
+      cycle++;
+      clk_core = 1;
+      clk_ctrl = !clk_ctrl;
+      #(clock_period / 2);
+      clk_core = 0;
+    end
+  end
+
+  // run state
+
+  longint      last_progress = 0;
+  bit          running = 0;
+  bit          finished = 0;
+  event        idle;
+  event        all_read;
+
+  vote_lane    lane[CHANNELS];
+  int          cadence_of_channel[CHANNELS] = '{CADENCE_32, CADENCE_32, CADENCE_2332, CADENCE_2332};
+  int          zone_of_channel[CHANNELS] = '{2, 1, 2, 1};
+  int          drop_of_channel[CHANNELS] = '{9, 7, 8, 9};
+  bit          output_on[CHANNELS] = '{default: 0};
+
+  // source position of each channel
+  bit          sending[CHANNELS] = '{default: 0};
+  int          tick[CHANNELS] = '{default: 0};
+  int          column[CHANNELS] = '{default: 0};
+  int          line[CHANNELS] = '{default: 0};
+  int          next_tick[CHANNELS] = '{default: 0};
+
+  // output line in progress
+  bit          in_line[CHANNELS] = '{default: 0};
+  int          pixel_count[CHANNELS] = '{default: 0};
+
+  // register accesses, taken in order by the control-clock state machine
+  typedef struct {
+    bit        is_write;
+    bit [11:0] address;
+    bit [31:0] data;
+    longint    due;
+    int        channel;
+  } access_t;
+
+  localparam int ACCESS_CONFIG = -3;
+  localparam int ACCESS_SETTING = -1;
+
+  access_t     accesses[$];
+  access_t     access = '{default: 0};
+  bit          busy = 0;
+  bit          aw_done = 0;
+  bit          w_done = 0;
+  bit          ar_done = 0;
+  bit          awready_seen = 0;
+  bit          wready_seen = 0;
+  bit          arready_seen = 0;
+  int          access_age = 0;
+  bit [31:0]   counters[CHANNELS][8];
+
+  // frame store: every beat of every line that the block can address at this geometry
+  bit [255:0]  store [1 << 17];
+  int unsigned write_index = 0;
+  int          write_beat = 4;
+  bit [1:0]    write_id = 0;
+  int unsigned aw_fifo_index[8];
+  bit [1:0]    aw_fifo_id[8];
+  int          aw_fifo_head = 0;
+  int          aw_fifo_count = 0;
+  longint      b_due[16];
+  bit [1:0]    b_id[16];
+  int          b_head = 0;
+  int          b_count = 0;
+  longint      r_due[32];
+  bit [3:0]    r_id[32];
+  int unsigned r_index[32];
+  int          r_head = 0;
+  int          r_count = 0;
+  int          r_beat = 0;
+
+  function automatic bit [11:0] channel_address(int c, bit [11:0] offset);
+    return 12'(32'h100 * (c + 1)) + offset;
+  endfunction
+
+  function automatic void queue_access(bit is_write, bit [11:0] address, bit [31:0] data, int c, longint due);
+    accesses.push_back('{is_write, address, data, due, c});
+  endfunction
+
+  function automatic int unsigned store_index(bit [31:0] address, bit is_read);
+    if (address[31:29] != 0 || address[26:23] > 11 || address[22:13] >= HEIGHT || address[12:5] >= 200)
+      fail($sformatf("frame store: %s address %08h is outside the slots of this geometry", is_read ? "read" : "write",
+                     address));
+    return {address[28:27], address[26:23], address[15:13], address[12:5]};
+  endfunction
+
+  task automatic wait_idle();
+    if (busy || accesses.size() > 0)
+      @(idle);
+  endtask
+
+  // run sequence
+
+  initial begin
+    test_name = "drop_s";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("trace=%d", trace_channel));
+    note($sformatf("test %s, %0d fields, clock period %0.3f ns", test_name, FIELDS, clock_period));
+    if (test_name != "drop_s")
+      fail($sformatf("unknown test %s", test_name));
+    make_channels();
+    for (int c = 0; c < CHANNELS; c++)
+      lane[c] = new(c, channels[c], cadence_of_channel[c], zone_of_channel[c], drop_of_channel[c]);
+
+    repeat (20) @(negedge clk_core);
+    rst_ctrl_n <= 1;
+    repeat (10) @(negedge clk_core);
+    queue_access(0, 12'h004, 0, ACCESS_CONFIG, 0);
+    wait_idle();
+
+    // settings while the core is in reset, loaded into the shadows at its release
+    for (int c = 0; c < CHANNELS; c++) begin
+      settings_t s;
+      s = lane[c].state.registers;
+      s.zone_w = WIDTH / zone_columns;
+      s.zone_h = HEIGHT / 4;
+      lane[c].state.registers = s;
+      lane[c].state.model.zones = zones;
+      queue_access(1, channel_address(c, 12'h04), {6'b0, s.height[9:0], 5'b0, s.width[10:0]}, ACCESS_SETTING, 0);
+      queue_access(1, channel_address(c, 12'h08), {6'b0, s.zone_h[9:0], 5'b0, s.zone_w[10:0]}, ACCESS_SETTING, 0);
+      queue_access(1, channel_address(c, 12'h10), {s.comb_min[15:0], s.motion_min[15:0]}, ACCESS_SETTING, 0);
+    end
+    wait_idle();
+    @(negedge clk_core);
+    rst_core_n <= 1;
+    repeat (8) @(negedge clk_core);
+
+    for (int c = 0; c < CHANNELS; c++)
+      lane[c].start(cycle + 200 + 400 * c, 2050 + FIELD_PERIOD / 4);
+    output_on = '{default: 1};
+    last_progress = cycle;
+    running = 1;
+
+    @(all_read);
+    output_on = '{default: 0};
+    begin
+      longint last_line;
+      last_line = cycle;
+      for (int c = 0; c < CHANNELS; c++)
+        if (lane[c].line_next < lane[c].lines_per_frame && lane[c].pulse_end > last_line)
+          last_line = lane[c].pulse_end;
+      while (cycle < last_line + 20)
+        @(negedge clk_core);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 8; k++)
+        queue_access(0, channel_address(c, COUNTERS + 12'(4 * k)), 0, c, 0);
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      lane[c].final_checks(counters[c], FIELDS);
+      if (lane[c].drop_seq == 0)
+        fail($sformatf("bench: channel %0d dropped no field", c));
+      if (lane[c].film_frames_out == 0)
+        fail($sformatf("channel %0d: no film frame came out", c));
+      if (counters[c][6] == 0)
+        fail($sformatf("channel %0d: UNLOCKS is 0 after the drop", c));
+    end
+    finished = 1;
+  end
+
+  // Every block below runs on the falling edge of clk_core, so the design samples at each rising edge what the bench
+  // drove half a clock before.
+
+  // source
+
+  always @(negedge clk_core) begin
+    vin_valid <= 0;
+    vin_sol <= 0;
+    vin_sof <= 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (running && !sending[c] && lane[c].sent < FIELDS && cycle >= lane[c].state.source_start) begin
+        lane[c].start_field();
+        sending[c] = 1;
+        tick[c] = 0;
+        column[c] = 0;
+        line[c] = 0;
+        next_tick[c] = 0;
+      end
+      if (sending[c]) begin
+        if (line[c] < HEIGHT && tick[c] == next_tick[c]) begin
+          vin_valid[c] <= 1;
+          vin_data[20*c +: 20] <= lane[c].pixels[line[c] * WIDTH + column[c]];
+          vin_sol[c] <= column[c] == 0;
+          vin_sof[c] <= column[c] == 0 && line[c] == 0;
+          vin_field[c] <= lane[c].parity;
+          if (line[c] == HEIGHT - 1 && column[c] == WIDTH - 1) begin
+            lane[c].end_field();
+            queue_access(0, channel_address(c, STATUS), 0, c, cycle + STATUS_DELAY);
+          end
+          column[c]++;
+          next_tick[c] = column[c] < WIDTH ? int'(pixel_clock(column[c])) : LINE_PERIOD;
+        end
+        tick[c]++;
+        if (tick[c] == LINE_PERIOD) begin
+          tick[c] = 0;
+          column[c] = 0;
+          next_tick[c] = 0;
+          line[c]++;
+          if (line[c] == HEIGHT + 2)
+            sending[c] = 0;
+        end
+      end
+    end
+  end
+
+  // house pulses and line requests
+
+  always @(negedge clk_core) begin
+    vout_frame_req <= 0;
+    vout_line_req <= 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (output_on[c] && cycle == lane[c].state.next_pulse) begin
+        vout_frame_req[c] <= 1;
+        lane[c].pulse(cycle);
+        lane[c].check_selection();
+      end
+      if (lane[c].line_next < lane[c].lines_per_frame && cycle == lane[c].line_at[lane[c].line_next]) begin
+        vout_line_req[c] <= 1;
+        lane[c].request_line(cycle);
+      end
+    end
+  end
+
+  // output lines against the model's selection
+
+  always @(negedge clk_core) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (vout_valid[c]) begin
+        if (!in_line[c]) begin
+          lane[c].begin_line(cycle);
+          in_line[c] = 1;
+          pixel_count[c] = 0;
+        end
+        if (vout_data[20*c +: 20] != lane[c].expected[pixel_count[c]] || vout_film[c] != lane[c].expected_film ||
+            vout_blank[c])
+          lane[c].pixel_failed(pixel_count[c], vout_data[20*c +: 20], vout_film[c], vout_blank[c]);
+        pixel_count[c]++;
+        if (pixel_count[c] == WIDTH) begin
+          in_line[c] = 0;
+          lane[c].end_line();
+          last_progress = cycle;
+        end
+      end else begin
+        if (in_line[c]) begin
+          fail($sformatf("channel %0d line %0d: gap after %0d pixels", c, lane[c].line_index, pixel_count[c]));
+          in_line[c] = 0;
+        end
+        if (lane[c].wait_count > 0 && cycle - lane[c].wait_request[lane[c].wait_head] > 12)
+          fail($sformatf("channel %0d line %0d: no pixel within 12 clocks of the request", c,
+                         lane[c].wait_index[lane[c].wait_head]));
+      end
+    end
+  end
+
+  // frame store: ready at all times, reads answered after a fixed latency, write responses after the last beat
+
+  always @(negedge clk_core) begin
+    if (fs_awvalid) begin
+      if (fs_awlen != 8'd3 || fs_awsize != 3'd5 || fs_awburst != 2'd1 || fs_awaddr[6:0] != 0)
+        fail($sformatf("frame store: write burst len %0d size %0d burst %0d address %08h", fs_awlen, fs_awsize,
+                       fs_awburst, fs_awaddr));
+      if (aw_fifo_count == 8)
+        fail("frame store: eight write addresses without data");
+      aw_fifo_index[(aw_fifo_head + aw_fifo_count) % 8] = store_index(fs_awaddr, 0);
+      aw_fifo_id[(aw_fifo_head + aw_fifo_count) % 8] = fs_awid;
+      aw_fifo_count++;
+    end
+    if (fs_wvalid) begin
+      if (write_beat == 4) begin
+        if (aw_fifo_count == 0)
+          fail("frame store: write data ahead of its address");
+        write_index = aw_fifo_index[aw_fifo_head];
+        write_id = aw_fifo_id[aw_fifo_head];
+        aw_fifo_head = (aw_fifo_head + 1) % 8;
+        aw_fifo_count--;
+        write_beat = 0;
+      end
+      if (fs_wlast != (write_beat == 3))
+        fail($sformatf("frame store: wlast %b on beat %0d", fs_wlast, write_beat));
+      store[write_index + write_beat] = fs_wdata;
+      write_beat++;
+      if (write_beat == 4) begin
+        b_due[(b_head + b_count) % 16] = cycle + WRITE_LATENCY;
+        b_id[(b_head + b_count) % 16] = write_id;
+        b_count++;
+      end
+    end
+    if (fs_arvalid) begin
+      if (fs_arlen != 8'd1 || fs_arsize != 3'd5 || fs_arburst != 2'd1 || fs_araddr[5:0] != 0)
+        fail($sformatf("frame store: read len %0d size %0d burst %0d address %08h", fs_arlen, fs_arsize, fs_arburst,
+                       fs_araddr));
+      if (r_count == 32)
+        fail("frame store: 32 reads outstanding");
+      r_due[(r_head + r_count) % 32] = cycle + READ_LATENCY;
+      r_id[(r_head + r_count) % 32] = fs_arid;
+      r_index[(r_head + r_count) % 32] = store_index(fs_araddr, 1);
+      r_count++;
+    end
+
+    fs_bvalid <= 0;
+    if (b_count > 0 && b_due[b_head] <= cycle && fs_bready) begin
+      fs_bvalid <= 1;
+      fs_bid <= b_id[b_head];
+      b_head = (b_head + 1) % 16;
+      b_count--;
+    end
+    fs_rvalid <= 0;
+    if (r_count > 0 && r_due[r_head] <= cycle && fs_rready) begin
+      fs_rvalid <= 1;
+      fs_rid <= r_id[r_head];
+      fs_rdata <= store[r_index[r_head] + r_beat];
+      fs_rlast <= r_beat == 1;
+      r_beat++;
+      if (r_beat == 2) begin
+        r_beat = 0;
+        r_head = (r_head + 1) % 32;
+        r_count--;
+      end
+    end
+  end
+
+  // register accesses on clk_ctrl: read just after each of its rising edges, driven for the next one
+
+  always @(negedge clk_core) begin
+    if (clk_ctrl && rst_ctrl_n) begin
+      if (busy) begin
+        access_age++;
+        if (access_age > 200) begin
+          fail($sformatf("register access %03h unanswered after 200 control clocks", access.address));
+          busy = 0;
+        end
+        if (access.is_write) begin
+          if (csr_awvalid && awready_seen) begin
+            csr_awvalid <= 0;
+            aw_done = 1;
+          end
+          if (csr_wvalid && wready_seen) begin
+            csr_wvalid <= 0;
+            w_done = 1;
+          end
+          if (csr_bvalid) begin
+            if (!aw_done || !w_done)
+              fail($sformatf("register write %03h answered before its address and data were taken", access.address));
+            busy = 0;
+          end
+        end else begin
+          if (csr_arvalid && arready_seen) begin
+            csr_arvalid <= 0;
+            ar_done = 1;
+          end
+          if (csr_rvalid) begin
+            if (!ar_done)
+              fail($sformatf("register read %03h answered before its address was taken", access.address));
+            busy = 0;
+            if (access.channel == ACCESS_CONFIG) begin
+              zones = csr_rdata[7:0];
+              if (zones < 4 || zones > MAX_ZONES || zones % 4 != 0)
+                fail($sformatf("CONFIG reads %08h", csr_rdata));
+              else
+                zone_columns = zones / 4;
+            end else if (access.address[7:0] == STATUS[7:0]) begin
+              lane[access.channel].check_drop(csr_rdata);
+              lane[access.channel].check_status(csr_rdata, cycle);
+              last_progress = cycle;
+            end else
+              counters[access.channel][(access.address[7:0] - COUNTERS[7:0]) / 4] = csr_rdata;
+          end
+        end
+        if (!busy && accesses.size() == 0)
+          ->idle;
+      end
+      if (!busy && accesses.size() > 0 && accesses[0].due <= cycle) begin
+        access = accesses.pop_front();
+        busy = 1;
+        access_age = 0;
+        aw_done = 0;
+        w_done = 0;
+        ar_done = 0;
+        if (access.is_write) begin
+          csr_awvalid <= 1;
+          csr_awaddr <= access.address;
+          csr_wvalid <= 1;
+          csr_wdata <= access.data;
+          csr_wstrb <= 4'hf;
+        end else begin
+          csr_arvalid <= 1;
+          csr_araddr <= access.address;
+        end
+      end
+      awready_seen = csr_awready;
+      wready_seen = csr_wready;
+      arready_seen = csr_arready;
+    end
+  end
+
+  // end of the run and watchdogs
+
+  always @(negedge clk_core) begin
+    if (running) begin
+      bit more;
+      more = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (lane[c].status_reads < FIELDS)
+          more = 1;
+      if (!more) begin
+        running = 0;
+        ->all_read;
+      end
+      if (cycle - last_progress > STALL_LIMIT)
+        fail($sformatf("watchdog: no status read and no output line for %0d clocks", STALL_LIMIT));
+    end
+    if (cycle > LIMIT)
+      fail($sformatf("watchdog: still running after %0d clocks", LIMIT));
+    if (errors != 0 || finished) begin
+      note($sformatf("%0d clocks, %0d failures", cycle, errors));
+      if (errors != 0) begin
+        $display("BENCH FAIL");
+        $error("%0d failures", errors);
+      end else
+        $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
