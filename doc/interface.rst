@@ -78,13 +78,15 @@ Port                 Dir   Width    Description
 A ``vout_frame_req`` starts an output frame, and the line requests after it are numbered 0, 1, 2 and so on. Output
 line ``L`` is line ``L/2`` of the frame's top field for even ``L`` and line ``(L-1)/2`` of its bottom field for odd
 ``L``, so a frame has 2 x ``HEIGHT`` lines. For each request the block sends ``WIDTH`` pixels in ``WIDTH``
-consecutive clocks. With the request sampled in clock 0, the first pixel is valid in clock 7 at the latest
-(``line_latency_cycles``). ``vout_film`` and ``vout_blank`` are valid with ``vout_valid``, and ``vout_film`` is
-constant over a line. Black is luma 64 and chroma 512 (``vout_data`` = ``20'h10200`` per channel).
+consecutive clocks, with the ``WIDTH`` in force when the request is sampled. With the request sampled in clock 0, the
+first pixel is valid in clock 7 at the latest (``line_latency_cycles``). ``vout_film`` and ``vout_blank`` are valid
+with ``vout_valid``, and ``vout_film`` is constant over a line. Black is luma 64 and chroma 512 (``vout_data`` =
+``20'h10200`` per channel).
 
 The requester must keep these rules, which the house formatter meets:
 
-* line requests at least 1.9 x ``WIDTH`` clocks apart (3,648 at 1,920 pixels, where 1080p29.97 gives 3,737);
+* line requests at least 1.9 x ``WIDTH`` clocks apart, with the ``WIDTH`` of the earlier request (3,648 at 1,920
+  pixels, where 1080p29.97 gives 3,737);
 * frame pulses at least three clocks apart;
 * the first line request of a frame at least twice that after its ``vout_frame_req``;
 * at most 2 x ``HEIGHT`` line requests per frame. A request beyond them is answered with a black line, film 0.

@@ -154,6 +154,16 @@ a failed check until the next ``vout_frame_req`` it sends black lines with ``vou
 is sent from the first word whose data did not land with OKAY to the end of the line, with ``vout_blank`` set on
 each black pixel, and ``BLACK_LINES`` counts the line. An output line never shows old pixels of another line.
 
+A line keeps the ``WIDTH`` in force when its request is sampled. A load that changes ``WIDTH``, ``HEIGHT`` or
+``BASE`` invalidates every slot of the channel, so a field written at another geometry or base is never fetched
+or compared. A line requested after the load whose field was written before it fails its check, so the frame is
+black from that line on, with ``vout_film`` at 0 and without a count in ``BLACK_LINES``. A frame shows data again
+once the fields that the output selects were written after the load. A line being sent at the load ends at its own
+``WIDTH``, and those of its words that were not fetched by then (normally only past pixel 1,536) are black with
+``vout_blank``, which ``BLACK_LINES`` counts. The first field after the load has neither field ``n-1`` nor field
+``n-2``, and the second has no field ``n-2``, so all pixels of both are skipped (``SKIPPED`` grows by
+2 x ``WIDTH`` x ``HEIGHT`` of the new settings), and both fields enter the zone histories without ``d`` or ``k``.
+
 Frame store traffic
 -------------------
 

@@ -136,7 +136,10 @@ Addresses and slot check
 Each read is ``{BASE, slot, line, 2'b11, b, 6'b0}`` for read ``b`` of the line's luma plane (offset 6,144 plus
 64 ``b``), with the slot ``fld_slot``-1 or ``fld_slot``-2 modulo 12. The slot check compares ``slot_valid`` and
 ``slot_seq`` of both slots with ``fld_seq``-1 and ``fld_seq``-2 in every clock and is latched with the first
-pixel of each field.
+pixel of each field. A load of another ``WIDTH``, ``HEIGHT`` or ``BASE`` raises ``slot_flush`` with that pixel, one
+clock before the slot table shows it, so the flush fails the latched check directly ("Frame-store units", "Layout
+loads"). The reads issued between ``fld_end`` and the load still use the old ``BASE`` and ``WIDTH``, and they fetch
+fields that the flush invalidates, so none of their beats is used.
 
 Skipped pixels
 ^^^^^^^^^^^^^^

@@ -268,7 +268,9 @@ words (600 at 1,920 pixels). Line word ``w`` holds bits ``64w+63:64w`` of the li
 
 A buffer pass is the fill of one line into one macro. A pass starts at each frame pulse, once the selection is in
 and the macro is not being read, and after the output of the macro's line, for the line two further on. It takes the
-field's slot and sequence number from the selection and gets a new two-bit tag.
+field's slot and sequence number from the selection, ``BASE`` and the line's read and beat counts from the settings,
+and gets a new two-bit tag. The pass keeps them to its end, so a later load changes neither its addresses nor the
+beats that it keeps.
 
 Fetch
 ^^^^^
@@ -284,6 +286,8 @@ is registered in two stages and runs in every clock.
 Word validity is kept as two fill counts per pass, one for words below 480 and one for the last fifth. The beats of
 a pass land in address order, and a line turns black at its first missing word anyway, so a word is valid exactly
 when its index is below the count of its part. Two counts replace 480 flags and a 480-way selection per macro.
+Only beats that the pass wrote are counted, and the padding beat that it discards is its last, so no count ever
+covers a word that the pass did not write.
 
 Fill margin
 ^^^^^^^^^^^
@@ -307,9 +311,11 @@ Lines 0 and 1 of a frame are filled in parallel within the ``3.8 WIDTH`` clocks 
 Output pipeline
 ^^^^^^^^^^^^^^^
 
-The request is sampled in clock 0. The sequencer issues the read of word 0 with the request and the read of word 1
-in the next clock, and then reads word ``a+2`` in the clock where pixel ``p`` is the last pixel that starts in word
-``a`` (nibble offset 44 or more). A pixel that starts at offset 48 or more also takes bits of the next word. The
+The request is sampled in clock 0. With it the sequencer takes the line's last pixel and word count, which follow
+``cfg_width`` by one clock, and keeps them to the end of the line. A request sampled one clock or more after the
+shadows load thus takes the new ``WIDTH``. The sequencer issues the read of word 0 with the request and the read of
+word 1 in the next clock, and then reads word ``a+2`` in the clock where pixel ``p`` is the last pixel that starts in
+word ``a`` (nibble offset 44 or more). A pixel that starts at offset 48 or more also takes bits of the next word. The
 unpack stage holds two words, and the output register selects the pixel from them.
 
 ======= ================================================================================
@@ -339,6 +345,19 @@ next line on, the rest of that line being black with ``vout_blank`` where its wo
 not counted in ``BLACK_LINES``, which counts missing data only. ``inc_read_error`` pulses for every non-OKAY beat of
 the two clients.
 
+Layout loads
+^^^^^^^^^^^^
+
+``ivtc_channel`` keeps a copy of ``cfg_width``, ``cfg_height`` and ``cfg_base`` and raises ``slot_flush`` in the
+clock after one of them changes, which is the clock of the first ``px_*`` pixel of the field that the load starts.
+The flush clears every valid bit of the slot table, fails the slot check of the luma store for that field, and
+fails both buffer passes, including one that starts in the same clock. A pass that started before the load has
+issued its reads at its own ``BASE``, and a pass that starts after it fails its check before its first read.
+
+The writer gives up a field still waiting for responses at the next field start, so a field written before the load
+can still complete in the clock after the flush. Every ``slot_done`` from the load to the next ``slot_clear`` raises
+``slot_flush`` again, which keeps such a slot invalid.
+
 ======================= ===== =====================================================================
 Port                    Dir   Meaning
 ======================= ===== =====================================================================
@@ -348,6 +367,7 @@ Port                    Dir   Meaning
 ``frame_pulse``         out   the registered ``vout_frame_req``, to ``slip_sync``
 ``sel_valid``           in    with the ``sel_*`` fields of ``slip_sync``
 ``slot_valid[11:0]``    in    with ``slot_seq[191:0]``
+``slot_flush``          in    a load changed ``WIDTH``, ``HEIGHT`` or ``BASE``, from ``ivtc_channel``
 ``rq_valid[1:0]``       out   bit 0 client 3c+1, bit 1 client 3c+2, with ``rq_addr[63:0]``
 ``rq_ready[1:0]``       in    from ``fs_manager`` bits 3c+1 and 3c+2
 ``bc_valid``            in    the channel's broadcast copy, with ``bc_id[3:0]``, ``bc_data[255:0]``, ``bc_ok``

@@ -128,6 +128,7 @@ module ivtc_channel #(
   logic [3:0]   slot_done_id;
   logic [15:0]  slot_done_seq;
   logic         slot_done_ok;
+  logic         slot_flush;
   logic [11:0]  slot_valid;
   logic [191:0] slot_seq;
   logic         frame_pulse;
@@ -141,6 +142,30 @@ module ivtc_channel #(
 
   logic luma_read_error;
   logic pair_read_error;
+
+  // layout flush
+  logic [25:0] layout_held;
+  logic        layout_changed;
+  logic        flush_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      layout_held <= '0;
+      layout_changed <= 1'b0;
+      flush_pending <= 1'b0;
+    end else begin
+      layout_held <= {cfg_width, cfg_height, cfg_base};
+      layout_changed <= {cfg_width, cfg_height, cfg_base} != layout_held;
+      if (layout_changed)
+        flush_pending <= 1'b1;
+      else if (slot_clear)
+        flush_pending <= 1'b0;
+    end
+  end
+
+  // A field that completes after the load was written at the old layout, so its completion flushes again up to
+  // the start of the next field.
+  assign slot_flush = layout_changed || (flush_pending && slot_done);
 
   // input
   vin_port #(
@@ -238,6 +263,7 @@ module ivtc_channel #(
     .fld_abort      (fld_abort),
     .slot_valid     (slot_valid),
     .slot_seq       (slot_seq),
+    .slot_flush     (slot_flush),
     .rq_valid       (rq_valid[0]),
     .rq_ready       (rq_ready[0]),
     .rq_addr        (rq_addr[31:0]),
@@ -354,6 +380,7 @@ module ivtc_channel #(
     .slot_done_id     (slot_done_id),
     .slot_done_seq    (slot_done_seq),
     .slot_done_ok     (slot_done_ok),
+    .slot_flush       (slot_flush),
     .slot_valid       (slot_valid),
     .slot_seq         (slot_seq),
     .ev_valid         (ev_valid),
@@ -406,6 +433,7 @@ module ivtc_channel #(
     .sel_black      (sel_black),
     .slot_valid     (slot_valid),
     .slot_seq       (slot_seq),
+    .slot_flush     (slot_flush),
     .rq_valid       (rq_valid[2:1]),
     .rq_addr        (rq_addr[95:32]),
     .rq_ready       (rq_ready[2:1]),

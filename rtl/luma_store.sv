@@ -21,6 +21,7 @@ module luma_store #(
   input  logic         fld_abort,
   input  logic [11:0]  slot_valid,
   input  logic [191:0] slot_seq,
+  input  logic         slot_flush,
   output logic         rq_valid,
   input  logic         rq_ready,
   output logic [31:0]  rq_addr,
@@ -103,6 +104,8 @@ module luma_store #(
     end
   end
 
+  // The flush of a load comes with the first pixel of the field, a clock before the slot table drops its valid
+  // bits, so it is taken here directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slots_ok_now <= 1'b0;
@@ -111,7 +114,7 @@ module luma_store #(
       slots_ok_now <= valid_at_minus1 & valid_at_minus2
                     & (seq_at_minus1 == seq_minus1) & (seq_at_minus2 == seq_minus2);
       if (px_valid & px_sof) begin
-        slots_ok <= slots_ok_now;
+        slots_ok <= slots_ok_now & ~slot_flush;
       end
     end
   end
@@ -201,7 +204,7 @@ module luma_store #(
     s1_a_exists <= a_exists;
     s1_b_exists <= b_exists;
     s1_ring_issued <= ring_count_now != 3'd0;
-    s1_slots_ok <= px_sof ? slots_ok_now : slots_ok;
+    s1_slots_ok <= px_sof ? slots_ok_now & ~slot_flush : slots_ok;
     s1_upper <= upper_line;
     s1_lower <= lower_line;
     s1_burst <= px_x[10:6];

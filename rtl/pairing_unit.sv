@@ -25,6 +25,7 @@ module pairing_unit #(
 
   input  logic [11:0]  slot_valid,
   input  logic [191:0] slot_seq,
+  input  logic         slot_flush,
 
   output logic [1:0]   rq_valid,
   output logic [63:0]  rq_addr,
@@ -113,6 +114,9 @@ module pairing_unit #(
   logic [3:0]  pass_slot [2];
   logic [15:0] pass_seq [2];
   logic [1:0]  pass_tag [2];
+  logic [4:0]  pass_base [2];
+  logic [6:0]  pass_reads [2];
+  logic [7:0]  pass_beats [2];
   logic        pass_epoch [2];
   logic        pass_failed [2];
   logic        pass_broken [2];
@@ -153,6 +157,8 @@ module pairing_unit #(
   logic [10:0] seq_pixel;
   logic [3:0]  seq_offset;
   logic [9:0]  seq_word;
+  logic [9:0]  seq_words;
+  logic [4:0]  seq_last_group;
   logic        seq_match;
   logic        seq_forced;
   logic        seq_film;
@@ -180,11 +186,12 @@ module pairing_unit #(
   assign start_match = !start_forced && pass_active[start_macro] && pass_line[start_macro] == line_number
                        && settle[start_macro] == '0;
 
-  assign token_read = seq_active && seq_match && (seq_pixel == '0 || seq_offset >= 4'd11) && seq_word < line_words;
+  assign token_read = seq_active && seq_match && (seq_pixel == '0 || seq_offset >= 4'd11) && seq_word < seq_words;
   assign video_read = line_start ? start_match : token_read;
   assign video_word = line_start ? '0 : seq_word;
   assign video_kind = line_start ? KIND_FIRST : (seq_pixel == '0 ? KIND_SECOND : KIND_SHIFT);
-  assign line_done = seq_active && seq_pixel == last_pixel;
+  // WIDTH is a multiple of 64, so a line ends at pixel 63 of its last group
+  assign line_done = seq_active && seq_pixel == {seq_last_group, 6'h3f};
 
   logic video_macro;
   assign video_macro = line_start ? start_macro : seq_macro;
@@ -214,6 +221,8 @@ module pairing_unit #(
       seq_pixel <= '0;
       seq_offset <= '0;
       seq_word <= '0;
+      seq_words <= '0;
+      seq_last_group <= '0;
       seq_match <= 1'b0;
       seq_forced <= 1'b0;
       seq_film <= 1'b0;
@@ -252,6 +261,8 @@ module pairing_unit #(
         seq_pixel <= '0;
         seq_offset <= '0;
         seq_word <= 10'd1;
+        seq_words <= line_words;
+        seq_last_group <= last_pixel[10:6];
         seq_match <= start_match;
         seq_forced <= start_forced;
         seq_film <= frame_film && !start_forced;
@@ -293,14 +304,14 @@ module pairing_unit #(
     assign tail_ready = busy && seq_word >= {read_index[m] - 7'(HEAD_READS - 1), 3'b0};
     assign can_read = pass_active[m] && settle[m] == '0 && check_ok[m] && !pass_failed[m] && !pass_broken[m]
                       && !waiting[m] && !rq_valid[m] && !land_full[m][0] && !land_full[m][1]
-                      && read_index[m] < line_reads
+                      && read_index[m] < pass_reads[m]
                       && (read_index[m] < 7'(HEAD_READS) || tail_ready);
 
     assign hit = bc_valid && bc_id == CLIENT;
     assign entry = beats_left[m] == 2'd1;
 
     assign drain_usable = land_tag[m][drain_entry[m]] == pass_tag[m] && land_ok[m][drain_entry[m]]
-                          && !pass_broken[m] && land_beat[m][drain_entry[m]] < line_beats;
+                          && !pass_broken[m] && land_beat[m][drain_entry[m]] < pass_beats[m];
     assign drain_write = land_full[m][drain_entry[m]] && drain_usable && !(video_read && video_macro == 1'(m));
     assign drain_line_word = {land_beat[m][drain_entry[m]], drain_word[m]};
 
@@ -311,6 +322,9 @@ module pairing_unit #(
         pass_slot[m] <= '0;
         pass_seq[m] <= '0;
         pass_tag[m] <= '0;
+        pass_base[m] <= '0;
+        pass_reads[m] <= '0;
+        pass_beats[m] <= '0;
         pass_epoch[m] <= 1'b0;
         pass_failed[m] <= 1'b0;
         pass_broken[m] <= 1'b0;
@@ -346,6 +360,9 @@ module pairing_unit #(
           pass_slot[m] <= next_bottom ? bot_slot : top_slot;
           pass_seq[m] <= next_bottom ? bot_seq : top_seq;
           pass_tag[m] <= pass_tag[m] + 2'd1;
+          pass_base[m] <= cfg_base;
+          pass_reads[m] <= line_reads;
+          pass_beats[m] <= line_beats;
           pass_epoch[m] <= frame_epoch;
           pass_failed[m] <= 1'b0;
           pass_broken[m] <= 1'b0;
@@ -359,7 +376,7 @@ module pairing_unit #(
           if (can_read)
             read_index[m] <= read_index[m] + 7'd1;
           if (land_full[m][drain_entry[m]] && land_tag[m][drain_entry[m]] == pass_tag[m]
-              && !land_ok[m][drain_entry[m]] && land_beat[m][drain_entry[m]] < line_beats)
+              && !land_ok[m][drain_entry[m]] && land_beat[m][drain_entry[m]] < pass_beats[m])
             pass_broken[m] <= 1'b1;
           if (drain_write) begin
             if (drain_line_word < 10'(HEAD_WORDS))
@@ -368,6 +385,10 @@ module pairing_unit #(
               tail_words[m] <= tail_words[m] + 7'd1;
           end
         end
+
+        // a flush also ends a pass that starts in the same clock
+        if (slot_flush)
+          pass_failed[m] <= 1'b1;
       end
     end
 
@@ -387,7 +408,7 @@ module pairing_unit #(
       end else begin
         if (can_read) begin
           rq_valid[m] <= 1'b1;
-          rq_addr[32*m +: 32] <= {cfg_base, pass_slot[m], pass_line[m][10:1], read_index[m], 6'b0};
+          rq_addr[32*m +: 32] <= {pass_base[m], pass_slot[m], pass_line[m][10:1], read_index[m], 6'b0};
           request_tag[m] <= pass_tag[m];
           request_beat[m] <= {read_index[m], 1'b0};
         end else if (rq_ready[m]) begin

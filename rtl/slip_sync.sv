@@ -11,6 +11,7 @@ module slip_sync (
   input  logic [3:0]   slot_done_id,
   input  logic [15:0]  slot_done_seq,
   input  logic         slot_done_ok,
+  input  logic         slot_flush,
   output logic [11:0]  slot_valid,
   output logic [191:0] slot_seq,
 
@@ -50,7 +51,7 @@ module slip_sync (
       if (!rst_n) begin
         slot_valid[s] <= 1'b0;
         slot_seq[16*s +: 16] <= '0;
-      end else if (slot_clear && slot_clear_id == 4'(s)) begin
+      end else if (slot_flush || (slot_clear && slot_clear_id == 4'(s))) begin
         slot_valid[s] <= 1'b0;
       end else if (slot_done && slot_done_id == 4'(s) && slot_done_ok) begin
         slot_valid[s] <= 1'b1;

@@ -76,3 +76,8 @@ plusargs = ["+test=drop_s"]
 top = "ivtc_apply_tb"
 files = ["tb/ivtc_apply_tb.sv"]
 plusargs = ["+test=edge", "+test=core_reset"]
+
+[[extra_bench]]
+top = "ivtc_load_tb"
+files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_load_tb.sv"]
+plusargs = ["+test=width_line", "+test=width_pass", "+test=base"]
