@@ -118,11 +118,27 @@ Field slots
 -----------
 
 Each channel keeps twelve field slots in the frame store. The first field of a film frame is written during field
-``a``. The frame is confirmed at the end of its second field, at ``a+2``, waits in the queue behind at most
-``HIGH`` = 5 house fields, and is shown for its hold of at most three house fields. The last output frame that
-shows it lasts up to one house field beyond the hold, so its last read ends by ``a+11``, before slot ``a`` mod 12 is
-written again at ``a+12``. Eight slots, as first planned, leave 2:3:3:2 frames to be overwritten before their last
-read at some house phases.
+``a``, and slot ``a`` mod 12 is written again from the start of field ``a+12``. The budget is kept in input fields,
+because a slower house stretches every house field. A frame's age is the number of complete fields after its first,
+and the slip synchronizer acts on the age of the head frame as follows.
+
+=================== ===============================================================================
+Age of the head     Action
+=================== ===============================================================================
+4 at a pulse        a filling queue starts and serves the pulse
+5 at a pulse        a serving queue drops the repeated field of its first three-field frame
+7 at a pulse        the oldest age at which a frame is shown
+8 at a field end    the frame leaves the queue
+=================== ===============================================================================
+
+A frame shown at age 7 leaves fields ``a+8`` to ``a+11`` to be completed before its first slot is rewritten, which
+takes more than three input field periods from the pulse. An output frame lasts at most one house frame, that is
+2.5 input field periods with house fields 25% longer than the input's, the slowest house that 3:2 and 2:3:3:2 can
+follow by dropping redundant fields. The last read thus ends half a field period before the rewrite at that rate,
+and a full field period before it at matched rates. The drop at age 5 keeps a queue on a slow house from reaching
+age 8 with frames not yet shown, so within these rates only the last field of a frame already shown ever leaves at
+age 8. Eight slots, as first planned, leave 2:3:3:2 frames to be overwritten before their last read at some house
+phases.
 
 Frame-store traffic
 -------------------

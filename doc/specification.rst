@@ -120,39 +120,62 @@ then consumes two house fields from the queue, removing every frame whose hold i
 59.94 fields a second thus gives the 29.97 Hz house frames A, B, B, C, D in each cycle of four film frames, and a 2:2
 source gives one film frame for each house frame.
 
-The queue occupancy is the sum of the remaining holds, in house fields. The channel slips only when occupancy leaves
-its window, and only by a redundant field:
+The age of a frame or field pair is counted in input fields: it is ``N - a``, where ``a`` is the sequence number of
+its first field and ``N`` that of the newest complete field. A pulse shows a frame only when it is ready, that is
+when the slots of both its fields are valid, and when its age is at most 7. Slot ``a`` mod 12 is rewritten from the
+start of field ``a+12``, which begins more than three input field periods after a pulse that finds the frame at
+age 7. An output frame shown at age 7 is therefore finished before its slots are rewritten whenever a house frame
+lasts at most three input field periods, which covers every house rate that the redundant fields can follow (house
+fields up to 25% longer than the input's, with 3:2 or 2:3:3:2).
+
+The queue occupancy is the sum of the remaining holds, in house fields. The channel slips only by a redundant field
+while the house rate is one that the cadence can follow:
 
 * After a frame enters a serving queue with occupancy above ``HIGH``, one field is taken from that frame's hold if
   it is 3, so a repeated field is dropped (3:2 and 2:3:3:2). A 2:2 frame has no redundant field and is dropped whole.
+* At a frame pulse of a serving queue whose head frame is at age 5 or more and whose occupancy is not below ``LOW``,
+  the head frame's hold, or else the next frame's, is cut from 3 to 2 before the pulse consumes its two fields. The
+  queue thus keeps its frames young when the house runs slower than the source.
+* At a field end, a head frame older than 7 leaves the queue. Within the rates above this only removes the last
+  field of a frame already shown.
 * At a frame pulse with occupancy below ``LOW``, before the pulse consumes its two fields, the head frame's hold
   grows by one field if it is a three-field cadence, or by two for 2:2, so a field is repeated.
-* At a frame pulse that finds a serving queue empty, the last frame shown is shown again with ``vout_film`` at 1, and
-  the repeat is counted.
+* At a frame pulse that finds a serving queue empty, or its head frame not yet ready, the last frame shown is shown
+  again with ``vout_film`` at 1, and the repeat is counted. Nothing is consumed.
 
-``SLIPS`` counts each drop and repeat. The queue starts when the channel locks. It fills until its occupancy reaches
-``START`` + 2, with no drop while it fills, and then serves the next frame pulse. At matched rates the first house
-fields of service can slip a few times while the queue settles into its window. After ten house fields of service
-for 3:2 and 2:2, and twenty for 2:3:3:2, whose holds of 2, 3, 3 and 2 swing the occupancy furthest, it slips only
-when the input and house rates differ. The defaults (``LOW`` 2, ``HIGH`` 5, ``START`` 3) keep
-every frame's fields in the frame store from their write to their last read within eleven fields, so the twelve
-slots are never rewritten while a frame that uses them can still be shown.
+``SLIPS`` counts each drop and repeat. The queue starts when the channel locks. It fills until its occupancy
+reaches ``START`` + 2, with no drop while it fills, and then serves the next frame pulse. It also starts at a pulse
+whose head frame is ready and at age 4 or more, and serves that pulse. While it fills, each pulse shows the head
+frame without consuming it, with ``vout_film`` at 1, so no output frame pairs fields of two film frames while the
+channel is locked. At matched rates the first house fields of service can slip a few times while the queue settles
+into its window. After ten house fields of service for 3:2 and 2:2, and twenty for 2:3:3:2, whose holds of 2, 3, 3
+and 2 swing the occupancy furthest, it slips only when the input and house rates differ.
+
+A pulse that can show neither the frame it would take nor the last frame shown (ready and at most 7 old) starts a
+black frame with ``vout_film`` at 0. While locked, this happens after a lock until the first confirmed frame is
+ready.
 
 Unlocked output
 ---------------
 
-While the channel is unlocked, or locked with the queue not yet started, each output frame weaves the two newest
-complete fields of opposite parity with consecutive sequence numbers, with ``vout_film`` at 0. The output switches
-between this source and the queue only at a frame pulse. An unlock empties the queue, and the frame in progress is
-finished from its source. Before two such fields exist, the output frame is black with ``vout_film`` 0.
+While the channel is unlocked, each output frame weaves the two newest complete fields of opposite parity with
+consecutive sequence numbers, with ``vout_film`` at 0, when the pair is ready and at most 7 old. Otherwise the pair
+formed before it is taken under the same conditions, then the frame of the previous pulse, and failing these the
+frame is black with ``vout_film`` 0. A field whose last write response has not yet returned at the pulse is
+therefore never woven, and a pulse soon after a field end weaves the two fields before it. The output switches
+between this source and the queue only at a frame pulse. The frame of the previous pulse serves as a fallback only
+within one lock state, so a lock or an unlock clears it. An unlock empties the queue, and the frame in progress is
+finished from its source.
 
 Line fetch and missing data
 ---------------------------
 
-For every line the pairing unit checks that its field's slot is valid and holds the expected sequence number. From
-a failed check until the next ``vout_frame_req`` it sends black lines with ``vout_film`` at 0. Within a line, black
-is sent from the first word whose data did not land with OKAY to the end of the line, with ``vout_blank`` set on
-each black pixel, and ``BLACK_LINES`` counts the line. An output line never shows old pixels of another line.
+For every line the pairing unit checks that its field's slot is valid and holds the expected sequence number. From a
+failed check until the next ``vout_frame_req`` it sends black lines with ``vout_film`` at 0. Since a pulse selects
+only ready frames whose slots are not rewritten before the frame ends, a check fails only where a field's write
+failed or the line requests of a frame are held back for longer than that. Within a line, black is sent from the
+first word whose data did not land with OKAY to the end of the line, with ``vout_blank`` set on each black pixel,
+and ``BLACK_LINES`` counts the line. An output line never shows old pixels of another line.
 
 A line keeps the ``WIDTH`` in force when its request is sampled. A load that changes ``WIDTH``, ``HEIGHT`` or
 ``BASE`` invalidates every slot of the channel, so a field written at another geometry or base is never fetched

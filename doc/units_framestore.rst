@@ -202,14 +202,22 @@ in ``slot_seq[16s+15:16s]``. A core reset clears every slot.
 Frame queue
 ^^^^^^^^^^^
 
-Each confirmed frame is an entry with its top and bottom field (slot and sequence number) and its remaining hold
-in house fields. The occupancy is the sum of the holds. The queue has eight entries. An evaluation that unlocks
-empties the queue and stops it. Field events are taken one clock at a time, and a pending frame pulse is served
-first, so the answer to ``frame_pulse`` comes two clocks after it.
+Each confirmed frame is an entry with its top and bottom field (slot and sequence number), its remaining hold in
+house fields and its age, a 4-bit count that starts at 1 when the frame enters and grows by one at every field event
+up to 15. The occupancy is the sum of the holds. The queue has eight entries. An evaluation that unlocks empties the
+queue and stops it. Field events are taken one clock at a time. A frame pulse first registers its checks
+(``check_head``, ``check_last``, ``check_pair``, ``check_previous`` and the age and hold compares) in the clock
+after ``frame_pulse``, and is served in the next, with no field event in between, so ``sel_valid`` comes three
+clocks after ``frame_pulse``. A field event also waits out the clock of ``sel_valid``, so that the registered expiry
+flag (``expire``) and the occupancy left by an expiry (``base``) are current when it is served. A frame is ready
+when ``slot_valid`` is set for both of its slots. Within its age of 7 a slot can hold no other field, so the check
+needs no sequence compare.
 
 ============================= ================================================================================
 Event                         Action
 ============================= ================================================================================
+field event                   every age grows. A head frame at age 7 leaves (age 8) and counts one
+                              ``inc_slip_drop``.
 ``ev_confirm``                the frame enters with ``ev_hold`` (2 or 3). The queue starts when the occupancy
                               reaches ``START`` + 2.
 ``ev_confirm``, over ``HIGH`` the queue is started and the occupancy with the new frame is above ``HIGH``. A
@@ -217,26 +225,35 @@ Event                         Action
                               ``inc_slip_drop``. A full queue also drops the frame whole. A frame that a
                               full queue drops counts one drop, also when it lost a field above ``HIGH``
                               first.
-frame pulse, started          the head frame is selected with film 1. With the occupancy below ``LOW`` its hold
-                              first grows by 1 (by 2 for 2:2) and ``inc_slip_repeat`` pulses. Then two house
-                              fields are consumed from the front, removing every frame whose hold reaches 0.
-frame pulse, started, empty   the frame of the previous pulse is selected again with film 1, one repeat.
-frame pulse, not started      the unlocked source with film 0, or black
+frame pulse, filling          a ready head frame at age 4 or more starts the queue, and the pulse is served as
+                              below. Otherwise a ready head is selected with film 1 and not consumed.
+frame pulse, started          a ready head frame is selected with film 1. With the occupancy below ``LOW`` its
+                              hold first grows by 1 (by 2 for 2:2) and ``inc_slip_repeat`` pulses. Otherwise,
+                              with the head at age 5 or more, the hold of the head or of the next frame is cut
+                              from 3 to 2 and ``inc_slip_drop`` pulses. Then two house fields are consumed from
+                              the front, removing every frame whose hold reaches 0.
+frame pulse, started, no      the frame of the previous pulse is selected again with film 1 when it is ready
+ready head                    and at most 7 old, else black. ``inc_slip_repeat`` pulses.
+frame pulse, unlocked         the unlocked pair with film 0 when ready and at most 7 old, else the previous
+                              pair, else the frame of the previous pulse, each under the same terms, else black
 ============================= ================================================================================
 
-``HIGH`` is compared with the occupancy that includes the new frame at its full hold, and ``LOW`` with the
-occupancy before the pulse consumes its two fields. At the house rate the queue can drop once or twice after it
-starts while it settles into its window. A 3:2 or 2:2 source then never slips at any house phase, and a 3:2 source
-gives holds 2, 3, 2, 3 and five pulses show A, B, B, C, D. A 2:3:3:2 source can still drop a repeated field up to
-18 house fields after the queue starts serving.
+``HIGH`` is compared with the occupancy that includes the new frame at its full hold, after a frame that leaves at
+the same event, and ``LOW`` with the occupancy before the pulse consumes its two fields. An event that both removes
+an old frame and drops a field of the new one pulses ``inc_slip_drop`` in two consecutive clocks (``drop_owed``).
+The frame of the previous pulse is kept in ``last_*`` with its own age, and a change of lock state clears it. At
+the house rate the queue can drop once or twice after it starts while it settles into its window. A 3:2 or 2:2
+source then never slips at any house phase, and a 3:2 source gives holds 2, 3, 2, 3 and five pulses show A, B, B,
+C, D. A 2:3:3:2 source can still drop a repeated field within the first twenty house fields of service.
 
 Unlocked source
 ^^^^^^^^^^^^^^^
 
 Every evaluation (``ev_newest_seq``, ``ev_newest_slot``, ``ev_newest_bottom``) is compared with the field before
-it. When the sequence numbers are consecutive and the parities differ, the two fields become the unlocked pair. The
-pair is kept while its older field is among the newest eleven fields, because its slot can be rewritten after
-that. Without a pair the frame is black (``sel_black``, slots and sequence numbers 0).
+it. When the sequence numbers are consecutive and the parities differ, the two fields become the unlocked pair,
+with age 1, and the pair they replace is kept as ``previous_*``. Both ages grow with every later evaluation, and a
+pair is shown only up to age 7, as a queue frame. Without a usable pair or previous frame the frame is black
+(``sel_black``, slots and sequence numbers 0).
 
 ======================= ===== =====================================================================
 Port                    Dir   Meaning

@@ -81,3 +81,9 @@ plusargs = ["+test=edge", "+test=core_reset"]
 top = "ivtc_load_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_load_tb.sv"]
 plusargs = ["+test=width_line", "+test=width_pass", "+test=base"]
+
+[[extra_bench]]
+top = "ivtc_queue_tb"
+files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/fs_memory.sv", "tb/csr_manager.sv", "tb/video_source.sv",
+         "tb/video_sink.sv", "tb/ivtc_queue_tb.sv"]
+plusargs = ["+test=fill", "+test=slow", "+test=late"]

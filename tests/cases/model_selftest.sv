@@ -289,7 +289,7 @@ module model_selftest;
   endtask
 
   // 2:2 at house timing, one film frame for each house frame
-  task automatic test_house_22(int offset);
+  task automatic test_house_22(int offset, int drops);
     int shows[int];
     int mixed;
     int fails;
@@ -315,7 +315,7 @@ module model_selftest;
       if (!shows.exists(frame) || shows[frame] != 1)
         fails++;
     check($sformatf("house 2:2 offset %0d mixed", offset), mixed, 0);
-    check($sformatf("house 2:2 offset %0d start-up drop", offset), model.slip_drops(), 1);
+    check($sformatf("house 2:2 offset %0d start-up drops", offset), model.slip_drops(), drops);
     check($sformatf("house 2:2 offset %0d repeats", offset), model.slip_repeats(), 0);
     check($sformatf("house 2:2 offset %0d one frame each", offset), fails, 0);
   endtask
@@ -364,8 +364,8 @@ module model_selftest;
     test_still_cut();
     test_house_32(0, 0);
     test_house_32(1, 1);
-    test_house_22(0);
-    test_house_22(1);
+    test_house_22(0, 0);
+    test_house_22(1, 1);
     test_house_rate(7);
     test_house_rate(9);
 
