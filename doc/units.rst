@@ -71,7 +71,8 @@ manager with ``wd_pop`` in the order of the bursts); ``wr_resp``, ``wr_resp_ok``
 
 Slots (``field_writer`` to ``slip_sync``): ``slot_clear`` with ``slot_clear_id[3:0]`` at the start of a field,
 ``slot_done`` with ``slot_done_id``, ``slot_done_seq[15:0]`` and ``slot_done_ok`` when the field's last response
-has returned. ``slip_sync`` keeps ``slot_valid[11:0]`` and ``slot_seq`` and gives them to ``luma_store`` and
+has returned, and ``slot_flush`` from ``ivtc_channel`` after a load that changes ``WIDTH``, ``HEIGHT`` or
+``BASE``. ``slip_sync`` keeps ``slot_valid[11:0]`` and ``slot_seq`` and gives them to ``luma_store`` and
 ``pairing_unit``.
 
 Evaluation (``cadence_vote`` to ``slip_sync``), one pulse ``ev_valid`` for each field end: ``ev_locked``,

@@ -197,7 +197,8 @@ Slot table
 ^^^^^^^^^^
 
 ``slot_clear`` clears ``slot_valid[s]``. ``slot_done`` with ``slot_done_ok`` sets it and stores the sequence number
-in ``slot_seq[16s+15:16s]``. A core reset clears every slot.
+in ``slot_seq[16s+15:16s]``. ``slot_flush`` clears every valid bit (see "Layout loads"). A core reset clears
+every slot.
 
 Frame queue
 ^^^^^^^^^^^
