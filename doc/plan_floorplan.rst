@@ -18,7 +18,8 @@ RTL at ``ZONES`` = 4. The die, not the core, is the 3:2 rectangle: its height fo
 the core margin and a width of 1.5 times the height, and the core is then rounded up to whole rows of 3.78 um and
 whole sites of 0.48 um. The cell area is measured on the netlist from the cells' LEF outlines, which comes within
 0.03% of the Liberty area in the synthesis summary. ``flow/settings.tcl`` holds the outline as 642 rows of 7,639
-sites, and ``flow/floorplan.tcl`` stops on a netlist that would need more than 62% of it.
+sites, and ``flow/floorplan.tcl`` stops on a netlist that would need more than 62.5% of it, the half point over
+62% that the floorplan and utilization checks allow.
 
 ====================================== ====================================================================
 Quantity                               Value (frozen RTL, ``ZONES`` 4)
