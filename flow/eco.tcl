@@ -305,9 +305,9 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas
 
 write_db $::env(LAYOUT_DIR)/eco.odb
-write_def $::env(LAYOUT_DIR)/final.def
+write_def $::env(LAYOUT_DIR)/eco.def
 
-# New and rerouted nets keep the repair's estimates here; make timing-final reads the extraction.
+# New and rerouted nets keep the repair's estimates here; the hold ECO reads the extraction.
 puts [format "after the ECO: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
 set view [open $reports/eco_view.tsv w]
