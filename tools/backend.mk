@@ -34,7 +34,8 @@ $(eval $(call stage_inputs,scan,flow/scan.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/pl
 $(eval $(call stage_inputs,cts,flow/cts.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/scan.odb))
 $(eval $(call stage_inputs,route,flow/route.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/cts.odb))
 $(eval $(call stage_inputs,eco,flow/eco.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/route.odb))
-$(eval $(call stage_inputs,gds,flow/gds.py,$(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/final.def))
+$(eval $(call stage_inputs,eco_hold,flow/eco_hold.tcl $(LAYOUT_COMMON),$(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco_slow.spef))
+$(eval $(call stage_inputs,gds,flow/gds.py,$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def))
 
 define run_laypnr
 	$(LAYPNR_ENV) laypnr -exit flow/$(1).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 \
@@ -44,7 +45,7 @@ endef
 scan: $(BACKEND_DIR)/scan.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
-eco: $(BACKEND_DIR)/eco.odb
+eco: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/ivtc.gds
 
 $(BACKEND_DIR)/scan.odb: $(BACKEND_DIR)/scan.inputs
@@ -71,13 +72,22 @@ $(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_typ.spef $(BACKEND_DIR)/rout
     $(BACKEND_DIR)/route.odb flow/extract.tcl
 	$(call extract,route,route)
 
-$(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_typ.spef $(BACKEND_DIR)/final_fast.spef &: \
+$(BACKEND_DIR)/eco_slow.spef $(BACKEND_DIR)/eco_typ.spef $(BACKEND_DIR)/eco_fast.spef &: \
     $(BACKEND_DIR)/eco.odb flow/extract.tcl
+	$(call extract,eco,eco)
+
+$(BACKEND_DIR)/final_slow.spef $(BACKEND_DIR)/final_typ.spef $(BACKEND_DIR)/final_fast.spef &: \
+    $(BACKEND_DIR)/final.odb flow/extract.tcl
 	$(call extract,final,final)
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs | $(BACKEND_DIR)/route_slow.spef
 	$(call run_laypnr,eco)
 	grep -E "ECO|nets routed|Number of violations|ANT-000" $(BACKEND_LOGS)/eco.log | tail -8
+
+# the last hold misses, repaired on the extraction of the ECO's result
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/eco_hold.inputs
+	$(call run_laypnr,eco_hold)
+	grep -E "hold ECO|nets routed again|Number of violations|ANT-000" $(BACKEND_LOGS)/eco_hold.log | tail -6
 
 $(BACKEND_DIR)/ivtc.gds: $(BACKEND_DIR)/gds.inputs
 	LAYOUT_DIR=$(BACKEND_DIR) $(PYTHON_EXE) flow/gds.py
