@@ -6,15 +6,16 @@ before it from ``build/layout`` and writes its own database and DEF there. The m
 stages, and a stage runs again only when the content of one of its inputs has changed (``tools/`` names the
 tools that run them).
 
-======== ==================== ================ ======================================================
-Stage    Script               Reads            Writes
-======== ==================== ================ ======================================================
-scan     ``flow/scan.tcl``    ``place.odb``    ``scan.odb``, ``scan.def``, ``scan.v``, ``scan_chains.txt``
-cts      ``flow/cts.tcl``     ``scan.odb``     ``cts.odb``, ``cts.def``
-route    ``flow/route.tcl``   ``cts.odb``      ``route.odb``, ``final.def``
-eco      ``flow/eco.tcl``     ``route.odb``    ``eco.odb``, ``final.def``
-gds      ``flow/gds.py``      ``final.def``    ``ivtc.gds``
-======== ==================== ================ ======================================================
+======== ====================== ================ ======================================================
+Stage    Script                 Reads            Writes
+======== ====================== ================ ======================================================
+scan     ``flow/scan.tcl``      ``place.odb``    ``scan.odb``, ``scan.def``, ``scan.v``, ``scan_chains.txt``
+cts      ``flow/cts.tcl``       ``scan.odb``     ``cts.odb``, ``cts.def``
+route    ``flow/route.tcl``     ``cts.odb``      ``route.odb``, ``route.def``
+eco      ``flow/eco.tcl``       ``route.odb``    ``eco.odb``, ``eco.def``
+eco_hold ``flow/eco_hold.tcl``  ``eco.odb``      ``final.odb``, ``final.def``
+gds      ``flow/gds.py``        ``final.def``    ``ivtc.gds``
+======== ====================== ================ ======================================================
 
 Every stage after placement reads the functional SDC with ``::clock_tree_built`` set once the tree exists. The
 clock tree, routing and ECO stages load the slow and the fast Liberty as two corners, so that setup is repaired
@@ -194,7 +195,11 @@ routed database with those SPEFs, reads the constraints after them, so that the 
 register chosen on extracted clock nets, sets the macro clock leads, removes the fillers, and repairs capacitance,
 setup and hold (margin 0.05 ns) inside an incremental global route. It then destroys the wires of every net on a
 new or resized cell and of every clock net that lost or gained a macro, routes them again, fills the rows and
-writes ``final.def``. ``make timing-final``, ``make check-clocks`` and the hand-off views read the extraction of
+writes ``eco.def``. The clock nets that the ECO changes keep its estimates until they are extracted, and on one
+layout the extraction read a hold path between two sub-taps that had each lost a trim 0.065 ns worse than the ECO
+had. The hold ECO (``flow/eco_hold.tcl``) therefore reads the extraction of ``eco.def``, repairs the endpoints that
+still miss hold with a margin of 0.03 ns, routes the nets of its new cells again and writes ``final.def``.
+``make eco`` runs both. ``make timing-final``, ``make check-clocks`` and the hand-off views read the extraction of
 that DEF.
 
 The GDS is merged by KLayout from ``final.def``, the technology, cell and macro LEF and the kit's cell and macro
