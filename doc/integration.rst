@@ -311,9 +311,15 @@ Video
 
 The sources on ``vin_`` must keep a line period of at least 1.9 x ``WIDTH`` clocks, a field blanking of at least
 two line periods, and at most three valid pixels in any five clocks. The house formatter on ``vout_`` must keep its
-line requests (``vout_line_req``) at least 1.9 x ``WIDTH`` clocks apart, the first at least twice that after its
-frame pulse (``vout_frame_req``), and at most 2 x ``HEIGHT`` of them a frame. At 1080i59.94 and 1080p29.97 the
-standard's timing gives 3,733 and 3,737 clocks a line, against 3,648 needed at 1,920 pixels.
+line requests (``vout_line_req``) at least 1.9 x ``WIDTH`` clocks apart, with the ``WIDTH`` of the earlier request,
+the first at least twice that after its frame pulse (``vout_frame_req``), at most 2 x ``HEIGHT`` of them a frame,
+and its frame pulses at least three clocks apart. At 1080i59.94 and 1080p29.97 the standard's timing gives 3,733 and
+3,737 clocks a line, against 3,648 needed at 1,920 pixels.
+
+Film of 3:2 or 2:3:3:2 cadence follows a house up to 25% slower than the source by dropping its redundant fields,
+and every output frame is shown within seven input fields of its first field. A line keeps the ``WIDTH`` in force
+when it is requested. A load that changes ``WIDTH``, ``HEIGHT`` or ``BASE`` invalidates every slot of the channel,
+so its output is black until the fields written after the load can be shown.
 
 With the request sampled in clock 0, the block sends the line's first pixel in clock 7 at the latest and the
 ``WIDTH`` pixels in consecutive clocks, which the formatter must take. The workload run at commit 703e392 measured 6
