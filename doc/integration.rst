@@ -317,7 +317,7 @@ and its frame pulses at least three clocks apart. At 1080i59.94 and 1080p29.97 t
 3,737 clocks a line, against 3,648 needed at 1,920 pixels.
 
 Film of 3:2 or 2:3:3:2 cadence follows a house up to 25% slower than the source by dropping its redundant fields,
-and every output frame is shown within seven input fields of its first field. A line keeps the ``WIDTH`` in force
+and a frame is selected only while its first field is at most seven fields older than the newest complete one. A line keeps the ``WIDTH`` in force
 when it is requested. A load that changes ``WIDTH``, ``HEIGHT`` or ``BASE`` invalidates every slot of the channel,
 so its output is black until the fields written after the load can be shown.
 
