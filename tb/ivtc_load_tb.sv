@@ -381,6 +381,16 @@ module ivtc_load_tb;
     return 0;
   endfunction
 
+  // slots that hold a complete field that the design sees as valid, as frame_pulse takes them
+  function automatic bit [11:0] ready_at(longint at);
+    bit [11:0] ready;
+    ready = 0;
+    for (int unsigned seq = 0; seq < fields; seq++)
+      if (ended_at[seq] != NEVER && ended_at[seq] <= at)
+        ready[seq % 12] = surely_valid(seq, at);
+    return ready;
+  endfunction
+
   // a line takes the WIDTH and HEIGHT in force when its request is sampled
   function automatic layout_t layout_at(longint at);
     layout_t l;
@@ -619,7 +629,7 @@ module ivtc_load_tb;
     if (output_on && pulse_plan.size() > 0 && cycle == pulse_plan[0]) begin
       vout_frame_req[0] <= 1;
       void'(pulse_plan.pop_front());
-      selection = state.model.frame_pulse();
+      selection = state.model.frame_pulse(ready_at(cycle));
       last_pulse = cycle;
       previous_request = cycle;
       frame_number++;
