@@ -141,10 +141,9 @@ the last writer served decides among the candidates. The grant is registered as 
 that clock, while the writer still shows the granted address, the burst's ID and address enter the address queue.
 The queue loads the AW register whenever ``fs_awvalid`` is low. The four beats are popped one a clock into the W
 queue, a ring of 10 beats shared by the writers, as long as it has a free place and without waiting for the
-address. Each place of the ring loads through four clock gates, one for each quarter of the beat, because the bits
-of a place lie under their ``fs_wdata`` pins along the whole north edge. A beat moves from the W queue into the W
-port register only once the address of its burst has been accepted, because the store may refuse data that leads
-its address. With the port register the W path holds 11 beats. B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
+address. A beat moves from the W queue into the W port register only once the address of its burst has been
+accepted, because the store may refuse data that leads its address. With the port register the W path holds 11
+beats. B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
 ``wr_resp_ok`` set for OKAY.
 
 Reads
