@@ -254,32 +254,19 @@ module fs_manager (
   assign w_fill = !fs_wvalid && (wq_count != '0) && (aw_open != '0);
 
   for (genvar p = 0; p < W_DEPTH; p++) begin : g_place
-    logic load;
+    logic place_clock;
 
-    assign load = beat_valid && wq_tail == 4'(p);
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat_valid && wq_tail == 4'(p)),
+      .test_en (1'b0),
+      .gclk    (place_clock)
+    );
 
-    // Each quarter of an entry loads through a gate of its own. The bits of an entry lie under their port pins
-    // along the whole north edge, and one gate for all of them gave a gated branch 0.1 ns later than any other.
-    for (genvar q = 0; q < 4; q++) begin : g_quarter
-      logic quarter_clock;
-
-      clock_gate u_gate (
-        .clk     (clk),
-        .en      (load),
-        .test_en (1'b0),
-        .gclk    (quarter_clock)
-      );
-
-      always_ff @(posedge quarter_clock) begin
-        wq_data[p][64*q +: 64] <= beat_data[64*q +: 64];
-      end
-
-      if (q == 0) begin : g_flags
-        always_ff @(posedge quarter_clock) begin
-          wq_pad[p] <= beat_pad;
-          wq_last[p] <= beat_last;
-        end
-      end
+    always_ff @(posedge place_clock) begin
+      wq_data[p] <= beat_data;
+      wq_pad[p] <= beat_pad;
+      wq_last[p] <= beat_last;
     end
   end
 
