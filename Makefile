@@ -58,8 +58,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 # The bench with coverage and mutants. CI's configuration leaves out the slip sequence run of ivtc_seq_tb, which
-# takes about half an hour in each build, so CI's mutant check gives 25 of 30; FUNCTION_CONFIG=signoff/ivtc.toml runs
-# the checks as make signoff does.
+# takes about half an hour in each build; its mutant check stands open in signoff/pending. FUNCTION_CONFIG=
+# signoff/ivtc.toml runs the checks as make signoff does.
 FUNCTION_CONFIG ?= signoff/ivtc_ci.toml
 
 function:

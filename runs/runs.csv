@@ -105,3 +105,9 @@ ci-14,27d9d06,ci,4,120932,5809973,0.135,,0.046,4,0,"bash .ci/run in a fresh clon
 power-2,27d9d06,signoff,4,120932,,,,,,,"signoff run signoff/ivtc.toml --only power on the layout that ci-14 rebuilt (ivtc-flow-36), at 126 MHz, beside ci-14's function group: 197.42 mW on the workload at typ (clock 68.29, sequential 102.35, combinational 7.86, macro 18.92 mW by make power-table); 19 min"
 signoff-12,93aaa53,signoff,4,120932,5809973,0.135,,0.046,4,0,"release 1.4 run of the 133.33 MHz grade: make signoff SIGNOFF_CONFIG=signoff/ivtc_133.toml SIGNOFF_FLAGS=--record THREADS=8 in a clean clone with an empty build folder and HOME, alone on the machine; rebuilt ivtc-flow-36 (final.def MD5 9bb8d8ce, byte for byte that of ci-14; GDS MD5 b66f393f, as the writer of 93aaa53 wrote ci-14's layout twice); 24 of 24 targets passed in 207 min; sign-off command SIGNOFF PASS, 30 passed, 192 min: power 208.9 mW, setup +0.135 ns, hold +0.046 ns, mutants 26 of 30 and 17 of 20 (25 of 30 by the main bench), coverage 98.6%/97.2%, IR 0.144%/0.124%, DRC 0 markers, LVS, gate simulation and RTL check pass, 19 figures written to runs/signoff.csv as ivtc_133; a first start at afdd76e was stopped after 31 min, as its sign-off command began, when its GDS was found to differ from ci-14's in header dates"
 release-5,93aaa53,signoff,4,120932,5809973,0.135,,0.046,,0,"signoff run signoff/ivtc_133.toml --release on the layout of signoff-12, in its clone, alone on the machine: SIGNOFF FAIL, 30 passed, failed mutants (25 of 30, 83.3% against 85%: a release counts the main bench alone and runs no extra bench; the survivors of release-3 and release-4); record 21 of 21; 61 min"
+repro-1,0c28adf,layout,4,120932,,0.558,,0.046,,,"scripts/run_checks.sh of CI's layout targets to check-clocks in a fresh clone of 0c28adf with an empty build folder, THREADS=8, on a new machine: final.def MD5 9bb8d8ce, byte for byte that of ivtc-flow-36 (ci-14, signoff-12); layout-signoff slack 42 of 42 at 7.936 ns (+0.55781 ns, hold +0.046395 ns) and at 7.5 ns; the layout stages took 12 minutes"
+coverage-2,4c5265e,function,4,,,,,,,,"signoff run signoff/ivtc_ci.toml --only lock,design,bench,coverage -j 3 on the RTL with the stall, vote, apply and load mends (the slip synchronizer's not yet): bench 16 of 16 (1,234 s), coverage PASS 98.7% lines and 97.5% branches with the extra benches (98.1%, 97.1% by the main bench alone); every run of the seven extra benches passed"
+ivtc-flow-37,4c5265e,signoff,4,125337,6038199,0.1425,,-0.0135,,0,"layout of the RTL with the stall, vote, apply and load mends, to the ECO, with check-cells-final 166,353 instances, check-util 61.67% synthesized and 67.86% routed, check-clocks PASS (insertion 2.677 ns, skew 0.511 ns at slow), then signoff run signoff/ivtc_133.toml --only slack,electrical: electrical 19 of 19, slack FAIL on hold at fast, -0.013515 ns at 7 of 90,976 endpoints from u_fs.bc_data to u_ch1.u_pair.land_data, whose launch and capture sub-taps had each lost a trim in the ECO (the ECO read +0.051 ns); setup +0.1425 ns at 7.5 ns"
+ivtc-flow-37b,4c5265e,signoff,4,125337,,0.1425,,0.0313,,0,"ivtc-flow-37 with the hold ECO of fb8daea and 54ea2de run on its ECO result (make eco in the same build): the extraction of eco.def read hold -0.013 ns as sign-off had, 44 hold buffers added, 166,397 instances; signoff run signoff/ivtc_133.toml --only slack: 42 of 42, setup +0.1425 ns, hold +0.03132 ns"
+ci-15,592f196,ci,4,128410,,,,,,,"bash .ci/run in a fresh clone with an empty build folder and HOME beside other runs: layout group 10 passed, 18 failed, because the floorplan stage stopped the netlist of the mended RTL at 62.28% of the frozen core (it stopped at 62.05%, check-util allows 62.5%); function group failed: coverage and mutants stopped on run test=base of ivtc_load_tb (STATUS bit 7 film output 0, model 1, after the flush at field 6), since the bench gave the model every slot as ready; bench 16 of 16 (2,027 s)"
+ci-16,54ea2de,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, with the floorplan bar at 62.5% and the hold ECO: layout group 27 passed, 1 failed in 68 min (ivtc-flow-38): layout-signoff slack 42 of 42 at 7.936 ns (+0.55889 ns) and at 7.5 ns (+0.13589 ns), hold +0.033473 ns, routing 6 of 6; check-cells-final 169,349 instances; check-util 62.28% synthesized; check-clocks FAIL at slow, skew 0.581 ns against the bar of 0.57 ns (limit 0.6 ns) with the latest sinks at u_fs.wq_data[9] (2.754 ns) behind one gate for a W queue entry spread along the north edge; function group failed as in ci-15"

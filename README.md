@@ -7,51 +7,72 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Release 1.4 (commit 93aaa53) closes one layout at 133.33 MHz and times it at both grades. The 133.33 MHz grade is signed off: its release run (`signoff-12`) rebuilt the layout byte for byte, passed every project check (24 of 24 targets) and ended SIGNOFF PASS with 30 checks passing, and `signoff run --release` on the same layout (`release-5`) failed on the mutant bar alone, as releases 1.2 and 1.3 did: a release counts the main bench alone, which catches 25 of 30 against the 26 needed. The 126 MHz grade's release run on the same commit has not been made yet: on the same layout its timing checks pass (`timing-126-1`, setup +0.558 ns at slow), its power on the workload is 197.4 mW (`power-2`) and CI's checks pass (`ci-14`), but until its sign-off command and `--release` have run, release 1.3 (commit 682b359, `signoff-11`) stays the signed-off release at 126 MHz.** The layout, `ivtc-flow-36`, meets 7.5 ns at slow with +0.135 ns, where release 1.3's layout failed one endpoint by 27 ps (`runs/speed.rst`), with no RTL change, and keeps the clock limits 5% in hand: core insertion 2.656 ns and skew 0.477 ns at slow (release 1.3: 2.826 and 0.597 ns). CI's function checks stand open at 25 of 30 mutants (`signoff/pending`, `ivtc_ci:mutants:all`).
+**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) but not yet signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The layout meets timing at both grades in CI's checks (setup +0.136 ns at 7.5 ns and +0.559 ns at 7.936 ns, hold +0.033 ns), and its core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns, which stands open in `signoff/pending`. Neither grade's sign-off command has run on it, so power, IR drop, DRC, LVS, gate-level simulation and the slip sequence run are not measured on the mended block. Until they are, release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`. CI's function checks catch 22 of 30 mutants, under the bar of 26, because the mends drew new mutants of which three survive; they stand open in `signoff/pending` (`ivtc_ci:mutants:all`, `tb/README.rst`).
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
-The pictures are of `ivtc-flow-36`. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
+The pictures are of `ivtc-flow-38`, the layout of the mended RTL. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
 
 ## Status
 
-The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Two RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), and the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`). Release 1.4 changed no RTL. The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
+The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Three RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), and the mends of `runs/faults.rst` (commits 10595a1 to 592f196). The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure at each grade, with the run that produced it (`runs/runs.csv`). `signoff-12` is the release run of the 133.33 MHz grade at 93aaa53: `make signoff` with `signoff/ivtc_133.toml`, which rebuilt `ivtc-flow-36` byte for byte and ran that grade's sign-off command. The 126 MHz column gives what has been measured on the same layout at that grade (`timing-126-1`, `power-2`, CI's rehearsal `ci-14`), and names release 1.3's run where a figure depends only on the RTL and the benches, which release 1.4 did not change; its own release run is still to be made.
+The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `ci-16` is CI's rehearsal at 54ea2de, which built the layout from the RTL, and `function-ci-3` CI's function checks at f3c9129; the RTL, flow and layout of the present commit are those of 54ea2de. A figure that only a sign-off command gives is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
-| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12 | 12 of 12 in 37.0 s of simulation | 126: ci-14, 27d9d06; 133: signoff-12, 93aaa53 |
-| further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 | 10 of 10 | 126: ci-14; 133: signoff-12 |
-| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | BENCH PASS in the coverage and mutant checks, on the same RTL and benches | BENCH PASS in the coverage and mutant checks | 126: signoff-11, 682b359; 133: signoff-12 |
-| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | BENCH PASS over 65,560 fields, 0 failures (`make seq-wrap`, outside CI) | not run at 7.5 ns | 126: seq-wrap-2, d36d600 (the RTL of release 1.3 and 1.4) |
-| `vout_pixels_per_clock` | at least 1.0 | 1.0 | 1.0 | 126: signoff-11; 133: signoff-12 |
-| `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | 6 | 126: ci-14; 133: signoff-12 |
-| `relock_fields` | at most 12 | 12 | 12 | 126: ci-14; 133: signoff-12 |
-| `mixed_frames` | 0 | 0 | 0 | 126: ci-14; 133: signoff-12 |
-| line and branch coverage | at least 90% | 98.1%, 97.1% by the main bench (CI's configuration); 98.6%, 97.2% with the extra benches on the same RTL | 98.6%, 97.2% (98.1%, 97.1% by the main bench alone) | 126: ci-14 and signoff-11; 133: signoff-12 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on the same RTL and benches; CI's configuration 25 of 30, open as listed | 26 of 30, 17 of 20 (the main bench alone, which `--release` and CI count, catches 25 of 30) | 126: signoff-11 and ci-14; 133: signoff-12 |
-| gate-level simulation | every run passes | not run on `ivtc-flow-36` at 7.936 ns | 24 of 24 items pass on the synthesized and the routed netlist, from three random starts and all ones | 133: signoff-12 |
-| cells (ZONES 4) | about 110,000 | 120,932 synthesized at 7.5 ns, one netlist for both grades | the same | `make check-cells` in signoff-12 |
-| final netlist | at most 166,600 instances | 158,695 instances, 0 off the list | the same | `make check-cells-final` in signoff-12 |
-| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | 197.4 mW | 208.9 mW | 126: power-2, 27d9d06; 133: signoff-12 |
-| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | signoff-12 |
-| utilization | 62% synthesized | 62.00% on the frozen netlist's area, 59.63% on the current netlist's, 65.29% routed | the same | `make check-util` in signoff-12 |
-| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.558 ns (func), +6.6 ns (shift) | +0.135 ns (func), +6.1 ns (shift) | 126: timing-126-1 and `make timing-final` in signoff-12; 133: signoff-12 |
-| hold, slow, typ and fast | WNS >= 0 | +0.218, +0.112, +0.046 ns (func and shift) | the same | `make timing-final` in signoff-12; +0.046 ns by sign-off in timing-126-1 and signoff-12 |
-| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.656 ns slow, 1.854 typ, 1.393 fast | the same | `make check-clocks` in signoff-12 |
-| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.477 ns slow, 0.362 typ, 0.318 fast | the same | `make check-clocks` in signoff-12 |
-| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.180 to 0.300 ns | the same | `make check-clocks` in signoff-12 |
-| port skew at the port registers | at most 0.5 ns | 0.155 ns (`clk_core`, slow) | the same | signoff-12 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 pass | 19 of 19 pass | 126: timing-126-1; 133: signoff-12 |
-| global route overflow, router violations, antennas | 0 | 4 gcell edges over the adjusted capacity, all with free tracks; 0; 0 | the same | signoff-12 (`ivtc-flow-36`) |
-| static IR drop | at most 3% per rail | not run at 126 MHz on `ivtc-flow-36` | 0.144% VDD (1.72 mV), 0.124% VSS (1.49 mV) | 133: signoff-12 |
-| DRC and LVS | no marker, no fault | 0 markers (590 rules), LVS pass (10 of 10 items), on the one GDS of both grades | the same | signoff-12 |
-| RTL check of the routed netlist | pass | 7 of 7 (41,334 of 42,486 registers' next states proved, 0 differences from the RTL in 64 random runs of 20,000 cycles) | the same | signoff-12 |
-| routed netlist equal to the RTL | proved | EQUIVALENT (`make equiv-final`), and register by register against the synthesized netlist (`make equiv-final-gates`) | the same | signoff-12 |
-| scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | signoff-12 |
-| timing model against the routed timing | within 2% or 5 ps | 5,784 figures, 0 faults, one model for both grades | the same | `make check-model` in signoff-12 |
-| hand-off views rebuilt equal to `views/` | equal | 8 of 8: LEF, three Liberty models and the four constraint sets | the same | signoff-12 |
+| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12, 47 s of simulation on a loaded machine | not run at 7.5 ns | function-ci-3, f3c9129 |
+| further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 | not run at 7.5 ns | function-ci-3 |
+| port benches of the mends (queue, stall, vote, apply, load: 15 runs) | BENCH PASS, and a fail on 0c28adf | 15 of 15; each but the two `+drop` runs fails on the RTL of 0c28adf | not run at 7.5 ns | function-ci-3; `runs/faults.rst` |
+| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | not run on the mended RTL (600 fields pass) | not run | |
+| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on the mended RTL | not run | |
+| `vout_pixels_per_clock` | at least 1.0 | 1.0 | not run | function-ci-3 |
+| `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | not run | function-ci-3 |
+| `relock_fields` | at most 12 | 12 | not run | function-ci-3 |
+| `mixed_frames`, now every frame sent while locked | 0 | 0 | not run | function-ci-3 |
+| line and branch coverage | at least 90% | 98.9%, 97.8% with the extra benches; 98.8%, 97.6% by the main bench alone | not run | function-ci-3 |
+| mutants caught | 26 of 30, 14 of 20 | 22 of 30 (open) and 16 of 20 in CI's configuration; `make signoff`'s, with the slip sequence run, not run | not run | function-ci-3 |
+| gate-level simulation | every run passes | not run | not run | |
+| cells (ZONES 4) | about 110,000 | 128,410 synthesized at 7.5 ns, one netlist for both grades | the same | `make check-cells` in ci-16 |
+| final netlist | at most 166,600 instances (release 1.4's target) | 169,349 instances, 0 off the list: over release 1.4's target | the same | `make check-cells-final` in ci-16 |
+| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | not run | not run | |
+| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | ci-16 |
+| utilization | 62% synthesized, tolerance 0.5 points | 62.28% on this netlist's area (62.00% on the frozen area), 68.50% routed | the same | `make check-util` in ci-16 |
+| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.559 ns | +0.136 ns | `make layout-signoff` in ci-16 |
+| hold, every corner, both modes | WNS >= 0 | +0.033 ns | +0.033 ns | `make layout-signoff` in ci-16 |
+| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.754 ns slow, 1.982 typ, 1.505 fast | the same | `make check-clocks` in ci-16 |
+| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.581 ns slow (over the bar, open), 0.485 typ, 0.425 fast | the same | `make check-clocks` in ci-16 |
+| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.175 to 0.300 ns | the same | `make check-clocks` in ci-16 |
+| port skew, slew, capacitance, fanout, port buffers | Liberty and SDC limits | not run on this layout | not run | |
+| global route overflow, router violations, antennas | 0 | 2 tracks on 2 gcell edges, with free tracks; 0; 0 | the same | ci-16 |
+| static IR drop | at most 3% per rail | not run | not run | |
+| DRC and LVS | no marker, no fault | not run | not run | |
+| routed netlist equal to the RTL | proved | `make equiv` and `make equiv-final-gates` pass (RTL to synthesized netlist, and synthesized to routed register by register); the sign-off command's rtl and equiv checks not run | the same | ci-16 |
+| scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | ci-16 |
+| timing model against the routed timing | within 2% or 5 ps | 5,784 figures, 0 faults, one model for both grades | the same | `make handoff-checks` in ci-16 |
+| hand-off views rebuilt equal to `views/` | equal | `views/` holds the LEF and Liberty of `ivtc-flow-38` (`make views` on ci-16's build); the sign-off command's rebuilt check not run | the same | ci-16 |
+
+## Function mends after release 1.4
+
+`runs/faults.rst` gives each fault with its test and the failing line on the RTL of 0c28adf. The specification, interface, plan, unit manuals and integration notes state the mended rules: a frame or pair is shown only when its slots are valid and its first field is at most seven fields old, and while locked the output never shows the unlocked pair; the write path rides out a W or AW stall of 36 clocks with four channels at the active pixel rate; a line keeps the `WIDTH` of its request, and a load that changes `WIDTH`, `HEIGHT` or `BASE` invalidates every slot; a role S field that combs in a moving zone is rejected; and `CTRL.APPLY` keeps a write made at the edge of a load and stays pending through a core reset.
+
+The mended netlist needs more area than the frozen RTL: 62.28% of the frozen core, within the half point of tolerance that the floorplan and utilization checks allow, so the floorplan stage now stops at 62.5% as they do. Its layout also added the hold ECO, a last stage on the extraction of the ECO's result, because the ECO timed the clock nets that it changed on estimates and missed hold by 0.0135 ns on one layout (`ivtc-flow-37`, `doc/plan_backend.rst`). The W queue's clock gates span the north edge and hold the latest sinks of the tree, which leaves the skew 11 ps over the release bar; four gates an entry made the tree later (`ci-17`, reverted). What stays open:
+
+- both grades' sign-off commands on `ivtc-flow-38`, with power, IR drop, DRC, LVS, gate-level simulation, the port checks and the slip sequence run, and `--release`;
+- the core skew at slow, 0.581 ns against the release bar of 0.57 ns (`signoff/pending`);
+- 169,349 instances against release 1.4's target of 166,600;
+- the mutant bar: 22 of 30 in CI's configuration, with three new survivors in the mended code that need better tests (`tb/README.rst`), so `make signoff` would fail it too;
+- `make seq-wrap` on the mended RTL.
+
+| Figure | Release 1.4 (`ivtc-flow-36`) | Mended RTL (`ivtc-flow-38`) |
+|---|---|---|
+| setup at slow, 126 and 133.33 MHz | +0.558, +0.135 ns | +0.559, +0.136 ns |
+| hold, worst corner | +0.046 ns | +0.033 ns |
+| core insertion and skew at slow | 2.656, 0.477 ns | 2.754, 0.581 ns |
+| synthesized cells | 120,932 | 128,410 |
+| final netlist instances | 158,695 | 169,349 |
+| utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% |
+| W or AW stall with four channels at the active rate | no drop at 16 clocks, drops at 32 | no drop up to 36 clocks, drops at 48 |
 
 ## Release 1.4
 
