@@ -111,3 +111,5 @@ ivtc-flow-37,4c5265e,signoff,4,125337,6038199,0.1425,,-0.0135,,0,"layout of the 
 ivtc-flow-37b,4c5265e,signoff,4,125337,,0.1425,,0.0313,,0,"ivtc-flow-37 with the hold ECO of fb8daea and 54ea2de run on its ECO result (make eco in the same build): the extraction of eco.def read hold -0.013 ns as sign-off had, 44 hold buffers added, 166,397 instances; signoff run signoff/ivtc_133.toml --only slack: 42 of 42, setup +0.1425 ns, hold +0.03132 ns"
 ci-15,592f196,ci,4,128410,,,,,,,"bash .ci/run in a fresh clone with an empty build folder and HOME beside other runs: layout group 10 passed, 18 failed, because the floorplan stage stopped the netlist of the mended RTL at 62.28% of the frozen core (it stopped at 62.05%, check-util allows 62.5%); function group failed: coverage and mutants stopped on run test=base of ivtc_load_tb (STATUS bit 7 film output 0, model 1, after the flush at field 6), since the bench gave the model every slot as ready; bench 16 of 16 (2,027 s)"
 ci-16,54ea2de,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, with the floorplan bar at 62.5% and the hold ECO: layout group 27 passed, 1 failed in 68 min (ivtc-flow-38): layout-signoff slack 42 of 42 at 7.936 ns (+0.55889 ns) and at 7.5 ns (+0.13589 ns), hold +0.033473 ns, routing 6 of 6; check-cells-final 169,349 instances; check-util 62.28% synthesized; check-clocks FAIL at slow, skew 0.581 ns against the bar of 0.57 ns (limit 0.6 ns) with the latest sinks at u_fs.wq_data[9] (2.754 ns) behind one gate for a W queue entry spread along the north edge; function group failed as in ci-15"
+function-ci-3,f3c9129,function,4,,,,,,,,"scripts/run_checks.sh model-check function (CI's function group, signoff/ivtc_ci.toml, -j 4) in a fresh clone beside the layout runs: model self-test 198 checks; bench 16 of 16 (the runs took 47 s); coverage PASS 98.896% lines and 97.762% branches with the extra benches (98.8%, 97.6% by the main bench alone), every run of the extra benches passing; mutants OPEN 22 of 30 and 16 of 20, new survivors layout_held never reset, previous_age bit 3 stuck at 0 and entered_short bit 0 stuck at 1 beside the five of release 1.4; 3,430 s"
+ci-17,4e93028,ci,4,,,,,,,,"bash .ci/run with four clock gates for each W queue entry, stopped by hand after the layout stages: the tree stage had 96 gates in 12 feed groups (66 on ci-16), one 932 um from its feed's end, and a trim target of 2.971 ns set by clk_core_gate9_2_sub5, so 7,619 trim buffers (2,795 on ci-16) and 176,479 instances; the change was reverted (ee6d20b)"
