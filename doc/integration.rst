@@ -4,9 +4,10 @@ Integration
 ``ivtc`` is delivered as one flat hard macro in IHP SG13G2: a die of 3,727.20 x 2,487.24 um with twelve SRAM macros
 along its north edge, signal pins on Metal2 and Metal3 at the die edges, supply pins on TopMetal1 and nothing drawn
 on TopMetal2. The chip places it, routes over it on TopMetal2, feeds its supply from TopMetal2 and times it with
-its Liberty models. This page gives what that takes without the RTL. The views in ``views/`` are those of release
-1.4, the layout ``ivtc-flow-36`` and its views ``handoff-5``, whose figures the section Speed grades gives for both
-grades. The other sections give the figures of release 1.3, the layout ``ivtc-flow-32`` and its views
+its Liberty models. This page gives what that takes without the RTL. The views in ``views/`` are those of the layout
+``ivtc-flow-38``, built from the RTL that mends the faults found after release 1.4 and not yet signed off. The
+views of release 1.4 are those of commit 93aaa53, the layout ``ivtc-flow-36`` and its views ``handoff-5``. The
+section Speed grades gives the figures of both layouts. The other sections give the figures of release 1.3, the layout ``ivtc-flow-32`` and its views
 ``handoff-4``, unless a figure names another run (see Runs at the end); they were not measured again on release 1.4.
 Release 1.3 adds 36 clock gates, 56 in all, reworks the hold repair and rebuilds the clock tree.
 Release 1.2 changed only the testbench and the sign-off configuration, and its run ``signoff-9`` rebuilt the
@@ -83,6 +84,24 @@ final netlist instances              158,695                    the same
 power on the workload, typ           197.4 mW (``power-2``)     208.9 mW (``signoff-12``)
 static drop, ``VDD``                 not measured               0.144%, 1.72 mV (``signoff-12``)
 static drop, ``VSS``                 not measured               0.124%, 1.49 mV (``signoff-12``)
+==================================== ========================== ==========================
+
+The layout of the mended RTL, ``ivtc-flow-38``, was timed by CI's layout checks (``ci-16``, ``ci-18``), and
+sign-off's power, IR drop, clock and electrical checks were run on it alone (``partial-1``, ``partial-2``). Its core
+skew at slow is within the specification's 0.6 ns but over the release bar of 0.57 ns. DRC, LVS and the whole
+sign-off have not been run on it.
+
+==================================== ========================== ==========================
+Figure, ``ivtc-flow-38``             126 MHz                    133.33 MHz
+==================================== ========================== ==========================
+setup slack at slow, functional      +0.559 ns                  +0.136 ns
+hold slack, every corner             +0.033 ns                  +0.033 ns
+core insertion at slow, typ, fast    2.754, 1.982, 1.505 ns     the same
+core skew at slow, typ, fast         0.581, 0.485, 0.425 ns     the same
+final netlist instances              169,349                    the same
+power on the workload, typ           202.3 mW (``partial-2``)   214.0 mW (``partial-1``)
+static drop, ``VDD``                 0.149%, 1.78 mV            0.157%, 1.89 mV
+static drop, ``VSS``                 0.109%, 1.31 mV            0.115%, 1.38 mV
 ==================================== ========================== ==========================
 
 Placement and pins
@@ -453,6 +472,14 @@ Run              What it was
                  ``ci-14`` rebuilt it from commit 27d9d06: 197.4 mW on the workload at 126 MHz
 ``signoff-12``   the release run of the 133.33 MHz grade: ``make signoff`` with ``signoff/ivtc_133.toml`` in a clean
                  clone of commit 93aaa53, which rebuilt ``ivtc-flow-36`` byte for byte: SIGNOFF PASS, 208.9 mW
+``ivtc-flow-38`` layout of the mended RTL: the flow at commit 54ea2de, with the hold ECO, as ``make gds`` builds
+                 it; its views were written by ``make views`` on the build of CI's rehearsal ``ci-16``
+``ci-16``        CI's rehearsal at commit 54ea2de, which built ``ivtc-flow-38``: every layout check passes but
+                 ``check-clocks``, whose skew at slow is over the release bar; ``ci-18`` rebuilt it byte for byte
+``partial-1``    sign-off's power, IR, clock, electrical, structure and crossing checks alone on ``ivtc-flow-38``
+                 with ``signoff/ivtc_133.toml``: 6 of 6 pass, 214.0 mW
+``partial-2``    sign-off's power and IR checks alone on ``ivtc-flow-38`` with ``signoff/ivtc.toml``: 2 of 2 pass,
+                 202.3 mW
 ``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
 ``signoff-11``   the sign-off command of the release 1.3 run, in the clean clone of commit 682b359 whose
                  ``make signoff`` (``signoff-10``) rebuilt ``ivtc-flow-32`` byte for byte: SIGNOFF PASS, 198.5 mW

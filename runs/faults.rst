@@ -83,3 +83,27 @@ buffers::
     before the hold ECO: setup -0.028 ns, hold -0.013 ns
     [INFO RSZ-0032] Inserted 44 hold buffers.
     after the hold ECO: setup -0.028 ns, hold 0.032 ns
+
+The mended layout
+-----------------
+
+CI's rehearsal ``ci-16`` (54ea2de) built ``ivtc-flow-38`` from the mended RTL, and ``ci-18`` (e19d394, the same
+RTL and flow) rebuilt it byte for byte (final DEF MD5 eb314efc). Its layout checks pass but one, at both grades:
+
+=========================================== ========================== ==========================
+Figure                                      126 MHz (7.936 ns)         133.33 MHz (7.5 ns)
+=========================================== ========================== ==========================
+setup at slow, sign-off's slack check       +0.559 ns                  +0.136 ns
+hold, every corner                          +0.033 ns                  +0.033 ns
+power on the workload, typ                  202.3 mW (``partial-2``)   214.0 mW (``partial-1``)
+core insertion and skew at slow             2.754 ns, 0.581 ns         the same
+synthesized cells, final instances          128,410, 169,349           the same
+=========================================== ========================== ==========================
+
+``make check-clocks`` fails at slow on the release bar of 0.57 ns for the skew, which stands open in
+``signoff/pending``. The latest sinks are the W queue entries of the frame-store manager (``u_fs.wq_data[9]`` at
+2.754 ns), whose bits lie under their ``fs_wdata`` pins along the whole north edge behind one clock gate each; on
+this layout the wire from that gate's buffer to one of its sub-taps takes 0.743 ns. Four gates for each entry
+(``ci-17``, 4e93028) gave the tree stage 96 gates instead of 66, one of them 932 um from its feed, and a trim target
+of 2.971 ns with 7,619 trim buffers, so the change was reverted. The sign-off command's DRC, LVS, gate-level
+simulation and RTL checks and the slip sequence run were not run on this layout.

@@ -113,3 +113,6 @@ ci-15,592f196,ci,4,128410,,,,,,,"bash .ci/run in a fresh clone with an empty bui
 ci-16,54ea2de,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, with the floorplan bar at 62.5% and the hold ECO: layout group 27 passed, 1 failed in 68 min (ivtc-flow-38): layout-signoff slack 42 of 42 at 7.936 ns (+0.55889 ns) and at 7.5 ns (+0.13589 ns), hold +0.033473 ns, routing 6 of 6; check-cells-final 169,349 instances; check-util 62.28% synthesized; check-clocks FAIL at slow, skew 0.581 ns against the bar of 0.57 ns (limit 0.6 ns) with the latest sinks at u_fs.wq_data[9] (2.754 ns) behind one gate for a W queue entry spread along the north edge; function group failed as in ci-15"
 function-ci-3,f3c9129,function,4,,,,,,,,"scripts/run_checks.sh model-check function (CI's function group, signoff/ivtc_ci.toml, -j 4) in a fresh clone beside the layout runs: model self-test 198 checks; bench 16 of 16 (the runs took 47 s); coverage PASS 98.896% lines and 97.762% branches with the extra benches (98.8%, 97.6% by the main bench alone), every run of the extra benches passing; mutants OPEN 22 of 30 and 16 of 20, new survivors layout_held never reset, previous_age bit 3 stuck at 0 and entered_short bit 0 stuck at 1 beside the five of release 1.4; 3,430 s"
 ci-17,4e93028,ci,4,,,,,,,,"bash .ci/run with four clock gates for each W queue entry, stopped by hand after the layout stages: the tree stage had 96 gates in 12 feed groups (66 on ci-16), one 932 um from its feed's end, and a trim target of 2.971 ns set by clk_core_gate9_2_sub5, so 7,619 trim buffers (2,795 on ci-16) and 176,479 instances; the change was reverted (ee6d20b)"
+partial-1,54ea2de,signoff,4,128410,,,,,,,"signoff run signoff/ivtc_133.toml --only power,ir,electrical,clocks,crossings,structure on ivtc-flow-38 in ci-16's build, beside CI's rehearsal ci-18: SIGNOFF PARTIAL, 6 passed; power 214.04 mW on the workload at typ (clock 73.93, sequential 111.88, combinational 8.47, macro 19.76 mW; 45,429 registers); static IR 0.157% VDD (1.89 mV) and 0.115% VSS (1.38 mV); port skew 0.104 ns (clk_core, slow); electrical 19 of 19; clocks 16 of 16; structure 7 of 7; crossings 3 of 3; 36 min"
+ci-18,e19d394,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, beside partial-1 and partial-2: rebuilt ivtc-flow-38 byte for byte (final.def MD5 eb314efc, as ci-16); layout group 27 passed, 1 open (check-clocks, skew 0.581 ns at slow against the bar of 0.57 ns), 0 failed; layout-signoff slack 42 of 42 at 7.936 ns (+0.55889 ns) and at 7.5 ns (+0.13589 ns), hold +0.033473 ns; function group 2 passed (bench 16 of 16, coverage pass, mutants open at 22 of 30 and 16 of 20 as listed); 74 min"
+partial-2,54ea2de,signoff,4,128410,,,,,,,"signoff run signoff/ivtc.toml --only power,ir on ivtc-flow-38 in ci-16's build, beside ci-18: SIGNOFF PARTIAL, 2 passed; power 202.28 mW on the workload at 126 MHz, typ (clock 69.87, sequential 105.74, combinational 8.00, macro 18.67 mW; at most 233 mW); static IR 0.149% VDD (1.78 mV) and 0.109% VSS (1.31 mV); 43 min"

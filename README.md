@@ -7,7 +7,7 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) but not yet signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The layout meets timing at both grades in CI's checks (setup +0.136 ns at 7.5 ns and +0.559 ns at 7.936 ns, hold +0.033 ns), and its core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns, which stands open in `signoff/pending`. Neither grade's sign-off command has run on it, so power, IR drop, DRC, LVS, gate-level simulation and the slip sequence run are not measured on the mended block. Until they are, release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`. CI's function checks catch 22 of 30 mutants, under the bar of 26, because the mends drew new mutants of which three survive; they stand open in `signoff/pending` (`ivtc_ci:mutants:all`, `tb/README.rst`).
+**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) but not yet signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The layout meets timing at both grades in CI's checks (setup +0.136 ns at 7.5 ns and +0.559 ns at 7.936 ns, hold +0.033 ns), and its core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns, which stands open in `signoff/pending`. Neither grade's whole sign-off command has run on it. Its power, IR drop, clock and electrical checks pass at 133.33 MHz (`partial-1`: 214.0 mW, IR 0.157%), and its power and IR drop at 126 MHz (`partial-2`: 202.3 mW against at most 233 mW, IR 0.149%), but DRC, LVS, gate-level simulation, the RTL check and the slip sequence run are not measured on the mended block. Until they are, release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`. CI's function checks catch 22 of 30 mutants, under the bar of 26, because the mends drew new mutants of which three survive; they stand open in `signoff/pending` (`ivtc_ci:mutants:all`, `tb/README.rst`).
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
@@ -17,7 +17,7 @@ The pictures are of `ivtc-flow-38`, the layout of the mended RTL. The second sho
 
 The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Three RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), and the mends of `runs/faults.rst` (commits 10595a1 to 592f196). The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `ci-16` is CI's rehearsal at 54ea2de, which built the layout from the RTL, and `function-ci-3` CI's function checks at f3c9129; the RTL, flow and layout of the present commit are those of 54ea2de. A figure that only a sign-off command gives is marked not run.
+The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `ci-16` is CI's rehearsal at 54ea2de, which built the layout from the RTL, `function-ci-3` CI's function checks at f3c9129, `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build, and `partial-2` its power and IR checks at 126 MHz there; the RTL, flow and layout of the present commit are those of 54ea2de, which CI's rehearsal `ci-18` rebuilt byte for byte. A figure that no run has given is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ The table gives each target against its measured figure on the mended RTL and it
 | gate-level simulation | every run passes | not run | not run | |
 | cells (ZONES 4) | about 110,000 | 128,410 synthesized at 7.5 ns, one netlist for both grades | the same | `make check-cells` in ci-16 |
 | final netlist | at most 166,600 instances (release 1.4's target) | 169,349 instances, 0 off the list: over release 1.4's target | the same | `make check-cells-final` in ci-16 |
-| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | not run | not run | |
+| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | 202.3 mW (clock 69.9, sequential 105.7, combinational 8.0, macro 18.7 mW) | 214.0 mW (clock 73.9, sequential 111.9, combinational 8.5, macro 19.8 mW) | 126: partial-2; 133: partial-1 |
 | die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | ci-16 |
 | utilization | 62% synthesized, tolerance 0.5 points | 62.28% on this netlist's area (62.00% on the frozen area), 68.50% routed | the same | `make check-util` in ci-16 |
 | setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.559 ns | +0.136 ns | `make layout-signoff` in ci-16 |
@@ -43,9 +43,10 @@ The table gives each target against its measured figure on the mended RTL and it
 | core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.754 ns slow, 1.982 typ, 1.505 fast | the same | `make check-clocks` in ci-16 |
 | core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.581 ns slow (over the bar, open), 0.485 typ, 0.425 fast | the same | `make check-clocks` in ci-16 |
 | macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.175 to 0.300 ns | the same | `make check-clocks` in ci-16 |
-| port skew, slew, capacitance, fanout, port buffers | Liberty and SDC limits | not run on this layout | not run | |
+| port skew at the port registers | at most 0.5 ns | the same layout and clock tree | 0.104 ns (`clk_core`, slow) | partial-1 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | not run at 7.936 ns | 19 of 19 pass | partial-1 |
 | global route overflow, router violations, antennas | 0 | 2 tracks on 2 gcell edges, with free tracks; 0; 0 | the same | ci-16 |
-| static IR drop | at most 3% per rail | not run | not run | |
+| static IR drop | at most 3% per rail | 0.149% VDD (1.78 mV), 0.109% VSS (1.31 mV) | 0.157% VDD (1.89 mV), 0.115% VSS (1.38 mV) | 126: partial-2; 133: partial-1 |
 | DRC and LVS | no marker, no fault | not run | not run | |
 | routed netlist equal to the RTL | proved | `make equiv` and `make equiv-final-gates` pass (RTL to synthesized netlist, and synthesized to routed register by register); the sign-off command's rtl and equiv checks not run | the same | ci-16 |
 | scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | ci-16 |
@@ -58,7 +59,7 @@ The table gives each target against its measured figure on the mended RTL and it
 
 The mended netlist needs more area than the frozen RTL: 62.28% of the frozen core, within the half point of tolerance that the floorplan and utilization checks allow, so the floorplan stage now stops at 62.5% as they do. Its layout also added the hold ECO, a last stage on the extraction of the ECO's result, because the ECO timed the clock nets that it changed on estimates and missed hold by 0.0135 ns on one layout (`ivtc-flow-37`, `doc/plan_backend.rst`). The W queue's clock gates span the north edge and hold the latest sinks of the tree, which leaves the skew 11 ps over the release bar; four gates an entry made the tree later (`ci-17`, reverted). What stays open:
 
-- both grades' sign-off commands on `ivtc-flow-38`, with power, IR drop, DRC, LVS, gate-level simulation, the port checks and the slip sequence run, and `--release`;
+- both grades' whole sign-off commands on `ivtc-flow-38`, with DRC, LVS, gate-level simulation, the RTL check and the slip sequence run, and `--release`;
 - the core skew at slow, 0.581 ns against the release bar of 0.57 ns (`signoff/pending`);
 - 169,349 instances against release 1.4's target of 166,600;
 - the mutant bar: 22 of 30 in CI's configuration, with three new survivors in the mended code that need better tests (`tb/README.rst`), so `make signoff` would fail it too;
@@ -72,14 +73,17 @@ The mended netlist needs more area than the frozen RTL: 62.28% of the frozen cor
 | synthesized cells | 120,932 | 128,410 |
 | final netlist instances | 158,695 | 169,349 |
 | utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% |
+| power on the workload, typ, 126 and 133.33 MHz | 197.4, 208.9 mW | 202.3, 214.0 mW |
+| static IR drop at 133.33 MHz, VDD and VSS | 0.144%, 0.124% | 0.157%, 0.115% |
+| registers | 42,494 | 45,429 |
 | W or AW stall with four channels at the active rate | no drop at 16 clocks, drops at 32 | no drop up to 36 clocks, drops at 48 |
 
 ## Release 1.4
 
-Release 1.4 of `ivtc` is the same hard block at two speed grades: one GDS, one abstract, one Liberty model per corner, and a constraint set for each grade (`views/`, `doc/integration.rst`, section Speed grades). The RTL is that of release 1.3. The flow now closes at 7.5 ns, and each grade's sign-off times the same layout with its own constraints. Each grade gets a release run of its own, from a clean checkout of the release commit with an empty build folder, an empty HOME and nothing else on the machine.
+Release 1.4 of `ivtc` is the same hard block at two speed grades: one GDS, one abstract, one Liberty model per corner, and a constraint set for each grade (`doc/integration.rst`, section Speed grades; `views/` now holds the views of `ivtc-flow-38`, and release 1.4's are those of commit 93aaa53). The RTL is that of release 1.3. The flow now closes at 7.5 ns, and each grade's sign-off times the same layout with its own constraints. Each grade gets a release run of its own, from a clean checkout of the release commit with an empty build folder, an empty HOME and nothing else on the machine.
 
 - 133.33 MHz (`signoff-12`, `release-5`): `make signoff SIGNOFF_CONFIG=signoff/ivtc_133.toml SIGNOFF_FLAGS=--record THREADS=8` rebuilt `ivtc-flow-36` (the DEF byte for byte that of CI's rehearsal `ci-14`), passed 24 of its 24 targets in 207 minutes, and its sign-off command ended SIGNOFF PASS with 30 checks passing after 192 minutes and wrote 19 figures to `runs/signoff.csv` under `ivtc_133`. `signoff run signoff/ivtc_133.toml --release` on the same layout in the same clone (`release-5`) ended SIGNOFF FAIL in 61 minutes: 30 checks and its record check (21 of 21) passed, and the mutants failed with 25 of 30 caught (83.3%, at least 85% needed), because a release counts the main bench alone and runs no extra bench; the survivors are those of releases 1.2 and 1.3 (`tb/README.rst`).
-- 126 MHz: not yet run. Its run on the same commit is to rebuild the DEF and GDS byte for byte and add the `ivtc` rows of the grade.
+- 126 MHz: not run on release 1.4, because the function faults of `runs/faults.rst` came first; release 1.3 stays the signed-off release of that grade.
 
 A first start of the 133.33 MHz run, at afdd76e, was stopped after 31 minutes, as its sign-off command began, because its GDS differed from CI's build of the same DEF in 1,254 bytes, all of them header dates. The GDS is now written without time stamps (93aaa53), so that the two grades' runs can show the same bytes. After the run only `runs/runs.csv`, `runs/signoff.csv`, `runs/signoff.rst`, this README and the figures that the runs gave to `doc/integration.rst` were committed.
 
