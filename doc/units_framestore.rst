@@ -210,9 +210,10 @@ queue and stops it. Field events are taken one clock at a time. A frame pulse fi
 (``check_head``, ``check_last``, ``check_pair``, ``check_previous`` and the age and hold compares) in the clock
 after ``frame_pulse``, and is served in the next, with no field event in between, so ``sel_valid`` comes three
 clocks after ``frame_pulse``. A field event also waits out the clock of ``sel_valid``, so that the registered expiry
-flag (``expire``) and the occupancy left by an expiry (``base``) are current when it is served. A frame is ready
-when ``slot_valid`` is set for both of its slots. Within its age of 7 a slot can hold no other field, so the check
-needs no sequence compare.
+flag (``expire``) and the occupancy left by an expiry (``base``) are current when it is served. Frame pulses must
+come at least four clocks apart: with three, the first two lines of the next frame were fetched with the earlier
+pulse's selection. A frame is ready when ``slot_valid`` is set for both of its slots. Within its age of 7 a slot can
+hold no other field, so the check needs no sequence compare.
 
 ============================= ================================================================================
 Event                         Action

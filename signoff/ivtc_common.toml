@@ -86,4 +86,5 @@ plusargs = ["+test=width_line", "+test=width_pass", "+test=base"]
 top = "ivtc_queue_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/fs_memory.sv", "tb/csr_manager.sv", "tb/video_source.sv",
          "tb/video_sink.sv", "tb/ivtc_queue_tb.sv"]
-plusargs = ["+test=fill", "+test=slow", "+test=late"]
+plusargs = ["+test=fill", "+test=slow", "+test=late", "+test=parity", "+test=high",
+            "+test=close +spacing=4"]

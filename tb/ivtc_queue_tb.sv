@@ -166,6 +166,40 @@ module ivtc_queue_tb;
     );
   end
 
+  // model selections seen at each pulse
+  int black_after_data[CHANNELS];
+  bit shown_data[CHANNELS];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_selection
+    always @(posedge vout_frame_req[c]) begin
+      if (channels[c].selection.black && shown_data[c])
+        black_after_data[c]++;
+      if (!channels[c].selection.black)
+        shown_data[c] = 1;
+    end
+  end
+
+  // The source alternates parity by itself, so the next field keeps the parity of the one in progress when its
+  // parity flag is turned over during that field.
+  function automatic void keep_parity(int c);
+    case (c)
+      0: g_channel[0].u_source.parity = !g_channel[0].u_source.parity;
+      1: g_channel[1].u_source.parity = !g_channel[1].u_source.parity;
+      2: g_channel[2].u_source.parity = !g_channel[2].u_source.parity;
+      default: g_channel[3].u_source.parity = !g_channel[3].u_source.parity;
+    endcase
+  endfunction
+
+  // extra pulses go straight to the driver of the sink
+  function automatic void queue_pulse(int c, longint at);
+    case (c)
+      0: g_channel[0].u_sink.frame_times.push_back(at);
+      1: g_channel[1].u_sink.frame_times.push_back(at);
+      2: g_channel[2].u_sink.frame_times.push_back(at);
+      default: g_channel[3].u_sink.frame_times.push_back(at);
+    endcase
+  endfunction
+
   // clocks: clk_ctrl toggles on every rising edge of clk_core
   initial begin
     clk_core = 0;
@@ -495,6 +529,148 @@ module ivtc_queue_tb;
         fail($sformatf("channel %0d: the faster house did not repeat", c));
   endtask
 
+  // fields first to last keep the parity of the field before them
+  task automatic hold_parity(int c, int unsigned first, int unsigned last);
+    for (int unsigned k = first; k <= last; k++) begin
+      while (channels[c].fields_started < k)
+        wait_cycles(100);
+      wait_cycles(50);
+      keep_parity(c);
+    end
+  endtask
+
+  // test=parity: a run of fields of one parity leaves the pair before the newest more than 7 fields old
+  task automatic test_parity();
+    int unsigned first[4] = '{6, 6, 6, 7};
+    int unsigned last[4] = '{11, 13, 12, 12};
+    longint offsets[4] = '{120, 120, 5120, 5120};
+    longint at;
+    u_memory.write_latency = 250;
+    for (int c = 0; c < CHANNELS; c++) begin
+      geometry(c, 500);
+      channels[c].clear_before = 0;
+      channels[c].clear_after = 0;
+    end
+    bring_up();
+    at = cycle + 200;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels[c].push_video(c + 1, last[c] + 4);
+      start_channel(c, at + 400 * c, offsets[c]);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        hold_parity(channel, first[channel], last[channel]);
+      join_none
+    wait_idle();
+    finish_output();
+    final_checks();
+    for (int c = 0; c < CHANNELS; c++)
+      if (black_after_data[c] == 0)
+        fail($sformatf("channel %0d: no black frame after the run of one parity", c));
+  endtask
+
+  // test=high: 3:2 with HIGH 3 and the house 10 or 12.5% slower, so that frames of hold 3 are shortened at an even
+  // occupancy before the entry
+  task automatic test_high();
+    longint houses[4] = '{10714, 10958, 10958, 10714};
+    longint offsets[4] = '{3409, 2800, 3258, 3560};
+    int lows[4] = '{2, 1, 0, 0};
+    longint at;
+    for (int c = 0; c < CHANNELS; c++) begin
+      geometry(c, 487);
+      channels[c].clear_before = 250;
+      channels[c].clear_after = 2000;
+      channels[c].house_period = houses[c];
+      channels[c].registers.low = lows[c];
+      channels[c].registers.high = 3;
+      channels[c].registers.start = 0;
+    end
+    bring_up();
+    at = cycle + 200;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels[c].push_film(10 * c, CADENCE_32, 3, 18);
+      start_channel(c, at + 400 * c, offsets[c]);
+    end
+    wait_idle();
+    finish_output();
+    final_checks();
+    for (int c = 0; c < CHANNELS; c++) begin
+      int even;
+      even = 0;
+      foreach (channels[c].eval_log[s]) begin
+        ivtc_eval_t eval;
+        eval = channels[c].eval_log[s];
+        if (eval.drop && eval.hold == 3 && eval.occupancy % 2 == 0)
+          even++;
+      end
+      if (even == 0)
+        fail($sformatf("channel %0d: no frame of hold 3 was shortened at an even occupancy", c));
+    end
+  endtask
+
+  // the pulse after frame number from leads a burst of pulses three clocks apart (+spacing=N), and only the last one
+  // has lines
+  int bursts_sent[CHANNELS];
+  int pulse_spacing = 3;
+
+  task automatic pulse_burst(int c, int from, int count);
+    channel_state state;
+    longint first;
+    state = channels[c];
+    while (state.frames_out < from || state.next_pulse == NEVER || state.next_pulse < cycle + 200)
+      wait_cycles(50);
+    first = state.next_pulse;
+    state.next_pulse = first + pulse_spacing * (count - 1);
+    for (int k = 0; k < count - 1; k++)
+      queue_pulse(c, first + pulse_spacing * k);
+    for (int k = 0; k < count - 1; k++) begin
+      wait_until(first + pulse_spacing * k);
+      state.selection = state.model.frame_pulse(state.ready_slots(cycle));
+      state.last_pulse = cycle;
+      if (c == trace_channel)
+        note($sformatf("channel %0d burst pulse: black %0d film %0d top %0d bottom %0d repeated %0d occupancy %0d", c,
+                       state.selection.black, state.selection.film, state.selection.top_seq, state.selection.bot_seq,
+                       state.selection.repeated, state.selection.occupancy));
+    end
+    bursts_sent[c]++;
+  endtask
+
+  // test=close: bursts of two and three frame pulses three clocks apart on four cadences at the input rate
+  task automatic test_close();
+    int cadences[4] = '{CADENCE_32, CADENCE_22, CADENCE_2332, CADENCE_32};
+    longint offsets[4] = '{2050, 2650 + 4870, 3250, 3850 + 4870};
+    longint at;
+    for (int c = 0; c < CHANNELS; c++) begin
+      geometry(c, 487);
+      channels[c].clear_before = 250;
+      channels[c].clear_after = 2000;
+    end
+    bring_up();
+    at = cycle + 200;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c == 3)
+        channels[c].push_video(4, 18);
+      else
+        channels[c].push_film(10 * c, cadences[c], 0, 18);
+      start_channel(c, at + 400 * c, offsets[c]);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        begin
+          pulse_burst(channel, 4 + channel % 2, 3);
+          pulse_burst(channel, 7, 2);
+        end
+      join_none
+    wait_idle();
+    finish_output();
+    final_checks();
+    for (int c = 0; c < CHANNELS; c++)
+      if (bursts_sent[c] != 2)
+        fail($sformatf("channel %0d: %0d of 2 pulse bursts sent", c, bursts_sent[c]));
+  endtask
+
   // zone grid of the design
   task automatic read_config();
     bit [31:0] value;
@@ -519,6 +695,7 @@ module ivtc_queue_tb;
     rst_ctrl_n = 0;
     core_reset_asserted = 1;
     void'($value$plusargs("trace=%d", trace_channel));
+    void'($value$plusargs("spacing=%d", pulse_spacing));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "fill";
 
@@ -544,6 +721,9 @@ module ivtc_queue_tb;
       "fill": test_fill();
       "slow": test_slow();
       "late": test_late();
+      "parity": test_parity();
+      "high": test_high();
+      "close": test_close();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
