@@ -31,11 +31,30 @@ settings loaded while the output runs   ``ivtc_load_tb`` ``width_line``  a 512-p
                                                                          never written for its field
 rejection needs d for the field itself  ``ivtc_vote_tb`` ``drop_s``      cycle 84,681: channel 1, field 16 combs in role
                                                                          S and is not rejected
+                                        ``ivtc_vote_tb`` ``cut_s``       cycle 27,890: channel 0 line 0 shows field 4
+                                                                         with film 0 where field 2 with film 1 was due
+                                                                         (the first fault, see below)
 ``CTRL.APPLY`` lost at the load's edge  ``ivtc_apply_tb`` ``edge``       cycle 71,239: ``CTRL`` = 2 written at the take
                                                                          reads 0 and is never loaded
 ``CTRL.APPLY`` taken during a core      ``ivtc_apply_tb``                cycle 6,629: ``CTRL`` reads 0 during the reset
 reset                                   ``core_reset``
 ======================================= ================================ ===============================================
+
+The run ``cut_s`` came after the mends. Its runs below were built with the Verilator flags of ``make seq-wrap``, and
+on the mended RTL it also passes in a build with the sign-off command's flags. It sends a still picture of 11 or 12
+fields and then a cut to 2:3:3:2 with ``MOTION_MIN`` 128 and ``COMB_MIN`` 64, so that the first field of a later film
+frame combs (K = 96) without a change (C = 96) and comes in role S. On the RTL of 0c28adf its first failure is the
+first fault's. With only the vote line of 0c28adf put back into the mended RTL it fails on the vote::
+
+    BENCH FAIL at cycle 113501: channel 0: field 22, the first of film frame 6, combs in role S without a change and was not rejected (STATUS 0016009b)
+
+In a copy of the bench that goes on after a failure and leaves out the line compare, the same build fails this check
+on all four channels, at field 22 on channels 0, 1 and 3 (locked on 3:2 at phase 3) and at field 23 on channel 2
+(locked on 2:2 at phase 1). On 0c28adf itself, in a copy of the bench without the line compare and the film bit of
+``STATUS``, the run fails at the same cycle on the same field (``STATUS`` 0016001b). Without the ``STATUS`` checks as
+well, 0c28adf sends the frame of fields 21 and 22 (film frames 5 and 6) with ``vout_film`` 1 at cycle 125,780. With
+the present model and bench, ``drop_s`` also fails first at cycle 27,890 on 0c28adf, and at cycle 84,681 as above
+with the vote line alone.
 
 The mends, with the registers that each adds:
 

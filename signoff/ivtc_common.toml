@@ -70,7 +70,7 @@ plusargs = ["+stall=w +length=36", "+stall=w +length=36 +every=497", "+stall=aw 
 [[extra_bench]]
 top = "ivtc_vote_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_seq_pkg.sv", "tb/ivtc_vote_tb.sv"]
-plusargs = ["+test=drop_s"]
+plusargs = ["+test=drop_s", "+test=cut_s"]
 
 [[extra_bench]]
 top = "ivtc_apply_tb"

@@ -6,11 +6,17 @@ module ivtc_vote_tb;
   import ivtc_tb_pkg::*;
   import ivtc_seq_pkg::*;
 
-  localparam int FIELDS = 40;
   localparam int READ_LATENCY = 22;
   localparam int WRITE_LATENCY = 14;
   localparam int STALL_LIMIT = 3 * FIELD_PERIOD;
-  localparam longint LIMIT = longint'(FIELDS) * FIELD_PERIOD + 60_000;
+
+  // cut_s picture: a bright bar on dark in the rows of one zone, mid grey elsewhere
+  localparam int BAR = 96;
+  localparam int FILM_STEP = 48;
+  localparam int CUT_STEP = 128;
+  localparam int SHOT_STEP = 24;
+  localparam int CUT_MOTION_MIN = 128;
+  localparam int CUT_COMB_MIN = 64;
 
   localparam bit [11:0] STATUS = 12'h040;
   localparam bit [11:0] COUNTERS = 12'h044;
@@ -25,15 +31,126 @@ module ivtc_vote_tb;
     int          film_of[RING];
     int unsigned film_frames_out;
 
+    // cut_s program: film, the last frame held, then a cut to 2:3:3:2 with a small step per film frame
+    bit          cut_run;
+    int          prior_cadence;
+    int          prior_fields;
+    int          still_fields;
+    int          cut_position;
+    int          offset;
+    int          offset_of[RING];
+    int unsigned rejected_seqs[$];
+
+    // film frame of the first film line of the output frame in progress
+    int          frame_film;
+    int unsigned frame_seq;
+
     function new(int channel, channel_state state, int cadence, int zone, int drop_frame);
       super.new(channel, state, cadence, 2 * HEIGHT);
       this.zone = zone;
       this.drop_frame = drop_frame;
       drop_seq = 0;
       film_frames_out = 0;
+      cut_run = 0;
+      offset = 0;
+      frame_film = -1;
+      frame_seq = 0;
+    endfunction
+
+    function void plan_cut(int prior_cadence, int prior_fields, int still_fields, int cut_position);
+      cut_run = 1;
+      this.prior_cadence = prior_cadence;
+      this.prior_fields = prior_fields;
+      this.still_fields = still_fields;
+      this.cut_position = cut_position;
+      state.registers.motion_min = CUT_MOTION_MIN;
+      state.registers.comb_min = CUT_COMB_MIN;
+    endfunction
+
+    // The rows next to the bar are grey (120 after the luma cut), so that the edge lines of the zone comb exactly
+    // where its inner lines do.
+    function bit [19:0] cut_pixel(field_t f, int bar_at, int x, int y);
+      int luma;
+      if (y / int'(f.zone_h) != zone)
+        luma = 480;
+      else if ((x - bar_at + WIDTH) % WIDTH < BAR)
+        luma = 760;
+      else
+        luma = 200;
+      return {10'(luma), chroma10(f, x, y)};
+    endfunction
+
+    function void start_cut_field();
+      int shot;
+      int program_cadence;
+      bit new_frame;
+      int step;
+      shot = int'(sent) - prior_fields - still_fields;
+      program_cadence = prior_cadence;
+      new_frame = 0;
+      step = FILM_STEP;
+      if (shot < -still_fields) begin
+        new_frame = role_of(prior_cadence, position) == ROLE_N;
+      end else if (shot >= 0) begin
+        program_cadence = CADENCE_2332;
+        if (shot == 0)
+          position = cut_position;
+        new_frame = shot == 0 || role_of(CADENCE_2332, position) == ROLE_N;
+        step = shot == 0 ? CUT_STEP : SHOT_STEP;
+      end
+      if (new_frame) begin
+        film_frame++;
+        offset = (offset + step) % WIDTH;
+      end
+      parity = !parity;
+      current = '{default: 0};
+      current.scene = 80 + channel;
+      current.kind = KIND_FILM;
+      current.frame = film_frame;
+      current.cadence = program_cadence;
+      current.position = position;
+      current.moving = 32'h1 << zone;
+      current.short_line = -1;
+      current.bottom = parity;
+      current.seq = sent;
+      current.numbered = 1;
+      current.width = WIDTH;
+      current.height = HEIGHT;
+      current.zone_w = state.shadows.zone_w;
+      current.zone_h = state.shadows.zone_h;
+      film_of[sent % RING] = film_frame;
+      offset_of[sent % RING] = offset;
+      if (shot < -still_fields || shot >= 0)
+        position = (position + 1) % cycle_of(program_cadence);
+      for (int y = 0; y < HEIGHT; y++)
+        for (int x = 0; x < WIDTH; x++)
+          pixels[y * WIDTH + x] = cut_pixel(current, offset, x, y);
+    endfunction
+
+    // a field that the model rejects for combing in role S without a change of its own
+    function void end_field();
+      ivtc_eval_t eval;
+      super.end_field();
+      eval = evals[$];
+      if (cut_run && eval.unlock && eval.rejecting[zone] && eval.combs[zone] && !eval.differs[zone]) begin
+        rejected_seqs.push_back(eval.seq);
+        note($sformatf("channel %0d: field %0d, the first of film frame %0d, combs without a change (C %0d, K %0d) and is rejected by the model",
+                       channel, eval.seq, film_of[eval.seq % RING], eval.changed[zone], eval.combing[zone]));
+      end
+    endfunction
+
+    function void begin_line(longint now);
+      super.begin_line(now);
+      if (cut_run && !line_black)
+        for (int x = 0; x < WIDTH; x++)
+          expected[x] = cut_pixel(ring[line_seq % RING], offset_of[line_seq % RING], x, line_index / 2);
     endfunction
 
     function void start_field();
+      if (cut_run) begin
+        start_cut_field();
+        return;
+      end
       if (role_of(cadence, position) == ROLE_N)
         film_frame++;
       if (film_frame == drop_frame && role_of(cadence, position) == ROLE_S && drop_seq == 0) begin
@@ -70,6 +187,8 @@ module ivtc_vote_tb;
     // the field after the drop is in role S for the locked hypothesis and must unlock the channel
     function void check_drop(bit [31:0] value);
       int unsigned seq;
+      if (cut_run)
+        return;
       seq = value[31:16];
       if (seq + 1 == drop_seq && !value[0])
         fail($sformatf("bench: channel %0d not locked before the drop (STATUS %08h)", channel, value));
@@ -78,7 +197,66 @@ module ivtc_vote_tb;
                        channel, seq, film_of[seq % RING], value));
     endfunction
 
+    function void check_cut(bit [31:0] value);
+      int unsigned seq;
+      seq = value[31:16];
+      if (cut_run && seq inside {rejected_seqs} && value[0])
+        fail($sformatf("channel %0d: field %0d, the first of film frame %0d, combs in role S without a change and was not rejected (STATUS %08h)",
+                       channel, seq, film_of[seq % RING], value));
+    endfunction
+
+    // the design's own output: every film line of a frame must come from one film frame
+    function void check_tag(bit [4:0] tag, bit film);
+      int unsigned seq;
+      bit found;
+      if (!film)
+        return;
+      found = 0;
+      for (int back = 1; back <= 32 && back <= int'(sent) && !found; back++)
+        if (5'(sent - back) == tag) begin
+          seq = sent - back;
+          found = 1;
+        end
+      if (!found) begin
+        fail($sformatf("channel %0d line %0d: film line tagged %0d names no field sent", channel, line_index, tag));
+        return;
+      end
+      if (frame_film < 0) begin
+        frame_film = film_of[seq % RING];
+        frame_seq = seq;
+      end else if (film_of[seq % RING] != frame_film)
+        fail($sformatf("channel %0d line %0d: film output frame mixes field %0d of film frame %0d and field %0d of film frame %0d",
+                       channel, line_index, frame_seq, frame_film, seq, film_of[seq % RING]));
+    endfunction
+
+    function void final_checks(bit [31:0] counters[8], int unsigned fields);
+      ivtc_channel_model m;
+      bit [31:0] wanted[8];
+      string names[8] = '{"SKIPPED", "BLACK_LINES", "DROPPED_BURSTS", "WRITE_ERRORS", "READ_ERRORS", "SLIPS", "UNLOCKS",
+                          "SHORT_FIELDS"};
+      if (!cut_run) begin
+        super.final_checks(counters, fields);
+        return;
+      end
+      m = state.model;
+      wanted = '{default: 0};
+      wanted[0] = m.skipped();
+      wanted[5] = m.slips();
+      wanted[6] = m.unlocks();
+      if (status_reads != fields || m.fields() != fields || evals.size() != 0)
+        fail($sformatf("channel %0d: %0d status reads and %0d fields numbered, expected %0d", channel, status_reads,
+                       m.fields(), fields));
+      for (int k = 0; k < 8; k++)
+        if (counters[k] != wanted[k])
+          fail($sformatf("channel %0d: %s reads %08h, model %08h", channel, names[k], counters[k], wanted[k]));
+      if (rejected_seqs.size() == 0)
+        fail($sformatf("bench: channel %0d has no field that the model rejects for combing without a change", channel));
+      note($sformatf("channel %0d: %0d fields, %0d lines out (%0d film), %0d film frames, unlocks %0d, slips %08h",
+                     channel, m.fields(), lines_out, film_lines, film_frames_out, m.unlocks(), m.slips()));
+    endfunction
+
     function void check_selection();
+      frame_film = -1;
       if (!selection.film)
         return;
       film_frames_out++;
@@ -188,6 +366,15 @@ module ivtc_vote_tb;
   int          zone_of_channel[CHANNELS] = '{2, 1, 2, 1};
   int          drop_of_channel[CHANNELS] = '{9, 7, 8, 9};
   bit          output_on[CHANNELS] = '{default: 0};
+  int          fields = 40;
+  longint      limit = 0;
+
+  // cut_s: prior cadence, prior fields, still fields and the 2:3:3:2 position of the cut on each channel
+  int          prior_of_channel[CHANNELS] = '{CADENCE_32, CADENCE_2332, CADENCE_22, CADENCE_32};
+  int          prior_fields_of_channel[CHANNELS] = '{8, 8, 8, 8};
+  int          still_of_channel[CHANNELS] = '{11, 11, 12, 11};
+  int          cut_position_of_channel[CHANNELS] = '{2, 5, 2, 5};
+  int          cut_zone_of_channel[CHANNELS] = '{1, 2, 1, 2};
 
   // source position of each channel
   bit          sending[CHANNELS] = '{default: 0};
@@ -270,18 +457,28 @@ module ivtc_vote_tb;
     test_name = "drop_s";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("trace=%d", trace_channel));
-    note($sformatf("test %s, %0d fields, clock period %0.3f ns", test_name, FIELDS, clock_period));
-    if (test_name != "drop_s")
+    if (test_name == "cut_s")
+      fields = 25;
+    else if (test_name != "drop_s")
       fail($sformatf("unknown test %s", test_name));
+    limit = longint'(fields) * FIELD_PERIOD + 60_000;
+    note($sformatf("test %s, %0d fields, clock period %0.3f ns", test_name, fields, clock_period));
     make_channels();
     for (int c = 0; c < CHANNELS; c++)
-      lane[c] = new(c, channels[c], cadence_of_channel[c], zone_of_channel[c], drop_of_channel[c]);
+      if (test_name == "cut_s") begin
+        lane[c] = new(c, channels[c], CADENCE_2332, cut_zone_of_channel[c], 0);
+        lane[c].plan_cut(prior_of_channel[c], prior_fields_of_channel[c], still_of_channel[c],
+                         cut_position_of_channel[c]);
+      end else
+        lane[c] = new(c, channels[c], cadence_of_channel[c], zone_of_channel[c], drop_of_channel[c]);
 
     repeat (20) @(negedge clk_core);
     rst_ctrl_n <= 1;
     repeat (10) @(negedge clk_core);
     queue_access(0, 12'h004, 0, ACCESS_CONFIG, 0);
     wait_idle();
+    if (test_name == "cut_s" && zones != 4)
+      fail($sformatf("bench: the bar of cut_s fills the zone rows of a 4-zone grid, CONFIG gives %0d zones", zones));
 
     // settings while the core is in reset, loaded into the shadows at its release
     for (int c = 0; c < CHANNELS; c++) begin
@@ -322,12 +519,12 @@ module ivtc_vote_tb;
         queue_access(0, channel_address(c, COUNTERS + 12'(4 * k)), 0, c, 0);
     wait_idle();
     for (int c = 0; c < CHANNELS; c++) begin
-      lane[c].final_checks(counters[c], FIELDS);
-      if (lane[c].drop_seq == 0)
-        fail($sformatf("bench: channel %0d dropped no field", c));
+      lane[c].final_checks(counters[c], fields);
       if (lane[c].film_frames_out == 0)
         fail($sformatf("channel %0d: no film frame came out", c));
-      if (counters[c][6] == 0)
+      if (test_name == "drop_s" && lane[c].drop_seq == 0)
+        fail($sformatf("bench: channel %0d dropped no field", c));
+      if (test_name == "drop_s" && counters[c][6] == 0)
         fail($sformatf("channel %0d: UNLOCKS is 0 after the drop", c));
     end
     finished = 1;
@@ -343,7 +540,7 @@ module ivtc_vote_tb;
     vin_sol <= 0;
     vin_sof <= 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (running && !sending[c] && lane[c].sent < FIELDS && cycle >= lane[c].state.source_start) begin
+      if (running && !sending[c] && lane[c].sent < fields && cycle >= lane[c].state.source_start) begin
         lane[c].start_field();
         sending[c] = 1;
         tick[c] = 0;
@@ -403,6 +600,7 @@ module ivtc_vote_tb;
       if (vout_valid[c]) begin
         if (!in_line[c]) begin
           lane[c].begin_line(cycle);
+          lane[c].check_tag(vout_data[20*c+5 +: 5], vout_film[c]);
           in_line[c] = 1;
           pixel_count[c] = 0;
         end
@@ -535,6 +733,7 @@ module ivtc_vote_tb;
                 zone_columns = zones / 4;
             end else if (access.address[7:0] == STATUS[7:0]) begin
               lane[access.channel].check_drop(csr_rdata);
+              lane[access.channel].check_cut(csr_rdata);
               lane[access.channel].check_status(csr_rdata, cycle);
               last_progress = cycle;
             end else
@@ -575,7 +774,7 @@ module ivtc_vote_tb;
       bit more;
       more = 0;
       for (int c = 0; c < CHANNELS; c++)
-        if (lane[c].status_reads < FIELDS)
+        if (lane[c].status_reads < fields)
           more = 1;
       if (!more) begin
         running = 0;
@@ -584,8 +783,8 @@ module ivtc_vote_tb;
       if (cycle - last_progress > STALL_LIMIT)
         fail($sformatf("watchdog: no status read and no output line for %0d clocks", STALL_LIMIT));
     end
-    if (cycle > LIMIT)
-      fail($sformatf("watchdog: still running after %0d clocks", LIMIT));
+    if (cycle > limit)
+      fail($sformatf("watchdog: still running after %0d clocks", limit));
     if (errors != 0 || finished) begin
       note($sformatf("%0d clocks, %0d failures", cycle, errors));
       if (errors != 0) begin
