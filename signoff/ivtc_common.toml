@@ -80,7 +80,7 @@ plusargs = ["+test=edge", "+test=core_reset"]
 [[extra_bench]]
 top = "ivtc_load_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_load_tb.sv"]
-plusargs = ["+test=width_line", "+test=width_pass", "+test=base"]
+plusargs = ["+test=width_line", "+test=width_pass", "+test=base", "+test=late_done"]
 
 [[extra_bench]]
 top = "ivtc_queue_tb"

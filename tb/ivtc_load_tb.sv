@@ -238,8 +238,19 @@ module ivtc_load_tb;
   bit [1:0]    write_id = 0;
   int unsigned aw_index[$];
   bit [1:0]    aw_id[$];
+  int unsigned aw_seq[$];
+  int unsigned write_seq = 0;
   longint      b_due[$];
   bit [1:0]    b_id[$];
+  int unsigned b_seq[$];
+  int          b_open[MAX_FIELDS];
+  longint      b_done[MAX_FIELDS];
+
+  // write responses held back over a load
+  longint      hold_from[$];
+  longint      hold_last[$];
+  int unsigned hold_seq[$];
+  int          draining = 0;
   longint      r_due[$];
   bit [3:0]    r_id[$];
   int unsigned r_index[$];
@@ -353,7 +364,8 @@ module ivtc_load_tb;
     end
   endfunction
 
-  // slot state as the design must see it: 1 valid, 0 invalid, at a cycle, with a margin either way
+  // Slot state as the design must see it: 1 valid, 0 invalid, at a cycle, with a margin either way. A field is
+  // only complete once its last write response has been driven.
   function automatic bit layout_loaded(longint since, longint at);
     foreach (loads[i])
       if (loads[i] > since && loads[i] <= at)
@@ -364,6 +376,8 @@ module ivtc_load_tb;
   function automatic bit surely_valid(int unsigned seq, longint at);
     if (seq >= fields || ended_at[seq] == NEVER || ended_at[seq] + SETTLE > at)
       return 0;
+    if (b_open[seq] > 0 || b_done[seq] + SETTLE > at)
+      return 0;
     if (layout_loaded(start_of[seq], at))
       return 0;
     if (seq + 12 < fields && start_of[seq + 12] <= at)
@@ -373,6 +387,8 @@ module ivtc_load_tb;
 
   function automatic bit surely_invalid(int unsigned seq, longint at);
     if (seq >= fields || ended_at[seq] == NEVER || at < ended_at[seq])
+      return 1;
+    if (b_open[seq] > 0 || at < b_done[seq])
       return 1;
     if (layout_loaded(start_of[seq], at - REACH))
       return 1;
@@ -474,6 +490,27 @@ module ivtc_load_tb;
     plan_output(start_of[2]);
   endfunction
 
+  // the write responses of the field before load k wait from its last line, and the last one is driven this many
+  // clocks after the load's vin_sof
+  function automatic void hold_responses(int k, longint offset);
+    hold_from.push_back(start_of[k - 1] + (layout_of[k - 1].height - 1) * line_period);
+    hold_last.push_back(start_of[k] + offset);
+    hold_seq.push_back(k - 1);
+  endfunction
+
+  // 3:2 film with BASE moved at field 8 and WIDTH at 13, the last write response of the field before each load
+  // driven with its vin_sof
+  function automatic void plan_late_done();
+    fields = 23;
+    set_picture(256, 610, 1);
+    load_field(8, 256, 8, 9);
+    load_field(13, 320, 8, 9);
+    plan_fields(20_000);
+    hold_responses(8, 0);
+    hold_responses(13, 0);
+    plan_output(start_of[2]);
+  endfunction
+
   // run sequence
 
   task automatic wait_idle();
@@ -487,6 +524,8 @@ module ivtc_load_tb;
     for (int k = 0; k < MAX_FIELDS; k++) begin
       load_at[k] = 0;
       ended_at[k] = NEVER;
+      b_open[k] = 0;
+      b_done[k] = 0;
     end
     repeat (20) @(negedge clk_core);
     rst_ctrl_n <= 1;
@@ -500,6 +539,7 @@ module ivtc_load_tb;
       "width_line": plan_width_line();
       "width_pass": plan_width_pass();
       "base": plan_base();
+      "late_done": plan_late_done();
       default: fail($sformatf("bench: unknown test %s", test));
     endcase
     note($sformatf("test %s, %0d fields, %0d frames, clock period %0.3f ns", test, fields, pulse_plan.size(),
@@ -699,7 +739,8 @@ module ivtc_load_tb;
     end
     if (r.selection.black || r.index >= 2 * layout_at(r.request).height) begin
       if (!all_black || line_films[0])
-        fail($sformatf("line %0d: data in a black frame", r.index));
+        fail($sformatf("line %0d of frame %0d: data (tag %0d line %0d) in a black frame", r.index, r.frame,
+                       line_pixels[0][9:5], line_pixels[0][4:0]));
       black_lines++;
       return;
     end
@@ -818,6 +859,10 @@ module ivtc_load_tb;
       fail($sformatf("%0d status reads for %0d fields", status_reads, fields));
     if (pulse_plan.size() != 0 || line_plan.size() != 0 || requests.size() != 0)
       fail("bench: output plan not finished");
+    if (hold_from.size() != 0)
+      fail("bench: write responses still held at the end");
+    if (test == "late_done" && !state.model.locked())
+      fail("bench: the model is not locked at the end");
 
     // the output must show the fields of the last layout
     if (loads.size() > 0 && data_after <= loads[$])
@@ -831,6 +876,24 @@ module ivtc_load_tb;
   endfunction
 
   // frame store: ready at all times, reads answered after a fixed latency, write responses after the last beat
+  // unless held over a load
+
+  function automatic int unsigned seq_of_slot(bit [3:0] slot);
+    int seq;
+    seq = field_index - (field_index % 12 + 12 - slot) % 12;
+    if (seq < 0 || seq >= MAX_FIELDS)
+      fail($sformatf("frame store: write to slot %0d during field %0d", slot, field_index));
+    return seq < 0 || seq >= MAX_FIELDS ? 0 : seq;
+  endfunction
+
+  function automatic bit [1:0] take_response();
+    int unsigned seq;
+    seq = b_seq.pop_front();
+    void'(b_due.pop_front());
+    b_open[seq]--;
+    b_done[seq] = cycle;
+    return b_id.pop_front();
+  endfunction
 
   always @(negedge clk_core) begin
     if (fs_awvalid) begin
@@ -839,6 +902,8 @@ module ivtc_load_tb;
                        fs_awburst, fs_awaddr));
       aw_index.push_back(beat_index(fs_awaddr, 0));
       aw_id.push_back(fs_awid);
+      aw_seq.push_back(seq_of_slot(fs_awaddr[26:23]));
+      b_open[aw_seq[$]]++;
     end
     if (fs_wvalid) begin
       if (write_beat == 4) begin
@@ -847,6 +912,7 @@ module ivtc_load_tb;
         else begin
           write_index = aw_index.pop_front();
           write_id = aw_id.pop_front();
+          write_seq = aw_seq.pop_front();
         end
         write_beat = 0;
       end
@@ -860,6 +926,7 @@ module ivtc_load_tb;
       if (write_beat == 4) begin
         b_due.push_back(cycle + WRITE_LATENCY);
         b_id.push_back(write_id);
+        b_seq.push_back(write_seq);
       end
     end
     if (fs_arvalid) begin
@@ -871,11 +938,35 @@ module ivtc_load_tb;
       r_index.push_back(beat_index(fs_araddr, 1));
     end
 
+    // A held queue drains one response a clock, timed so that its last one is driven at hold_last, which must
+    // be a response of the field before the load.
     fs_bvalid <= 0;
-    if (b_due.size() > 0 && b_due[0] <= cycle && fs_bready) begin
+    if (hold_from.size() > 0 && cycle >= hold_from[0]) begin
+      if (draining == 0 && cycle >= hold_last[0] - b_due.size() + 1) begin
+        draining = b_due.size();
+        if (draining == 0) begin
+          fail($sformatf("bench: no write response held for the load at cycle %0d", hold_last[0]));
+          void'(hold_from.pop_front());
+          void'(hold_last.pop_front());
+          void'(hold_seq.pop_front());
+        end
+      end
+      if (draining > 0 && fs_bready) begin
+        if (draining == 1 && (cycle != hold_last[0] || b_seq[0] != hold_seq[0] || b_open[hold_seq[0]] != 1))
+          fail($sformatf("bench: last held write response (field %0d) at cycle %0d, planned field %0d at %0d",
+                         b_seq[0], cycle, hold_seq[0], hold_last[0]));
+        fs_bvalid <= 1;
+        fs_bid <= take_response();
+        draining--;
+        if (draining == 0) begin
+          void'(hold_from.pop_front());
+          void'(hold_last.pop_front());
+          void'(hold_seq.pop_front());
+        end
+      end
+    end else if (b_due.size() > 0 && b_due[0] <= cycle && fs_bready) begin
       fs_bvalid <= 1;
-      fs_bid <= b_id.pop_front();
-      void'(b_due.pop_front());
+      fs_bid <= take_response();
     end
     fs_rvalid <= 0;
     if (r_due.size() > 0 && r_due[0] <= cycle && fs_rready) begin
