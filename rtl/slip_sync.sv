@@ -127,11 +127,11 @@ module slip_sync (
   end
 
   function automatic logic [3:0] older(input logic [3:0] age);
-    return age == 4'hF ? age : age + 4'd1;
+    older = age == 4'hF ? age : age + 4'd1;
   endfunction
 
   function automatic logic ready(input logic [11:0] valid, input logic [3:0] slot);
-    return slot < 4'd12 && valid[slot];
+    ready = slot < 4'd12 && valid[slot];
   endfunction
 
   // unlocked source: newest pair of consecutive fields of opposite parity
