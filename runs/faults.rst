@@ -126,3 +126,21 @@ this layout the wire from that gate's buffer to one of its sub-taps takes 0.743 
 (``ci-17``, 4e93028) gave the tree stage 96 gates instead of 66, one of them 932 um from its feed, and a trim target
 of 2.971 ns with 7,619 trim buffers, so the change was reverted. The sign-off command's DRC, LVS, gate-level
 simulation and RTL checks and the slip sequence run were not run on this layout.
+
+Frame pulses close together
+---------------------------
+
+The interface had asked for frame pulses at least three clocks apart, a figure read from the RTL of 0c28adf, whose
+slip unit answered a pulse in two clocks. The mended slip unit answers in three. The queue bench's run ``close``
+(``ivtc_queue_tb``, commit f24d0ea) sends bursts of three and then two pulses and requests lines after the last
+pulse of each burst. At three clocks apart it fails on the mended RTL on the 2:2 and 2:3:3:2 channels::
+
+    BENCH FAIL at cycle 62257: channel 1 line 0 pixel 0: be100 (tag 8), expected be140 of field 10 line 0, film 1
+    BENCH FAIL at cycle 70749: channel 1 output frame 6 mixes film frames (film 1, locked at the pulse 1)
+
+At four and five clocks apart it passes. By the RTL, the pairing unit's ``sel_valid`` for the earlier pulse comes in
+the clock in which the later pulse clears ``have_selection``, and sets it again with the earlier selection, so the
+pass of lines 0 and 1 starts from that one. The interface now asks for four clocks, and the sign-off's list runs
+``close`` at four. The run at three clocks stays in the bench as a listed miss (``tb/README.rst``). In a copy of the
+RTL, taking ``sel_valid`` only in a clock without a pulse (``sel_valid && !frame_req``) passed ``close`` at three and
+four clocks and the queue bench's other five runs. That mend changes the netlist, so it waits for the next layout.
