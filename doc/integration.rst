@@ -86,10 +86,10 @@ static drop, ``VDD``                 not measured               0.144%, 1.72 mV 
 static drop, ``VSS``                 not measured               0.124%, 1.49 mV (``signoff-12``)
 ==================================== ========================== ==========================
 
-The layout of the mended RTL, ``ivtc-flow-38``, was timed by CI's layout checks (``ci-16``, ``ci-18``), and
-sign-off's power, IR drop, clock and electrical checks were run on it alone (``partial-1``, ``partial-2``). Its core
-skew at slow is within the specification's 0.6 ns but over the release bar of 0.57 ns. DRC, LVS and the whole
-sign-off have not been run on it.
+The layout of the mended RTL, ``ivtc-flow-38``, went through the whole sign-off at 126 MHz (``signoff-13``), which
+passed every layout check, DRC and LVS among them, and failed on the RTL check and the mutant bar. At 133.33 MHz
+sign-off's power, IR drop, clock and electrical checks were run on it alone (``partial-1``). Its core skew at slow is
+within the specification's 0.6 ns but over the release bar of 0.57 ns.
 
 ==================================== ========================== ==========================
 Figure, ``ivtc-flow-38``             126 MHz                    133.33 MHz
@@ -99,7 +99,7 @@ hold slack, every corner             +0.033 ns                  +0.033 ns
 core insertion at slow, typ, fast    2.754, 1.982, 1.505 ns     the same
 core skew at slow, typ, fast         0.581, 0.485, 0.425 ns     the same
 final netlist instances              169,349                    the same
-power on the workload, typ           202.3 mW (``partial-2``)   214.0 mW (``partial-1``)
+power on the workload, typ           202.3 mW (``signoff-13``)  214.0 mW (``partial-1``)
 static drop, ``VDD``                 0.149%, 1.78 mV            0.157%, 1.89 mV
 static drop, ``VSS``                 0.109%, 1.31 mV            0.115%, 1.38 mV
 ==================================== ========================== ==========================
@@ -480,6 +480,9 @@ Run              What it was
                  with ``signoff/ivtc_133.toml``: 6 of 6 pass, 214.0 mW
 ``partial-2``    sign-off's power and IR checks alone on ``ivtc-flow-38`` with ``signoff/ivtc.toml``: 2 of 2 pass,
                  202.3 mW
+``signoff-13``   ``make signoff`` with ``signoff/ivtc.toml`` in a clean clone of commit 781e1bd, which rebuilt
+                 ``ivtc-flow-38`` byte for byte: SIGNOFF FAIL on the RTL check (since mended without a netlist
+                 change, ``rtl-1``) with the mutants open, every layout check passing, 202.3 mW
 ``power-1``      sign-off's power check alone on ``ivtc-flow-32`` (commit 1d21691): 198.5 mW on the workload
 ``signoff-11``   the sign-off command of the release 1.3 run, in the clean clone of commit 682b359 whose
                  ``make signoff`` (``signoff-10``) rebuilt ``ivtc-flow-32`` byte for byte: SIGNOFF PASS, 198.5 mW

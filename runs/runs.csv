@@ -116,3 +116,7 @@ ci-17,4e93028,ci,4,,,,,,,,"bash .ci/run with four clock gates for each W queue e
 partial-1,54ea2de,signoff,4,128410,,,,,,,"signoff run signoff/ivtc_133.toml --only power,ir,electrical,clocks,crossings,structure on ivtc-flow-38 in ci-16's build, beside CI's rehearsal ci-18: SIGNOFF PARTIAL, 6 passed; power 214.04 mW on the workload at typ (clock 73.93, sequential 111.88, combinational 8.47, macro 19.76 mW; 45,429 registers); static IR 0.157% VDD (1.89 mV) and 0.115% VSS (1.38 mV); port skew 0.104 ns (clk_core, slow); electrical 19 of 19; clocks 16 of 16; structure 7 of 7; crossings 3 of 3; 36 min"
 ci-18,e19d394,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, beside partial-1 and partial-2: rebuilt ivtc-flow-38 byte for byte (final.def MD5 eb314efc, as ci-16); layout group 27 passed, 1 open (check-clocks, skew 0.581 ns at slow against the bar of 0.57 ns), 0 failed; layout-signoff slack 42 of 42 at 7.936 ns (+0.55889 ns) and at 7.5 ns (+0.13589 ns), hold +0.033473 ns; function group 2 passed (bench 16 of 16, coverage pass, mutants open at 22 of 30 and 16 of 20 as listed); 74 min"
 partial-2,54ea2de,signoff,4,128410,,,,,,,"signoff run signoff/ivtc.toml --only power,ir on ivtc-flow-38 in ci-16's build, beside ci-18: SIGNOFF PARTIAL, 2 passed; power 202.28 mW on the workload at 126 MHz, typ (clock 69.87, sequential 105.74, combinational 8.00, macro 18.67 mW; at most 233 mW); static IR 0.149% VDD (1.78 mV) and 0.109% VSS (1.31 mV); 43 min"
+bench133-1,781e1bd,bench,4,,,,,,,,"signoff run signoff/ivtc_133.toml --only lock,design,bench -j 2 on the mended RTL at 7.5 ns, beside the sign-off run signoff-13 and bench builds: the main bench's 12 runs pass (line latency 6, relock 12, mixed frames 0, 1.0 pixel a clock; the runs took 50 s of processor time on the loaded machine); the check runs the main bench alone, and the extra benches run in the coverage, mutant and gate checks"
+function-ci-4,8441ea3,function,4,,,,,,,,"make function (CI's function checks, signoff/ivtc_ci.toml, -j 4) in a fresh clone beside signoff-13, with the new runs parity, high and close at four clocks (ivtc_queue_tb), cut_s (ivtc_vote_tb) and late_done (ivtc_load_tb): bench 16 of 16 (the runs took 55 s); coverage PASS 98.896% lines and 97.762% branches, every extra run passing; mutants open, 24 of 30 (previous_age bit 3 and entered_short bit 0 now caught; survivors the luma entry slot bit, settle, s1_end, layout_held, last_bot_seq[15] and top_slot) and 16 of 20 (survivors 92, 95, 104, 108 as in function-ci-3); 59 min"
+rtl-1,7278e74,signoff,4,128410,,,,,,,"signoff run signoff/ivtc.toml --only rtl on the RTL of 7278e74 (the slip unit's functions without return) against the layout of signoff-13 (ivtc-flow-38, copied from its build; 7278e74 synthesizes to the same netlist byte for byte, MD5 86690b04): SIGNOFF PARTIAL, rtl PASS 7 of 7 in 2,750 s; 1,160 of 140,130 compare points (the prefetch macros' enables and others) rest on 20,000 random cycles, not on a full proof; compared with scan_en = 0"
+signoff-13,781e1bd,signoff,4,128410,6095108,0.559,,0.033,2,0,"whole sign-off at 126 MHz on the mended RTL: make signoff SIGNOFF_FLAGS=--record THREADS=8 in a clean clone with an empty build folder and HOME, beside bench builds, function-ci-4, rtl-1, seq-wrap-3 and in its last 80 minutes ci-19; rebuilt ivtc-flow-38 byte for byte (final.def MD5 eb314efc); 266 min, of which the sign-off command 247 min: SIGNOFF FAIL, 28 passed, rtl ERROR (the first reader leaves the gated arrays as memories and Yosys's reader stops on a return in rtl/slip_sync.sv), mutants open at 23 of 30 (survivors entry slot bit, settle, s1_end, layout_held, previous_age bit 3, entered_short bit 0, top_slot; last_bot_seq[15] caught by ivtc_seq_tb) and 16 of 20; bench 12 of 12, coverage 98.9%/97.8%, gatesim 24 of 24, DRC 0 markers, LVS 10 of 10, rebuilt 8 of 8, power 202.28 mW, IR 0.149%/0.109%, port skew 0.104 ns, setup +0.559 ns, hold +0.033/+0.102/+0.188 ns; own checks 21 passed, 1 open (check-clocks 0.581 ns), 2 failed (signoff-run, equiv-final INCONCLUSIVE after 108 s with 24 reference registers without a partner); the figures that --record wrote were not committed"

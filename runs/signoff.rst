@@ -549,3 +549,49 @@ and the mutants stood at 25 of 30 and failed, as in ``release-3`` and ``release-
 
 The 133.33 MHz grade therefore passes ``make signoff`` and fails the release bars on the mutant bar alone, as
 releases 1.2 and 1.3 do at 126 MHz.
+
+Mended RTL at 126 MHz
+---------------------
+
+``signoff-13`` was the first whole run on the mended RTL and its layout ``ivtc-flow-38``: ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` at commit 781e1bd, in a clean clone with an empty build folder and HOME, beside
+bench builds, CI's function checks (``function-ci-4``), the RTL check ``rtl-1``, ``make seq-wrap`` and, in its last
+80 minutes, CI's rehearsal ``ci-19``. It rebuilt the layout byte for byte (``final.def`` MD5
+eb314efc, as ``ci-16`` and ``ci-18``), and ran for 266 minutes, 247 of them the sign-off command, whose mutant check
+ended last::
+
+    PASS  rebuilt      8 of 8 items passed, 9 s
+    ERROR rtl          0 of 1 items passed, 664 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/slip_sync.sv:130: ERROR: syntax error, unexpected TOK_ID
+    PASS  gatesim      24 of 24 items passed, 2889 s
+    PASS  lvs          10 of 10 items passed, 3051 s
+    PASS  drc          3 of 3 items passed, 3535 s
+    PASS  coverage     3 of 3 items passed, 4699 s
+    OPEN  mutants      1 of 2 items passed, 14800 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL ivtc (not signed off): 28 passed; failed: rtl; open: mutants; not applicable: frozen, levels, faults, record
+
+Every layout check passed: setup at slow +0.559 ns, hold +0.033 ns at fast, power on the workload 202.3 mW, static
+drop 0.149% (1.78 mV), port skew 0.104 ns, no DRC marker, LVS, antennas, the timing model against the routed
+timing, the rebuilt views, and gate-level simulation of every run on both netlists. The slip sequence run of
+``ivtc_seq_tb`` (32,792 fields) passed in the coverage and mutant builds, and caught bit 15 of ``last_bot_seq``.
+
+The RTL check reads the RTL with two readers in turn. The first leaves the arrays that gated clocks write as
+memories, on this RTL as on release 1.4's, so the check falls back to Yosys's own reader, which does not parse a
+``return`` in a function. The mends had brought two such functions into the slip unit. Commit 7278e74 writes them
+with an assignment to the function's name. It synthesizes to the same netlist byte for byte (MD5 86690b04), so the
+layout stands, and the RTL check alone then passed on the layout of this run (``rtl-1``)::
+
+    PASS  rtl          7 of 7 items passed, 2750 s
+            note: not a full proof: 1160 of 140130 compare points rest on 20000 random cycles
+
+The mutants stood at 23 of 30 and 16 of 20 at commit 781e1bd. Of the seven survivors, the runs ``parity`` and
+``high`` that came after it catch two (``function-ci-4``). The other five are the equivalent survivors of
+``tb/README.rst``, which the command's prover cannot try, so the mutant bar stays open in ``signoff/pending``.
+
+Of the project's own checks, 21 passed, ``check-clocks`` stood open on the skew (0.581 ns against the release bar
+of 0.57 ns), and ``equiv-final`` failed. That job proves the routed netlist against the RTL directly, and on the
+mended RTL it ended INCONCLUSIVE after 108 s, with 24 registers of the reference without a partner in the routed
+netlist. ``make equiv`` (RTL against the synthesized netlist), ``equiv-final-gates`` (synthesized against routed)
+and the sign-off command's equiv check passed. The figures that ``--record`` wrote into the clone's
+``runs/signoff.csv`` were not committed, because the run failed. The table keeps release 1.3's figures at 126 MHz.

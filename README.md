@@ -7,7 +7,7 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) but not yet signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The layout meets timing at both grades in CI's checks (setup +0.136 ns at 7.5 ns and +0.559 ns at 7.936 ns, hold +0.033 ns), and its core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns, which stands open in `signoff/pending`. Neither grade's whole sign-off command has run on it. Its power, IR drop, clock and electrical checks pass at 133.33 MHz (`partial-1`: 214.0 mW, IR 0.157%), and its power and IR drop at 126 MHz (`partial-2`: 202.3 mW against at most 233 mW, IR 0.149%), but DRC, LVS, gate-level simulation, the RTL check and the slip sequence run are not measured on the mended block. Until they are, release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`. CI's function checks catch 22 of 30 mutants, under the bar of 26, because the mends drew new mutants of which three survive; they stand open in `signoff/pending` (`ivtc_ci:mutants:all`, `tb/README.rst`).
+**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) and not signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The whole sign-off at 126 MHz (`signoff-13`, commit 781e1bd) rebuilt the layout byte for byte and passed every layout check (setup +0.559 ns, hold +0.033 ns, 202.3 mW, IR 0.149%, no DRC marker, LVS, gate-level simulation of every run on both netlists) and the slip sequence run, but ended SIGNOFF FAIL on the RTL check and with the mutant bar open. The RTL check could not read a `return` of the mended slip unit. Commit 7278e74 writes the two functions without it, with the synthesized netlist unchanged byte for byte, and the RTL check then passed on the same layout (`rtl-1`). The mutant bar stays open at 23 of 30 in that run, 25 expected with the runs added since, because five survivors are equivalent by reasoning and the command's prover cannot try them (`signoff/pending`, `tb/README.rst`). The project's own direct proof of the routed netlist against the RTL (`equiv-final`) ended inconclusive, while the two-step proof through the synthesized netlist passes, and the core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns. The 133.33 MHz grade's whole run has not been made on this layout; its main bench passes at 7.5 ns (`bench133-1`). Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
@@ -17,41 +17,43 @@ The pictures are of `ivtc-flow-38`, the layout of the mended RTL. The second sho
 
 The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Three RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), and the mends of `runs/faults.rst` (commits 10595a1 to 592f196). The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `ci-16` is CI's rehearsal at 54ea2de, which built the layout from the RTL, `function-ci-3` CI's function checks at f3c9129, `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build, and `partial-2` its power and IR checks at 126 MHz there; the RTL, flow and layout of the present commit are those of 54ea2de, which CI's rehearsal `ci-18` rebuilt byte for byte. A figure that no run has given is marked not run.
+The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `signoff-13` is the whole sign-off at 126 MHz at 781e1bd, `rtl-1` the RTL check alone at 7278e74 on that run's layout, `function-ci-4` CI's function checks at 8441ea3 with the bench runs added after the mends, `bench133-1` the main bench at 7.5 ns, `ci-16` CI's rehearsal at 54ea2de, which first built the layout, and `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build. Since 54ea2de only the benches, the documents and the two functions of 7278e74 have changed, and the synthesized netlist and the layout are the same byte for byte. A figure that no run has given is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
-| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12, 47 s of simulation on a loaded machine | not run at 7.5 ns | function-ci-3, f3c9129 |
-| further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 | not run at 7.5 ns | function-ci-3 |
-| port benches of the mends (queue, stall, vote, apply, load: 15 runs) | BENCH PASS, and a fail on 0c28adf | 15 of 15; each but the two `+drop` runs fails on the RTL of 0c28adf | not run at 7.5 ns | function-ci-3; `runs/faults.rst` |
-| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | not run on the mended RTL (600 fields pass) | not run | |
-| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on the mended RTL | not run | |
-| `vout_pixels_per_clock` | at least 1.0 | 1.0 | not run | function-ci-3 |
-| `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | not run | function-ci-3 |
-| `relock_fields` | at most 12 | 12 | not run | function-ci-3 |
-| `mixed_frames`, now every frame sent while locked | 0 | 0 | not run | function-ci-3 |
-| line and branch coverage | at least 90% | 98.9%, 97.8% with the extra benches; 98.8%, 97.6% by the main bench alone | not run | function-ci-3 |
-| mutants caught | 26 of 30, 14 of 20 | 22 of 30 (open) and 16 of 20 in CI's configuration; `make signoff`'s, with the slip sequence run, not run | not run | function-ci-3 |
-| gate-level simulation | every run passes | not run | not run | |
-| cells (ZONES 4) | about 110,000 | 128,410 synthesized at 7.5 ns, one netlist for both grades | the same | `make check-cells` in ci-16 |
-| final netlist | at most 166,600 instances (release 1.4's target) | 169,349 instances, 0 off the list: over release 1.4's target | the same | `make check-cells-final` in ci-16 |
-| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | 202.3 mW (clock 69.9, sequential 105.7, combinational 8.0, macro 18.7 mW) | 214.0 mW (clock 73.9, sequential 111.9, combinational 8.5, macro 19.8 mW) | 126: partial-2; 133: partial-1 |
-| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | ci-16 |
-| utilization | 62% synthesized, tolerance 0.5 points | 62.28% on this netlist's area (62.00% on the frozen area), 68.50% routed | the same | `make check-util` in ci-16 |
-| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.559 ns | +0.136 ns | `make layout-signoff` in ci-16 |
-| hold, every corner, both modes | WNS >= 0 | +0.033 ns | +0.033 ns | `make layout-signoff` in ci-16 |
-| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.754 ns slow, 1.982 typ, 1.505 fast | the same | `make check-clocks` in ci-16 |
-| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.581 ns slow (over the bar, open), 0.485 typ, 0.425 fast | the same | `make check-clocks` in ci-16 |
-| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.175 to 0.300 ns | the same | `make check-clocks` in ci-16 |
-| port skew at the port registers | at most 0.5 ns | the same layout and clock tree | 0.104 ns (`clk_core`, slow) | partial-1 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | not run at 7.936 ns | 19 of 19 pass | partial-1 |
-| global route overflow, router violations, antennas | 0 | 2 tracks on 2 gcell edges, with free tracks; 0; 0 | the same | ci-16 |
-| static IR drop | at most 3% per rail | 0.149% VDD (1.78 mV), 0.109% VSS (1.31 mV) | 0.157% VDD (1.89 mV), 0.115% VSS (1.38 mV) | 126: partial-2; 133: partial-1 |
-| DRC and LVS | no marker, no fault | not run | not run | |
-| routed netlist equal to the RTL | proved | `make equiv` and `make equiv-final-gates` pass (RTL to synthesized netlist, and synthesized to routed register by register); the sign-off command's rtl and equiv checks not run | the same | ci-16 |
-| scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | ci-16 |
-| timing model against the routed timing | within 2% or 5 ps | 5,784 figures, 0 faults, one model for both grades | the same | `make handoff-checks` in ci-16 |
-| hand-off views rebuilt equal to `views/` | equal | `views/` holds the LEF and Liberty of `ivtc-flow-38` (`make views` on ci-16's build); the sign-off command's rebuilt check not run | the same | ci-16 |
+| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12, 49 s of simulation beside other runs | 12 of 12 | 126: signoff-13; 133: bench133-1 |
+| further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 | not run at 7.5 ns | function-ci-4 |
+| port benches (queue, stall, vote, apply, load: 20 runs) | BENCH PASS; the 15 runs of the mends fail on 0c28adf | 20 of 20; the 15 runs of the mends fail on 0c28adf but the two `+drop` runs; `cut_s` and `late_done` also fail there | not run at 7.5 ns | function-ci-4; `runs/faults.rst` |
+| frame pulses three clocks apart (`ivtc_queue_tb +test=close +spacing=3`) | not a rule any more: the interface asks for four | fails, a listed miss (`runs/faults.rst`) | not run | bench build of f24d0ea |
+| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass, in the coverage and mutant builds | not run | signoff-13 |
+| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not finished on the mended RTL at this commit (`make seq-wrap`) | not run | |
+| `vout_pixels_per_clock` | at least 1.0 | 1.0 | 1.0 | signoff-13; bench133-1 |
+| `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | 6 | signoff-13; bench133-1 |
+| `relock_fields` | at most 12 | 12 | 12 | signoff-13; bench133-1 |
+| `mixed_frames`, every frame sent while locked | 0 | 0 | 0 | signoff-13; bench133-1 |
+| line and branch coverage | at least 90% | 98.9%, 97.8% with the extra benches; 98.8%, 97.6% by the main bench alone | not run | signoff-13, function-ci-4 |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30 (open) and 16 of 20 in `make signoff` before the runs `parity` and `high`; 24 of 30 and 16 of 20 in CI's configuration with them | not run | signoff-13; function-ci-4 |
+| gate-level simulation | every run passes | 24 of 24, on the synthesized and the routed netlist | not run | signoff-13 |
+| RTL check of the command (routed netlist against the RTL) | pass | error at 781e1bd (a `return` that one reader cannot parse); 7 of 7 at 7278e74, 1,160 of 140,130 points on random cycles | the same netlist | signoff-13; rtl-1 |
+| routed netlist equal to the synthesized one, and that to the RTL | proved | the command's equiv check, `make equiv` and `make equiv-final-gates` pass; the direct job `make equiv-final` ends INCONCLUSIVE | the same | signoff-13 |
+| cells (ZONES 4) | about 110,000 | 128,410 synthesized at 7.5 ns, one netlist for both grades | the same | signoff-13 |
+| final netlist | at most 166,600 instances (release 1.4's target) | 169,349 instances, 0 off the list: over release 1.4's target | the same | signoff-13 |
+| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | 202.3 mW (clock 69.9, sequential 105.7, combinational 8.0, macro 18.7 mW) | 214.0 mW (clock 73.9, sequential 111.9, combinational 8.5, macro 19.8 mW) | 126: signoff-13; 133: partial-1 |
+| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | signoff-13 |
+| utilization | 62% synthesized, tolerance 0.5 points | 62.28% on this netlist's area (62.00% on the frozen area), 68.50% routed | the same | `make check-util` in signoff-13 |
+| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.559 ns | +0.136 ns | 126: signoff-13; 133: `make layout-signoff` in ci-16 |
+| hold, every corner, both modes | WNS >= 0 | +0.033 ns (fast), +0.102 ns (typ), +0.188 ns (slow) | +0.033 ns | 126: signoff-13; 133: ci-16 |
+| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.754 ns slow, 1.982 typ, 1.505 fast | the same | `make check-clocks` in signoff-13 |
+| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.581 ns slow (over the bar, open), 0.485 typ, 0.425 fast | the same | `make check-clocks` in signoff-13 |
+| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.175 to 0.300 ns | the same | `make check-clocks` in signoff-13 |
+| port skew at the port registers | at most 0.5 ns | 0.104 ns (`clk_core`, slow) | 0.104 ns | 126: signoff-13; 133: partial-1 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 pass | 19 of 19 pass | 126: signoff-13; 133: partial-1 |
+| global route overflow, router violations, antennas | 0 | 2 tracks on 2 gcell edges, with free tracks; 0; 0 | the same | ci-16; signoff-13 |
+| static IR drop | at most 3% per rail | 0.149% VDD (1.78 mV), 0.109% VSS (1.31 mV) | 0.157% VDD (1.89 mV), 0.115% VSS (1.38 mV) | 126: signoff-13 and partial-2; 133: partial-1 |
+| DRC and LVS | no marker, no fault | 0 markers, LVS 10 of 10 | the same GDS | signoff-13 |
+| scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | signoff-13 |
+| timing model against the routed timing | within 2% or 5 ps | 5,784 figures, 0 faults, one model for both grades; minimum period of the slow model 7.365 ns | the same | signoff-13 |
+| hand-off views rebuilt equal to `views/` | equal | 8 of 8 | the same | signoff-13 |
 
 ## Function mends after release 1.4
 
@@ -59,10 +61,12 @@ The table gives each target against its measured figure on the mended RTL and it
 
 The mended netlist needs more area than the frozen RTL: 62.28% of the frozen core, within the half point of tolerance that the floorplan and utilization checks allow, so the floorplan stage now stops at 62.5% as they do. Its layout also added the hold ECO, a last stage on the extraction of the ECO's result, because the ECO timed the clock nets that it changed on estimates and missed hold by 0.0135 ns on one layout (`ivtc-flow-37`, `doc/plan_backend.rst`). The W queue's clock gates span the north edge and hold the latest sinks of the tree, which leaves the skew 11 ps over the release bar; four gates an entry made the tree later (`ci-17`, reverted). What stays open:
 
-- both grades' whole sign-off commands on `ivtc-flow-38`, with DRC, LVS, gate-level simulation, the RTL check and the slip sequence run, and `--release`;
+- a whole sign-off of each grade on this commit: the 126 MHz run (`signoff-13`) failed on the RTL check, since mended in 7278e74, and the 133.33 MHz run has not been made, nor `--release`;
+- the mutant bar: 23 of 30 in `signoff-13`, 25 expected with the runs added since, under the bar of 26, because five survivors are equivalent by reasoning (`signoff/pending`, `tb/README.rst`);
+- `make equiv-final`, the direct proof of the routed netlist against the RTL, INCONCLUSIVE on the mended RTL (24 registers of the reference without a partner);
 - the core skew at slow, 0.581 ns against the release bar of 0.57 ns (`signoff/pending`);
 - 169,349 instances against release 1.4's target of 166,600;
-- the mutant bar: 22 of 30 in CI's configuration, with three new survivors in the mended code that need better tests (`tb/README.rst`), so `make signoff` would fail it too;
+- frame pulses three clocks apart, which the interface no longer allows: the mend that passed in a copy of the RTL changes the netlist and waits for a layout (`runs/faults.rst`);
 - `make seq-wrap` on the mended RTL.
 
 | Figure | Release 1.4 (`ivtc-flow-36`) | Mended RTL (`ivtc-flow-38`) |
