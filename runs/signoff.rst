@@ -593,5 +593,7 @@ Of the project's own checks, 21 passed, ``check-clocks`` stood open on the skew 
 of 0.57 ns), and ``equiv-final`` failed. That job proves the routed netlist against the RTL directly, and on the
 mended RTL it ended INCONCLUSIVE after 108 s, with 24 registers of the reference without a partner in the routed
 netlist. ``make equiv`` (RTL against the synthesized netlist), ``equiv-final-gates`` (synthesized against routed)
-and the sign-off command's equiv check passed. The figures that ``--record`` wrote into the clone's
+and the sign-off command's equiv check passed. The same job with the reset named (``rst_core_n`` and ``rst_ctrl_n``
+at 0 for 4 ticks), as the tool's diagnosis suggested, ran out of its budget after 941 s with the same registers
+unpaired (``eqfinal-1``), so ``equiv-final`` stands open in ``signoff/pending``. The figures that ``--record`` wrote into the clone's
 ``runs/signoff.csv`` were not committed, because the run failed. The table keeps release 1.3's figures at 126 MHz.

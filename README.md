@@ -17,7 +17,7 @@ The pictures are of `ivtc-flow-38`, the layout of the mended RTL. The second sho
 
 The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Three RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), and the mends of `runs/faults.rst` (commits 10595a1 to 592f196). The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `signoff-13` is the whole sign-off at 126 MHz at 781e1bd, `rtl-1` the RTL check alone at 7278e74 on that run's layout, `function-ci-4` CI's function checks at 8441ea3 with the bench runs added after the mends, `bench133-1` the main bench at 7.5 ns, `ci-16` CI's rehearsal at 54ea2de, which first built the layout, and `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build. Since 54ea2de only the benches, the documents and the two functions of 7278e74 have changed, and the synthesized netlist and the layout are the same byte for byte. A figure that no run has given is marked not run.
+The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `signoff-13` is the whole sign-off at 126 MHz at 781e1bd, `rtl-1` the RTL check alone at 7278e74 on that run's layout, `function-ci-4` CI's function checks at 8441ea3 with the bench runs added after the mends, `bench133-1` the main bench at 7.5 ns, `ci-16` CI's rehearsal at 54ea2de, which first built the layout, and `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build. Since 54ea2de only the benches, the documents and the two functions of 7278e74 have changed, and the synthesized netlist and the layout are the same byte for byte: CI's rehearsal `ci-19` rebuilt the layout from the RTL at 3f07eaf with the same final DEF, passed its layout group with `check-clocks` open, and its function group with the mutants open at 24 of 30. A figure that no run has given is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
