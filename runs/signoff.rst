@@ -592,7 +592,8 @@ The mutants stood at 23 of 30 and 16 of 20 at commit 781e1bd. Of the seven survi
 Of the project's own checks, 21 passed, ``check-clocks`` stood open on the skew (0.581 ns against the release bar
 of 0.57 ns), and ``equiv-final`` failed. That job proves the routed netlist against the RTL directly, and on the
 mended RTL it ended INCONCLUSIVE after 108 s, with 24 registers of the reference without a partner in the routed
-netlist. ``make equiv`` (RTL against the synthesized netlist), ``equiv-final-gates`` (synthesized against routed)
+netlist. The first of them is channel 0's ``last_pixel`` in the pairing unit, one of the line geometry registers
+that the mend of the settings loads added; the others were not traced. ``make equiv`` (RTL against the synthesized netlist), ``equiv-final-gates`` (synthesized against routed)
 and the sign-off command's equiv check passed. The same job with the reset named (``rst_core_n`` and ``rst_ctrl_n``
 at 0 for 4 ticks), as the tool's diagnosis suggested, ran out of its budget after 941 s with the same registers
 unpaired (``eqfinal-1``), so ``equiv-final`` stands open in ``signoff/pending``. The figures that ``--record`` wrote into the clone's
