@@ -122,3 +122,4 @@ rtl-1,7278e74,signoff,4,128410,,,,,,,"signoff run signoff/ivtc.toml --only rtl o
 signoff-13,781e1bd,signoff,4,128410,6095108,0.559,,0.033,2,0,"whole sign-off at 126 MHz on the mended RTL: make signoff SIGNOFF_FLAGS=--record THREADS=8 in a clean clone with an empty build folder and HOME, beside bench builds, function-ci-4, rtl-1, seq-wrap-3 and in its last 80 minutes ci-19; rebuilt ivtc-flow-38 byte for byte (final.def MD5 eb314efc); 266 min, of which the sign-off command 247 min: SIGNOFF FAIL, 28 passed, rtl ERROR (the first reader leaves the gated arrays as memories and Yosys's reader stops on a return in rtl/slip_sync.sv), mutants open at 23 of 30 (survivors entry slot bit, settle, s1_end, layout_held, previous_age bit 3, entered_short bit 0, top_slot; last_bot_seq[15] caught by ivtc_seq_tb) and 16 of 20; bench 12 of 12, coverage 98.9%/97.8%, gatesim 24 of 24, DRC 0 markers, LVS 10 of 10, rebuilt 8 of 8, power 202.28 mW, IR 0.149%/0.109%, port skew 0.104 ns, setup +0.559 ns, hold +0.033/+0.102/+0.188 ns; own checks 21 passed, 1 open (check-clocks 0.581 ns), 2 failed (signoff-run, equiv-final INCONCLUSIVE after 108 s with 24 reference registers without a partner); the figures that --record wrote were not committed"
 ci-19,3f07eaf,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, at nice 10 beside signoff-13 and seq-wrap-3: rebuilt ivtc-flow-38 byte for byte from the RTL of 7278e74 (final.def MD5 eb314efc); layout group 27 passed, 1 open (check-clocks, skew 0.581 ns at slow against the release bar of 0.57 ns); function group 2 passed (bench 16 of 16, coverage pass, mutants open at 24 of 30 and 16 of 20 with the survivors of function-ci-4, so the rewritten functions moved no mutant); rc 0 in 102 min"
 eqfinal-1,7278e74,equiv,4,128410,,,,,,,"make equiv-final's job from signoff-13's build, run again by hand with the reset named (reset: rst_core_n 0, rst_ctrl_n 0; reset_cycles 4), as the tool's diagnosis suggested: INCONCLUSIVE after 941 s (budget exhausted), the same 24 registers of the reference without a partner; the job file in tools/ was left as it is"
+seq-wrap-3,781e1bd,bench,4,,,,,,,,"make seq-wrap FUNCTION_THREADS=2 on the mended RTL, at the lowest priority beside signoff-13, function-ci-4, rtl-1 and ci-19: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks, as seq-wrap-2), BENCH PASS, across sequence 32,768 and the wrap at 65,536; 320 min wall"

@@ -26,7 +26,7 @@ The table gives each target against its measured figure on the mended RTL and it
 | port benches (queue, stall, vote, apply, load: 20 runs) | BENCH PASS; the 15 runs of the mends fail on 0c28adf | 20 of 20; the 15 runs of the mends fail on 0c28adf but the two `+drop` runs; `cut_s` and `late_done` also fail there | not run at 7.5 ns | function-ci-4; `runs/faults.rst` |
 | frame pulses three clocks apart (`ivtc_queue_tb +test=close +spacing=3`) | not a rule any more: the interface asks for four | fails, a listed miss (`runs/faults.rst`) | not run | bench build of f24d0ea |
 | slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass, in the coverage and mutant builds | not run | signoff-13 |
-| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not finished on the mended RTL at this commit (`make seq-wrap`) | not run | |
+| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | pass, 65,560 fields on four channels (`make seq-wrap`) | not run | seq-wrap-3, 781e1bd |
 | `vout_pixels_per_clock` | at least 1.0 | 1.0 | 1.0 | signoff-13; bench133-1 |
 | `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | 6 | signoff-13; bench133-1 |
 | `relock_fields` | at most 12 | 12 | 12 | signoff-13; bench133-1 |
@@ -66,8 +66,7 @@ The mended netlist needs more area than the frozen RTL: 62.28% of the frozen cor
 - `make equiv-final`, the direct proof of the routed netlist against the RTL, INCONCLUSIVE on the mended RTL (24 registers of the reference without a partner);
 - the core skew at slow, 0.581 ns against the release bar of 0.57 ns (`signoff/pending`);
 - 169,349 instances against release 1.4's target of 166,600;
-- frame pulses three clocks apart, which the interface no longer allows: the mend that passed in a copy of the RTL changes the netlist and waits for a layout (`runs/faults.rst`);
-- `make seq-wrap` on the mended RTL.
+- frame pulses three clocks apart, which the interface no longer allows: the mend that passed in a copy of the RTL changes the netlist and waits for a layout (`runs/faults.rst`).
 
 | Figure | Release 1.4 (`ivtc-flow-36`) | Mended RTL (`ivtc-flow-38`) |
 |---|---|---|
