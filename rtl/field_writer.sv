@@ -117,16 +117,21 @@ module field_writer (
   end
 
   // slot allocation
-  logic [2:0] slot_busy;
-  logic [2:0] pixel_free;
+  function automatic logic [1:0] lowest_free(input logic [3:0] free);
+    lowest_free = 2'd3;
+    for (int s = 3; s >= 0; s--)
+      if (free[s])
+        lowest_free = 2'(s);
+  endfunction
+
+  logic [3:0] slot_busy;
+  logic [3:0] pixel_free;
   logic [1:0] pixel_choice;
-  logic [2:0] luma_free;
+  logic [3:0] luma_free;
   logic [1:0] luma_choice;
 
-  always_comb begin
-    pixel_free = ~slot_busy;
-    pixel_choice = pixel_free[0] ? 2'd0 : (pixel_free[1] ? 2'd1 : 2'd2);
-  end
+  assign pixel_free = ~slot_busy;
+  assign pixel_choice = lowest_free(pixel_free);
 
   logic       release_open;
   logic       line_done;
@@ -169,7 +174,7 @@ module field_writer (
     luma_free = pixel_free;
     if (pixel_take)
       luma_free[pixel_choice] = 1'b0;
-    luma_choice = luma_free[0] ? 2'd0 : (luma_free[1] ? 2'd1 : 2'd2);
+    luma_choice = lowest_free(luma_free);
   end
 
   assign luma_complete = px_valid && !fld_abort && px_x[4:0] == 5'd31;
@@ -196,19 +201,20 @@ module field_writer (
   assign pixel_push = (pixel_write && pixel_index == 2'd3) || pixel_pad == 2'd1;
   assign luma_push = (luma_write_late && luma_index_late == 2'd3) || luma_pad == 2'd1;
 
-  // closed bursts in the order they closed
-  logic [1:0] queue_slot [4];
-  logic [1:0] queue_head;
-  logic [2:0] queue_count;
-  logic [2:0] queue_granted;
-  logic [1:0] queue_tail;
-  logic [1:0] next_grant;
+  // Closed bursts in the order they closed. The head burst gives its slot back before its last pop, so the
+  // queue can hold one burst more than there are slots.
+  logic [1:0] queue_slot [8];
+  logic [2:0] queue_head;
+  logic [3:0] queue_count;
+  logic [3:0] queue_granted;
+  logic [2:0] queue_tail;
+  logic [2:0] next_grant;
   logic [1:0] next_slot;
   logic [1:0] pop_beat;
   logic       pop_last;
 
-  assign queue_tail = queue_head + queue_count[1:0];
-  assign next_grant = queue_head + queue_granted[1:0] + {1'b0, wb_ready};
+  assign queue_tail = queue_head + queue_count[2:0];
+  assign next_grant = queue_head + queue_granted[2:0] + 3'(wb_ready);
   assign next_slot = queue_slot[next_grant];
   assign pop_last = wd_pop && pop_beat == 2'd3;
 
@@ -224,25 +230,25 @@ module field_writer (
       fetch_slot = queue_slot[queue_head];
       fetch_beat = 2'd0;
     end else begin
-      fetch = wd_pop && (!pop_last || queue_count > 3'd1);
-      fetch_slot = pop_last ? queue_slot[queue_head + 2'd1] : queue_slot[queue_head];
+      fetch = wd_pop && (!pop_last || queue_count > 4'd1);
+      fetch_slot = pop_last ? queue_slot[queue_head + 3'd1] : queue_slot[queue_head];
       fetch_beat = pop_beat + 2'd1;
     end
   end
 
   // burst slots
   // Each slot is a four-beat shift register: beats and padding shift in at the top, and the fetch takes them
-  // from the bottom, so the read side selects among three words and not twelve.
-  logic [255:0] slot_beat [3][4];
-  logic [1:0]   slot_last [3];
-  logic [24:0]  slot_addr [3];
-  logic [2:0]   slot_shift;
+  // from the bottom, so the read side selects among four words and not sixteen.
+  logic [255:0] slot_beat [4][4];
+  logic [1:0]   slot_last [4];
+  logic [24:0]  slot_addr [4];
+  logic [3:0]   slot_shift;
   logic [255:0] write_beat;
 
   assign write_beat = luma_write_late ? luma_beat : pixel_full;
 
   always_comb begin
-    for (int s = 0; s < 3; s++)
+    for (int s = 0; s < 4; s++)
       slot_shift[s] = (pixel_write && pixel_target == 2'(s))
                       || (pixel_pad != '0 && pixel_slot == 2'(s))
                       || (luma_write_late && luma_slot == 2'(s))
@@ -250,7 +256,7 @@ module field_writer (
                       || (fetch && fetch_slot == 2'(s));
   end
 
-  for (genvar s = 0; s < 3; s++) begin : g_slot
+  for (genvar s = 0; s < 4; s++) begin : g_slot
     logic slot_clock;
 
     clock_gate u_gate (
@@ -277,7 +283,7 @@ module field_writer (
   );
 
   always_ff @(posedge out_clock) begin
-    wd_data <= fetch_slot[1] ? slot_beat[2][0] : (fetch_slot[0] ? slot_beat[1][0] : slot_beat[0][0]);
+    wd_data <= slot_beat[fetch_slot][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,11 +300,11 @@ module field_writer (
       luma_index_late <= '0;
       luma_eol_late <= 1'b0;
       slot_busy <= '0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         slot_last[s] <= '0;
         slot_addr[s] <= '0;
       end
-      for (int q = 0; q < 4; q++)
+      for (int q = 0; q < 8; q++)
         queue_slot[q] <= '0;
       queue_head <= '0;
       queue_count <= '0;
@@ -372,31 +378,31 @@ module field_writer (
       if (pixel_push)
         queue_slot[queue_tail] <= pixel_slot;
       if (luma_push)
-        queue_slot[queue_tail + 2'(pixel_push)] <= luma_slot;
+        queue_slot[queue_tail + 3'(pixel_push)] <= luma_slot;
 
       if (wd_pop)
         pop_beat <= pop_beat + 2'd1;
       if (pop_last)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
 
       // A slot is freed when its last beat moves into wd_data, after the third pop, so a burst whose first three
       // beats fit in the manager's W queue gives its slot back even while the port is stalled.
       if (fetch && fetch_beat == 2'd3)
         slot_busy[fetch_slot] <= 1'b0;
 
-      queue_count <= queue_count + 3'(pixel_push) + 3'(luma_push) - 3'(pop_last);
-      queue_granted <= queue_granted + 3'(wb_ready) - 3'(pop_last);
+      queue_count <= queue_count + 4'(pixel_push) + 4'(luma_push) - 4'(pop_last);
+      queue_granted <= queue_granted + 4'(wb_ready) - 4'(pop_last);
 
       if (fetch) begin
         out_full <= 1'b1;
-        wd_pad <= fetch_beat > (fetch_slot[1] ? slot_last[2] : (fetch_slot[0] ? slot_last[1] : slot_last[0]));
+        wd_pad <= fetch_beat > slot_last[fetch_slot];
       end else if (wd_pop) begin
         out_full <= 1'b0;
       end
 
-      wb_valid <= queue_count > queue_granted + 3'(wb_ready);
-      wb_urgent <= queue_count > 3'd1;
-      wb_addr <= {next_slot[1] ? slot_addr[2] : (next_slot[0] ? slot_addr[1] : slot_addr[0]), 7'b0};
+      wb_valid <= queue_count > queue_granted + 4'(wb_ready);
+      wb_urgent <= queue_count > 4'd1;
+      wb_addr <= {slot_addr[next_slot], 7'b0};
     end
   end
 
@@ -483,7 +489,7 @@ module field_writer (
       assert (!(pixel_write && luma_write_late));
       assert (!pixel_write || pixel_pad == '0);
       assert (!luma_write_late || luma_pad == '0);
-      assert (!queue_count[2] || queue_count[1:0] == '0);
+      assert (queue_count <= 4'd5);
     end
   end
 

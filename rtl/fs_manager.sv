@@ -52,7 +52,7 @@ module fs_manager (
   input  logic          fs_rlast
 );
 
-  localparam int W_DEPTH = 10;
+  localparam int W_DEPTH = 13;
   localparam int A_DEPTH = 4;
 
   assign fs_awlen = 8'd3;
