@@ -64,8 +64,10 @@ reason = "synthesis names a bit of the pairing unit's landing arrays (land_data,
 [[extra_bench]]
 top = "ivtc_stall_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/csr_manager.sv", "tb/ivtc_stall_tb.sv"]
-plusargs = ["+stall=w +length=36", "+stall=w +length=36 +every=497", "+stall=aw +length=36",
-            "+stall=aw +length=36 +every=516", "+stall=w +length=48 +drop", "+stall=aw +length=48 +drop"]
+plusargs = ["+stall=w +length=96", "+stall=w +length=96 +every=497", "+stall=w +length=96 +every=516",
+            "+stall=w +length=96 +even", "+stall=aw +length=96", "+stall=aw +length=96 +every=516",
+            "+stall=aw +length=96 +even", "+stall=w +length=97 +every=497 +drop",
+            "+stall=aw +length=97 +every=516 +drop"]
 
 [[extra_bench]]
 top = "ivtc_vote_tb"

@@ -10,7 +10,6 @@ module ivtc_stall_tb;
 
   localparam int WIDTH = 1920;
   localparam int HEIGHT = 8;
-  localparam int LINE_CLOCKS = 3737;
   localparam int BLANK_LINES = 2;
   localparam int FIELDS = 2;
   localparam int BURSTS_PER_LINE = 53;
@@ -114,6 +113,9 @@ module ivtc_stall_tb;
   string  stall_channel = "w";
   int     stall_length = 0;
   int     stall_period = 505;
+  int     stall_offset = 300;
+  int     line_clocks = 3737;
+  bit     even_spread = 0;
   bit     expect_drop = 0;
   longint stall_from = NEVER;
   longint stall_until = NEVER;
@@ -139,8 +141,8 @@ module ivtc_stall_tb;
 
   // video sources, all four channels in step
 
-  // pixel x of a line leaves floor(3737 x / 2200) clocks after the line start, the 1080i59.94 sample rate in the
-  // 126 MHz clock
+  // Pixel x of a line leaves floor(x L / 2200) clocks after the line start, the 1080i59.94 sample rate in a line
+  // of L clocks (3,737 at 126 MHz, 3,954 at 7.5 ns). With +even the 1,920 pixels are spread over L - 4 clocks.
   logic        source_valid;
   logic [19:0] source_data;
   logic        source_sol;
@@ -163,7 +165,9 @@ module ivtc_stall_tb;
   bit video_done = 0;
 
   function automatic longint pixel_at(int x);
-    return (longint'(x) * LINE_CLOCKS) / 2200;
+    if (even_spread)
+      return (longint'(x) * (line_clocks - 4)) / WIDTH;
+    return (longint'(x) * line_clocks) / 2200;
   endfunction
 
   always @(posedge clk_core) begin
@@ -180,7 +184,7 @@ module ivtc_stall_tb;
         next_pixel++;
       end
       line_clock++;
-      if (line_clock == LINE_CLOCKS) begin
+      if (line_clock == line_clocks) begin
         line_clock = 0;
         next_pixel = 0;
         field_line++;
@@ -338,6 +342,9 @@ module ivtc_stall_tb;
     void'($value$plusargs("stall=%s", stall_channel));
     void'($value$plusargs("length=%d", stall_length));
     void'($value$plusargs("every=%d", stall_period));
+    void'($value$plusargs("offset=%d", stall_offset));
+    void'($value$plusargs("line=%d", line_clocks));
+    even_spread = $test$plusargs("even");
     expect_drop = $test$plusargs("drop");
     if (stall_channel != "w" && stall_channel != "aw")
       fail($sformatf("unknown stall channel %s", stall_channel));
@@ -362,11 +369,12 @@ module ivtc_stall_tb;
     repeat (40) @(posedge clk_core);
 
     video_start = cycle + 1;
-    stall_from = video_start + 300;
-    stall_until = video_start + longint'(FIELDS) * (HEIGHT + BLANK_LINES) * LINE_CLOCKS;
+    stall_from = video_start + stall_offset;
+    stall_until = video_start + longint'(FIELDS) * (HEIGHT + BLANK_LINES) * line_clocks;
     video_on = 1;
-    note($sformatf("%s stalls of %0d clocks every %0d clocks, four channels of %0d pixels in step, one pixel per %.3f clocks",
-                   stall_channel, stall_length, stall_period, WIDTH, real'(LINE_CLOCKS) / 2200.0));
+    note($sformatf("%s stalls of %0d clocks every %0d clocks from clock %0d, four channels of %0d pixels in step, one pixel per %.3f clocks",
+                   stall_channel, stall_length, stall_period, stall_offset, WIDTH,
+                   even_spread ? real'(line_clocks - 4) / WIDTH : real'(line_clocks) / 2200.0));
     wait (video_done);
     repeat (400) @(posedge clk_core);
 
