@@ -67,7 +67,8 @@ files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/csr_manager.sv", "t
 plusargs = ["+stall=w +length=96", "+stall=w +length=96 +every=497", "+stall=w +length=96 +every=516",
             "+stall=w +length=96 +even", "+stall=aw +length=96", "+stall=aw +length=96 +every=516",
             "+stall=aw +length=96 +even", "+stall=w +length=97 +every=497 +drop",
-            "+stall=aw +length=97 +every=516 +drop"]
+            "+stall=aw +length=97 +every=516 +drop", "+stall=w +length=103 +line=3954",
+            "+stall=aw +length=103 +line=3954"]
 
 [[extra_bench]]
 top = "ivtc_vote_tb"
