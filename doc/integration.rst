@@ -322,8 +322,9 @@ Frame store manager). The interconnect must accept these request patterns and ke
 * Responses with different IDs may return in any order. Responses with one ID must return in the order of their
   requests. ``fs_arid`` names the read client (3 x channel + buffer), and ``fs_awid`` the writing channel.
 * Four channels move 126 of the 256 bits a clock at 1080i59.94 (see the Plan document, section Frame-store
-  traffic). With all four channels writing at the standard's active pixel rate, a stall of W or of AW of up to 36
-  clocks drops no burst. A longer stall can drop whole bursts of the field being written.
+  traffic). With all four channels writing at the standard's active pixel rate, a stall of W or of AW of up to 96
+  clocks drops no burst (103 clocks at 7.5 ns). A DDR2 refresh with its precharge fits in that time. A longer stall
+  can drop whole bursts of the field being written.
 
 Video
 -----

@@ -164,7 +164,7 @@ Write and read ordering
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 * Writers. The four channels' writers compete for the AW channel. The arbiter is round robin, except that a
-  channel whose beat FIFO is more than half full (two complete bursts of its 12 beats waiting) is served before the others. When a writer's FIFO
+  channel with two or more complete bursts waiting in its beat FIFO of 16 beats is served before the others. When a writer's FIFO
   cannot take a whole burst, that burst is dropped whole, ``DROPPED_BURSTS`` counts it and the field's slot stays
   invalid.
 * Readers. The twelve read clients compete for the AR channel in round robin. A client requests only when it has

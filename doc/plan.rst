@@ -155,7 +155,9 @@ total                                                       31.6            29.9
 
 Four channels need 126 of the 256 bits a clock that the port moves at 126 MHz, and 119 at 133.33 MHz, because the
 streams' bit rates are fixed and the faster clock moves its 256 bits more often. That leaves room for DDR2 refresh,
-turnarounds and bank conflicts. Writes are four-beat bursts from a FIFO of 12 beats (three bursts) for each channel.
+turnarounds and bank conflicts. Writes are four-beat bursts from a FIFO of 16 beats (four bursts) for each channel,
+and with the shared W queue of 13 beats in front of the port they ride out a write stall of 96 clocks (see the
+Frame-store units document, section Stall margin).
 
 Output latency
 --------------

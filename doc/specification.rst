@@ -191,11 +191,12 @@ Frame store traffic
 -------------------
 
 At 1080i59.94 a channel writes 13.8 bits a clock, reads 7.9 for the statistics and up to 9.9 for the output, which
-for four channels is 126 of the 256 bits a clock that the port moves. Each writer's FIFO holds 12 beats (three
-bursts) shared by the two planes, and the four writers share a W queue of 10 beats in front of the port. With all
-four channels writing at the standard's active pixel rate, a stall of the write data channel (``fs_wready`` low)
-or of the write address channel (``fs_awready`` low) of up to 36 clocks is ridden out with no dropped burst at any
-channel. A longer stall can drop whole bursts, and the field's slot then stays invalid.
+for four channels is 126 of the 256 bits a clock that the port moves. Each writer's FIFO holds 16 beats (four
+bursts) shared by the two planes, and the four writers share a W queue of 13 beats in front of the port. With all
+four channels writing at the standard's active pixel rate (one pixel per 1.699 clocks of 126 MHz), a stall of the
+write data channel (``fs_wready`` low) or of the write address channel (``fs_awready`` low) of up to 96 clocks is
+ridden out with no dropped burst at any channel. At 7.5 ns the same pixel rate is one pixel per 1.798 clocks, and
+the figure is 103 clocks. A longer stall can drop whole bursts, and the field's slot then stays invalid.
 
 Resets
 ------

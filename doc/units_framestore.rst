@@ -33,26 +33,26 @@ line on a beat boundary, and the last pixel of a line completes a beat in each p
 Burst slots
 ^^^^^^^^^^^
 
-The 12-beat FIFO is three burst slots of four beats, shared by the two planes. A plane takes the lowest free slot
+The 16-beat FIFO is four burst slots of four beats, shared by the two planes. A plane takes the lowest free slot
 when the first beat of a burst completes and writes the following beats of the burst into it. Each slot is a
 four-beat shift register. A written beat enters at the top and the others move down one place, so after four
 shifts the first beat of the burst is at the bottom. A burst closes after its fourth beat, or at the end of the
 line, where the slot is shifted once for each missing beat in the following clocks and the missing beats are
-marked as padding. Closed bursts enter a four-entry queue in the order they close, and the manager takes them in
-that order.
+marked as padding. Closed bursts enter a queue of eight entries in the order they close, and the manager takes
+them in that order. The head burst gives its slot back before its last pop, so the queue can hold five bursts.
 
 The output register ``wd_data`` is loaded from the bottom of the slot that holds the next beat, and that slot
 shifts in the same clock. A load happens when the register is empty or is popped, so the read side selects among
-three beats. A slot is free again when its fourth beat has moved into ``wd_data``, which happens at the third pop
+four beats. A slot is free again when its fourth beat has moved into ``wd_data``, which happens at the third pop
 of its burst.
 
 The slots, the luma shift register and ``wd_data`` load through ``clock_gate`` instances, one for each slot and
-one each for the other two, because an enable multiplexer on each of these 3,584 registers would double the cell
+one each for the other two, because an enable multiplexer on each of these 4,608 registers would double the cell
 count. The gates' ``test_en`` inputs are tied low in the RTL, and scan stitching connects them to ``scan_en``.
 
 When a burst starts and no slot is free, the whole burst is dropped: its beats are discarded up to the next burst
 start, ``inc_dropped_burst`` pulses, and the field is marked bad. ``wb_urgent`` is set while two or more closed
-bursts hold beats in the FIFO (more than half of its 12 beats). A line start (``px_sol``) gives the slot of an open
+bursts hold beats in the FIFO (half of its 16 beats or more). A line start (``px_sol``) gives the slot of an open
 burst back. A line start that follows a line without its last pixel (``px_eol``) marks the field bad, because that
 line was not written completely. A short line can end with no burst open (a line of 12 pixels or fewer opens none),
 so the check follows the line end and not the bursts. ``fld_abort`` gives the open slots back.
@@ -62,28 +62,18 @@ Stall margin
 
 Every 256 pixels, and at every line end, both planes close a burst in the same clock. The margin is set by four
 channels in step at the standard's active pixel rate, one pixel per 1.699 clocks of 126 MHz. A double close then
-leaves two closed bursts in each of the four writers. Each writer opens its next pixel burst 22 clocks later in its
-third slot, and its next luma burst 54 clocks after the close, which needs one of the two closed bursts to have
-given its slot back. The pixel burst after that opens at 109 clocks and needs both, but by then the W channel has
-had time to move them, so the luma burst sets the margin.
+leaves two closed bursts in each of the four writers. Each writer opens its next pixel burst about 22 clocks later
+in its third slot and its next luma burst about 54 clocks after the close in its fourth. The pixel burst after
+that opens about 109 clocks after the close and needs one of the two closed bursts to have given its slot back.
 
 All four writers are urgent after a double close, so the manager takes one burst from each of them first, and the
-fourth writer's first burst gives its slot back at the 15th pop. The first address is presented in clock 5 after
-the close and the first beat in clock 8. A stall that starts there fills the W path and holds it:
-
-======================= ========== ============================= ======================================
-Stall                   Beats held Slots given back in the stall Fourth slot free after the stall ends
-======================= ========== ============================= ======================================
-W (``fs_wready`` low)   11         three writers                 10 clocks (4 pops)
-AW (``fs_awready`` low) 10         two writers                   13 clocks (5 pops)
-======================= ========== ============================= ======================================
-
-During an AW stall the port register stays empty, because no beat may lead its address. After the stall every
-further pop waits for a beat to leave the W queue, at one beat in two clocks. The fourth slot is thus free in clock
-8 + S + 10 after a W stall of S clocks and in clock 5 + S + 13 after an AW stall, and both must come no later than
-clock 54. Either stall is therefore ridden out up to 36 clocks, and a stall of 37 clocks at the worst phase drops
-the fourth writer's luma burst. At 7.5 ns the same pixel rate is one pixel per 1.798 clocks, which moves the luma
-burst to 57 clocks and the figure to 39 clocks.
+fourth writer's first burst gives its slot back at the 15th pop. The W path holds 14 beats (13 in the W queue and
+one in the port register), so a W stall that starts at the first beat holds that pop until the port moves a beat
+again. During an AW stall the port register stays empty, because no beat may lead its address, and the W queue
+fills with 13 beats. Either stall is ridden out up to 96 clocks, and a stall of 97 clocks drops a burst at the
+worst phases (see the Testbench document, section Port benches). With the 1,920 pixels of a line spread evenly
+over 3,733 clocks, the figure is 104 clocks for W and 103 for AW. At 7.5 ns the standard's pixel rate is one
+pixel per 1.798 clocks, which moves the pixel burst later and the figure to 103 clocks for either stall.
 
 Burst addresses
 ^^^^^^^^^^^^^^^
@@ -140,9 +130,9 @@ room. A writer with two complete bursts waiting in its FIFO (``wb_urgent``) is s
 the last writer served decides among the candidates. The grant is registered as the ``wb_ready`` pulse, and in
 that clock, while the writer still shows the granted address, the burst's ID and address enter the address queue.
 The queue loads the AW register whenever ``fs_awvalid`` is low. The four beats are popped one a clock into the W
-queue, a ring of 10 beats shared by the writers, as long as it has a free place and without waiting for the
+queue, a ring of 13 beats shared by the writers, as long as it has a free place and without waiting for the
 address. A beat moves from the W queue into the W port register only once the address of its burst has been
-accepted, because the store may refuse data that leads its address. With the port register the W path holds 11
+accepted, because the store may refuse data that leads its address. With the port register the W path holds 14
 beats. B responses are registered at the pin and routed to ``wr_resp[fs_bid]`` in the next clock, with
 ``wr_resp_ok`` set for OKAY.
 
