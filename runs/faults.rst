@@ -144,3 +144,69 @@ pass of lines 0 and 1 starts from that one. The interface now asks for four cloc
 ``close`` at four. The run at three clocks stays in the bench as a listed miss (``tb/README.rst``). In a copy of the
 RTL, taking ``sel_valid`` only in a clock without a pulse (``sel_valid && !frame_req``) passed ``close`` at three and
 four clocks and the queue bench's other five runs. That mend changes the netlist, so it waits for the next layout.
+
+Write stalls of 96 clocks
+-------------------------
+
+The specification had asked the writers to ride out a W stall of 96 clocks at the standard's pixel rate, and the mend
+of the address and W queues lowered that figure to the 36 clocks that the design met, which still loses fields in a
+DDR2 refresh of a 4 Gb part (tRFC 327.5 ns, 41 clocks of 126 MHz) with its precharge. The figure is 96 clocks again,
+for W and for AW, with all four channels writing in step at one pixel per 1.699 clocks.
+
+After a double close each writer holds two closed bursts, opens a pixel burst and a luma burst in its free slots, and
+about 109 clocks after the close opens the next pixel burst. With three slots that burst needs both closed bursts
+gone, which is 31 pops of the four writers into a W path of 11 beats. With four slots it needs one, and the fourth
+writer's first burst is free at the 15th pop, so the W path needs 14 beats. The stall bench measured these options at
+both pixel spreads, with the stall every 505 clocks from clocks 300 to 304 of the video and every 497, 516, 442, 449,
+463, 521, 611 and 389 clocks, 26 runs for each length. Registers are counted at 258 for a W queue beat, 1,063 for a
+writer's fourth slot with its address and queue entries, and 34 for an address queue entry:
+
+============================================ ================= ====================== ======================
+Writer slots, W queue, address queue         Registers added   Longest W stall        Longest AW stall
+============================================ ================= ====================== ======================
+3, 10, 4 (2a1ff3f)                           0                 36                     36
+3, 20, 8                                     about 2,720       78                     not run
+3, 26 / 27 / 28, 8                           about 4,260 /     90 / 92 / 94           not run
+                                             4,520 / 4,780
+3, 29, 8                                     about 5,040       96                     96
+3, 30, 8                                     about 5,300       135                    not run
+4, 10, 4                                     about 4,250       90                     90
+4, 11 / 12, 4                                about 4,510 /     92 / 94                not run
+                                             4,770
+4, 13, 4 (the mend)                          5,026             96                     96
+4, 14, 8                                     about 5,420       135                    not run
+============================================ ================= ====================== ======================
+
+Four slots with a W queue of 13 beats and three slots with 29 need about the same registers. The mend takes four
+slots, because the wide multiplexer in front of the W port stays at 13 ways instead of 29, and the added flops lie in
+the channels and not among the W queue entries, whose clock tree already sets the skew at the north edge. A deeper
+address queue buys nothing with four slots, since AW meets 96 clocks with the four entries it has. An order of service
+other than one burst from each urgent writer in turn was not simulated.
+
+The new runs of ``ivtc_stall_tb`` were built with the sign-off command's Verilator flags against the RTL of 2a1ff3f
+and against the mend. On 2a1ff3f every no-drop run fails, for example::
+
+    BENCH FAIL at cycle 75267: channel 0: 33 bursts dropped with w stalls of 96 clocks
+    BENCH FAIL at cycle 75267: channel 0: 20 bursts dropped with w stalls of 96 clocks      (+even)
+    BENCH FAIL at cycle 75267: channel 0: 28 bursts dropped with aw stalls of 96 clocks
+    BENCH FAIL at cycle 79607: channel 0: 30 bursts dropped with w stalls of 103 clocks     (+line=3954)
+
+On the mend each passes with 848 bursts written on every channel, and the ``+drop`` runs at 97 clocks drop one burst
+each (channel 0 for W every 497 clocks, channel 0 for AW every 516). At 96 clocks the mend also passes W and AW stalls
+every 440 to 527 clocks in steps of 3 at both spreads (120 runs). A sweep of the length in the bench gives:
+
+================================================= ====================== ======================
+Pixel spread                                      W, longest / first     AW, longest / first
+                                                  drop                   drop
+================================================= ====================== ======================
+one pixel per 1.699 clocks (126 MHz)              96 / 97                96 / 97
+1,920 pixels over 3,733 clocks                    104 / 105              103 / 104
+7.5 ns, 3,954 clocks a line, both spreads         103 / 104              103 / 104
+================================================= ====================== ======================
+
+Synthesized at 7.5 ns, the block has 5,026 registers more (50,455 against 45,429) and 4,080,786 um2 of cells against
+3,739,693 on 2a1ff3f. With the macros this fills 66.10% of the fixed core against 62.27%, above the 62.5% at which the
+floorplan stage stops, so the mended RTL cannot be laid out in the present outline. The sign-off command's bench check
+passes its 16 items, and every run of the extra benches in ``signoff/ivtc_common.toml``, each built directly with the
+same flags, prints ``BENCH PASS``. The layout, the equivalence checks, coverage and the mutants were not run on the
+mend.
