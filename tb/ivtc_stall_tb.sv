@@ -348,6 +348,8 @@ module ivtc_stall_tb;
     expect_drop = $test$plusargs("drop");
     if (stall_channel != "w" && stall_channel != "aw")
       fail($sformatf("unknown stall channel %s", stall_channel));
+    if (line_clocks < WIDTH * 19 / 10 || line_clocks > 6000)
+      fail($sformatf("line period of %0d clocks", line_clocks));
     if (stall_length <= 0 || stall_period <= stall_length)
       fail($sformatf("stall of %0d clocks every %0d", stall_length, stall_period));
 
