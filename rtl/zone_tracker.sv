@@ -60,6 +60,7 @@ module zone_tracker (
   logic [WINDOW-1:0] d_history;
   logic [WINDOW-1:0] k_history;
   logic        window_video;
+  logic        window_starting;
 
   // field counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,8 +96,23 @@ module zone_tracker (
   end
 
   // every field of the window with d also has k
+  function automatic logic only_combing(input logic [WINDOW-1:0] d, input logic [WINDOW-1:0] k);
+    only_combing = (|d) & ~|(d & ~k);
+  endfunction
+
+  function automatic logic three_changed(input logic [WINDOW-1:0] d);
+    logic [3:0] count;
+    count = '0;
+    for (int j = 0; j < WINDOW; j++) begin
+      count = count + 4'(d[j]);
+    end
+    three_changed = count >= 4'd3;
+  endfunction
+
+  // The first one or two fields of a shot after a still differ and comb against the still, so fewer than three
+  // fields with d never pass as video.
   function automatic logic follows_video(input logic [WINDOW-1:0] d, input logic [WINDOW-1:0] k);
-    follows_video = (|d) & ~|(d & ~k);
+    follows_video = only_combing(d, k) & three_changed(d);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,6 +128,7 @@ module zone_tracker (
   end
 
   assign window_video = follows_video(d_history, k_history);
+  assign window_starting = only_combing(d_history, k_history) & ~three_changed(d_history);
   assign newest_d = d_history[0];
   assign newest_k = k_history[0];
 
@@ -124,8 +141,10 @@ module zone_tracker (
     end else begin
       moving <= |d_history;
       video <= window_video;
+      // a starting zone votes for no hypothesis, so the channel cannot lock while one is in the window
       for (int h = 0; h < HYPOTHESES; h++) begin
-        consistent[h] <= ~|(SECOND_MASKS[h*WINDOW +: WINDOW] & k_history) & ~|(REPEAT_MASKS[h*WINDOW +: WINDOW] & d_history);
+        consistent[h] <= ~window_starting & ~|(SECOND_MASKS[h*WINDOW +: WINDOW] & k_history) &
+                         ~|(REPEAT_MASKS[h*WINDOW +: WINDOW] & d_history);
       end
     end
   end

@@ -240,6 +240,49 @@ module model_selftest;
     check("still cut queue emptied", model.occupancy(), 0);
   endtask
 
+  // film, a still held to a 3:2 position N, then the fields that follow it
+  task automatic still_to_n(output int p);
+    restart();
+    p = 0;
+    for (int i = 0; i < 20; i++) begin
+      void'(send_role(0, CADENCE_32, p));
+      p = (p + 1) % 5;
+    end
+    for (int i = 0; i < 12 || role_of(CADENCE_32, p) != ROLE_N; i++) begin
+      void'(send(0, frame_id));
+      p = (p + 1) % 5;
+    end
+  endtask
+
+  // a cut from a still into the second field of a film frame, at a position N, and the next film frame in role S
+  task automatic test_still_shot();
+    int p;
+    still_to_n(p);
+    check("still shot locked on the still", last.locked, 1);
+    void'(send(1, frame_id + 1));
+    check("still shot first field kept", last.locked, 1);
+    check("still shot first field starts zone 0", last.voting[0], 1);
+    check("still shot first field not video", last.video[0], 0);
+    check("still shot first field votes", last.votes[0], 0);
+    void'(send(1, frame_id + 2));
+    check("still shot second field rejected", last.unlock, 1);
+    check("still shot second field rejected by zone 0", last.rejecting[0], 1);
+    check("still shot second field not confirmed", last.confirm, 0);
+  endtask
+
+  // video that starts after a still, with a new level on every field
+  task automatic test_still_video();
+    int p;
+    still_to_n(p);
+    for (int i = 1; i <= 3; i++) begin
+      void'(send(i, frame_id + i));
+      check($sformatf("still video field %0d video", i), last.video[0], i == 3);
+      check($sformatf("still video field %0d voting", i), last.voting[0], i < 3);
+      check($sformatf("still video field %0d unlock", i), last.unlock, i == 2);
+      check($sformatf("still video field %0d locked", i), last.locked, i == 1);
+    end
+  endtask
+
   // A, B, B, C, D at locked house timing, even frames having three fields
   task automatic test_house_32(int offset, int drops);
     int p;
@@ -362,6 +405,8 @@ module model_selftest;
       test_lock(CADENCE_2332, phase);
     test_edit();
     test_still_cut();
+    test_still_shot();
+    test_still_video();
     test_house_32(0, 0);
     test_house_32(1, 1);
     test_house_22(0, 0);
