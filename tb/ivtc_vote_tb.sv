@@ -41,6 +41,14 @@ module ivtc_vote_tb;
     int          offset_of[RING];
     int unsigned rejected_seqs[$];
 
+    // still_n and still_s program: film, its last frame held, then a cut to a 2:2 shot at the second field of a frame
+    bit          shot_run;
+    int          cut_role;
+    int          held_part;
+    int          held_at;
+    int unsigned cut_seq;
+    bit          shot_of[RING];
+
     // film frame of the first film line of the output frame in progress
     int          frame_film;
     int unsigned frame_seq;
@@ -52,6 +60,8 @@ module ivtc_vote_tb;
       drop_seq = 0;
       film_frames_out = 0;
       cut_run = 0;
+      shot_run = 0;
+      held_part = -1;
       offset = 0;
       frame_film = -1;
       frame_seq = 0;
@@ -65,6 +75,16 @@ module ivtc_vote_tb;
       this.cut_position = cut_position;
       state.registers.motion_min = CUT_MOTION_MIN;
       state.registers.comb_min = CUT_COMB_MIN;
+    endfunction
+
+    function void plan_shot(int prior_cadence, int prior_fields, int still_fields, int cut_role, int held_part);
+      shot_run = 1;
+      this.prior_cadence = prior_cadence;
+      this.prior_fields = prior_fields;
+      this.still_fields = still_fields;
+      this.cut_role = cut_role;
+      this.held_part = held_part;
+      cut_seq = prior_fields + still_fields;
     endfunction
 
     // The rows next to the bar are grey (120 after the luma cut), so that the edge lines of the zone comb exactly
@@ -127,6 +147,64 @@ module ivtc_vote_tb;
           pixels[y * WIDTH + x] = cut_pixel(current, offset, x, y);
     endfunction
 
+    // zones of the held column, or of the held row in a grid of one column
+    function bit held(field_t f, int x, int y);
+      if (held_part < 0)
+        return 0;
+      if (zone_columns == 1)
+        return zone_of(f, x, y) == held_part % 4;
+      return zone_of(f, x, y) % zone_columns == held_part % zone_columns;
+    endfunction
+
+    // Bars of period 32 fill every zone of 32 pixels with whole periods, so a move of 8 pixels changes and combs a
+    // quarter of the zone. The held part of the shot keeps one picture, half a period from the still.
+    function bit [19:0] shot_pixel(field_t f, int bar_at, bit shot, int x, int y);
+      int at;
+      at = (shot && held(f, x, y)) ? held_at : bar_at;
+      return {10'(((x + at) / 16) % 2 != 0 ? 760 : 200), chroma10(f, x, y)};
+    endfunction
+
+    function void start_shot_field();
+      int shot;
+      shot = int'(sent) - int'(cut_seq);
+      if (shot < -still_fields) begin
+        if (role_of(prior_cadence, position) == ROLE_N) begin
+          film_frame++;
+          offset += 8;
+        end
+        position = (position + 1) % cycle_of(prior_cadence);
+      end else if (shot == 0) begin
+        film_frame = 200;
+        offset += 16;
+        held_at = offset;
+      end else if (shot > 0 && shot % 2 == 1) begin
+        film_frame++;
+        offset += 8;
+      end
+      parity = !parity;
+      current = '{default: 0};
+      current.scene = 90 + channel;
+      current.kind = KIND_FILM;
+      current.frame = film_frame;
+      current.cadence = shot < 0 ? prior_cadence : CADENCE_22;
+      current.position = position;
+      current.moving = '1;
+      current.short_line = -1;
+      current.bottom = parity;
+      current.seq = sent;
+      current.numbered = 1;
+      current.width = WIDTH;
+      current.height = HEIGHT;
+      current.zone_w = state.shadows.zone_w;
+      current.zone_h = state.shadows.zone_h;
+      film_of[sent % RING] = film_frame;
+      offset_of[sent % RING] = offset;
+      shot_of[sent % RING] = shot >= 0;
+      for (int y = 0; y < HEIGHT; y++)
+        for (int x = 0; x < WIDTH; x++)
+          pixels[y * WIDTH + x] = shot_pixel(current, offset, shot >= 0, x, y);
+    endfunction
+
     // a field that the model rejects for combing in role S without a change of its own
     function void end_field();
       ivtc_eval_t eval;
@@ -144,11 +222,19 @@ module ivtc_vote_tb;
       if (cut_run && !line_black)
         for (int x = 0; x < WIDTH; x++)
           expected[x] = cut_pixel(ring[line_seq % RING], offset_of[line_seq % RING], x, line_index / 2);
+      if (shot_run && !line_black)
+        for (int x = 0; x < WIDTH; x++)
+          expected[x] = shot_pixel(ring[line_seq % RING], offset_of[line_seq % RING], shot_of[line_seq % RING], x,
+                                   line_index / 2);
     endfunction
 
     function void start_field();
       if (cut_run) begin
         start_cut_field();
+        return;
+      end
+      if (shot_run) begin
+        start_shot_field();
         return;
       end
       if (role_of(cadence, position) == ROLE_N)
@@ -187,7 +273,7 @@ module ivtc_vote_tb;
     // the field after the drop is in role S for the locked hypothesis and must unlock the channel
     function void check_drop(bit [31:0] value);
       int unsigned seq;
-      if (cut_run)
+      if (cut_run || shot_run)
         return;
       seq = value[31:16];
       if (seq + 1 == drop_seq && !value[0])
@@ -203,6 +289,29 @@ module ivtc_vote_tb;
       if (cut_run && seq inside {rejected_seqs} && value[0])
         fail($sformatf("channel %0d: field %0d, the first of film frame %0d, combs in role S without a change and was not rejected (STATUS %08h)",
                        channel, seq, film_of[seq % RING], value));
+    endfunction
+
+    // A lock in role S confirms the newest two fields as one film frame, so they must come from one.
+    function void check_shot(bit [31:0] value);
+      int unsigned seq;
+      int cadence;
+      int phase;
+      string roles[3] = '{"N", "S", "R"};
+      if (!shot_run)
+        return;
+      seq = value[31:16];
+      cadence = value[2:1];
+      phase = value[6:3];
+      if (seq + 1 == cut_seq && (!value[0] || cadence != prior_cadence ||
+                                 role_of(cadence, (phase + 1) % cycle_of(cadence)) != cut_role))
+        fail($sformatf("bench: channel %0d is not locked on cadence %0d with the cut in role %s (STATUS %08h after field %0d)",
+                       channel, prior_cadence, roles[cut_role], value, seq));
+      if (value[0] && seq > 0 && role_of(cadence, phase) == ROLE_S && film_of[seq % RING] != film_of[(seq - 1) % RING])
+        fail($sformatf("channel %0d: locked in role S after field %0d, so the frame of fields %0d and %0d (film frames %0d and %0d) is confirmed (STATUS %08h)",
+                       channel, seq, seq - 1, seq, film_of[(seq - 1) % RING], film_of[seq % RING], value));
+      if (seq >= cut_seq + 11 && (!value[0] || cadence != CADENCE_22))
+        fail($sformatf("channel %0d: not locked on 2:2 after field %0d, field %0d of the shot (STATUS %08h)", channel, seq,
+                       seq - cut_seq + 1, value));
     endfunction
 
     // the design's own output: every film line of a frame must come from one film frame
@@ -234,7 +343,7 @@ module ivtc_vote_tb;
       bit [31:0] wanted[8];
       string names[8] = '{"SKIPPED", "BLACK_LINES", "DROPPED_BURSTS", "WRITE_ERRORS", "READ_ERRORS", "SLIPS", "UNLOCKS",
                           "SHORT_FIELDS"};
-      if (!cut_run) begin
+      if (!cut_run && !shot_run) begin
         super.final_checks(counters, fields);
         return;
       end
@@ -249,7 +358,9 @@ module ivtc_vote_tb;
       for (int k = 0; k < 8; k++)
         if (counters[k] != wanted[k])
           fail($sformatf("channel %0d: %s reads %08h, model %08h", channel, names[k], counters[k], wanted[k]));
-      if (rejected_seqs.size() == 0)
+      if (shot_run && (!m.locked() || m.cadence() != CADENCE_22))
+        fail($sformatf("channel %0d: the model is not locked on 2:2 at the end", channel));
+      if (cut_run && rejected_seqs.size() == 0)
         fail($sformatf("bench: channel %0d has no field that the model rejects for combing without a change", channel));
       note($sformatf("channel %0d: %0d fields, %0d lines out (%0d film), %0d film frames, unlocks %0d, slips %08h",
                      channel, m.fields(), lines_out, film_lines, film_frames_out, m.unlocks(), m.slips()));
@@ -337,7 +448,11 @@ module ivtc_vote_tb;
   logic [15:0]  scan_in = 0;
   logic [15:0]  scan_out;
 
+`ifdef VOTE_ZONES
+  ivtc #(.ZONES(`VOTE_ZONES)) dut (.*);
+`else
   ivtc dut (.*);
+`endif
 
   // clocks: clk_ctrl toggles on every rising edge of clk_core
 
@@ -375,6 +490,14 @@ module ivtc_vote_tb;
   int          still_of_channel[CHANNELS] = '{11, 11, 12, 11};
   int          cut_position_of_channel[CHANNELS] = '{2, 5, 2, 5};
   int          cut_zone_of_channel[CHANNELS] = '{1, 2, 1, 2};
+
+  // still_n and still_s: cadence, fields before the still and still fields on each channel, and the column of the
+  // shot that holds one picture in still_s (the row of that number mod 4 in a grid of one column)
+  int          shot_prior_of_channel[2][CHANNELS] = '{'{CADENCE_2332, CADENCE_2332, CADENCE_2332, CADENCE_2332},
+                                                      '{CADENCE_32, CADENCE_32, CADENCE_2332, CADENCE_2332}};
+  int          shot_fields_of_channel[2][CHANNELS] = '{'{18, 20, 22, 15}, '{15, 17, 18, 20}};
+  int          shot_still_of_channel[2][CHANNELS] = '{'{12, 12, 13, 13}, '{11, 11, 13, 16}};
+  int          held_part_of_channel[CHANNELS] = '{1, 3, 4, 6};
 
   // source position of each channel
   bit          sending[CHANNELS] = '{default: 0};
@@ -459,6 +582,8 @@ module ivtc_vote_tb;
     void'($value$plusargs("trace=%d", trace_channel));
     if (test_name == "cut_s")
       fields = 25;
+    else if (test_name == "still_n" || test_name == "still_s")
+      fields = 50;
     else if (test_name != "drop_s")
       fail($sformatf("unknown test %s", test_name));
     limit = longint'(fields) * FIELD_PERIOD + 60_000;
@@ -469,6 +594,12 @@ module ivtc_vote_tb;
         lane[c] = new(c, channels[c], CADENCE_2332, cut_zone_of_channel[c], 0);
         lane[c].plan_cut(prior_of_channel[c], prior_fields_of_channel[c], still_of_channel[c],
                          cut_position_of_channel[c]);
+      end else if (test_name == "still_n" || test_name == "still_s") begin
+        int set;
+        set = test_name == "still_s";
+        lane[c] = new(c, channels[c], CADENCE_22, 0, 0);
+        lane[c].plan_shot(shot_prior_of_channel[set][c], shot_fields_of_channel[set][c], shot_still_of_channel[set][c],
+                          set ? ROLE_S : ROLE_N, set ? held_part_of_channel[c] : -1);
       end else
         lane[c] = new(c, channels[c], cadence_of_channel[c], zone_of_channel[c], drop_of_channel[c]);
 
@@ -479,6 +610,8 @@ module ivtc_vote_tb;
     wait_idle();
     if (test_name == "cut_s" && zones != 4)
       fail($sformatf("bench: the bar of cut_s fills the zone rows of a 4-zone grid, CONFIG gives %0d zones", zones));
+    if (test_name == "still_n" && zones != 4)
+      fail($sformatf("bench: still_n is the case of a 4-zone grid, CONFIG gives %0d zones", zones));
 
     // settings while the core is in reset, loaded into the shadows at its release
     for (int c = 0; c < CHANNELS; c++) begin
@@ -734,6 +867,7 @@ module ivtc_vote_tb;
             end else if (access.address[7:0] == STATUS[7:0]) begin
               lane[access.channel].check_drop(csr_rdata);
               lane[access.channel].check_cut(csr_rdata);
+              lane[access.channel].check_shot(csr_rdata);
               lane[access.channel].check_status(csr_rdata, cycle);
               last_progress = cycle;
             end else
