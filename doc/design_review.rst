@@ -53,7 +53,9 @@ S1   serious   Eight slots cannot hold a 2:3:3:2 frame until its    Twelve slots
                last read at some house phases                       field's write to its last read with the slip window     at ten house phases, no black line),
                                                                                                                             ``test=slip``
 S2   serious   A cut from a still picture in mid frame is not       Any zone that changes and combs in a second field       ``test=cut_phase`` (a cut at each of the 17 passes
-               rejected, since no zone follows a cadence            rejects, unless it follows video                        cadence positions), ``test=still_cut``
+               rejected, since no zone follows a cadence            rejects, unless it follows video, which takes three     cadence positions), ``test=still_cut``,
+                                                                    fields with d. A zone whose one or two fields with d    ``ivtc_vote_tb`` ``still_n``, ``still_s``
+                                                                    all comb votes for no hypothesis
 S3   serious   Dropping a redundant input field cannot correct the  Output time in house fields, holds of two or three,     ``test=slip`` (house faster and slower)     passes
                queue, which drifts until slots are overwritten      a slip changes one hold by one field
 S4   moderate  The output source while unlocked is undefined        The newest two complete fields of opposite parity,      ``test=unlocked``                           passes

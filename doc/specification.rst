@@ -62,9 +62,12 @@ the field end keeps two bits of the field in a ten-field history:
 * ``d`` (differs): ``C >= MOTION_MIN``;
 * ``k`` (combs): ``K >= COMB_MIN``.
 
-A zone is *moving* if any field of its window has ``d``. A moving zone follows *video* if every field of its window
-that has ``d`` also has ``k``. Video overlays, captions and scrolls follow video, and film with motion never does,
-because the second field of a film frame differs from the field two back without combing.
+A zone is *moving* if any field of its window has ``d``. A moving zone follows *video* if at least three fields of
+its window have ``d`` and every one of them also has ``k``. Video overlays, captions and scrolls follow video, and film
+with motion never does, because the second field of a film frame differs from the field two back without combing. A
+zone is *starting* if one or two fields of its window have ``d`` and each of them has ``k``. The first field of a
+shot after a still picture differs and combs against the still, and so does the second when it begins a new film
+frame. A zone whose only fields with ``d`` are these is starting and does not follow video.
 
 Cadence hypotheses
 ------------------
@@ -81,8 +84,8 @@ Cadence     Cycle  Role of positions 0, 1, ... (N new frame, S second field, R r
 
 This gives 17 hypotheses, numbered 0 to 4 for 3:2 at ``p`` = 0 to 4, 5 and 6 for 2:2, and 7 to 16 for 2:3:3:2. A
 field at ``j`` fields before the newest has position ``(p - j)`` mod the cycle. A field is consistent with its role
-as follows: N always; S if it has no ``k``; R if it has no ``d``. A zone is consistent with a hypothesis when all ten
-fields of its window are.
+as follows: N always; S if it has no ``k``; R if it has no ``d``. A zone is consistent with a hypothesis when it is not
+starting and all ten fields of its window are.
 
 Vote and lock
 -------------
@@ -90,17 +93,25 @@ Vote and lock
 At each field end, the zones that are moving and do not follow video are the *voting* zones. For each hypothesis the
 vote counts the voting zones consistent with it, and the best hypothesis is the one with the largest count, the
 lowest number winning a tie. An unlocked channel locks when there is at least one voting zone and every voting zone
-is consistent with the best hypothesis. Lock adds no hysteresis, so a clean window locks at once.
+is consistent with the best hypothesis. A starting zone votes for no hypothesis, so the channel does not lock while
+one is in the window. Lock adds no hysteresis, so a clean window locks at once.
 
 A locked channel advances its hypothesis by one position at each field end and checks the new field in every zone. A
 zone that does not follow video rejects a field in role S if it is moving and has ``k`` for the field, and a field
 in role R if it has ``d`` for the field. The zone is moving when any field of its window, the new one included, has
 ``d``, so a field in role S that combs is rejected even when it shows no change against the field two back. Whether
 the zone follows video is judged on the ten fields before the new one, because a cut seen in the new field would
-otherwise look like video. This holds for zones that were still before the field, so a cut from a still picture to
-another shot in the middle of a film frame is rejected. Any rejection unlocks the channel at that field end, and
+otherwise look like video. This holds for zones that were still or starting before the field, so a cut from a
+still picture to another shot is rejected in the middle of a film frame, and so is a new film frame of the shot
+that comes in role S at the field after the cut. Any rejection unlocks the channel at that field end, and
 ``UNLOCKS`` counts it. The channel cannot lock again in the same evaluation.
 A locked channel with no moving zone stays locked (a still picture confirms every frame).
+
+A zone that starts to show video after a still picture, such as a video insert, is starting at its first two fields
+with ``d`` and follows video from the third. A locked channel checks the first three of these fields as film, and
+any three consecutive positions of each cadence include one in role S, so the insert unlocks the channel. The
+channel can lock again on its other zones from the evaluation of the insert's third field, or of its fourth when
+the third was rejected.
 
 Confirmation
 ------------

@@ -187,6 +187,10 @@ Clock after zone_end  Action
 A consistency bit is an AND over the ten fields of fixed masks: fields in role S must have no ``k`` and fields in
 role R no ``d``. A core reset leaves a history without ``d`` or ``k``.
 
+The video flags need at least three fields with ``d`` in the window, counted by an adder over the ten bits, and
+``k`` in each of them. A window whose one or two fields with ``d`` all have ``k`` is starting: it clears all 17
+consistency bits, so the zone counts as a voting zone that agrees with no hypothesis and holds off the lock.
+
 Evaluation
 ----------
 
