@@ -210,3 +210,59 @@ floorplan stage stops, so the mended RTL cannot be laid out in the present outli
 passes its 16 items, and every run of the extra benches in ``signoff/ivtc_common.toml``, each built directly with the
 same flags, prints ``BENCH PASS``. The layout, the equivalence checks, coverage and the mutants were not run on the
 mend.
+
+Cut after a still picture
+-------------------------
+
+A zone followed video when every field of its window with ``d`` also had ``k``. After a still picture the first
+field of a new shot differs and combs against the still, and so does the second when it begins a new film frame, so
+a zone whose only fields with ``d`` were these passed as video. Such a zone neither rejected a field nor voted. With
+the channel locked on 2:3:3:2 and a cut to 2:2 in role N, the first field of the next film frame came in role S with
+``d`` and ``k`` in every zone and was not rejected, and the frame of film frames 200 and 201 was confirmed. With a
+cut in role S the channel unlocked, but at the next field only the zones where frames 200 and 201 show the same
+picture voted. They agreed with 3:2 position 1, so the channel locked in role S and confirmed the same mixed frame,
+which the filling queue showed at the next pulse with ``vout_film`` 1.
+
+The zone tracker (``rtl/zone_tracker.sv``) now needs three fields with ``d`` in the window, each with ``k``, for a
+zone to follow video, both for the vote and for the rejection test on the ten fields before the new one. A zone
+whose one or two fields with ``d`` all have ``k`` is starting: it clears its 17 consistency bits, so it counts as a
+voting zone that agrees with no hypothesis and the channel cannot lock while it is in the window. No register is
+added, only a count of the ten ``d`` bits in each zone. The reference model and its self-test follow the rule
+(``make model-check``: 218 checks pass, and 12 of the 20 new ones fail on the model of 2a1ff3f). A video insert that
+starts after a still is now checked as film at its first three fields and unlocks a locked channel, which can lock
+again on its other zones from the insert's third or fourth field (specification, "Vote and lock").
+
+The vote bench has two new runs (``tb/README.rst``, "Port benches"). ``still_n`` is the case in role N at 4 zones.
+``still_s`` is the case in role S, with one column of the shot held at one picture, at the block's 4 zones (a held
+row) in the sign-off list and at 32 zones in a build with ``-DVOTE_ZONES=32``. Each was built with the Verilator
+flags of ``make seq-wrap``, once with the RTL files of ``design.json`` and once with those of 2a1ff3f, and run with
+``+verilator+seed+1 +period_ns=7.936``:
+
+================================ ==================================================== ==========================
+Run                              RTL of 2a1ff3f                                       Mended RTL
+================================ ==================================================== ==========================
+``still_n``, 4 zones             cycle 148,791, channel 3, field 29                   pass, 251,189 clocks
+``still_s``, 4 zones             cycle 137,851, channel 0, field 27                   pass
+``still_s``, 32 zones            cycle 137,851, channel 0, field 27                   pass
+``drop_s``, ``cut_s``            pass                                                 pass
+================================ ==================================================== ==========================
+
+::
+
+    BENCH FAIL at cycle 148791: channel 3: locked in role S after field 29, so the frame of fields 28 and 29 (film frames 200 and 201) is confirmed (STATUS 001d00cf)
+    BENCH FAIL at cycle 137851: channel 0: locked in role S after field 27, so the frame of fields 26 and 27 (film frames 200 and 201) is confirmed (STATUS 001b000b)
+
+On the mended RTL every channel of both runs reads unlocked from the rejected field and locks on 2:2 again at field
+11 of the shot. In a copy of the bench without the ``STATUS`` and pixel compares that goes on after a failure, the
+RTL of 2a1ff3f sends these frames with ``vout_film`` 1: in ``still_n`` on channels 1 and 2 (the first line at cycle
+184,620, fields 32 and 33), and in ``still_s`` at 4 and at 32 zones on all four channels (the first at cycle
+145,260, fields 26 and 27)::
+
+    BENCH FAIL at cycle 184620: channel 1 line 1: film output frame mixes field 32 of film frame 200 and field 33 of film frame 201
+    BENCH FAIL at cycle 145260: channel 0 line 1: film output frame mixes field 26 of film frame 200 and field 27 of film frame 201
+
+On the mended RTL ``make bench`` (the sign-off command's lock, design and bench checks, which run the main bench
+alone) passed its 12 runs with ``relock_fields`` 12 and ``mixed_frames`` 0, in 49.5 s of simulation while the
+machine ran other builds. The 10 further runs of ``ivtc_tb`` in ``signoff/ivtc_common.toml`` and the 18 runs of the
+queue, stall, load and apply benches passed in Verilator builds with the flags above. The sign-off command's
+coverage, mutant and gate-level checks, ``make synth``, ``make seq-wrap`` and the layout were not run.
