@@ -113,7 +113,6 @@ module pairing_unit #(
   logic [10:0] pass_line [2];
   logic [3:0]  pass_slot [2];
   logic [15:0] pass_seq [2];
-  logic [1:0]  pass_tag [2];
   logic [4:0]  pass_base [2];
   logic [6:0]  pass_reads [2];
   logic [7:0]  pass_beats [2];
@@ -134,11 +133,11 @@ module pairing_unit #(
   // read requests and landing
   logic [1:0]   waiting;
   logic [1:0]   beats_left [2];
-  logic [1:0]   request_tag [2];
+  logic         request_current [2];
   logic [7:0]   request_beat [2];
   logic [255:0] land_data [2][2];
   logic         land_full [2][2];
-  logic [1:0]   land_tag [2][2];
+  logic         land_current [2][2];
   logic         land_ok [2][2];
   logic [7:0]   land_beat [2][2];
   logic         drain_entry [2];
@@ -285,6 +284,7 @@ module pairing_unit #(
     logic        busy;
     logic        start_restart;
     logic        start_advance;
+    logic        pass_start;
     logic [10:0] next_line;
     logic        next_bottom;
     logic        can_read;
@@ -298,6 +298,7 @@ module pairing_unit #(
     assign busy = seq_active && seq_macro == 1'(m);
     assign start_restart = have_selection && restart_pending[m] && !busy;
     assign start_advance = have_selection && !restart_pending[m] && advance_pending[m] && !busy;
+    assign pass_start = start_restart || start_advance;
     assign next_line = start_restart ? 11'(m) : pass_line[m] + 11'd2;
     assign next_bottom = next_line[0];
 
@@ -310,7 +311,7 @@ module pairing_unit #(
     assign hit = bc_valid && bc_id == CLIENT;
     assign entry = beats_left[m] == 2'd1;
 
-    assign drain_usable = land_tag[m][drain_entry[m]] == pass_tag[m] && land_ok[m][drain_entry[m]]
+    assign drain_usable = land_current[m][drain_entry[m]] && land_ok[m][drain_entry[m]]
                           && !pass_broken[m] && land_beat[m][drain_entry[m]] < pass_beats[m];
     assign drain_write = land_full[m][drain_entry[m]] && drain_usable && !(video_read && video_macro == 1'(m));
     assign drain_line_word = {land_beat[m][drain_entry[m]], drain_word[m]};
@@ -321,7 +322,6 @@ module pairing_unit #(
         pass_line[m] <= '0;
         pass_slot[m] <= '0;
         pass_seq[m] <= '0;
-        pass_tag[m] <= '0;
         pass_base[m] <= '0;
         pass_reads[m] <= '0;
         pass_beats[m] <= '0;
@@ -351,15 +351,14 @@ module pairing_unit #(
 
         if (line_done && seq_macro == 1'(m) && seq_line == pass_line[m])
           advance_pending[m] <= 1'b1;
-        else if (start_restart || start_advance)
+        else if (pass_start)
           advance_pending[m] <= 1'b0;
 
-        if (start_restart || start_advance) begin
+        if (pass_start) begin
           pass_active[m] <= next_line < frame_lines && !frame_black;
           pass_line[m] <= next_line;
           pass_slot[m] <= next_bottom ? bot_slot : top_slot;
           pass_seq[m] <= next_bottom ? bot_seq : top_seq;
-          pass_tag[m] <= pass_tag[m] + 2'd1;
           pass_base[m] <= cfg_base;
           pass_reads[m] <= line_reads;
           pass_beats[m] <= line_beats;
@@ -375,7 +374,7 @@ module pairing_unit #(
             pass_failed[m] <= 1'b1;
           if (can_read)
             read_index[m] <= read_index[m] + 7'd1;
-          if (land_full[m][drain_entry[m]] && land_tag[m][drain_entry[m]] == pass_tag[m]
+          if (land_full[m][drain_entry[m]] && land_current[m][drain_entry[m]]
               && !land_ok[m][drain_entry[m]] && land_beat[m][drain_entry[m]] < pass_beats[m])
             pass_broken[m] <= 1'b1;
           if (drain_write) begin
@@ -399,17 +398,18 @@ module pairing_unit #(
         rq_addr[32*m +: 32] <= '0;
         waiting[m] <= 1'b0;
         beats_left[m] <= '0;
-        request_tag[m] <= '0;
+        request_current[m] <= 1'b0;
         request_beat[m] <= '0;
         land_full[m][0] <= 1'b0;
         land_full[m][1] <= 1'b0;
+        land_current[m][0] <= 1'b0;
+        land_current[m][1] <= 1'b0;
         drain_entry[m] <= 1'b0;
         drain_word[m] <= '0;
       end else begin
         if (can_read) begin
           rq_valid[m] <= 1'b1;
           rq_addr[32*m +: 32] <= {pass_base[m], pass_slot[m], pass_line[m][10:1], read_index[m], 6'b0};
-          request_tag[m] <= pass_tag[m];
           request_beat[m] <= {read_index[m], 1'b0};
         end else if (rq_ready[m]) begin
           rq_valid[m] <= 1'b0;
@@ -417,12 +417,25 @@ module pairing_unit #(
           beats_left[m] <= 2'd2;
         end
 
+        // A read still in flight when a new pass starts belongs to the pass before, and its beats are dropped.
+        // One bit per buffer is enough because a buffer has one read in flight at most.
+        if (pass_start)
+          request_current[m] <= 1'b0;
+        else if (can_read)
+          request_current[m] <= 1'b1;
+
         if (hit) begin
           beats_left[m] <= beats_left[m] - 2'd1;
           if (beats_left[m] == 2'd1)
             waiting[m] <= 1'b0;
           land_full[m][entry] <= 1'b1;
         end
+
+        for (int e = 0; e < 2; e++)
+          if (pass_start)
+            land_current[m][e] <= 1'b0;
+          else if (hit && entry == 1'(e))
+            land_current[m][e] <= request_current[m];
 
         if (land_full[m][drain_entry[m]] && (!drain_usable || (drain_write && drain_word[m] == 2'd3))) begin
           land_full[m][drain_entry[m]] <= 1'b0;
@@ -448,7 +461,6 @@ module pairing_unit #(
 
       always_ff @(posedge land_clock) begin
         land_data[m][e] <= bc_data;
-        land_tag[m][e] <= request_tag[m];
         land_ok[m][e] <= bc_ok;
         land_beat[m][e] <= request_beat[m] + 8'(e);
       end
