@@ -239,7 +239,8 @@ module pairing_unit #(
           sticky_fail <= 1'b1;
       end
 
-      if (sel_valid) begin
+      // a selection that meets the next pulse belongs to the frame before it
+      if (sel_valid && !frame_req) begin
         have_selection <= 1'b1;
         top_slot <= sel_top_slot;
         top_seq <= sel_top_seq;
