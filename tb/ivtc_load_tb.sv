@@ -190,6 +190,7 @@ module ivtc_load_tb;
   bit           frame_black = 0;
   int           data_lines[int unsigned];
   int           black_lines = 0;
+  int           blanked_lines = 0;
   longint       data_after = 0;
   int           lines_out = 0;
 
@@ -254,7 +255,50 @@ module ivtc_load_tb;
   longint      r_due[$];
   bit [3:0]    r_id[$];
   int unsigned r_index[$];
+  longint      r_asked[$];
+  int          r_lines[$];
   int          r_beat = 0;
+  int          r_pick = 0;
+
+  // late reads: reply delays and AR stall stretches drawn from a fixed seed
+  bit          late_reads = 0;
+  int unsigned seed = 32'h2545_f491;
+  longint      stall_from[$];
+  longint      stall_until[$];
+  longint      ar_asked = NEVER;
+  int          ar_lines = 0;
+  int          slow_reads = 0;
+  int          longest_read = 0;
+
+  // output lines ended per macro (even and odd lines), each followed by a buffer pass of that macro
+  int          macro_lines[2] = '{0, 0};
+
+  function automatic int unsigned draw(int unsigned low, int unsigned high);
+    seed ^= seed << 13;
+    seed ^= seed >> 17;
+    seed ^= seed << 5;
+    return low + seed % (high - low + 1);
+  endfunction
+
+  function automatic bit ar_stalled(longint at);
+    foreach (stall_from[i])
+      if (at >= stall_from[i] && at < stall_until[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Same-ID replies keep their order, and the oldest read whose reply is due and has no older read of its ID
+  // waiting goes first. With a fixed latency that is always the oldest read.
+  function automatic int next_reply();
+    bit [15:0] seen;
+    seen = 0;
+    foreach (r_due[i]) begin
+      if (!seen[r_id[i]] && r_due[i] <= cycle)
+        return i;
+      seen[r_id[i]] = 1;
+    end
+    return -1;
+  endfunction
 
   function automatic int unsigned beat_index(bit [31:0] address, bit is_read);
     if (address[26:23] > 11 || address[22:13] >= 16)
@@ -511,6 +555,34 @@ module ivtc_load_tb;
     plan_output(start_of[2]);
   endfunction
 
+  // Video at 256 pixels with read replies 20 to 60 clocks after the address, one in four 20 to 700, and AR held low
+  // for stretches of 100 to 2,100 clocks, each overlapped by a next one with a chance of one half, so that a read
+  // can stay in flight over several buffer passes of its macro. The stalls also make the statistics skip pixels, which the model does not time, so no
+  // zone may reach MOTION_MIN or COMB_MIN and the channel stays unlocked in the design and the model alike.
+  function automatic void plan_late_read();
+    longint at;
+    fields = 60;
+    set_picture(256, 487, 0);
+    state.registers.motion_min = 16'hffff;
+    state.registers.comb_min = 16'hffff;
+    plan_fields(20_000);
+    plan_output(start_of[2]);
+    late_reads = 1;
+    void'($value$plusargs("seed=%d", seed));
+    at = start_of[1];
+    while (at < end_of[fields - 1]) begin
+      longint length;
+      length = draw(100, 2100);
+      stall_from.push_back(at);
+      stall_until.push_back(at + length);
+      while (draw(0, 1) == 0) begin
+        stall_from.push_back(stall_until[$] - draw(50, 100));
+        stall_until.push_back(stall_from[$] + draw(100, 2100));
+      end
+      at = stall_until[$] + draw(200, 4000);
+    end
+  endfunction
+
   // run sequence
 
   task automatic wait_idle();
@@ -540,6 +612,7 @@ module ivtc_load_tb;
       "width_pass": plan_width_pass();
       "base": plan_base();
       "late_done": plan_late_done();
+      "late_read": plan_late_read();
       default: fail($sformatf("bench: unknown test %s", test));
     endcase
     note($sformatf("test %s, %0d fields, %0d frames, clock period %0.3f ns", test, fields, pulse_plan.size(),
@@ -719,17 +792,27 @@ module ivtc_load_tb;
     bit all_black;
     bit must_data;
     bit must_black;
+    int first_blank;
     field_t f;
     r = line_request;
     in_line = 0;
     lines_out++;
+    macro_lines[r.index % 2]++;
     last_progress = cycle;
     all_black = 1;
+    first_blank = line_width;
     for (int x = 0; x < line_width; x++) begin
       if (line_pixels[x] != BLACK)
         all_black = 0;
-      if (line_blanks[x]) begin
+      if (line_blanks[x] && first_blank == line_width)
+        first_blank = x;
+      if (line_blanks[x] && !late_reads) begin
         fail($sformatf("line %0d pixel %0d: vout_blank without a fault", r.index, x));
+        break;
+      end
+      if (x > first_blank && (!line_blanks[x] || line_pixels[x] != BLACK)) begin
+        fail($sformatf("line %0d pixel %0d: %05h blank %0d after vout_blank from pixel %0d", r.index, x,
+                       line_pixels[x], line_blanks[x], first_blank));
         break;
       end
       if (line_films[x] != line_films[0]) begin
@@ -737,8 +820,10 @@ module ivtc_load_tb;
         break;
       end
     end
+    if (first_blank < line_width)
+      blanked_lines++;
     if (r.selection.black || r.index >= 2 * layout_at(r.request).height) begin
-      if (!all_black || line_films[0])
+      if (!all_black || line_films[0] || first_blank < line_width)
         fail($sformatf("line %0d of frame %0d: data (tag %0d line %0d) in a black frame", r.index, r.frame,
                        line_pixels[0][9:5], line_pixels[0][4:0]));
       black_lines++;
@@ -748,7 +833,7 @@ module ivtc_load_tb;
     y = r.index / 2;
     must_data = surely_valid(seq, r.previous) && surely_valid(seq, r.request) && !frame_black;
     must_black = surely_invalid(seq, r.previous) && surely_invalid(seq, r.request);
-    if (all_black) begin
+    if (all_black && first_blank == line_width) begin
       if (line_films[0])
         fail($sformatf("line %0d: black line with vout_film 1", r.index));
       if (must_data)
@@ -760,15 +845,15 @@ module ivtc_load_tb;
         note($sformatf("line %0d of frame %0d: black, field %0d", r.index, r.frame, seq));
       return;
     end
-    if (frame_black)
+    if (frame_black && first_blank > 0)
       fail($sformatf("line %0d of frame %0d: data after a black line", r.index, r.frame));
-    if (must_black)
+    if (must_black && first_blank > 0)
       fail($sformatf("line %0d of frame %0d: data (tag %0d line %0d) from field %0d, whose slot was invalidated",
                      r.index, r.frame, line_pixels[0][9:5], line_pixels[0][4:0], seq));
     if (line_films[0] != r.selection.film)
       fail($sformatf("line %0d: vout_film %0d, expected %0d", r.index, line_films[0], r.selection.film));
     f = state.sent[seq];
-    for (int x = 0; x < line_width; x++) begin
+    for (int x = 0; x < first_blank; x++) begin
       bit [19:0] wanted;
       wanted = x < f.width ? pixel(f, x, y) : BLACK;
       if (line_pixels[x] != wanted) begin
@@ -778,7 +863,8 @@ module ivtc_load_tb;
         break;
       end
     end
-    data_lines[line_width]++;
+    if (first_blank == line_width)
+      data_lines[line_width]++;
     data_after = cycle;
     if (trace_channel == 0)
       note($sformatf("line %0d of frame %0d: field %0d line %0d, %0d pixels, film %0d", r.index, r.frame, seq, y,
@@ -850,10 +936,11 @@ module ivtc_load_tb;
                         "SHORT_FIELDS"};
     wanted = '{default: 0};
     wanted[0] = state.model.skipped() > 65535 ? 65535 : state.model.skipped();
+    wanted[1] = blanked_lines;
     wanted[5] = state.model.slips();
     wanted[6] = state.model.unlocks();
     for (int k = 0; k < 8; k++)
-      if (counters[k] != wanted[k])
+      if (counters[k] != wanted[k] && !(late_reads && k == 0))
         fail($sformatf("%s reads %08h, model %08h", names[k], counters[k], wanted[k]));
     if (status_reads != fields)
       fail($sformatf("%0d status reads for %0d fields", status_reads, fields));
@@ -867,16 +954,22 @@ module ivtc_load_tb;
     // the output must show the fields of the last layout
     if (loads.size() > 0 && data_after <= loads[$])
       fail($sformatf("no data line after the last load at cycle %0d", loads[$]));
-    if (black_lines == 0)
+    if (loads.size() > 0 && black_lines == 0)
       fail("bench: no black line after a load");
+    if (late_reads && (blanked_lines == 0 || slow_reads == 0))
+      fail($sformatf("bench: %0d lines with vout_blank and %0d line reads in flight over four lines of their macro",
+                     blanked_lines, slow_reads));
+    if (late_reads)
+      note($sformatf("%0d lines with vout_blank, %0d line reads in flight over four lines of their macro, longest read %0d clocks from AR valid",
+                     blanked_lines, slow_reads, longest_read));
     foreach (data_lines[width])
       note($sformatf("%0d data lines of %0d pixels", data_lines[width], width));
     note($sformatf("%0d lines out, %0d black, SKIPPED %0d, locked %0d", lines_out, black_lines, counters[0],
                    state.model.locked()));
   endfunction
 
-  // frame store: ready at all times, reads answered after a fixed latency, write responses after the last beat
-  // unless held over a load
+  // Frame store: write responses after the last beat unless held over a load, reads answered after a fixed latency
+  // with AR always ready, except in the late-read run
 
   function automatic int unsigned seq_of_slot(bit [3:0] slot);
     int seq;
@@ -896,6 +989,7 @@ module ivtc_load_tb;
   endfunction
 
   always @(negedge clk_core) begin
+    bit ready_next;
     if (fs_awvalid) begin
       if (fs_awlen != 8'd3 || fs_awsize != 3'd5 || fs_awburst != 2'd1 || fs_awaddr[6:0] != 0)
         fail($sformatf("frame store: write burst len %0d size %0d burst %0d address %08h", fs_awlen, fs_awsize,
@@ -929,13 +1023,23 @@ module ivtc_load_tb;
         b_seq.push_back(write_seq);
       end
     end
-    if (fs_arvalid) begin
+    // AR is taken in the next rising edge when the bench drives ready now
+    ready_next = !(late_reads && ar_stalled(cycle));
+    fs_arready <= ready_next;
+    if (fs_arvalid && ar_asked == NEVER) begin
+      ar_asked = cycle;
+      ar_lines = fs_arid % 3 == 0 ? 0 : macro_lines[fs_arid % 3 - 1];
+    end
+    if (fs_arvalid && ready_next) begin
       if (fs_arlen != 8'd1 || fs_arsize != 3'd5 || fs_arburst != 2'd1 || fs_araddr[5:0] != 0)
         fail($sformatf("frame store: read len %0d size %0d burst %0d address %08h", fs_arlen, fs_arsize, fs_arburst,
                        fs_araddr));
-      r_due.push_back(cycle + READ_LATENCY);
+      r_due.push_back(cycle + (!late_reads ? READ_LATENCY : draw(0, 3) == 0 ? longint'(draw(20, 700)) : longint'(draw(20, 60))));
       r_id.push_back(fs_arid);
       r_index.push_back(beat_index(fs_araddr, 1));
+      r_asked.push_back(ar_asked);
+      r_lines.push_back(ar_lines);
+      ar_asked = NEVER;
     end
 
     // A held queue drains one response a clock, timed so that its last one is driven at hold_last, which must
@@ -969,19 +1073,27 @@ module ivtc_load_tb;
       fs_bid <= take_response();
     end
     fs_rvalid <= 0;
-    if (r_due.size() > 0 && r_due[0] <= cycle && fs_rready) begin
+    if (r_beat == 0)
+      r_pick = next_reply();
+    if (r_pick >= 0 && fs_rready) begin
       int unsigned index;
-      index = r_index[0] + r_beat;
+      index = r_index[r_pick] + r_beat;
       fs_rvalid <= 1;
-      fs_rid <= r_id[0];
+      fs_rid <= r_id[r_pick];
       fs_rdata <= store.exists(index) ? store[index] : '0;
       fs_rlast <= r_beat == 1;
       r_beat++;
       if (r_beat == 2) begin
+        if (r_id[r_pick] % 3 != 0 && macro_lines[r_id[r_pick] % 3 - 1] - r_lines[r_pick] >= 4)
+          slow_reads++;
+        if (cycle - r_asked[r_pick] > longest_read)
+          longest_read = int'(cycle - r_asked[r_pick]);
         r_beat = 0;
-        void'(r_due.pop_front());
-        void'(r_id.pop_front());
-        void'(r_index.pop_front());
+        r_due.delete(r_pick);
+        r_id.delete(r_pick);
+        r_index.delete(r_pick);
+        r_asked.delete(r_pick);
+        r_lines.delete(r_pick);
       end
     end
   end
