@@ -614,9 +614,13 @@ module ivtc_queue_tb;
   int bursts_sent[CHANNELS];
   int pulse_spacing = 3;
 
+  // pairs whose second pulse, locked with the queue serving, selected another film frame than the first
+  int changed_pairs = 0;
+
   task automatic pulse_burst(int c, int from, int count);
     channel_state state;
     longint first;
+    ivtc_select_t earlier;
     state = channels[c];
     while (state.frames_out < from || state.next_pulse == NEVER || state.next_pulse < cycle + 200)
       wait_cycles(50);
@@ -633,6 +637,12 @@ module ivtc_queue_tb;
                        state.selection.black, state.selection.film, state.selection.top_seq, state.selection.bot_seq,
                        state.selection.repeated, state.selection.occupancy));
     end
+    earlier = state.selection;
+    wait_until(first + pulse_spacing * (count - 1) + 2);
+    if (count == 2 && state.last_pulse == first + pulse_spacing && state.model.locked()
+        && state.model.queue_started() && state.selection.film && !state.selection.black
+        && (state.selection.top_seq != earlier.top_seq || state.selection.bot_seq != earlier.bot_seq))
+      changed_pairs++;
     bursts_sent[c]++;
   endtask
 
@@ -669,6 +679,9 @@ module ivtc_queue_tb;
     for (int c = 0; c < CHANNELS; c++)
       if (bursts_sent[c] != 2)
         fail($sformatf("channel %0d: %0d of 2 pulse bursts sent", c, bursts_sent[c]));
+    if (changed_pairs == 0)
+      fail("no pair of pulses selected a new film frame with its second pulse while locked and serving");
+    note($sformatf("%0d pairs of pulses selected a new film frame with the second pulse", changed_pairs));
   endtask
 
   // zone grid of the design
