@@ -83,11 +83,11 @@ plusargs = ["+test=edge", "+test=core_reset"]
 [[extra_bench]]
 top = "ivtc_load_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_load_tb.sv"]
-plusargs = ["+test=width_line", "+test=width_pass", "+test=base", "+test=late_done"]
+plusargs = ["+test=width_line", "+test=width_pass", "+test=base", "+test=late_done", "+test=late_read"]
 
 [[extra_bench]]
 top = "ivtc_queue_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/fs_memory.sv", "tb/csr_manager.sv", "tb/video_source.sv",
          "tb/video_sink.sv", "tb/ivtc_queue_tb.sv"]
 plusargs = ["+test=fill", "+test=slow", "+test=late", "+test=parity", "+test=high",
-            "+test=close +spacing=4"]
+            "+test=close +spacing=3", "+test=close +spacing=4"]
