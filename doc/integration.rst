@@ -333,7 +333,7 @@ The sources on ``vin_`` must keep a line period of at least 1.9 x ``WIDTH`` cloc
 two line periods, and at most three valid pixels in any five clocks. The house formatter on ``vout_`` must keep its
 line requests (``vout_line_req``) at least 1.9 x ``WIDTH`` clocks apart, with the ``WIDTH`` of the earlier request,
 the first at least twice that after its frame pulse (``vout_frame_req``), at most 2 x ``HEIGHT`` of them a frame,
-and its frame pulses at least four clocks apart. At 1080i59.94 and 1080p29.97 the standard's timing gives 3,733 and
+and its frame pulses at least three clocks apart. At 1080i59.94 and 1080p29.97 the standard's timing gives 3,733 and
 3,737 clocks a line, against 3,648 needed at 1,920 pixels.
 
 Film of 3:2 or 2:3:3:2 cadence follows a house up to 25% slower than the source by dropping its redundant fields,

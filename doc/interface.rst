@@ -88,7 +88,7 @@ The requester must keep these rules, which the house formatter meets:
 * line requests at least 1.9 x ``WIDTH`` clocks apart, with the ``WIDTH`` of the earlier request (3,648 at 1,920
   pixels, where 1080p29.97 gives 3,737);
 * the first line request of a frame at least twice that after its ``vout_frame_req``;
-* frame pulses at least four clocks apart;
+* frame pulses at least three clocks apart;
 * at most 2 x ``HEIGHT`` line requests per frame. A request beyond them is answered with a black line, film 0.
 
 A line request before the first ``vout_frame_req`` after a core reset is answered with a black line, film 0.

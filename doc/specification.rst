@@ -185,8 +185,10 @@ For every line the pairing unit checks that its field's slot is valid and holds 
 failed check until the next ``vout_frame_req`` it sends black lines with ``vout_film`` at 0. Since a pulse selects
 only ready frames whose slots are not rewritten before the frame ends, a check fails only where a field's write
 failed or the line requests of a frame are held back for longer than that. Within a line, black is sent from the
-first word whose data did not land with OKAY to the end of the line, with ``vout_blank`` set on each black pixel,
-and ``BLACK_LINES`` counts the line. An output line never shows old pixels of another line.
+first word that the line's own fetch has not landed with OKAY when the output reaches it, to the end of the line,
+with ``vout_blank`` set on each black pixel, and ``BLACK_LINES`` counts the line. A read that lands after the
+fetch that issued it has ended is discarded, however long its address or its data was held, so an output line
+never shows old pixels of another line.
 
 A line keeps the ``WIDTH`` in force when its request is sampled. A load that changes ``WIDTH``, ``HEIGHT`` or
 ``BASE`` invalidates every slot of the channel, so a field written at another geometry or base is never fetched

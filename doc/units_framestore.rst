@@ -201,9 +201,9 @@ queue and stops it. Field events are taken one clock at a time. A frame pulse fi
 after ``frame_pulse``, and is served in the next, with no field event in between, so ``sel_valid`` comes three
 clocks after ``frame_pulse``. A field event also waits out the clock of ``sel_valid``, so that the registered expiry
 flag (``expire``) and the occupancy left by an expiry (``base``) are current when it is served. Frame pulses must
-come at least four clocks apart: with three, the first two lines of the next frame were fetched with the earlier
-pulse's selection. A frame is ready when ``slot_valid`` is set for both of its slots. Within its age of 7 a slot can
-hold no other field, so the check needs no sequence compare.
+come at least three clocks apart, and a pulse's ``sel_valid`` then comes at the latest in the clock of the next
+pulse, where the pairing unit ignores it. A frame is ready when ``slot_valid`` is set for both of its slots. Within
+its age of 7 a slot can hold no other field, so the check needs no sequence compare.
 
 ============================= ================================================================================
 Event                         Action
@@ -277,26 +277,33 @@ words (600 at 1,920 pixels). Line word ``w`` holds bits ``64w+63:64w`` of the li
 
 A buffer pass is the fill of one line into one macro. A pass starts at each frame pulse, once the selection is in
 and the macro is not being read, and after the output of the macro's line, for the line two further on. It takes the
-field's slot and sequence number from the selection, ``BASE`` and the line's read and beat counts from the settings,
-and gets a new two-bit tag. The pass keeps them to its end, so a later load changes neither its addresses nor the
-beats that it keeps.
+field's slot and sequence number from the selection, and ``BASE`` and the line's read and beat counts from the
+settings. The pass keeps them to its end, so a later load changes neither its addresses nor the beats that it keeps.
+A ``sel_valid`` in the clock of a frame pulse belongs to the pulse before and is ignored, so the passes of lines 0
+and 1 always start from the selection of the latest pulse.
 
 Fetch
 ^^^^^
 
-A pass issues two-beat reads in address order, one at a time, when both of its landing registers are free. The
-first 60 reads (beats 0 to 119) are issued as fast as they land. Read ``r`` of the last fifth is issued only once
-the output has read line words up to ``8(r - 59)``. A landed beat carries the tag of its read and is written into the
-macro as four words in the clocks that the output leaves free. The beat is discarded if its tag is not that of the
-current pass or it lies beyond the line (the padding beat of an odd count). A non-OKAY beat of the current pass
-stops the pass, and so does a failed slot check. The check (``slot_valid`` and ``slot_seq`` of the pass's slot)
-is registered in two stages and runs in every clock.
+A pass issues two-beat reads in address order, one at a time, when both of its landing registers are free. The first
+60 reads (beats 0 to 119) are issued as fast as they land. Read ``r`` of the last fifth is issued only once the
+output has read line words up to ``8(r - 59)``. A landed beat is written into the macro as four words in the clocks
+that the output leaves free. A non-OKAY beat of the current pass stops the pass, and so does a failed slot check.
+The check (``slot_valid`` and ``slot_seq`` of the pass's slot) is registered in two stages and runs in every clock.
+
+A macro has one read in flight at most, from its request until its second beat lands, and a new pass can start while
+that read waits for AR or for its data. The read is marked current (``request_current``) when the pass issues it,
+and every pass start clears the mark, so a read of an earlier pass lands stale however late it comes. The new pass
+issues its first read once the stale one has landed. Each landing register keeps the mark of its beat
+(``land_current``), which a pass start also clears. A beat is discarded if it is stale or lies beyond the line (the
+padding beat of an odd count).
 
 Word validity is kept as two fill counts per pass, one for words below 480 and one for the last fifth. The beats of
-a pass land in address order, and a line turns black at its first missing word anyway, so a word is valid exactly
-when its index is below the count of its part. Two counts replace 480 flags and a 480-way selection per macro.
-Only beats that the pass wrote are counted, and the padding beat that it discards is its last, so no count ever
-covers a word that the pass did not write.
+a pass land in address order, because its reads are issued one at a time and the beats of a burst come in order,
+and a line turns black at its first missing word anyway. A word is therefore valid exactly when its index is below
+the count of its part. Two counts replace 480 flags and a 480-way selection per macro. Only beats of the current
+pass's own reads are counted, and the padding beat that it discards is its last, so no count ever covers a word
+that the pass did not write.
 
 Fill margin
 ^^^^^^^^^^^
