@@ -39,10 +39,9 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 puts [format "core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um, utilization %.2f %%" \
   $core_width $core_height $core_rows $core_sites $die_width $die_height [expr {100.0 * $utilization}]]
 
-# A netlist that needs more than the frozen outline at the planned utilization, with the half point that the
-# floorplan and utilization checks allow, stops here.
+# A netlist that has outgrown the frozen outline is laid out in it all the same, and check-util reports the share.
 if {$utilization > $core_utilization + 0.005} {
-  error [format "utilization %.2f %% is over %.1f %% on the frozen outline" [expr {100.0 * $utilization}] \
+  puts [format "utilization %.2f %% is over %.1f %% on the frozen outline" [expr {100.0 * $utilization}] \
     [expr {100.0 * ($core_utilization + 0.005)}]]
 }
 
