@@ -265,4 +265,6 @@ On the mended RTL ``make bench`` (the sign-off command's lock, design and bench 
 alone) passed its 12 runs with ``relock_fields`` 12 and ``mixed_frames`` 0, in 49.5 s of simulation while the
 machine ran other builds. The 10 further runs of ``ivtc_tb`` in ``signoff/ivtc_common.toml`` and the 18 runs of the
 queue, stall, load and apply benches passed in Verilator builds with the flags above. The sign-off command's
-coverage, mutant and gate-level checks, ``make synth``, ``make seq-wrap`` and the layout were not run.
+coverage, mutant and gate-level checks, ``make synth``, ``make seq-wrap`` and the layout were not run. A run of
+``ivtc_seq_tb`` (32,792 fields) in such a build was stopped after 51 minutes beside other jobs, before it printed a
+verdict, so the slip sequence is unchecked on the mended RTL.
