@@ -18,7 +18,7 @@ export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
 CELL_AREA_UM2 ?= 3715354
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench function seq-wrap check-cells-final power-table power-table-bad register-enables \
+.PHONY: all test model-check bench function vote32 seq-wrap check-cells-final power-table power-table-bad register-enables \
         register-enables-bad hold-cells hold-cells-bad speed-table speed-table-bad early layout-signoff signoff signoff-run clean
 
 all: gds
@@ -30,7 +30,7 @@ BACKEND_CHECKS := check-clocks check-util check-tm2 fourstate scan-shift \
                   check-clocks-bad check-util-bad check-tm2-bad fourstate-bad scan-shift-bad
 
 # checks run by continuous integration: the function checks beside the layout, each group in flow order
-CI_FUNCTION := model-check function
+CI_FUNCTION := model-check vote32 function
 CI_LAYOUT   := cells check-cells-offlist synth check-cells equiv \
                place check-floorplan check-floorplan-turned early \
                scan cts route eco check-cells-final equiv-final-gates gds layout-signoff $(BACKEND_CHECKS) handoff-checks
@@ -79,6 +79,21 @@ seq-wrap:
 	$(SEQ_WRAP_DIR)/obj/Vivtc_tb +test=seq_wrap +fields=$(SEQ_WRAP_FIELDS) > $(SEQ_WRAP_DIR)/run.log 2>&1; \
 	    grep -E "^\[[0-9]+\] channel [0-3]: |^BENCH" $(SEQ_WRAP_DIR)/run.log | tail -14; \
 	    grep -q "^BENCH PASS" $(SEQ_WRAP_DIR)/run.log && ! grep -q "BENCH FAIL" $(SEQ_WRAP_DIR)/run.log
+
+# The cut after a still picture at 32 zones, where four zones of one column vote. The sign-off command builds the
+# design at its own grid, so this run sets the design's ZONES from the bench.
+VOTE32_DIR   := $(BUILD)/vote32
+VOTE32_FILES := model/ivtc_model_pkg.sv tb/ivtc_tb_pkg.sv tb/ivtc_seq_pkg.sv tb/ivtc_vote_tb.sv
+
+vote32:
+	mkdir -p $(VOTE32_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(FUNCTION_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    -DVOTE_ZONES=32 --x-initial unique --x-assign unique -Itb --Mdir $(VOTE32_DIR)/obj --top-module ivtc_vote_tb \
+	    $(SRAM_MODELS) tests/scan_clock_gate.v $(RTL_FILES) $(VOTE32_FILES) > $(VOTE32_DIR)/build.log 2>&1 \
+	    || { tail -20 $(VOTE32_DIR)/build.log; exit 1; }
+	$(VOTE32_DIR)/obj/Vivtc_vote_tb +test=still_s > $(VOTE32_DIR)/run.log 2>&1; \
+	    grep -E "^BENCH" $(VOTE32_DIR)/run.log | tail -3; \
+	    grep -q "^BENCH PASS" $(VOTE32_DIR)/run.log && ! grep -q "BENCH FAIL" $(VOTE32_DIR)/run.log
 
 # approved cells in the routed netlist
 check-cells-final: netlist-final

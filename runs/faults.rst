@@ -268,3 +268,74 @@ queue, stall, load and apply benches passed in Verilator builds with the flags a
 coverage, mutant and gate-level checks, ``make synth``, ``make seq-wrap`` and the layout were not run. A run of
 ``ivtc_seq_tb`` (32,792 fields) in such a build was stopped after 51 minutes beside other jobs, before it printed a
 verdict, so the slip sequence is unchecked on the mended RTL.
+
+Late reads over four buffer passes
+----------------------------------
+
+A buffer pass took a new two-bit tag at its start, and a landed beat was written and counted when its tag matched
+the current pass. Each macro has one read in flight at most, and a new pass can start while that read waits for AR
+or for its data. With ``fs_arready`` low for thousands of clocks, four passes started in the same macro while one
+read of line 0 was in flight, the fourth with line 0's tag, and line 0's late beats were counted as line 8's first
+words. Line 8 then showed another line's pixels with ``vout_blank`` 0, since the fill count says how many words were
+written, not which.
+
+The tags are replaced by a bit per macro (``request_current``), set when the pass issues a read and cleared at every
+pass start, and a copy of it in each landing entry (``land_current``), also cleared at a pass start. A read issued
+by an earlier pass therefore lands stale however late it comes, and only beats of the current pass's own reads are
+counted. Because a pass's reads are issued one at a time and a burst's beats come in order, the two fill counts
+cover exactly the words that the pass wrote. The new pass issues its first read once the stale read has landed, as
+before. Six flops a channel take the place of the 16 tag flops.
+
+The load bench's new run ``late_read`` (``tb/README.rst``) gives read replies up to 700 clocks late and AR stalls of
+100 to 2,100 clocks in overlapping chains, on video at 256 pixels, and compares every line with its own field and
+line. Each RTL was built with the Verilator command of ``make seq-wrap``, with the top ``ivtc_load_tb`` and the
+files of its ``[[extra_bench]]`` table, and run as ``Vivtc_load_tb +test=late_read``::
+
+    2a1ff3f:  BENCH FAIL at cycle 91348: line 1 of frame 6 pixel 25: 3200c (tag 0 line 12) blank 0, expected be00c of field 13 line 0 (256 wide) in a 256-pixel line
+    mended:   [319037] 335 lines with vout_blank, 3 line reads in flight over four lines of their macro, longest read 5359 clocks from AR valid
+              BENCH PASS
+
+With seeds 1 to 6 the run also fails on 2a1ff3f (first at cycles 71,381, 35,842, 244,266, 60,679, 42,161 and
+62,627) and passes on the mended RTL. The RTL of this mend alone, without the next one, passes as well.
+
+Frame pulses three clocks apart
+-------------------------------
+
+The slip unit answers a pulse in three clocks, so with pulses three clocks apart the earlier pulse's ``sel_valid``
+reached the pairing unit in the clock in which the later pulse cleared ``have_selection``, set it again, and the
+passes of lines 0 and 1 started from the earlier selection. The pairing unit now takes ``sel_valid`` only in a
+clock without a pulse (``sel_valid && !frame_req``). That is the only place where the selection of an earlier
+pulse can land after a later one, because ``sel_valid`` comes exactly three clocks after its pulse and the slip
+unit serves pulses in order. A pass that starts from the earlier selection at four clocks or more is started again
+at the later selection, like any pass at a pulse. No register is added, and the interface asks again for frame
+pulses at least three clocks apart.
+
+The queue bench's ``close`` run sends pairs of pulses exactly ``+spacing`` clocks apart with no line between them
+and lines after the second, on film while locked. Its pair on channel 2 (2:3:3:2) comes with the queue serving and
+selects a new film frame at its second pulse, which the run now counts and requires. The sign-off's list runs it at
+three clocks again, beside four::
+
+    2a1ff3f, +spacing=3:  BENCH FAIL at cycle 62257: channel 1 line 0 pixel 0: be100 (tag 8), expected be140 of field 10 line 0, film 1
+                          BENCH FAIL at cycle 77864: channel 2 line 0 pixel 0: be140 (tag 10), expected 32180 of field 12 line 0, film 1
+    mended, +spacing=3:   [91101] 1 pairs of pulses selected a new film frame with the second pulse
+                          BENCH PASS
+    mended, +spacing=4:   BENCH PASS (2a1ff3f passes as well)
+
+Both mends together, synthesized with ``make synth THREADS=4`` against the RTL of 2a1ff3f in the same way:
+
+=============================== ================ ================
+Figure                          2a1ff3f          mended
+=============================== ================ ================
+cells                           128,410          128,503
+registers                       45,429           45,389
+cell area                       3,739,693.4 um2  3,737,066.3 um2
+estimated slack at 7.5 ns       +0.01 ns         +0.02 ns
+=============================== ================ ================
+
+The mends change the netlist, so they need a new layout, which was not built. Equivalence, coverage, mutants and
+the layout checks were not run on the mended RTL.
+
+On the mended RTL the main bench passes (12 runs, ``make bench``'s command with ``-j 4``), and every run of the
+extra benches of ``signoff/ivtc_common.toml`` passes in builds with the sign-off command's Verilator flags, at
+7.936 ns, and ``late_read`` and both ``close`` runs also at 7.5 ns. The slip sequence run of ``ivtc_seq_tb``
+(``+fields=32792``) passes in such a build in 58 minutes.
