@@ -10,7 +10,7 @@ asserted asynchronously and released on a clock edge.
 Module         Per       Function
 ============== ========= =====================================================================================
 vin_port       channel   input register, position and zone counters, luma cut, field numbering
-field_writer   channel   packs pixels and luma into beats, 12-beat FIFO, bursts toward the manager
+field_writer   channel   packs pixels and luma into beats, 16-beat FIFO, bursts toward the manager
 luma_store     channel   fetches field n-1 and n-2 luma into macro 0 and aligns it with the input pixels
 stats_engine   channel   per-pixel changed and comb decisions, zone increments
 zone_tracker   zone      counters, ten-field history, consistency with the 17 hypotheses

@@ -206,10 +206,11 @@ one pixel per 1.699 clocks (126 MHz)              96 / 97                96 / 97
 
 Synthesized at 7.5 ns, the block has 5,026 registers more (50,455 against 45,429) and 4,080,786 um2 of cells against
 3,739,693 on 2a1ff3f. With the macros this fills 66.10% of the fixed core against 62.27%, above the 62.5% at which the
-floorplan stage stops, so the mended RTL cannot be laid out in the present outline. The sign-off command's bench check
+floorplan stage stopped. The floorplan stage now lays out such a netlist in the frozen outline and reports the share,
+which ``make check-util`` judges (the layout ``ivtc-flow-39``, in ``runs/signoff.rst``). The sign-off command's bench check
 passes its 16 items, and every run of the extra benches in ``signoff/ivtc_common.toml``, each built directly with the
-same flags, prints ``BENCH PASS``. The layout, the equivalence checks, coverage and the mutants were not run on the
-mend.
+same flags, prints ``BENCH PASS``. The slip sequence run of ``ivtc_seq_tb`` was stopped after 72 minutes without a
+result. The equivalence checks, coverage and the mutants were not run on the mend by itself.
 
 Cut after a still picture
 -------------------------
