@@ -123,3 +123,5 @@ signoff-13,781e1bd,signoff,4,128410,6095108,0.559,,0.033,2,0,"whole sign-off at 
 ci-19,3f07eaf,ci,4,128410,6095108,0.136,,0.033,2,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, at nice 10 beside signoff-13 and seq-wrap-3: rebuilt ivtc-flow-38 byte for byte from the RTL of 7278e74 (final.def MD5 eb314efc); layout group 27 passed, 1 open (check-clocks, skew 0.581 ns at slow against the release bar of 0.57 ns); function group 2 passed (bench 16 of 16, coverage pass, mutants open at 24 of 30 and 16 of 20 with the survivors of function-ci-4, so the rewritten functions moved no mutant); rc 0 in 102 min"
 eqfinal-1,7278e74,equiv,4,128410,,,,,,,"make equiv-final's job from signoff-13's build, run again by hand with the reset named (reset: rst_core_n 0, rst_ctrl_n 0; reset_cycles 4), as the tool's diagnosis suggested: INCONCLUSIVE after 941 s (budget exhausted), the same 24 registers of the reference without a partner; the job file in tools/ was left as it is"
 seq-wrap-3,781e1bd,bench,4,,,,,,,,"make seq-wrap FUNCTION_THREADS=2 on the mended RTL, at the lowest priority beside signoff-13, function-ci-4, rtl-1 and ci-19: test=seq_wrap over 65,560 fields on all four channels (319,283,253 clocks, as seq-wrap-2), BENCH PASS, across sequence 32,768 and the wrap at 65,536; 320 min wall"
+units-1,116db0c,bench,4,,,,,,,,"unit runs of the four mends after 2a1ff3f, each bench built directly with the sign-off command's Verilator flags (runs/faults.rst): main bench 12 of 12 (relock_fields 12, mixed_frames 0, 49.5 s) by signoff run --only lock,design,bench; every run of the extra benches of signoff/ivtc_common.toml passes; stall bench 96 clocks W and AW without a drop, first drop at 97 (103 and 104 at a 3,954-clock line); still_n, still_s (4 zones, and 32 with make vote32) and late_read and close at 3 clocks fail on 2a1ff3f and pass; ivtc_seq_tb 32,792 fields passed with the pairing mends alone in 58 min and was stopped without a verdict in the builds of the stall and vote mends"
+ivtc-flow-39,116db0c,eco,4,135565,5891480,-0.016,-0.108,0.033,566,,"layout of the RTL with the four mends after 2a1ff3f (write stall, still picture, late read, pulse spacing), make cells synth place scan cts route eco THREADS=8 with the floorplan stage no longer stopping over 62.5%: 50,455 registers, 66.21% synthesized and 73.48% routed (check-util open), 184,870 final instances; make timing-final on sign-off's extraction: setup +0.407 ns at 7.936 ns and -0.016 ns at 7.5 ns (8 endpoints, u_ch3.u_luma macro read data), hold +0.033 ns fast; signoff --only slack at 126 MHz 42 of 42; check-clocks FAIL: insertion 2.986 ns, skew 0.705 ns at slow, macro leads 0.358 and 0.121 ns outside the band; global route 566 tracks over on 501 gcell edges, all with free tracks; make equiv and equiv-final-gates pass; final.def MD5 0c06331e"

@@ -598,3 +598,40 @@ and the sign-off command's equiv check passed. The same job with the reset named
 at 0 for 4 ticks), as the tool's diagnosis suggested, ran out of its budget after 941 s with the same registers
 unpaired (``eqfinal-1``), so ``equiv-final`` stands open in ``signoff/pending``. The figures that ``--record`` wrote into the clone's
 ``runs/signoff.csv`` were not committed, because the run failed. The table keeps release 1.3's figures at 126 MHz.
+
+Layout of the second mends
+--------------------------
+
+``ivtc-flow-39`` is the layout of the RTL with the write stall, still picture, late read and pulse spacing mends
+(commit 116db0c), made by ``make cells synth place scan cts route eco THREADS=8`` and followed in the same build by
+``make timing-final speed-table`` and CI's layout checks. The write stall mend adds 5,026 registers, and the
+synthesized netlist needs 66.21% of the frozen core. The floorplan stage stopped above 62.5% and now lays the netlist
+out in the frozen outline. ``check-util`` reports the share and stays open::
+
+    check_utilization: synthesized 5891480 um2 in 135565 instances, 66.21 % (target 62.0 %, tolerance 0.5)
+    check_utilization: routed 6538402 um2 without 230618 fillers, 73.48 % (at most 70.0 %)
+    check_utilization: frozen netlist 3715354 um2 of cells, 62.00 % (target 62.0 %, tolerance 0.5)
+
+On sign-off's extraction the 126 MHz grade meets setup with 0.407 ns at slow, and the command's slack check passes
+42 of 42 items. At 7.5 ns eight endpoints fail by up to 0.016 ns, all read data bits 0 to 7 of channel 3's luma
+store macro::
+
+    1  ``u_ch3.u_luma.u_sram.u_macro`` ``u_ch3.u_luma.u_sram.rdata[7]``  -0.016 0      6.772 0.000 +0.069 0.124 0.225   0.326
+    9  ``u_ch3.u_luma.u_sram.u_macro`` ``u_ch3.u_luma.u_sram.rdata[59]`` +0.098 0      6.773 0.000 -0.079 0.157 0.225   0.325
+
+The macro's capture flops lie on two sub-taps whose clocks differ by about 0.15 ns. The ECO judges a macro's lead on
+the mean of its capture flops, found 0.332 ns, over the band of 0.17 to 0.32 ns, and put a buffer at the macro's
+clock pin, which left the early sub-tap's flops with too little lead. Global routing ended with 566 tracks on 501
+gcell edges over the adjusted capacity, all with free tracks, against 2 on ``ivtc-flow-38``.
+
+The clock tree is the main open item. ``make check-clocks`` reads an insertion of 2.986 ns and a skew of 0.705 ns at
+slow, over the specification's 0.6 ns::
+
+    check_clocks slow: insertion 2.986 ns at u_ch3.u_luma.entry_data\[0\]\[108\]$_DFF_P_ (bar 2.85, limit 3.0)
+    check_clocks slow: skew 0.705 ns, earliest 2.280 ns at u_ch1.u_luma.u_sram.u_macro (bar 0.57, limit 0.6)
+    check_clocks slow: u_ch1.u_luma.u_sram.u_macro        0.358 ns ahead of 64 capture flops (0.15 to 0.32) MISS
+    check_clocks slow: u_ch3.u_luma.u_sram.u_macro        0.121 ns ahead of 64 capture flops (0.15 to 0.32) MISS
+
+The latest sinks are the luma stores' entry registers next to their macros, in the crowded band between the macro
+rows. The tree was not reworked for the grown netlist, and no whole sign-off was run on this layout. ``make equiv``
+and ``make equiv-final-gates`` passed, and ``check-cells-final`` found 184,870 instances with none off the list.

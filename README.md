@@ -7,79 +7,68 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Main holds the mends of seven function faults that directed tests at the ports found in the RTL of release 1.4, laid out once (`ivtc-flow-38`) and not signed off at either grade.** The faults are mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped well inside the stated stall, settings loads that reached lines already under way, a rejection that needed d for the field itself, and two faults of the `CTRL.APPLY` handshake (`runs/faults.rst`). Each has a test in a new extra bench that fails on the RTL of 0c28adf and passes on this one. The whole sign-off at 126 MHz (`signoff-13`, commit 781e1bd) rebuilt the layout byte for byte and passed every layout check (setup +0.559 ns, hold +0.033 ns, 202.3 mW, IR 0.149%, no DRC marker, LVS, gate-level simulation of every run on both netlists) and the slip sequence run, but ended SIGNOFF FAIL on the RTL check and with the mutant bar open. The RTL check could not read a `return` of the mended slip unit. Commit 7278e74 writes the two functions without it, with the synthesized netlist unchanged byte for byte, and the RTL check then passed on the same layout (`rtl-1`). The mutant bar stays open at 23 of 30 in that run, 25 expected with the runs added since, because five survivors are equivalent by reasoning and the command's prover cannot try them (`signoff/pending`, `tb/README.rst`). The project's own direct proof of the routed netlist against the RTL (`equiv-final`) ended inconclusive, while the two-step proof through the synthesized netlist passes, and the core skew of 0.581 ns at slow meets the specification's 0.6 ns but not the release bar of 0.57 ns. The 133.33 MHz grade's whole run has not been made on this layout; its main bench passes at 7.5 ns (`bench133-1`). Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
+**Main holds the mends of eleven function faults found by directed tests at the ports, laid out once as `ivtc-flow-39` and not signed off at either grade.** The first seven were found in the RTL of release 1.4 (mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped inside the stated stall, settings loads that reached lines already under way, a rejection that needed `d` for the field itself, and two faults of the `CTRL.APPLY` handshake). The last four were found in the RTL of 2a1ff3f: the write path now rides out a W or AW stall of 96 clocks with all four channels at the active pixel rate, a zone after a still picture needs three fields with `d` before it counts as video, a read that lands after its buffer pass has ended is discarded, and frame pulses three clocks apart are served (`runs/faults.rst`). Each fault has a test in an extra bench that fails on the RTL before its mend and passes on this one. The write stall mend adds 5,026 registers, so the synthesized netlist fills 66.21% of the frozen core, and its layout is not closed: setup passes at 126 MHz (+0.407 ns) and fails by 0.016 ns at 133.33 MHz, and the clock tree's skew at slow, 0.705 ns, is over the specification's 0.6 ns. No whole sign-off has been run on this layout. Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
-The pictures are of `ivtc-flow-38`, the layout of the mended RTL. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
+The pictures are of `ivtc-flow-39`, the layout of the mended RTL. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
 
 ## Status
 
-The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Three RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), and the mends of `runs/faults.rst` (commits 10595a1 to 592f196). The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
+The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Four RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), the mends of `runs/faults.rst` after release 1.4 (commits 10595a1 to 592f196), and the four mends after 2a1ff3f (commits 0766dc2, 222131a, 2bf98e9 and 3b17888). The outline stays as it was frozen, and the floorplan stage lays out the grown netlist in it. The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the mended RTL and its layout `ivtc-flow-38`, with the run that produced it (`runs/runs.csv`). `signoff-13` is the whole sign-off at 126 MHz at 781e1bd, `rtl-1` the RTL check alone at 7278e74 on that run's layout, `function-ci-4` CI's function checks at 8441ea3 with the bench runs added after the mends, `bench133-1` the main bench at 7.5 ns, `ci-16` CI's rehearsal at 54ea2de, which first built the layout, and `partial-1` the sign-off command's power, IR, clock, electrical, structure and crossing checks at 133.33 MHz on ci-16's build. Since 54ea2de only the benches, the documents and the two functions of 7278e74 have changed, and the synthesized netlist and the layout are the same byte for byte: CI's rehearsal `ci-19` rebuilt the layout from the RTL at 3f07eaf with the same final DEF, passed its layout group with `check-clocks` open, and its function group with the mutants open at 24 of 30. A figure that no run has given is marked not run.
+The table gives each target against its measured figure on the RTL of commit 116db0c and its layout `ivtc-flow-39`, with the run that produced it (`runs/runs.csv`). `ivtc-flow-39` is the layout flow with `make timing-final` and CI's layout checks in one build, and `units-1` the unit and bench runs made with the four mends. The previous layout's figures (`ivtc-flow-38`, `signoff-13`) are in the next section. A figure that no run has given on this RTL or layout is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
-| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12, 49 s of simulation beside other runs | 12 of 12 | 126: signoff-13; 133: bench133-1 |
-| further bench runs (review cases O4, O5, S1, S2, short lines) | BENCH PASS | 10 of 10 | not run at 7.5 ns | function-ci-4 |
-| port benches (queue, stall, vote, apply, load: 20 runs) | BENCH PASS; the 15 runs of the mends fail on 0c28adf | 20 of 20; the 15 runs of the mends fail on 0c28adf but the two `+drop` runs; `cut_s` and `late_done` also fail there | not run at 7.5 ns | function-ci-4; `runs/faults.rst` |
-| frame pulses three clocks apart (`ivtc_queue_tb +test=close +spacing=3`) | not a rule any more: the interface asks for four | fails, a listed miss (`runs/faults.rst`) | not run | bench build of f24d0ea |
-| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass, in the coverage and mutant builds | not run | signoff-13 |
-| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | pass, 65,560 fields on four channels (`make seq-wrap`) | not run | seq-wrap-3, 781e1bd |
-| `vout_pixels_per_clock` | at least 1.0 | 1.0 | 1.0 | signoff-13; bench133-1 |
-| `line_latency_cycles` (line request to first pixel) | at most 7 | 6 | 6 | signoff-13; bench133-1 |
-| `relock_fields` | at most 12 | 12 | 12 | signoff-13; bench133-1 |
-| `mixed_frames`, every frame sent while locked | 0 | 0 | 0 | signoff-13; bench133-1 |
-| line and branch coverage | at least 90% | 98.9%, 97.8% with the extra benches; 98.8%, 97.6% by the main bench alone | not run | signoff-13, function-ci-4 |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30 (open) and 16 of 20 in `make signoff` before the runs `parity` and `high`; 24 of 30 and 16 of 20 in CI's configuration with them | not run | signoff-13; function-ci-4 |
-| gate-level simulation | every run passes | 24 of 24, on the synthesized and the routed netlist | not run | signoff-13 |
-| RTL check of the command (routed netlist against the RTL) | pass | error at 781e1bd (a `return` that one reader cannot parse); 7 of 7 at 7278e74, 1,160 of 140,130 points on random cycles | the same netlist | signoff-13; rtl-1 |
-| routed netlist equal to the synthesized one, and that to the RTL | proved | the command's equiv check, `make equiv` and `make equiv-final-gates` pass; the direct job `make equiv-final` ends INCONCLUSIVE | the same | signoff-13 |
-| cells (ZONES 4) | about 110,000 | 128,410 synthesized at 7.5 ns, one netlist for both grades | the same | signoff-13 |
-| final netlist | at most 166,600 instances (release 1.4's target) | 169,349 instances, 0 off the list: over release 1.4's target | the same | signoff-13 |
-| power on the workload, typ | at most 233 mW at 126 MHz; recorded at 133.33 MHz | 202.3 mW (clock 69.9, sequential 105.7, combinational 8.0, macro 18.7 mW) | 214.0 mW (clock 73.9, sequential 111.9, combinational 8.5, macro 19.8 mW) | 126: signoff-13; 133: partial-1 |
-| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | signoff-13 |
-| utilization | 62% synthesized, tolerance 0.5 points | 62.28% on this netlist's area (62.00% on the frozen area), 68.50% routed | the same | `make check-util` in signoff-13 |
-| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.559 ns | +0.136 ns | 126: signoff-13; 133: `make layout-signoff` in ci-16 |
-| hold, every corner, both modes | WNS >= 0 | +0.033 ns (fast), +0.102 ns (typ), +0.188 ns (slow) | +0.033 ns | 126: signoff-13; 133: ci-16 |
-| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.754 ns slow, 1.982 typ, 1.505 fast | the same | `make check-clocks` in signoff-13 |
-| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.581 ns slow (over the bar, open), 0.485 typ, 0.425 fast | the same | `make check-clocks` in signoff-13 |
-| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.175 to 0.300 ns | the same | `make check-clocks` in signoff-13 |
-| port skew at the port registers | at most 0.5 ns | 0.104 ns (`clk_core`, slow) | 0.104 ns | 126: signoff-13; 133: partial-1 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 pass | 19 of 19 pass | 126: signoff-13; 133: partial-1 |
-| global route overflow, router violations, antennas | 0 | 2 tracks on 2 gcell edges, with free tracks; 0; 0 | the same | ci-16; signoff-13 |
-| static IR drop | at most 3% per rail | 0.149% VDD (1.78 mV), 0.109% VSS (1.31 mV) | 0.157% VDD (1.89 mV), 0.115% VSS (1.38 mV) | 126: signoff-13 and partial-2; 133: partial-1 |
-| DRC and LVS | no marker, no fault | 0 markers, LVS 10 of 10 | the same GDS | signoff-13 |
-| scan shift, four-state run, TopMetal2 | pass | 16 chains shift, no control output unknown, nothing on TopMetal2 | the same | signoff-13 |
-| timing model against the routed timing | within 2% or 5 ps | 5,784 figures, 0 faults, one model for both grades; minimum period of the slow model 7.365 ns | the same | signoff-13 |
-| hand-off views rebuilt equal to `views/` | equal | 8 of 8 | the same | signoff-13 |
+| testbench on RTL, 12 runs | BENCH PASS, under 40 s | 12 of 12, `relock_fields` 12, `mixed_frames` 0, 49.5 s of simulation beside other runs | not run | units-1 |
+| further bench runs and port benches (`signoff/ivtc_common.toml`) | BENCH PASS; each run of a mend fails before it | every run passes (built directly with the sign-off command's flags); the runs of the four mends fail on 2a1ff3f | `late_read` and both `close` runs pass, the others not run | units-1; `runs/faults.rst` |
+| write stall with four channels at the active rate (`ivtc_stall_tb`) | no dropped burst up to 96 clocks of W stall | 96 clocks of W or AW stall, the first drop at 97 | 103 clocks, the first drop at 104 | units-1 |
+| frame pulses three clocks apart (`ivtc_queue_tb +test=close +spacing=3`) | BENCH PASS | pass | pass | units-1 |
+| cut after a still picture at 32 zones (`make vote32`) | BENCH PASS | pass | not run | units-1 |
+| slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass with the pairing mends alone (58 min); not run on the four mends together | not run | units-1 |
+| sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on this RTL | not run | |
+| line and branch coverage, mutants, gate-level simulation | at least 90%; 26 of 30 and 14 of 20; every run | not run on this RTL | not run | |
+| routed netlist equal to the synthesized one, and that to the RTL | proved | `make equiv` and `make equiv-final-gates` pass; the command's equiv and rtl checks and `make equiv-final` not run | the same | ivtc-flow-39 |
+| cells (ZONES 4) | about 110,000 | 135,565 synthesized at 7.5 ns, 50,455 registers, one netlist for both grades | the same | ivtc-flow-39 |
+| final netlist | at most 166,600 instances (release 1.4's target) | 184,870 instances, 0 off the list: over release 1.4's target | the same | ivtc-flow-39 |
+| utilization | 62% synthesized, tolerance 0.5 points; at most 70% routed | 66.21% on this netlist's area (62.00% on the frozen area), 73.48% routed (open, `signoff/pending`) | the same | `make check-util` in ivtc-flow-39 |
+| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.407 ns; the command's slack check 42 of 42 | -0.016 ns at 8 endpoints (open, `signoff/pending`) | `make timing-final` and `make layout-signoff` in ivtc-flow-39 |
+| hold, every corner, both modes | WNS >= 0 | +0.033 ns (fast), +0.105 ns (typ), +0.203 ns (slow) | the same | ivtc-flow-39 |
+| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.986 ns slow (over the bar), 2.157 typ, 1.643 fast | the same | `make check-clocks` in ivtc-flow-39 |
+| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.705 ns slow (over the limit, open), 0.603 typ, 0.531 fast | the same | `make check-clocks` in ivtc-flow-39 |
+| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | two macros outside: 0.358 ns (u_ch1.u_luma) and 0.121 ns (u_ch3.u_luma) | the same | `make check-clocks` in ivtc-flow-39 |
+| global route overflow | 0 | 566 tracks on 501 gcell edges over the adjusted capacity, all with free tracks | the same | ivtc-flow-39 |
+| die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | `make check-floorplan` in ivtc-flow-39 |
+| power, IR drop, DRC, LVS, port skew, electrical limits, scan shift, four-state run, timing model, hand-off views | as in the next section | not run on this layout | not run | |
 
 ## Function mends after release 1.4
 
-`runs/faults.rst` gives each fault with its test and the failing line on the RTL of 0c28adf. The specification, interface, plan, unit manuals and integration notes state the mended rules: a frame or pair is shown only when its slots are valid and its first field is at most seven fields old, and while locked the output never shows the unlocked pair; the write path rides out a W or AW stall of 36 clocks with four channels at the active pixel rate; a line keeps the `WIDTH` of its request, and a load that changes `WIDTH`, `HEIGHT` or `BASE` invalidates every slot; a role S field that combs in a moving zone is rejected; and `CTRL.APPLY` keeps a write made at the edge of a load and stays pending through a core reset.
+`runs/faults.rst` gives each fault with its test and the failing line on the RTL before its mend. The specification, interface, plan, unit manuals and integration notes state the mended rules: a frame or pair is shown only when its slots are valid and its first field is at most seven fields old, and while locked the output never shows the unlocked pair; the write path rides out a W or AW stall of 96 clocks with four channels at the active pixel rate; a line keeps the `WIDTH` of its request, a load that changes `WIDTH`, `HEIGHT` or `BASE` invalidates every slot, and a read that lands after its buffer pass has ended is discarded; a role S field that combs in a moving zone is rejected, and a zone follows video only with three fields with `d` in its window; frame pulses may come three clocks apart; and `CTRL.APPLY` keeps a write made at the edge of a load and stays pending through a core reset.
 
-The mended netlist needs more area than the frozen RTL: 62.28% of the frozen core, within the half point of tolerance that the floorplan and utilization checks allow, so the floorplan stage now stops at 62.5% as they do. Its layout also added the hold ECO, a last stage on the extraction of the ECO's result, because the ECO timed the clock nets that it changed on estimates and missed hold by 0.0135 ns on one layout (`ivtc-flow-37`, `doc/plan_backend.rst`). The W queue's clock gates span the north edge and hold the latest sinks of the tree, which leaves the skew 11 ps over the release bar; four gates an entry made the tree later (`ci-17`, reverted). What stays open:
+The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MHz once (`signoff-13`, SIGNOFF FAIL on the RTL check, mended in 7278e74, with the mutants open). The second round grows the netlist by 5,026 registers for the write stall, the fourth burst slot of each writer and a W queue of 13 beats, which were the cheapest of the options measured (`runs/faults.rst`). The outline is fixed, so the layout `ivtc-flow-39` is denser and not closed. What stays open:
 
-- a whole sign-off of each grade on this commit: the 126 MHz run (`signoff-13`) failed on the RTL check, since mended in 7278e74, and the 133.33 MHz run has not been made, nor `--release`;
-- the mutant bar: 23 of 30 in `signoff-13`, 25 expected with the runs added since, under the bar of 26, because five survivors are equivalent by reasoning (`signoff/pending`, `tb/README.rst`);
-- `make equiv-final`, the direct proof of the routed netlist against the RTL, INCONCLUSIVE on the mended RTL (24 registers of the reference without a partner);
-- the core skew at slow, 0.581 ns against the release bar of 0.57 ns (`signoff/pending`);
-- 169,349 instances against release 1.4's target of 166,600;
-- frame pulses three clocks apart, which the interface no longer allows: the mend that passed in a copy of the RTL changes the netlist and waits for a layout (`runs/faults.rst`).
+- a whole sign-off of each grade on `ivtc-flow-39`, and `--release`;
+- the clock tree of the denser layout: skew 0.705 ns and insertion 2.986 ns at slow, over the specification's 0.6 ns and the release bar of 2.85 ns, with the luma stores' entry registers as the latest sinks and two macro leads outside their band (`signoff/pending`, `check-clocks`);
+- setup at 133.33 MHz, -0.016 ns at 8 read-data endpoints of one luma store macro (`signoff/pending`, `ivtc_133:slack`);
+- utilization of 66.21% synthesized and 73.48% routed on the frozen outline (`signoff/pending`, `check-util`);
+- the mutant bars (23 of 30 in `signoff-13`, 24 of 30 in CI's configuration in `function-ci-4`) and `make equiv-final` (INCONCLUSIVE in `signoff-13`), not yet run on this RTL;
+- 184,870 instances against release 1.4's target of 166,600.
 
-| Figure | Release 1.4 (`ivtc-flow-36`) | Mended RTL (`ivtc-flow-38`) |
-|---|---|---|
-| setup at slow, 126 and 133.33 MHz | +0.558, +0.135 ns | +0.559, +0.136 ns |
-| hold, worst corner | +0.046 ns | +0.033 ns |
-| core insertion and skew at slow | 2.656, 0.477 ns | 2.754, 0.581 ns |
-| synthesized cells | 120,932 | 128,410 |
-| final netlist instances | 158,695 | 169,349 |
-| utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% |
-| power on the workload, typ, 126 and 133.33 MHz | 197.4, 208.9 mW | 202.3, 214.0 mW |
-| static IR drop at 133.33 MHz, VDD and VSS | 0.144%, 0.124% | 0.157%, 0.115% |
-| registers | 42,494 | 45,429 |
-| W or AW stall with four channels at the active rate | no drop at 16 clocks, drops at 32 | no drop up to 36 clocks, drops at 48 |
+| Figure | Release 1.4 (`ivtc-flow-36`) | First mends (`ivtc-flow-38`) | Second mends (`ivtc-flow-39`) |
+|---|---|---|---|
+| setup at slow, 126 and 133.33 MHz | +0.558, +0.135 ns | +0.559, +0.136 ns | +0.407, -0.016 ns |
+| hold, worst corner | +0.046 ns | +0.033 ns | +0.033 ns |
+| core insertion and skew at slow | 2.656, 0.477 ns | 2.754, 0.581 ns | 2.986, 0.705 ns |
+| synthesized cells | 120,932 | 128,410 | 135,565 |
+| final netlist instances | 158,695 | 169,349 | 184,870 |
+| utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% | 66.21%, 73.48% |
+| power on the workload, typ, 126 and 133.33 MHz | 197.4, 208.9 mW | 202.3, 214.0 mW | not run |
+| static IR drop at 133.33 MHz, VDD and VSS | 0.144%, 0.124% | 0.157%, 0.115% | not run |
+| registers | 42,494 | 45,429 | 50,455 |
+| W or AW stall with four channels at the active rate | no drop at 16 clocks, drops at 32 | no drop up to 36 clocks, drops at 48 | no drop up to 96 clocks, drops at 97 |
+
+The figures of `ivtc-flow-38` come from `signoff-13` (126 MHz), `ci-16` and `partial-1` (133.33 MHz). On that layout every layout check of the sign-off command passed at 126 MHz: DRC with no marker, LVS 10 of 10, gate-level simulation 24 of 24, port skew 0.104 ns, electrical limits 19 of 19, IR drop 0.149% and 0.109%, and the hand-off views 8 of 8.
 
 ## Release 1.4
 
@@ -140,6 +129,7 @@ The chip team's notes are `doc/integration.rst`; the approved cell list and its 
     make signoff SIGNOFF_CONFIG=signoff/ivtc_133.toml   # the same with the sign-off command at 133.33 MHz
     make speed-table # setup endpoints near failing at 7.5 ns by unit and kind, the 20 worst paths and the port paths (runs/speed.rst)
     make function    # bench, coverage and mutants as CI runs them (FUNCTION_CONFIG=signoff/ivtc.toml adds the slip sequence run)
+    make vote32      # the cut after a still picture at 32 zones (CI runs it with the function group)
     make seq-wrap    # the sequence-number run through the wrap at 65,536, about two hours, outside CI
 
 The thread count `THREADS` (8 unless given) is among each stage's inputs, so a layout made at another count is
