@@ -17,7 +17,7 @@ The pictures are of `ivtc-flow-39`, the layout of the mended RTL. The second sho
 
 The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Four RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), the mends of `runs/faults.rst` after release 1.4 (commits 10595a1 to 592f196), and the four mends after 2a1ff3f (commits 0766dc2, 222131a, 2bf98e9 and 3b17888). The outline stays as it was frozen, and the floorplan stage lays out the grown netlist in it. The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the RTL of commit 116db0c and its layout `ivtc-flow-39`, with the run that produced it (`runs/runs.csv`). `ivtc-flow-39` is the layout flow with `make timing-final` and CI's layout checks in one build, and `units-1` the unit and bench runs made with the four mends. The previous layout's figures (`ivtc-flow-38`, `signoff-13`) are in the next section. A figure that no run has given on this RTL or layout is marked not run.
+The table gives each target against its measured figure on the RTL of commit 116db0c and its layout `ivtc-flow-39`, with the run that produced it (`runs/runs.csv`). `ivtc-flow-39` is the layout flow with `make timing-final` and CI's layout checks in one build, `units-1` the unit and bench runs made with the four mends, and `ci-20` CI's rehearsal at e8502a8, which rebuilt the layout byte for byte, passed its layout group with `check-clocks`, `check-util` and the 133.33 MHz slack open, and its function group with the mutants open at 24 of 30. The previous layout's figures (`ivtc-flow-38`, `signoff-13`) are in the next section. A figure that no run has given on this RTL or layout is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
@@ -28,7 +28,9 @@ The table gives each target against its measured figure on the RTL of commit 116
 | cut after a still picture at 32 zones (`make vote32`) | BENCH PASS | pass | not run | units-1 |
 | slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass with the pairing mends alone (58 min); not run on the four mends together | not run | units-1 |
 | sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on this RTL | not run | |
-| line and branch coverage, mutants, gate-level simulation | at least 90%; 26 of 30 and 14 of 20; every run | not run on this RTL | not run | |
+| line and branch coverage | at least 90% | 98.8%, 97.6% by the main bench alone, pass with the extra benches | not run | ci-20 |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open) and 15 of 20 in CI's configuration; survivors 91, 103, 105 and 109 of the control draw lie in mended code without a test yet | not run | ci-20 |
+| gate-level simulation | every run passes | not run on this RTL | not run | |
 | routed netlist equal to the synthesized one, and that to the RTL | proved | `make equiv` and `make equiv-final-gates` pass; the command's equiv and rtl checks and `make equiv-final` not run | the same | ivtc-flow-39 |
 | cells (ZONES 4) | about 110,000 | 135,565 synthesized at 7.5 ns, 50,455 registers, one netlist for both grades | the same | ivtc-flow-39 |
 | final netlist | at most 166,600 instances (release 1.4's target) | 184,870 instances, 0 off the list: over release 1.4's target | the same | ivtc-flow-39 |
@@ -52,7 +54,8 @@ The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MH
 - the clock tree of the denser layout: skew 0.705 ns and insertion 2.986 ns at slow, over the specification's 0.6 ns and the release bar of 2.85 ns, with the luma stores' entry registers as the latest sinks and two macro leads outside their band (`signoff/pending`, `check-clocks`);
 - setup at 133.33 MHz, -0.016 ns at 8 read-data endpoints of one luma store macro (`signoff/pending`, `ivtc_133:slack`);
 - utilization of 66.21% synthesized and 73.48% routed on the frozen outline (`signoff/pending`, `check-util`);
-- the mutant bars (23 of 30 in `signoff-13`, 24 of 30 in CI's configuration in `function-ci-4`) and `make equiv-final` (INCONCLUSIVE in `signoff-13`), not yet run on this RTL;
+- the mutant bars: 24 of 30 in CI's configuration on this RTL (`ci-20`), with four control survivors in mended code that need tests, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
+- `make equiv-final` (INCONCLUSIVE in `signoff-13`), not run on this RTL;
 - 184,870 instances against release 1.4's target of 166,600.
 
 | Figure | Release 1.4 (`ivtc-flow-36`) | First mends (`ivtc-flow-38`) | Second mends (`ivtc-flow-39`) |
