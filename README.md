@@ -29,7 +29,7 @@ The table gives each target against its measured figure on the RTL of commit 116
 | slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass with the pairing mends alone (58 min); not run on the four mends together | not run | units-1 |
 | sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on this RTL | not run | |
 | line and branch coverage | at least 90% | 98.8%, 97.6% by the main bench alone, pass with the extra benches | not run | ci-20 |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open) and 15 of 20 in CI's configuration; survivors 91, 103, 105 and 109 of the control draw lie in mended code without a test yet | not run | ci-20 |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open) and 15 of 20 in CI's configuration; the control draw's five survivors have no test yet, one of them (103) in the mended field writer | not run | ci-20 |
 | gate-level simulation | every run passes | not run on this RTL | not run | |
 | routed netlist equal to the synthesized one, and that to the RTL | proved | `make equiv` and `make equiv-final-gates` pass; the command's equiv and rtl checks and `make equiv-final` not run | the same | ivtc-flow-39 |
 | cells (ZONES 4) | about 110,000 | 135,565 synthesized at 7.5 ns, 50,455 registers, one netlist for both grades | the same | ivtc-flow-39 |
@@ -54,7 +54,7 @@ The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MH
 - the clock tree of the denser layout: skew 0.705 ns and insertion 2.986 ns at slow, over the specification's 0.6 ns and the release bar of 2.85 ns, with the luma stores' entry registers as the latest sinks and two macro leads outside their band (`signoff/pending`, `check-clocks`);
 - setup at 133.33 MHz, -0.016 ns at 8 read-data endpoints of one luma store macro (`signoff/pending`, `ivtc_133:slack`);
 - utilization of 66.21% synthesized and 73.48% routed on the frozen outline (`signoff/pending`, `check-util`);
-- the mutant bars: 24 of 30 in CI's configuration on this RTL (`ci-20`), with four control survivors in mended code that need tests, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
+- the mutant bars: 24 of 30 in CI's configuration on this RTL (`ci-20`), with the control draw's five survivors still to be caught by tests, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
 - `make equiv-final` (INCONCLUSIVE in `signoff-13`), not run on this RTL;
 - 184,870 instances against release 1.4's target of 166,600.
 
