@@ -224,13 +224,34 @@ proc band_groups {points groups share} {
   return $cut
 }
 
+# A band part can take fewer sub-taps than it has clusters of sinks. On the layout with four burst slots, the
+# entry registers of one channel's luma store lay in two clusters 900 um apart on both sides of a macro row, and
+# the band cut gave one sub-tap to each side's share of both, which came out 0.2 ns later than any other. Where
+# the band cut leaves a group wider than group_span_most, the plain cut is taken if its widest group is smaller.
+set group_span_most 600.0
+proc widest_group {cut} {
+  set widest 0.0
+  foreach group $cut {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+      [tcl::mathfunc::min {*}$ys]}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return $widest
+}
+
 proc hang_sub_taps {name net iterms kind {from ""}} {
   global fanout_limit sub_tap_nets sub_tap_kind trunk_step
   set groups [expr {min($fanout_limit, [llength $iterms])}]
   set size [expr {min(($fanout_limit - 1) * $fanout_limit ** 2, int(ceil(1.25 * [llength $iterms] / $groups)))}]
   set cut ""
   if {$kind eq "gated"} { set cut [band_groups [sink_points $iterms] $groups 1.25] }
-  if {$cut eq ""} { set cut [bisect [sink_points $iterms] $groups $size 1] }
+  set plain [bisect [sink_points $iterms] $groups $size 1]
+  if {$cut eq "" || ([widest_group $cut] > $::group_span_most && [widest_group $plain] < [widest_group $cut])} {
+    if {$cut ne ""} { puts [format "%s: plain cut, widest group %.0f um" $name [widest_group $plain]] }
+    set cut $plain
+  }
   set index 0
   foreach group $cut {
     set centre [centroid $group]

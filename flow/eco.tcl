@@ -190,6 +190,9 @@ puts [format "clock trims: median sub-tap mean %.3f ns, %d trims taken out" $med
 set macro_lead 0.215
 set macro_lead_band {0.17 0.32}
 set macro_buffer sg13g2_buf_8
+set macro_buffer_delay 0.165
+set earliest_lead_least 0.08
+set buffer_out_below 0.15
 set fanout_limit 8
 set macros {}
 foreach inst [$block getInsts] {
@@ -211,6 +214,7 @@ foreach macro $macros {
   if {![llength $times]} { error "[$macro getName] drives no capture flop" }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set lead [expr {$mean - [arrival_of $clock_pin]}]
+  set earliest_lead [expr {[tcl::mathfunc::min {*}$times] - [arrival_of $clock_pin]}]
   if {$lead >= [lindex $macro_lead_band 0] && $lead <= [lindex $macro_lead_band 1]} { continue }
   set entry $clock_pin
   set own_buffer [$block findInst [$macro getName]_clock]
@@ -221,6 +225,15 @@ foreach macro $macros {
 
   # The macro's own buffer at its clock pin (about 0.13 ns) goes in where the lead is too long and out where it is
   # too short, which leaves the lead within the band whenever the buffer is shorter than the band is wide.
+  # The read path binds at the earliest capture flop, so a buffer that would leave that flop less than
+  # earliest_lead_least behind the macro stays out. On ivtc-flow-39 a mean lead of 0.332 ns was buffered while eight
+  # flops of the same macro sat on a sub-tap 0.15 ns earlier, and their read paths missed 7.5 ns by 0.016 ns.
+  if {$lead > [lindex $macro_lead_band 1] && $entry eq $clock_pin && \
+      $earliest_lead - $macro_buffer_delay < $earliest_lead_least} {
+    puts [format "%s leads its capture flops by %.3f ns and its earliest by %.3f ns; kept unbuffered" \
+      [$macro getName] $lead $earliest_lead]
+    continue
+  }
   if {$lead > [lindex $macro_lead_band 1] && $entry eq $clock_pin} {
     set pin_box [$clock_pin getBBox]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] [$macro getName]_clock]
@@ -235,7 +248,8 @@ foreach macro $macros {
     puts [format "%s leads its capture flops by %.3f ns; buffered at its clock pin" [$macro getName] $lead]
     continue
   }
-  if {$lead < [lindex $macro_lead_band 0] && $entry ne $clock_pin} {
+  # A buffer taken out adds up to 0.2 ns, so it comes out only below the lead band of the clock check.
+  if {$lead < $buffer_out_below && $entry ne $clock_pin} {
     set buffered [$clock_pin getNet]
     $clock_pin connect $current
     odb::dbInst_destroy $own_buffer
