@@ -36,6 +36,40 @@ foreach inst [$block getInsts] { set master_of([$inst getName]) [[$inst getMaste
 
 remove_fillers
 global_route -start_incremental
+
+# setup on the extraction
+# The ECO's setup repair weighs area against slack, and on ivtc-flow-40 it left two sg13g2_inv_4 driving 0.36 and
+# 0.50 pF toward scan_out[3], whose path missed 7.5 ns by 0.004 ns on the final extraction. Each buffer or
+# inverter on a path under setup_margin is tried at four times its drive, and kept where its endpoint gains more
+# than 0.01 ns.
+set setup_margin 0.05
+set stronger {sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
+set resized 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+  set endpoint [get_property $path_end endpoint]
+  foreach point [get_property $path_end points] {
+    if {[get_property $endpoint slack_max] >= $setup_margin} { break }
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} { continue }
+    set master [get_property $inst ref_name]
+    if {![dict exists $stronger $master]} { continue }
+    set before [get_property $endpoint slack_max]
+    replace_cell $inst [get_lib_cells */[dict get $stronger $master]]
+    set after [get_property $endpoint slack_max]
+    if {$after > $before + 0.01} {
+      puts [format "%s: %s to %s, %s %.3f to %.3f ns" [get_full_name $inst] $master [dict get $stronger $master] \
+        [get_full_name $endpoint] $before $after]
+      incr resized
+    } else {
+      replace_cell $inst [get_lib_cells */$master]
+    }
+  }
+}
+puts "setup resizes: $resized"
+
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
