@@ -18,7 +18,7 @@ export CORE_PERIOD_NS := $(FLOW_PERIOD_NS)
 CELL_AREA_UM2 ?= 3715354
 SIGNOFF_DIR    := $(BUILD)/signoff
 
-.PHONY: all test model-check bench function vote32 seq-wrap check-cells-final power-table power-table-bad register-enables \
+.PHONY: all test model-check bench function vote32 load-height seq-wrap check-cells-final power-table power-table-bad register-enables \
         register-enables-bad hold-cells hold-cells-bad speed-table speed-table-bad early layout-signoff signoff signoff-run clean
 
 all: gds
@@ -30,7 +30,7 @@ BACKEND_CHECKS := check-clocks check-util check-tm2 fourstate scan-shift \
                   check-clocks-bad check-util-bad check-tm2-bad fourstate-bad scan-shift-bad
 
 # checks run by continuous integration: the function checks beside the layout, each group in flow order
-CI_FUNCTION := model-check vote32 function
+CI_FUNCTION := model-check vote32 load-height function
 CI_LAYOUT   := cells check-cells-offlist synth check-cells equiv \
                place check-floorplan check-floorplan-turned early \
                scan cts route eco check-cells-final equiv-final-gates gds layout-signoff $(BACKEND_CHECKS) handoff-checks
@@ -94,6 +94,21 @@ vote32:
 	$(VOTE32_DIR)/obj/Vivtc_vote_tb +test=still_s > $(VOTE32_DIR)/run.log 2>&1; \
 	    grep -E "^BENCH" $(VOTE32_DIR)/run.log | tail -3; \
 	    grep -q "^BENCH PASS" $(VOTE32_DIR)/run.log && ! grep -q "BENCH FAIL" $(VOTE32_DIR)/run.log
+
+# HEIGHT grown after the last line of a frame, on channel 1: the specification sends the frame's later lines black
+# without vout_blank and without a BLACK_LINES count, and the block raises vout_blank on them
+LOAD_HEIGHT_DIR   := $(BUILD)/load-height
+LOAD_HEIGHT_FILES := model/ivtc_model_pkg.sv tb/ivtc_tb_pkg.sv tb/ivtc_load_tb.sv
+
+load-height:
+	mkdir -p $(LOAD_HEIGHT_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(FUNCTION_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique -Itb --Mdir $(LOAD_HEIGHT_DIR)/obj --top-module ivtc_load_tb \
+	    $(SRAM_MODELS) tests/scan_clock_gate.v $(RTL_FILES) $(LOAD_HEIGHT_FILES) > $(LOAD_HEIGHT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(LOAD_HEIGHT_DIR)/build.log; exit 1; }
+	$(LOAD_HEIGHT_DIR)/obj/Vivtc_load_tb +test=height_grow +channel=1 > $(LOAD_HEIGHT_DIR)/run.log 2>&1; \
+	    grep -E "BENCH|line [0-9]+ of frame" $(LOAD_HEIGHT_DIR)/run.log | head -4; \
+	    grep -q "^BENCH PASS" $(LOAD_HEIGHT_DIR)/run.log && ! grep -q "BENCH FAIL" $(LOAD_HEIGHT_DIR)/run.log
 
 # approved cells in the routed netlist
 check-cells-final: netlist-final

@@ -73,7 +73,7 @@ plusargs = ["+stall=w +length=96", "+stall=w +length=96 +every=497", "+stall=w +
 [[extra_bench]]
 top = "ivtc_vote_tb"
 files = ["model/ivtc_model_pkg.sv", "tb/ivtc_tb_pkg.sv", "tb/ivtc_seq_pkg.sv", "tb/ivtc_vote_tb.sv"]
-plusargs = ["+test=drop_s", "+test=cut_s", "+test=still_n", "+test=still_s"]
+plusargs = ["+test=drop_s", "+test=cut_s", "+test=still_n", "+test=still_s", "+test=video_hold"]
 
 [[extra_bench]]
 top = "ivtc_apply_tb"

@@ -127,12 +127,15 @@ module ivtc_load_tb;
     int            index;
     longint        request;
     longint        previous;
+    longint        pulse;
     ivtc_select_t  selection;
     int            frame;
   } request_t;
 
   channel_state state;
   string        test = "base";
+  int           lane = 0;
+  bit           follow_height = 0;
   int           fields = 0;
   longint       line_period = 0;
   longint       spacing = 0;
@@ -193,9 +196,10 @@ module ivtc_load_tb;
   int           blanked_lines = 0;
   longint       data_after = 0;
   int           lines_out = 0;
+  int           grown_lines = 0;
 
   function automatic bit [11:0] channel_address(bit [11:0] offset);
-    return 12'h100 + offset;
+    return 12'(32'h100 * (lane + 1)) + offset;
   endfunction
 
   // register accesses, taken in order by the control-clock state machine
@@ -343,16 +347,19 @@ module ivtc_load_tb;
     return 1;
   endfunction
 
-  // the line times of a frame pulsed at a given cycle, moved off the loads
+  // The line times of a frame pulsed at a given cycle, moved off the loads. A frame has 2 x HEIGHT lines of the
+  // HEIGHT at its pulse, or with follow_height of the HEIGHT at each request.
   function automatic void frame_lines(longint pulse, int hold_line, ref longint times[$]);
     longint at;
     at = pulse + 2 * spacing;
     times.delete();
-    for (int l = 0; l < 2 * layout_at(pulse).height; l++) begin
+    for (int l = 0; l < MAX_LINES; l++) begin
       if (l == hold_line && at < hold_until)
         at = hold_until;
       while (near_load(at, 4, REACH + 4))
         at += REACH + 8;
+      if (l >= 2 * layout_at(follow_height ? at : pulse).height)
+        break;
       times.push_back(at);
       at += spacing;
     end
@@ -534,6 +541,18 @@ module ivtc_load_tb;
     plan_output(start_of[2]);
   endfunction
 
+  // On video, HEIGHT 10 loaded after the last line of a frame pulsed at HEIGHT 8 has ended and before its line 16 is
+  // requested, and the frame goes on to the 20 lines of the new HEIGHT
+  function automatic void plan_height_grow();
+    fields = 14;
+    set_picture(256, 487, 0);
+    load_field(8, 256, 10, 0);
+    follow_height = 1;
+    plan_fields(20_000);
+    aim(start_of[8] - 300, 15);
+    plan_output(start_of[2]);
+  endfunction
+
   // the write responses of the field before load k wait from its last line, and the last one is driven this many
   // clocks after the load's vin_sof
   function automatic void hold_responses(int k, longint offset);
@@ -606,13 +625,17 @@ module ivtc_load_tb;
     queue_access(0, 12'h004, 0, 0);
     wait_idle();
 
-    state = new(0);
+    void'($value$plusargs("channel=%d", lane));
+    if (lane < 0 || lane >= CHANNELS)
+      fail($sformatf("bench: no channel %0d", lane));
+    state = new(lane);
     case (test)
       "width_line": plan_width_line();
       "width_pass": plan_width_pass();
       "base": plan_base();
       "late_done": plan_late_done();
       "late_read": plan_late_read();
+      "height_grow": plan_height_grow();
       default: fail($sformatf("bench: unknown test %s", test));
     endcase
     note($sformatf("test %s, %0d fields, %0d frames, clock period %0.3f ns", test, fields, pulse_plan.size(),
@@ -710,11 +733,11 @@ module ivtc_load_tb;
     end
     if (sending) begin
       if (line < current.height && tick == next_tick) begin
-        vin_valid[0] <= 1;
-        vin_data[19:0] <= pixels[line * current.width + column];
-        vin_sol[0] <= column == 0;
-        vin_sof[0] <= column == 0 && line == 0;
-        vin_field[0] <= parity;
+        vin_valid[lane] <= 1;
+        vin_data[20*lane +: 20] <= pixels[line * current.width + column];
+        vin_sol[lane] <= column == 0;
+        vin_sof[lane] <= column == 0 && line == 0;
+        vin_field[lane] <= parity;
         if (line == current.height - 1 && column == current.width - 1)
           end_field();
         column++;
@@ -740,7 +763,7 @@ module ivtc_load_tb;
     vout_frame_req <= 0;
     vout_line_req <= 0;
     if (output_on && pulse_plan.size() > 0 && cycle == pulse_plan[0]) begin
-      vout_frame_req[0] <= 1;
+      vout_frame_req[lane] <= 1;
       void'(pulse_plan.pop_front());
       selection = state.model.frame_pulse(ready_at(cycle));
       last_pulse = cycle;
@@ -753,11 +776,12 @@ module ivtc_load_tb;
     end
     if (output_on && line_plan.size() > 0 && cycle == line_plan[0]) begin
       request_t r;
-      vout_line_req[0] <= 1;
+      vout_line_req[lane] <= 1;
       void'(line_plan.pop_front());
       r.index = line_index;
       r.request = cycle;
       r.previous = previous_request;
+      r.pulse = last_pulse;
       r.selection = selection;
       r.frame = frame_number;
       requests.push_back(r);
@@ -792,9 +816,11 @@ module ivtc_load_tb;
     bit all_black;
     bit must_data;
     bit must_black;
+    bit grown;
     int first_blank;
     field_t f;
     r = line_request;
+    grown = follow_height && r.index >= 2 * layout_at(r.pulse).height && r.index < 2 * layout_at(r.request).height;
     in_line = 0;
     lines_out++;
     macro_lines[r.index % 2]++;
@@ -806,7 +832,7 @@ module ivtc_load_tb;
         all_black = 0;
       if (line_blanks[x] && first_blank == line_width)
         first_blank = x;
-      if (line_blanks[x] && !late_reads) begin
+      if (line_blanks[x] && !late_reads && !grown) begin
         fail($sformatf("line %0d pixel %0d: vout_blank without a fault", r.index, x));
         break;
       end
@@ -822,6 +848,20 @@ module ivtc_load_tb;
     end
     if (first_blank < line_width)
       blanked_lines++;
+
+    // The fields of the frame were written at the HEIGHT of its pulse and have no such line, and the load has
+    // invalidated their slots. The line must be black with film 0, without vout_blank and without a BLACK_LINES
+    // count.
+    if (grown) begin
+      if (!all_black || line_films[0] || first_blank < line_width)
+        fail($sformatf("line %0d of frame %0d, beyond its fields' %0d lines: black %0d, film %0d, vout_blank from pixel %0d (first pixel %05h); black without vout_blank expected",
+                       r.index, r.frame, layout_at(r.pulse).height, all_black, line_films[0], first_blank,
+                       line_pixels[0]));
+      grown_lines++;
+      frame_black = 1;
+      black_lines++;
+      return;
+    end
     if (r.selection.black || r.index >= 2 * layout_at(r.request).height) begin
       if (!all_black || line_films[0] || first_blank < line_width)
         fail($sformatf("line %0d of frame %0d: data (tag %0d line %0d) in a black frame", r.index, r.frame,
@@ -873,16 +913,16 @@ module ivtc_load_tb;
 
   always @(negedge clk_core) begin
     if (output_on) begin
-      if (vout_valid[0]) begin
+      if (vout_valid[lane]) begin
         if (overrun) begin
           overrun_pixels++;
         end else begin
           if (!in_line)
             begin_line();
           if (in_line) begin
-            line_pixels[pixel_count] = vout_data[19:0];
-            line_films[pixel_count] = vout_film[0];
-            line_blanks[pixel_count] = vout_blank[0];
+            line_pixels[pixel_count] = vout_data[20*lane +: 20];
+            line_films[pixel_count] = vout_film[lane];
+            line_blanks[pixel_count] = vout_blank[lane];
             pixel_count++;
             if (pixel_count == line_width) begin
               end_line();
@@ -948,6 +988,8 @@ module ivtc_load_tb;
       fail("bench: output plan not finished");
     if (hold_from.size() != 0)
       fail("bench: write responses still held at the end");
+    if (follow_height && grown_lines == 0)
+      fail("bench: no line beyond the HEIGHT of its frame's pulse was requested after the load");
     if (test == "late_done" && !state.model.locked())
       fail("bench: the model is not locked at the end");
 

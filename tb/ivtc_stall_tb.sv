@@ -2,6 +2,7 @@
 
 module ivtc_stall_tb;
 
+  import ivtc_model_pkg::luma_cut;
   import ivtc_tb_pkg::*;
 
   localparam int CTRL = 'h00;
@@ -13,6 +14,9 @@ module ivtc_stall_tb;
   localparam int BLANK_LINES = 2;
   localparam int FIELDS = 2;
   localparam int BURSTS_PER_LINE = 53;
+  localparam int PIXEL_BEATS = (20 * WIDTH + 255) / 256;
+  localparam int LUMA_BEATS = WIDTH / 32;
+  localparam int LUMA_OFFSET = 6144;
   localparam int B_LATENCY = 12;
   localparam int R_LATENCY = 20;
 
@@ -170,6 +174,10 @@ module ivtc_stall_tb;
     return (longint'(x) * line_clocks) / 2200;
   endfunction
 
+  function automatic bit [19:0] source_pixel(int field, int y, int x);
+    return {10'(64 + (x + y) % 876), 10'(x * 7 + field)};
+  endfunction
+
   always @(posedge clk_core) begin
     source_valid <= 0;
     source_sol <= 0;
@@ -177,7 +185,7 @@ module ivtc_stall_tb;
     if (video_on && !video_done) begin
       if (field_line < HEIGHT && next_pixel < WIDTH && line_clock == pixel_at(next_pixel)) begin
         source_valid <= 1;
-        source_data <= {10'(64 + (next_pixel + field_line) % 876), 10'(next_pixel * 7 + field_number)};
+        source_data <= source_pixel(field_number, field_line, next_pixel);
         source_sol <= next_pixel == 0;
         source_sof <= next_pixel == 0 && field_line == 0;
         source_field <= field_number[0];
@@ -221,8 +229,9 @@ module ivtc_stall_tb;
   assign #1 fs_rlast = rlast_q;
 
   typedef struct {
-    int     id;
-    longint due;
+    int        id;
+    longint    due;
+    bit [31:0] address;
   } reply_t;
 
   reply_t     aw_pending[$];
@@ -236,6 +245,55 @@ module ivtc_stall_tb;
   bit         aw_was_taken = 0;
   bit         w_waiting = 0;
   bit [288:0] w_held;
+  int         data_beats = 0;
+  int         padding_beats = 0;
+  int         bad_beats = 0;
+
+  // Every W beat against the source: fields 0 and 1 sit in slots 0 and 1, the pixel plane packs 20-bit pixels from
+  // bit 0 of the line, and the luma plane at byte 6,144 holds the cut luma of each pixel.
+  function automatic void check_beat(bit [31:0] address, bit [31:0] strobes, bit [255:0] data);
+    int field;
+    int y;
+    int offset;
+    int beat;
+    bit padding;
+    bit [255:0] wanted;
+    field = address[26:23];
+    y = address[22:13];
+    offset = address[12:0];
+    wanted = '0;
+    if (offset >= LUMA_OFFSET) begin
+      beat = (offset - LUMA_OFFSET) / 32;
+      padding = beat >= LUMA_BEATS;
+      if (!padding)
+        for (int i = 0; i < 32; i++)
+          wanted[8*i +: 8] = luma_cut(int'(source_pixel(field, y, 32 * beat + i)[19:10]));
+    end else begin
+      bit [19:0] p;
+      beat = offset / 32;
+      padding = beat >= PIXEL_BEATS;
+      if (!padding)
+        for (int i = 0; i < 256; i++) begin
+          p = source_pixel(field, y, (256 * beat + i) / 20);
+          wanted[i] = p[(256 * beat + i) % 20];
+        end
+    end
+    if (padding ? strobes != '0 : strobes != '1) begin
+      fail($sformatf("W strobes %08h at address %08h (padding %0d)", strobes, address, padding));
+      return;
+    end
+    if (padding) begin
+      padding_beats++;
+      return;
+    end
+    data_beats++;
+    if (data != wanted) begin
+      if (bad_beats < 4)
+        fail($sformatf("W beat at address %08h (channel %0d field %0d line %0d %s beat %0d): %064h, sent %064h", address,
+                       address[31:27], field, y, offset >= LUMA_OFFSET ? "luma" : "pixel", beat, data, wanted));
+      bad_beats++;
+    end
+  endfunction
 
   function automatic bit stalled(longint at);
     if (at < stall_from || at >= stall_until)
@@ -258,6 +316,7 @@ module ivtc_stall_tb;
           fail($sformatf("AW id %0d address %08h length %0d", fs_awid, fs_awaddr, fs_awlen));
         entry.id = fs_awid;
         entry.due = 0;
+        entry.address = fs_awaddr;
         aw_pending.push_back(entry);
       end
       if (fs_wvalid && fs_wready) begin
@@ -266,6 +325,7 @@ module ivtc_stall_tb;
         else begin
           if (fs_wlast != (w_beats == 3))
             fail($sformatf("W last %0d on beat %0d", fs_wlast, w_beats));
+          check_beat(aw_pending[0].address + 32'(32 * w_beats), fs_wstrb, fs_wdata);
           w_beats++;
           if (w_beats == 4) begin
             entry = aw_pending.pop_front();
@@ -396,6 +456,10 @@ module ivtc_stall_tb;
     end
     if (expect_drop && dropped_in_all == 0)
       fail($sformatf("no burst dropped with %s stalls of %0d clocks", stall_channel, stall_length));
+    if (bad_beats != 0)
+      fail($sformatf("%0d W beats differ from the pixels sent", bad_beats));
+    note($sformatf("%0d data beats and %0d padding beats written, %0d differ from the pixels sent", data_beats,
+                   padding_beats, bad_beats));
     if (stalls < 100)
       fail($sformatf("only %0d stalls applied", stalls));
     note($sformatf("%0d stalls applied", stalls));

@@ -49,6 +49,13 @@ module ivtc_vote_tb;
     int unsigned cut_seq;
     bit          shot_of[RING];
 
+    // video_hold program: film with a video overlay in one zone, which holds its picture from a field in role R
+    bit          overlay_run;
+    int          hold_after;
+    int          overlay_frame;
+    int unsigned hold_seq;
+    int          overlay_of[RING];
+
     // film frame of the first film line of the output frame in progress
     int          frame_film;
     int unsigned frame_seq;
@@ -62,6 +69,8 @@ module ivtc_vote_tb;
       cut_run = 0;
       shot_run = 0;
       held_part = -1;
+      overlay_run = 0;
+      hold_seq = 0;
       offset = 0;
       frame_film = -1;
       frame_seq = 0;
@@ -85,6 +94,55 @@ module ivtc_vote_tb;
       this.cut_role = cut_role;
       this.held_part = held_part;
       cut_seq = prior_fields + still_fields;
+    endfunction
+
+    function void plan_overlay(int hold_after);
+      overlay_run = 1;
+      this.hold_after = hold_after;
+      overlay_frame = 0;
+    endfunction
+
+    // The overlay moves its bars a quarter period every field, so it differs from the field two back and combs
+    // against the field before. Held, it repeats the field before and only differs from the field two back.
+    function bit [19:0] overlay_pixel(field_t f, int frame, int x, int y);
+      field_t g;
+      if (zone_of(f, x, y) != zone)
+        return pixel(f, x, y);
+      g = f;
+      g.scene = f.scene + 1;
+      g.frame = frame;
+      return pixel(g, x, y);
+    endfunction
+
+    function void start_overlay_field();
+      if (role_of(cadence, position) == ROLE_N)
+        film_frame++;
+      if (hold_seq == 0 && int'(sent) >= hold_after && role_of(cadence, position) == ROLE_R)
+        hold_seq = sent;
+      if (hold_seq == 0)
+        overlay_frame++;
+      parity = !parity;
+      current = '{default: 0};
+      current.scene = 100 + channel;
+      current.kind = KIND_FILM;
+      current.frame = film_frame;
+      current.cadence = cadence;
+      current.position = position;
+      current.moving = '1;
+      current.short_line = -1;
+      current.bottom = parity;
+      current.seq = sent;
+      current.numbered = 1;
+      current.width = WIDTH;
+      current.height = HEIGHT;
+      current.zone_w = state.shadows.zone_w;
+      current.zone_h = state.shadows.zone_h;
+      film_of[sent % RING] = film_frame;
+      overlay_of[sent % RING] = overlay_frame;
+      position = (position + 1) % cycle_of(cadence);
+      for (int y = 0; y < HEIGHT; y++)
+        for (int x = 0; x < WIDTH; x++)
+          pixels[y * WIDTH + x] = overlay_pixel(current, overlay_frame, x, y);
     endfunction
 
     // The rows next to the bar are grey (120 after the luma cut), so that the edge lines of the zone comb exactly
@@ -210,6 +268,7 @@ module ivtc_vote_tb;
       ivtc_eval_t eval;
       super.end_field();
       eval = evals[$];
+      check_hold_field(eval);
       if (cut_run && eval.unlock && eval.rejecting[zone] && eval.combs[zone] && !eval.differs[zone]) begin
         rejected_seqs.push_back(eval.seq);
         note($sformatf("channel %0d: field %0d, the first of film frame %0d, combs without a change (C %0d, K %0d) and is rejected by the model",
@@ -222,6 +281,9 @@ module ivtc_vote_tb;
       if (cut_run && !line_black)
         for (int x = 0; x < WIDTH; x++)
           expected[x] = cut_pixel(ring[line_seq % RING], offset_of[line_seq % RING], x, line_index / 2);
+      if (overlay_run && !line_black)
+        for (int x = 0; x < WIDTH; x++)
+          expected[x] = overlay_pixel(ring[line_seq % RING], overlay_of[line_seq % RING], x, line_index / 2);
       if (shot_run && !line_black)
         for (int x = 0; x < WIDTH; x++)
           expected[x] = shot_pixel(ring[line_seq % RING], offset_of[line_seq % RING], shot_of[line_seq % RING], x,
@@ -235,6 +297,10 @@ module ivtc_vote_tb;
       end
       if (shot_run) begin
         start_shot_field();
+        return;
+      end
+      if (overlay_run) begin
+        start_overlay_field();
         return;
       end
       if (role_of(cadence, position) == ROLE_N)
@@ -273,7 +339,7 @@ module ivtc_vote_tb;
     // the field after the drop is in role S for the locked hypothesis and must unlock the channel
     function void check_drop(bit [31:0] value);
       int unsigned seq;
-      if (cut_run || shot_run)
+      if (cut_run || shot_run || overlay_run)
         return;
       seq = value[31:16];
       if (seq + 1 == drop_seq && !value[0])
@@ -289,6 +355,33 @@ module ivtc_vote_tb;
       if (cut_run && seq inside {rejected_seqs} && value[0])
         fail($sformatf("channel %0d: field %0d, the first of film frame %0d, combs in role S without a change and was not rejected (STATUS %08h)",
                        channel, seq, film_of[seq % RING], value));
+    endfunction
+
+    // The held field differs in the overlay zone without combing. That zone followed video in the ten fields before
+    // it, so the field must not be rejected in role R.
+    function void check_hold(bit [31:0] value);
+      int unsigned seq;
+      if (!overlay_run)
+        return;
+      seq = value[31:16];
+      if (hold_seq != 0 && seq + 1 == hold_seq && (!value[0] || value[2:1] != 2'(cadence)))
+        fail($sformatf("bench: channel %0d is not locked on cadence %0d before the overlay holds (STATUS %08h after field %0d)",
+                       channel, cadence, value, seq));
+      if (hold_seq != 0 && seq >= hold_seq && !value[0])
+        fail($sformatf("channel %0d: unlocked after field %0d, the overlay in zone %0d held its picture from field %0d in role R (STATUS %08h)",
+                       channel, seq, zone, hold_seq, value));
+    endfunction
+
+    // the model's view of the held field: the zone followed video before it, differs and does not comb
+    function void check_hold_field(ivtc_eval_t eval);
+      if (!overlay_run || hold_seq == 0 || eval.seq != hold_seq)
+        return;
+      if (!eval.differs[zone] || eval.combs[zone] || eval.rejecting != 0 || !eval.locked)
+        fail($sformatf("bench: channel %0d held field %0d: zone %0d d %0d k %0d (C %0d, K %0d), rejecting %h, locked %0d",
+                       channel, eval.seq, zone, eval.differs[zone], eval.combs[zone], eval.changed[zone],
+                       eval.combing[zone], eval.rejecting, eval.locked));
+      note($sformatf("channel %0d: field %0d in role R, overlay zone %0d held with C %0d and K %0d", channel, eval.seq, zone,
+                     eval.changed[zone], eval.combing[zone]));
     endfunction
 
     // A lock in role S confirms the newest two fields as one film frame, so they must come from one.
@@ -499,6 +592,11 @@ module ivtc_vote_tb;
   int          shot_still_of_channel[2][CHANNELS] = '{'{12, 12, 13, 13}, '{11, 11, 13, 16}};
   int          held_part_of_channel[CHANNELS] = '{1, 3, 4, 6};
 
+  // video_hold: cadence, overlay zone and the first field at which the overlay may hold in role R on each channel
+  int          hold_cadence_of_channel[CHANNELS] = '{CADENCE_32, CADENCE_32, CADENCE_2332, CADENCE_2332};
+  int          overlay_zone_of_channel[CHANNELS] = '{2, 1, 1, 3};
+  int          hold_after_of_channel[CHANNELS] = '{12, 13, 14, 15};
+
   // source position of each channel
   bit          sending[CHANNELS] = '{default: 0};
   int          tick[CHANNELS] = '{default: 0};
@@ -584,6 +682,8 @@ module ivtc_vote_tb;
       fields = 25;
     else if (test_name == "still_n" || test_name == "still_s")
       fields = 50;
+    else if (test_name == "video_hold")
+      fields = 26;
     else if (test_name != "drop_s")
       fail($sformatf("unknown test %s", test_name));
     limit = longint'(fields) * FIELD_PERIOD + 60_000;
@@ -600,6 +700,9 @@ module ivtc_vote_tb;
         lane[c] = new(c, channels[c], CADENCE_22, 0, 0);
         lane[c].plan_shot(shot_prior_of_channel[set][c], shot_fields_of_channel[set][c], shot_still_of_channel[set][c],
                           set ? ROLE_S : ROLE_N, set ? held_part_of_channel[c] : -1);
+      end else if (test_name == "video_hold") begin
+        lane[c] = new(c, channels[c], hold_cadence_of_channel[c], overlay_zone_of_channel[c], 0);
+        lane[c].plan_overlay(hold_after_of_channel[c]);
       end else
         lane[c] = new(c, channels[c], cadence_of_channel[c], zone_of_channel[c], drop_of_channel[c]);
 
@@ -612,6 +715,8 @@ module ivtc_vote_tb;
       fail($sformatf("bench: the bar of cut_s fills the zone rows of a 4-zone grid, CONFIG gives %0d zones", zones));
     if (test_name == "still_n" && zones != 4)
       fail($sformatf("bench: still_n is the case of a 4-zone grid, CONFIG gives %0d zones", zones));
+    if (test_name == "video_hold" && zones != 4)
+      fail($sformatf("bench: the overlays of video_hold fill zone rows of a 4-zone grid, CONFIG gives %0d zones", zones));
 
     // settings while the core is in reset, loaded into the shadows at its release
     for (int c = 0; c < CHANNELS; c++) begin
@@ -659,6 +764,8 @@ module ivtc_vote_tb;
         fail($sformatf("bench: channel %0d dropped no field", c));
       if (test_name == "drop_s" && counters[c][6] == 0)
         fail($sformatf("channel %0d: UNLOCKS is 0 after the drop", c));
+      if (test_name == "video_hold" && lane[c].hold_seq == 0)
+        fail($sformatf("bench: the overlay of channel %0d never held", c));
     end
     finished = 1;
   end
@@ -868,6 +975,7 @@ module ivtc_vote_tb;
               lane[access.channel].check_drop(csr_rdata);
               lane[access.channel].check_cut(csr_rdata);
               lane[access.channel].check_shot(csr_rdata);
+              lane[access.channel].check_hold(csr_rdata);
               lane[access.channel].check_status(csr_rdata, cycle);
               last_progress = cycle;
             end else
