@@ -103,7 +103,11 @@ Each gate sits at the centre of its registers, which spread over up to 1,600 by 
 ``sg13g2_buf_16`` and eight gated sub-taps with the same two levels below. A gated sub-tap more than 550 um from
 its gate is reached through a pair of trunk inverters. A gated branch often lies on both sides of a row of
 macros, so its registers are first parted by the macro rows and each part gets its share of the eight sub-taps;
-a sub-tap whose wires ran round a macro came out 0.3 ns late. The legalizer can put a gate or its drive buffer
+a sub-tap whose wires ran round a macro came out 0.3 ns late. A part can hold more clusters of registers than
+sub-taps, and a sub-tap that serves two clusters about 1,000 um apart came out 0.2 ns after every other
+(``ivtc-flow-39``, the entry registers of the channel 3 luma store). Where the parting by macro rows leaves a group
+wider than 600 um (width plus height), the registers are cut without it if that makes the widest group narrower.
+The legalizer can put a gate or its drive buffer
 hundreds of microns from the point that they share when that point lies in a full row beside a macro, so after
 placement the one of the pair farther from its feed is put back beside the other.
 
@@ -138,7 +142,9 @@ to 0.12 ns off the tree stage's estimate either way, so the ECO reads every lead
 band of 0.17 to 0.32 ns around 0.215 ns. At 7.5 ns the read data have 0.205 ns besides the lead, which sets the
 lower end, and the skew bar leaves the registers 0.25 ns, which sets the upper end (Plan, Clock skew). A macro whose
 lead exceeds 0.32 ns gets an ``sg13g2_buf_8`` of its own at its clock pin, which takes 0.155 to 0.165 ns off the
-lead, and a macro with such a buffer whose lead is under 0.17 ns loses it. The buffer is shorter than the band is
+lead, unless that would leave its earliest capture flop less than 0.08 ns behind the macro, since the read path
+binds at that flop. A macro with such a buffer whose lead is under 0.15 ns, the lower end of the band of
+``check-clocks``, loses it, because taking the buffer out adds up to 0.2 ns. The buffer is shorter than the band is
 wide, so a lead that it moves lies within the band. Any other macro whose lead lies outside the band moves to the
 net above its capture flops whose lead comes nearest 0.215 ns, never to a net behind an inverter or a trim buffer.
 The capture flops are found through any buffers that placement put on the read data.
@@ -197,8 +203,12 @@ setup and hold (margin 0.05 ns) inside an incremental global route. It then dest
 new or resized cell and of every clock net that lost or gained a macro, routes them again, fills the rows and
 writes ``eco.def``. The clock nets that the ECO changes keep its estimates until they are extracted, and on one
 layout the extraction read a hold path between two sub-taps that had each lost a trim 0.065 ns worse than the ECO
-had. The hold ECO (``flow/eco_hold.tcl``) therefore reads the extraction of ``eco.def``, repairs the endpoints that
-still miss hold with a margin of 0.03 ns, routes the nets of its new cells again and writes ``final.def``.
+had. The hold ECO (``flow/eco_hold.tcl``) therefore reads the extraction of ``eco.def``. On each path that has less
+than 0.05 ns of setup slack there, every buffer or inverter is tried at four times its drive and kept where its
+endpoint gains more than 0.01 ns, because the ECO's setup repair weighs area against slack and left two
+``sg13g2_inv_4`` driving 0.36 and 0.50 pF on the way to ``scan_out[3]`` (``ivtc-flow-40``). The stage then repairs
+the endpoints that still miss hold with a margin of 0.03 ns, routes the nets of its new and resized cells again and
+writes ``final.def``.
 ``make eco`` runs both. ``make timing-final``, ``make check-clocks`` and the hand-off views read the extraction of
 that DEF.
 

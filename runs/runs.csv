@@ -126,3 +126,5 @@ seq-wrap-3,781e1bd,bench,4,,,,,,,,"make seq-wrap FUNCTION_THREADS=2 on the mende
 units-1,116db0c,bench,4,,,,,,,,"unit runs of the four mends after 2a1ff3f, each bench built directly with the sign-off command's Verilator flags (runs/faults.rst): main bench 12 of 12 (relock_fields 12, mixed_frames 0, 49.5 s) by signoff run --only lock,design,bench; every run of the extra benches of signoff/ivtc_common.toml passes; stall bench 96 clocks W and AW without a drop, first drop at 97 (103 and 104 at a 3,954-clock line); still_n, still_s (4 zones, and 32 with make vote32) and late_read and close at 3 clocks fail on 2a1ff3f and pass; ivtc_seq_tb 32,792 fields passed with the pairing mends alone in 58 min and was stopped without a verdict in the builds of the stall and vote mends"
 ivtc-flow-39,116db0c,eco,4,135565,5891480,-0.016,-0.108,0.033,566,,"layout of the RTL with the four mends after 2a1ff3f (write stall, still picture, late read, pulse spacing), make cells synth place scan cts route eco THREADS=8 with the floorplan stage no longer stopping over 62.5%: 50,455 registers, 66.21% synthesized and 73.48% routed (check-util open), 184,870 final instances; make timing-final on sign-off's extraction: setup +0.407 ns at 7.936 ns and -0.016 ns at 7.5 ns (8 endpoints, u_ch3.u_luma macro read data), hold +0.033 ns fast; signoff --only slack at 126 MHz 42 of 42; check-clocks FAIL: insertion 2.986 ns, skew 0.705 ns at slow, macro leads 0.358 and 0.121 ns outside the band; global route 566 tracks over on 501 gcell edges, all with free tracks; make equiv and equiv-final-gates pass; final.def MD5 0c06331e"
 ci-20,e8502a8,ci,4,135565,5891480,0.407,,0.033,566,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, beside the niced layout checks of ivtc-flow-39: rebuilt ivtc-flow-39 byte for byte (final.def MD5 0c06331e); layout group 26 passed, 2 open (check-clocks, check-util), layout-signoff with ivtc_133:slack open (-0.016 ns); function group 3 passed (model-check, vote32, function: bench 16 of 16, coverage pass at 98.8%/97.6% by the main bench alone, mutants open at 24 of 30 with the six survivors of function-ci-4, control 15 of 20 with survivors 91 and 109 in the zone tracker, 92 in the slip unit, 103 in the field writer's slot shift and 105 in the pairing unit); rc 0 in 99 min"
+ivtc-flow-40,869fa7d,eco,4,135565,5891480,-0.004,-0.004,0.037,633,0,"cts to eco_hold of the RTL of 116db0c run again on the placement of ivtc-flow-39 (make cts route eco THREADS=8, 13 min), with gated sub-tap groups over 600 um cut without the macro rows where that is narrower, and the macro clock buffer judged at the earliest capture flop: make check-clocks passes at every corner (slow insertion 2.790 ns, skew 0.524 ns, macro leads 0.160 to 0.275 ns; typ 1.981 and 0.474 ns; fast 1.483 and 0.407 ns), against 2.986 and 0.705 ns on ivtc-flow-39; make timing-final setup +0.419 ns at 7.936 ns and -0.004 ns at 7.5 ns at one endpoint (scan_out[3] from u_ch2.u_luma.entry_data[2][68], two sg13g2_inv_4 driving 0.36 and 0.50 pF), hold +0.037 ns at fast; the sign-off command's slack check at 7.936 ns passed 42 of 42 (placement, grid and macros passed too; its routing check was stopped for the next layout); global route 633 tracks over on 534 gcell edges, all with free tracks; detailed route 0 violations"
+ivtc-flow-41,626b2e6,eco,4,135565,5891480,0.091,0,0.037,633,0,"eco_hold of ivtc-flow-40 run again with the setup resizes on the ECO's extraction (2 cells, sg13g2_inv_4 to sg13g2_inv_16 on the path to scan_out[3]): make timing-final setup +0.514 ns at 7.936 ns and +0.091 ns at 7.5 ns (read data of u_ch3.u_luma's macro), hold +0.037 ns fast, +0.089 ns typ, +0.150 ns slow, both modes; make check-clocks passes at every corner with the figures of ivtc-flow-40 (slow insertion 2.790 ns, skew 0.524 ns); check-util 66.21% synthesized and 73.09% routed (open); check-cells-final 181,067 instances, none off the list; views/ written from this layout by make views"

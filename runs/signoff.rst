@@ -635,3 +635,48 @@ slow, over the specification's 0.6 ns::
 The latest sinks are the luma stores' entry registers next to their macros, in the crowded band between the macro
 rows. The tree was not reworked for the grown netlist, and no whole sign-off was run on this layout. ``make equiv``
 and ``make equiv-final-gates`` passed, and ``check-cells-final`` found 184,870 instances with none off the list.
+
+Clock tree and setup of the denser layout
+-----------------------------------------
+
+On ``ivtc-flow-39`` the two latest sub-taps of ``clk_core`` were gated sub-taps of the channel 3 luma store's entry
+registers (``clk_core_gate0_0_sub3`` and ``clk_core_gate0_2_sub3``). Their registers lay in two clusters about 900 um
+apart, at x 1,300 to 1,414 um and x 2,267 to 2,336 um, and the parting by macro rows gave each such part a single
+sub-tap whose middle buffer drove leaves at both ends. They arrived at 2.90 to 2.99 ns at slow, 0.2 ns after every
+other sub-tap (2.78 ns at most), and set both the insertion and the skew. The earliest sink was
+``u_ch1.u_luma``'s macro, whose own clock buffer the ECO had taken out at a lead of 0.161 ns, so that the lead became
+0.358 ns.
+
+The tree stage now cuts a gated branch without the macro rows where the row cut leaves a group wider than 600 um and
+the plain cut's widest group is narrower (36 of the 73 gates), and the ECO keeps a macro's clock buffer until its lead
+falls under 0.15 ns and puts one in only where the earliest capture flop keeps 0.08 ns of lead. The tree, route and
+ECO stages were run again on the placement of ``ivtc-flow-39`` (``ivtc-flow-40``)::
+
+    check_clocks slow: insertion 2.790 ns at u_ch3.u_pair.land_beat\[1\]\[0\]\[0\]$_DFF_P_ (bar 2.85, limit 3.0)
+    check_clocks slow: skew 0.524 ns, earliest 2.266 ns at u_ch0.u_luma.u_sram.u_macro (bar 0.57, limit 0.6)
+    check_clocks slow: PASS
+
+All twelve macro leads lie in their band (0.160 to 0.275 ns at slow). At 7.5 ns one endpoint missed by 0.004 ns in
+``make timing-final``, ``scan_out[3]`` in the functional mode, from ``u_ch2.u_luma.entry_data[2][68]`` through two
+``sg13g2_inv_4`` driving 0.36 and 0.50 pF (0.30 and 0.73 ns). The ECO's setup repair had not acted on it, and a
+``repair_timing -setup`` on the final extraction changed nothing either, because the tool weighs each step's area
+against its gain. The hold ECO now tries each buffer or inverter on a path under 0.05 ns of setup slack at four
+times its drive and keeps it where the endpoint gains; it resized the two inverters, and the endpoint gained
+0.64 ns on the stage's view (``ivtc-flow-41``).
+
+======================================== ================= ================= =================
+Figure at slow                           ``ivtc-flow-39``  ``ivtc-flow-40``  ``ivtc-flow-41``
+======================================== ================= ================= =================
+core insertion                           2.986 ns          2.790 ns          2.790 ns
+core skew                                0.705 ns          0.524 ns          0.524 ns
+macro leads                              0.121 to 0.358 ns 0.160 to 0.275 ns 0.160 to 0.275 ns
+setup at 7.936 ns (``timing-final``)     +0.407 ns         +0.419 ns         +0.514 ns
+setup at 7.5 ns (``timing-final``)       -0.016 ns         -0.004 ns         +0.091 ns
+hold at fast                             +0.033 ns         +0.037 ns         +0.037 ns
+routed utilization                       73.48%            73.09%            73.09%
+======================================== ================= ================= =================
+
+At typ the insertion is 1.981 ns and the skew 0.474 ns, at fast 1.483 and 0.407 ns. The worst path at 7.5 ns is now the
+read data of ``u_ch3.u_luma``'s macro (+0.091 ns). Global routing ended with 633 tracks on 534 gcell edges over
+the adjusted capacity, all with free tracks, and the detailed route with no violation. ``check-cells-final`` found
+181,067 instances with none off the list, and ``check-tm2``, ``fourstate`` and ``scan-shift`` passed on the layout.
