@@ -128,3 +128,6 @@ ivtc-flow-39,116db0c,eco,4,135565,5891480,-0.016,-0.108,0.033,566,,"layout of th
 ci-20,e8502a8,ci,4,135565,5891480,0.407,,0.033,566,0,"bash .ci/run in a fresh clone with an empty build folder and HOME, beside the niced layout checks of ivtc-flow-39: rebuilt ivtc-flow-39 byte for byte (final.def MD5 0c06331e); layout group 26 passed, 2 open (check-clocks, check-util), layout-signoff with ivtc_133:slack open (-0.016 ns); function group 3 passed (model-check, vote32, function: bench 16 of 16, coverage pass at 98.8%/97.6% by the main bench alone, mutants open at 24 of 30 with the six survivors of function-ci-4, control 15 of 20 with survivors 91 and 109 in the zone tracker, 92 in the slip unit, 103 in the field writer's slot shift and 105 in the pairing unit); rc 0 in 99 min"
 ivtc-flow-40,869fa7d,eco,4,135565,5891480,-0.004,-0.004,0.037,633,0,"cts to eco_hold of the RTL of 116db0c run again on the placement of ivtc-flow-39 (make cts route eco THREADS=8, 13 min), with gated sub-tap groups over 600 um cut without the macro rows where that is narrower, and the macro clock buffer judged at the earliest capture flop: make check-clocks passes at every corner (slow insertion 2.790 ns, skew 0.524 ns, macro leads 0.160 to 0.275 ns; typ 1.981 and 0.474 ns; fast 1.483 and 0.407 ns), against 2.986 and 0.705 ns on ivtc-flow-39; make timing-final setup +0.419 ns at 7.936 ns and -0.004 ns at 7.5 ns at one endpoint (scan_out[3] from u_ch2.u_luma.entry_data[2][68], two sg13g2_inv_4 driving 0.36 and 0.50 pF), hold +0.037 ns at fast; the sign-off command's slack check at 7.936 ns passed 42 of 42 (placement, grid and macros passed too; its routing check was stopped for the next layout); global route 633 tracks over on 534 gcell edges, all with free tracks; detailed route 0 violations"
 ivtc-flow-41,626b2e6,eco,4,135565,5891480,0.091,0,0.037,633,0,"eco_hold of ivtc-flow-40 run again with the setup resizes on the ECO's extraction (2 cells, sg13g2_inv_4 to sg13g2_inv_16 on the path to scan_out[3]): make timing-final setup +0.514 ns at 7.936 ns and +0.091 ns at 7.5 ns (read data of u_ch3.u_luma's macro), hold +0.037 ns fast, +0.089 ns typ, +0.150 ns slow, both modes; make check-clocks passes at every corner with the figures of ivtc-flow-40 (slow insertion 2.790 ns, skew 0.524 ns); check-util 66.21% synthesized and 73.09% routed (open); check-cells-final 181,067 instances, none off the list; views/ written from this layout by make views"
+fn-1,73fbd06,function,4,,,,,,,,"scripts/run_checks.sh model-check vote32 load-height function with FUNCTION_THREADS=2 at nice 10 in a fresh clone with an empty build folder and HOME, beside layout-41: model-check 218 checks PASS, vote32 PASS, load-height fails as listed (line 16 black with vout_blank at cycle 59,408), function: bench 16 of 16, coverage PASS 98.906% lines and 97.75% branches with every extra run passing, mutants open at 24 of 30 over all modules (the survivors of ci-20) and 17 of 20 in control logic (91 caught by ivtc_vote_tb video_hold, 103 by ivtc_stall_tb's W data check; 92, 105 and 109 survive); 102 min"
+layout-41,8a4a5fe,signoff,4,135565,5891480,0.514,,0.037,,,"signoff run signoff/ivtc.toml with every check but bench, coverage and mutants (the RTL is that of fn-1) on the build of ivtc-flow-41, in a clone of 2447ff9 beside fn-1 and slack133-41: the machine's memory limit stopped the command after 41 minutes with no report written; lock, rebuilt 8 of 8, design, size, placement, structure, grid, antenna, equiv 6 of 6, crossings, macros, parasitics, electrical 19 of 19, corners, slack 42 of 42, gatesim 24 of 24 and power 4 of 4 had passed (the power check's instance table sums to 205.1 mW); routing, ir, drc, lvs, rtl, clocks, sdc, constrained, exceptions, levels, goals and faults did not finish"
+slack133-41,8a4a5fe,signoff,4,135565,5891480,0.0915,,0.0369,,,"signoff run signoff/ivtc_133.toml --only slack,electrical,clocks,corners,parasitics on ivtc-flow-41: SIGNOFF PARTIAL, 5 passed (slack 42 of 42, clocks 16 of 16, electrical 19 of 19); setup +0.091529 ns, hold +0.036907 ns at 7.5 ns"

@@ -7,17 +7,17 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Main holds the mends of eleven function faults found by directed tests at the ports, laid out once as `ivtc-flow-39` and not signed off at either grade.** The first seven were found in the RTL of release 1.4 (mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped inside the stated stall, settings loads that reached lines already under way, a rejection that needed `d` for the field itself, and two faults of the `CTRL.APPLY` handshake). The last four were found in the RTL of 2a1ff3f: the write path now rides out a W or AW stall of 96 clocks with all four channels at the active pixel rate, a zone after a still picture needs three fields with `d` before it counts as video, a read that lands after its buffer pass has ended is discarded, and frame pulses three clocks apart are served (`runs/faults.rst`). Each fault has a test in an extra bench that fails on the RTL before its mend and passes on this one. The write stall mend adds 5,026 registers, so the synthesized netlist fills 66.21% of the frozen core, and its layout is not closed: setup passes at 126 MHz (+0.407 ns) and fails by 0.016 ns at 133.33 MHz, and the clock tree's skew at slow, 0.705 ns, is over the specification's 0.6 ns. No whole sign-off has been run on this layout. Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
+**Main holds the mends of eleven function faults found by directed tests at the ports, laid out as `ivtc-flow-41`, which meets setup and hold at both grades and the clock targets, and is not signed off at either grade.** The first seven were found in the RTL of release 1.4 (mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped inside the stated stall, settings loads that reached lines already under way, a rejection that needed `d` for the field itself, and two faults of the `CTRL.APPLY` handshake). The last four were found in the RTL of 2a1ff3f: the write path now rides out a W or AW stall of 96 clocks with all four channels at the active pixel rate, a zone after a still picture needs three fields with `d` before it counts as video, a read that lands after its buffer pass has ended is discarded, and frame pulses three clocks apart are served (`runs/faults.rst`). Each fault has a test in an extra bench that fails on the RTL before its mend and passes on this one. The write stall mend adds 5,026 registers, so the synthesized netlist fills 66.21% of the frozen core and 73.09% routed, over the 70% bar (open). On `ivtc-flow-41` setup passes with +0.514 ns at 126 MHz and +0.091 ns at 133.33 MHz, and the clock tree's skew at slow is 0.524 ns. The sign-off command's layout and timing checks were run on this layout, but no whole sign-off: DRC, LVS, the RTL check and static IR drop have not run on it, and the mutant bar stays open (24 of 30 in CI's configuration). Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
-The pictures are of `ivtc-flow-39`, the layout of the mended RTL. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
+The pictures are of `ivtc-flow-41`, the layout of the mended RTL. The second shows each channel's units in their own colours (legend below it), the macros and the clock trunks and taps of `clk_core` (solid) and `clk_ctrl` (dashed).
 
 ## Status
 
 The RTL was frozen at commit 2a55ef9 and the outline fixed from its synthesized area: a die of 3,727.20 x 2,487.24 um (9.27 mm2, aspect ratio 1.4985) at 62% utilization (`doc/plan_floorplan.rst`). Four RTL changes followed: the field writer's check of short lines, for a failing test (commit af7c2e1), the clock gates of release 1.3 (commit eb7e1cb, for the rows of `runs/power.rst`), the mends of `runs/faults.rst` after release 1.4 (commits 10595a1 to 592f196), and the four mends after 2a1ff3f (commits 0766dc2, 222131a, 2bf98e9 and 3b17888). The outline stays as it was frozen, and the floorplan stage lays out the grown netlist in it. The flow times the routed block on sign-off's own extraction (`runs/parasitics.rst`) and closes it at 7.5 ns, and each grade's sign-off times the same layout with its own constraints (`doc/constraints.rst`).
 
-The table gives each target against its measured figure on the RTL of commit 116db0c and its layout `ivtc-flow-39`, with the run that produced it (`runs/runs.csv`). `ivtc-flow-39` is the layout flow with `make timing-final` and CI's layout checks in one build, `units-1` the unit and bench runs made with the four mends, and `ci-20` CI's rehearsal at e8502a8, which rebuilt the layout byte for byte, passed its layout group with `check-clocks`, `check-util` and the 133.33 MHz slack open, and its function group with the mutants open at 24 of 30. The previous layout's figures (`ivtc-flow-38`, `signoff-13`) are in the next section. A figure that no run has given on this RTL or layout is marked not run.
+The table gives each target against its measured figure on the RTL of commit 116db0c and its layout `ivtc-flow-41` (flow commit 626b2e6, views and records from 8a4a5fe on), with the run that produced it (`runs/runs.csv`). `ivtc-flow-41` is the layout of `ivtc-flow-39` with the tree, route and ECO stages run again after the clock tree and ECO changes of 869fa7d and 626b2e6 (`runs/signoff.rst`, Clock tree and setup of the denser layout). `layout-41` is the sign-off command at 126 MHz on that layout without the function checks, stopped by the machine's memory limit after 41 minutes with 17 checks passed, `rest-41` the remaining light checks, and `slack133-41` the timing checks at 133.33 MHz. `fn-1` is CI's function group at 73fbd06, with the new tests for mutants 91 and 103, and `units-1` the unit and bench runs made with the four mends. The first mends' figures (`ivtc-flow-38`, `signoff-13`) are in the next section. A figure that no run has given on this RTL or layout is marked not run.
 
 | Target | Limit | 126 MHz | 133.33 MHz | Run, commit |
 |---|---|---|---|---|
@@ -28,44 +28,46 @@ The table gives each target against its measured figure on the RTL of commit 116
 | cut after a still picture at 32 zones (`make vote32`) | BENCH PASS | pass | not run | units-1 |
 | slip sequence through bit 15 (`ivtc_seq_tb`, 32,792 fields) | BENCH PASS | pass with the pairing mends alone (58 min); not run on the four mends together | not run | units-1 |
 | sequence numbers past 32,767 and the wrap at 65,536 | BENCH PASS | not run on this RTL | not run | |
-| line and branch coverage | at least 90% | 98.8%, 97.6% by the main bench alone, pass with the extra benches | not run | ci-20 |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open) and 15 of 20 in CI's configuration; the control draw's five survivors have no test yet, one of them (103) in the mended field writer | not run | ci-20 |
-| gate-level simulation | every run passes | not run on this RTL | not run | |
-| routed netlist equal to the synthesized one, and that to the RTL | proved | `make equiv` and `make equiv-final-gates` pass; the command's equiv and rtl checks and `make equiv-final` not run | the same | ivtc-flow-39 |
+| line and branch coverage | at least 90% | 98.9% lines, 97.8% branches, every extra run passing | not run | fn-1 |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open) and 17 of 20 in CI's configuration; `video_hold` and the stall bench's W data check catch 91 and 103, and 92, 105 and 109 are argued equivalent (`tb/README.rst`) | not run | fn-1 |
+| gate-level simulation | every run passes | 24 of 24 on the synthesized and the final netlist | not run | layout-41 |
+| routed netlist equal to the synthesized one, and that to the RTL | proved | the command's equiv check 6 of 6 on this layout; `make equiv` passes on the unchanged synthesized netlist (ivtc-flow-39); the command's rtl check and `make equiv-final` not run | the same | layout-41 |
 | cells (ZONES 4) | about 110,000 | 135,565 synthesized at 7.5 ns, 50,455 registers, one netlist for both grades | the same | ivtc-flow-39 |
-| final netlist | at most 166,600 instances (release 1.4's target) | 184,870 instances, 0 off the list: over release 1.4's target | the same | ivtc-flow-39 |
-| utilization | 62% synthesized, tolerance 0.5 points; at most 70% routed | 66.21% on this netlist's area (62.00% on the frozen area), 73.48% routed (open, `signoff/pending`) | the same | `make check-util` in ivtc-flow-39 |
-| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.407 ns; the command's slack check 42 of 42 | -0.016 ns at 8 endpoints (open, `signoff/pending`) | `make timing-final` and `make layout-signoff` in ivtc-flow-39 |
-| hold, every corner, both modes | WNS >= 0 | +0.033 ns (fast), +0.105 ns (typ), +0.203 ns (slow) | the same | ivtc-flow-39 |
-| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.986 ns slow (over the bar), 2.157 typ, 1.643 fast | the same | `make check-clocks` in ivtc-flow-39 |
-| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.705 ns slow (over the limit, open), 0.603 typ, 0.531 fast | the same | `make check-clocks` in ivtc-flow-39 |
-| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | two macros outside: 0.358 ns (u_ch1.u_luma) and 0.121 ns (u_ch3.u_luma) | the same | `make check-clocks` in ivtc-flow-39 |
-| global route overflow | 0 | 566 tracks on 501 gcell edges over the adjusted capacity, all with free tracks | the same | ivtc-flow-39 |
+| final netlist | at most 166,600 instances (release 1.4's target) | 181,067 instances, 0 off the list: over release 1.4's target | the same | ivtc-flow-41 |
+| utilization | 62% synthesized, tolerance 0.5 points; at most 70% routed | 66.21% on this netlist's area (62.00% on the frozen area), 73.09% routed (open, `signoff/pending`) | the same | `make check-util` in ivtc-flow-41 |
+| setup, slow 1.08 V 125 C, OCV 5% | WNS >= 0 | +0.514 ns; the command's slack check 42 of 42 | +0.091 ns (u_ch3.u_luma's macro reads); the command's slack check 42 of 42 | `make timing-final` in ivtc-flow-41; layout-41, slack133-41 |
+| hold, every corner, both modes | WNS >= 0 | +0.037 ns (fast), +0.089 ns (typ), +0.150 ns (slow) | the same | ivtc-flow-41; slack133-41 |
+| core clock insertion | at most 3.0 ns (bar 2.85 ns) | 2.790 ns slow, 1.981 typ, 1.483 fast | the same | `make check-clocks` in ivtc-flow-41 |
+| core clock skew | at most 0.6 ns (bar 0.57 ns) | 0.524 ns slow, 0.474 typ, 0.407 fast | the same | `make check-clocks` in ivtc-flow-41 |
+| macro clock lead over its capture flops | 0.15 to 0.32 ns at slow | 0.160 to 0.275 ns, all twelve in the band | the same | `make check-clocks` in ivtc-flow-41 |
+| global route overflow | 0 | 633 tracks on 534 gcell edges over the adjusted capacity, all with free tracks; detailed route 0 violations | the same | ivtc-flow-40 (route stage) |
 | die area, aspect ratio | at most 9,280,000 um2; 1.495 to 1.505 | 9,270,441 um2, 1.4985 | the same | `make check-floorplan` in ivtc-flow-39 |
-| power, IR drop, DRC, LVS, port skew, electrical limits, scan shift, four-state run, timing model, hand-off views | as in the next section | not run on this layout | not run | |
+| electrical limits, parasitics, corners, placement, grid, antennas, macros, structure, crossings | PASS | all pass (electrical 19 of 19) | electrical, parasitics, corners pass; the others not run | layout-41, slack133-41 |
+| power on the workload | at most 233 mW | the check passed 4 of 4; its figure was lost with the stopped run (its instance table sums to 205.1 mW) | not run | layout-41 |
+| scan shift, four-state run, TopMetal2, approved cells | PASS | all pass | the same | ivtc-flow-41 |
+| IR drop, DRC, LVS, RTL check, port skew, timing model | as in the next section | not run on this layout | not run | |
 
 ## Function mends after release 1.4
 
 `runs/faults.rst` gives each fault with its test and the failing line on the RTL before its mend. The specification, interface, plan, unit manuals and integration notes state the mended rules: a frame or pair is shown only when its slots are valid and its first field is at most seven fields old, and while locked the output never shows the unlocked pair; the write path rides out a W or AW stall of 96 clocks with four channels at the active pixel rate; a line keeps the `WIDTH` of its request, a load that changes `WIDTH`, `HEIGHT` or `BASE` invalidates every slot, and a read that lands after its buffer pass has ended is discarded; a role S field that combs in a moving zone is rejected, and a zone follows video only with three fields with `d` in its window; frame pulses may come three clocks apart; and `CTRL.APPLY` keeps a write made at the edge of a load and stays pending through a core reset.
 
-The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MHz once (`signoff-13`, SIGNOFF FAIL on the RTL check, mended in 7278e74, with the mutants open). The second round grows the netlist by 5,026 registers for the write stall, the fourth burst slot of each writer and a W queue of 13 beats, which were the cheapest of the options measured (`runs/faults.rst`). The outline is fixed, so the layout `ivtc-flow-39` is denser and not closed. What stays open:
+The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MHz once (`signoff-13`, SIGNOFF FAIL on the RTL check, mended in 7278e74, with the mutants open). The second round grows the netlist by 5,026 registers for the write stall, the fourth burst slot of each writer and a W queue of 13 beats, which were the cheapest of the options measured (`runs/faults.rst`). The outline is fixed, so the layout is denser. On `ivtc-flow-39` the clock tree missed the skew limit and setup missed 133.33 MHz. The tree stage now cuts a gated branch without the macro rows where they leave a sub-tap group over 600 um wide, the ECO buffers a macro clock only where its earliest capture flop keeps its lead, and the hold ECO resizes the buffers and inverters of paths under 0.05 ns of setup slack, which gave `ivtc-flow-41` (`runs/signoff.rst`). What stays open:
 
-- a whole sign-off of each grade on `ivtc-flow-39`, and `--release`;
-- the clock tree of the denser layout: skew 0.705 ns and insertion 2.986 ns at slow, over the specification's 0.6 ns and the release bar of 2.85 ns, with the luma stores' entry registers as the latest sinks and two macro leads outside their band (`signoff/pending`, `check-clocks`);
-- setup at 133.33 MHz, -0.016 ns at 8 read-data endpoints of one luma store macro (`signoff/pending`, `ivtc_133:slack`);
-- utilization of 66.21% synthesized and 73.48% routed on the frozen outline (`signoff/pending`, `check-util`);
-- the mutant bars: 24 of 30 in CI's configuration on this RTL (`ci-20`), with the control draw's five survivors still to be caught by tests, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
+- a whole sign-off of each grade on `ivtc-flow-41`, and `--release`: the 126 MHz run `layout-41` was stopped by the machine's memory limit after 17 checks had passed, with DRC, LVS, the RTL check and static IR drop unfinished, and `rest-41` ran the lighter checks that remained (`runs/runs.csv`);
+- utilization of 66.21% synthesized and 73.09% routed on the frozen outline (`signoff/pending`, `check-util`);
+- the mutant bars: 24 of 30 in CI's configuration (`fn-1`), whose six survivors are five argued equivalent and the slip sequence bit caught only by `ivtc_seq_tb`, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
+- a line requested after `HEIGHT` grows past a frame's last line is sent with `vout_blank` and counted in `BLACK_LINES`, where the specification asks for neither (`make load-height`, open in `signoff/pending`);
 - `make equiv-final` (INCONCLUSIVE in `signoff-13`), not run on this RTL;
-- 184,870 instances against release 1.4's target of 166,600.
+- 181,067 instances against release 1.4's target of 166,600.
 
-| Figure | Release 1.4 (`ivtc-flow-36`) | First mends (`ivtc-flow-38`) | Second mends (`ivtc-flow-39`) |
+| Figure | Release 1.4 (`ivtc-flow-36`) | First mends (`ivtc-flow-38`) | Second mends (`ivtc-flow-41`) |
 |---|---|---|---|
-| setup at slow, 126 and 133.33 MHz | +0.558, +0.135 ns | +0.559, +0.136 ns | +0.407, -0.016 ns |
-| hold, worst corner | +0.046 ns | +0.033 ns | +0.033 ns |
-| core insertion and skew at slow | 2.656, 0.477 ns | 2.754, 0.581 ns | 2.986, 0.705 ns |
+| setup at slow, 126 and 133.33 MHz | +0.558, +0.135 ns | +0.559, +0.136 ns | +0.514, +0.091 ns |
+| hold, worst corner | +0.046 ns | +0.033 ns | +0.037 ns |
+| core insertion and skew at slow | 2.656, 0.477 ns | 2.754, 0.581 ns | 2.790, 0.524 ns |
 | synthesized cells | 120,932 | 128,410 | 135,565 |
-| final netlist instances | 158,695 | 169,349 | 184,870 |
-| utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% | 66.21%, 73.48% |
+| final netlist instances | 158,695 | 169,349 | 181,067 |
+| utilization, synthesized and routed | 59.63%, 65.29% | 62.28%, 68.50% | 66.21%, 73.09% |
 | power on the workload, typ, 126 and 133.33 MHz | 197.4, 208.9 mW | 202.3, 214.0 mW | not run |
 | static IR drop at 133.33 MHz, VDD and VSS | 0.144%, 0.124% | 0.157%, 0.115% | not run |
 | registers | 42,494 | 45,429 | 50,455 |
