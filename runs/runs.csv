@@ -131,3 +131,4 @@ ivtc-flow-41,626b2e6,eco,4,135565,5891480,0.091,0,0.037,633,0,"eco_hold of ivtc-
 fn-1,73fbd06,function,4,,,,,,,,"scripts/run_checks.sh model-check vote32 load-height function with FUNCTION_THREADS=2 at nice 10 in a fresh clone with an empty build folder and HOME, beside layout-41: model-check 218 checks PASS, vote32 PASS, load-height fails as listed (line 16 black with vout_blank at cycle 59,408), function: bench 16 of 16, coverage PASS 98.906% lines and 97.75% branches with every extra run passing, mutants open at 24 of 30 over all modules (the survivors of ci-20) and 17 of 20 in control logic (91 caught by ivtc_vote_tb video_hold, 103 by ivtc_stall_tb's W data check; 92, 105 and 109 survive); 102 min"
 layout-41,8a4a5fe,signoff,4,135565,5891480,0.514,,0.037,,,"signoff run signoff/ivtc.toml with every check but bench, coverage and mutants (the RTL is that of fn-1) on the build of ivtc-flow-41, in a clone of 2447ff9 beside fn-1 and slack133-41: the machine's memory limit stopped the command after 41 minutes with no report written; lock, rebuilt 8 of 8, design, size, placement, structure, grid, antenna, equiv 6 of 6, crossings, macros, parasitics, electrical 19 of 19, corners, slack 42 of 42, gatesim 24 of 24 and power 4 of 4 had passed (the power check's instance table sums to 205.1 mW); routing, ir, drc, lvs, rtl, clocks, sdc, constrained, exceptions, levels, goals and faults did not finish"
 slack133-41,8a4a5fe,signoff,4,135565,5891480,0.0915,,0.0369,,,"signoff run signoff/ivtc_133.toml --only slack,electrical,clocks,corners,parasitics on ivtc-flow-41: SIGNOFF PARTIAL, 5 passed (slack 42 of 42, clocks 16 of 16, electrical 19 of 19); setup +0.091529 ns, hold +0.036907 ns at 7.5 ns"
+rest-41,8a4a5fe,signoff,4,135565,5891480,,,,,0,"signoff run signoff/ivtc.toml --only routing,ir,clocks,sdc,constrained,exceptions,levels,goals on ivtc-flow-41, alone on the machine after layout-41 and fn-1: routing 6 of 6 (0 router violations), ir 2 of 2 (VDD 0.1265%, 1.52 mV; VSS 0.111%, 1.34 mV), clocks 16 of 16 (port skew 0.148 ns), sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, levels N/A; goals ERROR because the figures that its goals read (bench, die) come from checks that --only left out, so the verdict is SIGNOFF FAIL on that alone; drc, lvs and rtl not run; 34 min"

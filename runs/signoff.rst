@@ -680,3 +680,32 @@ At typ the insertion is 1.981 ns and the skew 0.474 ns, at fast 1.483 and 0.407 
 read data of ``u_ch3.u_luma``'s macro (+0.091 ns). Global routing ended with 633 tracks on 534 gcell edges over
 the adjusted capacity, all with free tracks, and the detailed route with no violation. ``check-cells-final`` found
 181,067 instances with none off the list, and ``check-tm2``, ``fourstate`` and ``scan-shift`` passed on the layout.
+
+The sign-off command was run on ``ivtc-flow-41`` without its function checks, whose RTL CI's function group had just
+run (``fn-1``). The machine's memory limit stopped it after 41 minutes, while DRC and LVS ran beside its other checks,
+and it wrote no report. These checks had passed (``layout-41``)::
+
+    PASS  equiv        6 of 6 items passed, 547 s
+    PASS  electrical   19 of 19 items passed, 1204 s
+    PASS  slack        42 of 42 items passed, 1329 s
+    PASS  gatesim      24 of 24 items passed, 1745 s
+    PASS  power        4 of 4 items passed, 1904 s
+
+with lock, rebuilt, design, size, placement, structure, grid, antenna, crossings, macros, parasitics and corners. The
+133.33 MHz grade's timing checks passed on their own (``slack133-41``)::
+
+    PASS  slack        42 of 42 items passed, 848 s
+    PASS  clocks       16 of 16 items passed, 1964 s
+    figures: period_ns=7.5 setup_slack_ns=0.091529 hold_slack_ns=0.036907
+
+The remaining lighter checks were run alone afterwards (``rest-41``)::
+
+    PASS  clocks       16 of 16 items passed, 1872 s
+    PASS  sdc          23 of 23 items passed, 1873 s
+    PASS  ir           2 of 2 items passed, 2198 s
+    PASS  routing      6 of 6 items passed, 2370 s
+    ERROR goals        0 of 6 items passed, 0 s
+
+Static IR drop is 0.127% on VDD and 0.111% on VSS, and port skew 0.148 ns. ``goals`` reads figures of the bench and the
+die, which come from checks that ``--only`` left out, so its error belongs to the partial run. DRC, LVS and the RTL
+check have not run on this layout, and no whole sign-off has run at either grade.

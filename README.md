@@ -7,7 +7,7 @@ film frames as progressive video at house reference timing. The block is one fla
 an approved cell list, with twelve 512x64 SRAM macros along its north edge. One layout serves two speed grades,
 126 MHz and 133.33 MHz, the latter for a chip variant on DDR2-533 memory.
 
-**Main holds the mends of eleven function faults found by directed tests at the ports, laid out as `ivtc-flow-41`, which meets setup and hold at both grades and the clock targets, and is not signed off at either grade.** The first seven were found in the RTL of release 1.4 (mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped inside the stated stall, settings loads that reached lines already under way, a rejection that needed `d` for the field itself, and two faults of the `CTRL.APPLY` handshake). The last four were found in the RTL of 2a1ff3f: the write path now rides out a W or AW stall of 96 clocks with all four channels at the active pixel rate, a zone after a still picture needs three fields with `d` before it counts as video, a read that lands after its buffer pass has ended is discarded, and frame pulses three clocks apart are served (`runs/faults.rst`). Each fault has a test in an extra bench that fails on the RTL before its mend and passes on this one. The write stall mend adds 5,026 registers, so the synthesized netlist fills 66.21% of the frozen core and 73.09% routed, over the 70% bar (open). On `ivtc-flow-41` setup passes with +0.514 ns at 126 MHz and +0.091 ns at 133.33 MHz, and the clock tree's skew at slow is 0.524 ns. The sign-off command's layout and timing checks were run on this layout, but no whole sign-off: DRC, LVS, the RTL check and static IR drop have not run on it, and the mutant bar stays open (24 of 30 in CI's configuration). Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
+**Main holds the mends of eleven function faults found by directed tests at the ports, laid out as `ivtc-flow-41`, which meets setup and hold at both grades and the clock targets, and is not signed off at either grade.** The first seven were found in the RTL of release 1.4 (mixed frames while the queue fills, frames shown after their slots are rewritten at a slower house, frames selected before their slots are valid, write bursts dropped inside the stated stall, settings loads that reached lines already under way, a rejection that needed `d` for the field itself, and two faults of the `CTRL.APPLY` handshake). The last four were found in the RTL of 2a1ff3f: the write path now rides out a W or AW stall of 96 clocks with all four channels at the active pixel rate, a zone after a still picture needs three fields with `d` before it counts as video, a read that lands after its buffer pass has ended is discarded, and frame pulses three clocks apart are served (`runs/faults.rst`). Each fault has a test in an extra bench that fails on the RTL before its mend and passes on this one. The write stall mend adds 5,026 registers, so the synthesized netlist fills 66.21% of the frozen core and 73.09% routed, over the 70% bar (open). On `ivtc-flow-41` setup passes with +0.514 ns at 126 MHz and +0.091 ns at 133.33 MHz, and the clock tree's skew at slow is 0.524 ns. The sign-off command's layout and timing checks were run on this layout, but no whole sign-off: DRC, LVS and the RTL check have not run on it, and the mutant bar stays open (24 of 30 in CI's configuration). Release 1.4 (commit 93aaa53, `signoff-12`) stays the signed-off release at 133.33 MHz and release 1.3 (682b359, `signoff-11`) at 126 MHz, both with the faults of `runs/faults.rst`.
 
 ![routed layout](runs/ivtc_final.png) ![placement by unit, with the clock trunks](runs/ivtc_units.png)
 
@@ -45,7 +45,9 @@ The table gives each target against its measured figure on the RTL of commit 116
 | electrical limits, parasitics, corners, placement, grid, antennas, macros, structure, crossings | PASS | all pass (electrical 19 of 19) | electrical, parasitics, corners pass; the others not run | layout-41, slack133-41 |
 | power on the workload | at most 233 mW | the check passed 4 of 4; its figure was lost with the stopped run (its instance table sums to 205.1 mW) | not run | layout-41 |
 | scan shift, four-state run, TopMetal2, approved cells | PASS | all pass | the same | ivtc-flow-41 |
-| IR drop, DRC, LVS, RTL check, port skew, timing model | as in the next section | not run on this layout | not run | |
+| static IR drop, VDD and VSS | at most 3% | 0.127%, 0.111% | not run | rest-41 |
+| routing, port skew, SDC, constraints, exceptions | PASS | routing 6 of 6 with no router violation, port skew 0.148 ns, the rest pass | clocks 16 of 16, the rest not run | rest-41, slack133-41 |
+| DRC, LVS, RTL check, timing model | as in the next section | not run on this layout | not run | |
 
 ## Function mends after release 1.4
 
@@ -53,7 +55,7 @@ The table gives each target against its measured figure on the RTL of commit 116
 
 The first round of mends was laid out as `ivtc-flow-38` and signed off at 126 MHz once (`signoff-13`, SIGNOFF FAIL on the RTL check, mended in 7278e74, with the mutants open). The second round grows the netlist by 5,026 registers for the write stall, the fourth burst slot of each writer and a W queue of 13 beats, which were the cheapest of the options measured (`runs/faults.rst`). The outline is fixed, so the layout is denser. On `ivtc-flow-39` the clock tree missed the skew limit and setup missed 133.33 MHz. The tree stage now cuts a gated branch without the macro rows where they leave a sub-tap group over 600 um wide, the ECO buffers a macro clock only where its earliest capture flop keeps its lead, and the hold ECO resizes the buffers and inverters of paths under 0.05 ns of setup slack, which gave `ivtc-flow-41` (`runs/signoff.rst`). What stays open:
 
-- a whole sign-off of each grade on `ivtc-flow-41`, and `--release`: the 126 MHz run `layout-41` was stopped by the machine's memory limit after 17 checks had passed, with DRC, LVS, the RTL check and static IR drop unfinished, and `rest-41` ran the lighter checks that remained (`runs/runs.csv`);
+- a whole sign-off of each grade on `ivtc-flow-41`, and `--release`: the 126 MHz run `layout-41` was stopped by the machine's memory limit after 17 checks had passed, with DRC, LVS, the RTL check and static IR drop unfinished, and `rest-41` ran the lighter checks that remained, so DRC, LVS and the RTL check have not run on this layout (`runs/runs.csv`);
 - utilization of 66.21% synthesized and 73.09% routed on the frozen outline (`signoff/pending`, `check-util`);
 - the mutant bars: 24 of 30 in CI's configuration (`fn-1`), whose six survivors are five argued equivalent and the slip sequence bit caught only by `ivtc_seq_tb`, and 23 of 30 in `make signoff` on the first mends (`signoff-13`);
 - a line requested after `HEIGHT` grows past a frame's last line is sent with `vout_blank` and counted in `BLACK_LINES`, where the specification asks for neither (`make load-height`, open in `signoff/pending`);
